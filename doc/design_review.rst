@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed against the requirements in three passes (ordinary operation; limits, errors and mode changes;
+budgets), and a second pass read the plan for further cases. Each row gives the failing case, its severity, the fix
+taken into the plan and the interface note, and the test or run that covers it. Runs named ``test=...`` are
+testbench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Marks of two bars in one camera frame: the second waits for the first update and reloads about 212 cycles
+       after its handshake, the fourth of four about 404.
+     - serious
+     - A single credit at the pin; ``mark_ready`` is high only while the credit is on the ``clk_cam`` side.
+     - ``test=workload`` bursts for all four bars; ``FIGURE mark_latency_cycles``
+   * - R2
+     - Yosys ``clockgate`` ties the gate's test pin low, so gated banks lose bits in shift.
+     - serious
+     - Every gate is an ``rce_clock_gate`` with ``SCE`` on ``scan_en``; no ``clockgate`` pass.
+     - scan shift simulation; floorplan and scan check in CI (test pin of every gate)
+   * - R3
+     - ``rst_img_n`` alone mid-line shifts every later line; ``rst_ring_n`` ending mid-frame reads data as an
+       address.
+     - serious
+     - The writer drops beats after an image clear until the next line number is written; the ring node changes
+       mode only between frames.
+     - ``test=resets``, ``test=image_reset``
+   * - R4
+     - A foreign reset asserts asynchronously into a crossing's far side just before a capture.
+     - serious
+     - Foreign resets reach the far side only through a synchronizer in its clock, as a synchronous clear.
+     - ``test=resets`` sweeping the assertion over each cycle of a transfer; crossings check
+   * - R5
+     - After a stop the interpolated position runs on; it cannot step back on deceleration or follow a reversal.
+     - serious
+     - Interpolation stops 127 units past the last count, follows the last count's direction, freezes when a
+       count is overdue.
+     - ``test=encoder``
+   * - R6
+     - A row at a 16-line delay overwrites the line being printed; nothing throttles a DMA that runs ahead.
+     - serious
+     - Line-numbered slots, the writer stalls 16 lines ahead, ``img_ready`` falls when the FIFO fills; delay 0 to 15.
+     - ``test=buffers``
+   * - R7
+     - Image beats for a bar whose job has not crossed yet meet a stopped clock and are lost or block the writer.
+     - serious
+     - A pending beat opens the bar's gate; the write grant is a bar flop; idle needs an empty write path.
+     - ``test=bars``
+   * - R8
+     - Trunk repeated every 500 um: bar 3's farthest flop at 3.97 to 4.35 ns, over 3.8 ns.
+     - serious
+     - ``clkbuf_16`` about every 1 mm, a buffer within 50 um of each gate, spines in the channels: 3.25 ns estimate.
+     - trunk table from the tree and routed databases at every corner (not yet built)
+   * - R9
+     - Head-port registers in four regions balanced only to 0.7 ns fall outside sign-off's port-register window.
+     - moderate
+     - Head-port registers held to a 0.45 ns spread with matched taps in the east strip.
+     - trunk table; sign-off clocks check (not yet built)
+   * - R10
+     - With 75 um channels the stack leaves 14 um at the north edge and no rows for band 3's tie cells.
+     - moderate
+     - 60 um channels and gap, a 74 um north strip, tie cells on every edge with port-1 pins.
+     - floorplan check in CI; sign-off placement and macros checks
+   * - R11
+     - A reload shows at the head only through the next fire, so a latency figure taken from traces cannot fail.
+     - moderate
+     - Latency marks timed so that the fire they correct falls a stepped offset after the handshake.
+     - ``test=workload`` ``FIGURE mark_latency_cycles``
+   * - R12
+     - A -410 unit correction just after a fire moves the next fire before the 128 beats are out.
+     - moderate
+     - Target steps clamped so consecutive fires stay at least 384 units apart.
+     - ``test=clamp``
+   * - R13
+     - An 18x18 product in one stage takes about 13 ns at the slow corner.
+     - moderate
+     - Two lane stages split inside the adder tree.
+     - placed slow-corner timing of the trial netlist
+   * - S1
+     - A stopped bar's rows stop reading, the writer stalls on their slots, and the other six rows starve.
+     - serious
+     - ``IMG_EN`` per bar: while it is 0 the bar's beats are dropped; setting it empties the bar's slots.
+     - ``test=bars``
+   * - S2
+     - A row reaches its target before its line has arrived; waiting would misregister the rest of the job.
+     - serious
+     - The row sends non-firing data, counts it in ``ROW<i>_LATE`` and keeps its line number; the late line is
+       dropped by the writer.
+     - ``test=buffers``
+   * - S3
+     - An image reset loses line N+1 entirely, and N+2 then prints in N+1's place for the rest of the job.
+     - serious
+     - After an image clear the writer drops every beat until ``IMG_NEXT_LINE`` gives the next line's number; lines
+       are placed by number.
+     - ``test=image_reset``
+   * - S4
+     - A camera reset clears the write pointer; the pointer and the clear cross at different edges and a stale entry
+       is read as a record.
+     - serious
+     - The foreign pointer passes one flop more than the foreign clear, and the synchronized clear blocks reads.
+     - ``test=resets`` (camera reset with an empty FIFO); the FIFO's structure in the crossings check
+   * - S5
+     - An end-fed spine puts the channel's first taps 0.68 ns ahead of the east strip, 0.86 ns of spread in one bar.
+     - serious
+     - Sized delay buffers at the spine's near taps, matched to its east end.
+     - trunk table (not yet built)
+   * - S6
+     - A camera reset during an update returns the credit early, so two credits circulate and latency exceeds 128.
+     - serious
+     - The ``clk_cam`` side resets with no credit; the ``clk_line`` side issues one when the estimator is idle and
+       ignores the end of an update from before the clear.
+     - ``test=camera_reset``

@@ -1,0 +1,578 @@
+Corvus-RCE interface
+====================
+
+Corvus-RCE is the register controller of the head-control chip. It takes mark records from the camera mark
+detector and the web encoder, estimates each color bar's register error, and fires the eight nozzle rows (two per
+bar) at corrected web positions while it streams each row's line data out of its own line buffer. This note gives
+everything that is seen at the ports and in the registers. It is the reference for the testbench and the
+reference model, so every number that verification needs is given here, once.
+
+Rows are numbered 0 to 7. Row ``r`` belongs to bar ``r / 2``. All cycle counts are ``clk_line`` cycles unless
+another clock is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk_line``
+     - in
+     -
+     - 76.8 MHz main clock (13.02 ns), 512 cycles per line at the 150 kHz maximum line rate
+   * - ``clk_cam``
+     - in
+     -
+     - 62.5 MHz mark detector clock (16.0 ns), asynchronous
+   * - ``clk_img``
+     - in
+     -
+     - 83.3 MHz image DMA clock (12.0 ns), asynchronous
+   * - ``clk_ring``
+     - in
+     -
+     - 25 MHz register ring clock (40.0 ns), asynchronous
+   * - ``rst_line_n``, ``rst_cam_n``, ``rst_img_n``, ``rst_ring_n``
+     - in
+     - async
+     - domain resets, asserted low asynchronously, released synchronously inside
+   * - ``mark_data[63:0]``, ``mark_valid``
+     - in
+     - ``clk_cam``
+     - mark records
+   * - ``mark_ready``
+     - out
+     - ``clk_cam``
+     - record accepted when ``mark_valid`` and ``mark_ready`` are high at a rising edge
+   * - ``img_data[63:0]``, ``img_valid``, ``img_last``
+     - in
+     - ``clk_img``
+     - image stream beats; ``img_last`` marks the last beat of an image line
+   * - ``img_ready``
+     - out
+     - ``clk_img``
+     - beat accepted when ``img_valid`` and ``img_ready`` are high at a rising edge
+   * - ``ring_in_data[7:0]``, ``ring_in_frame``
+     - in
+     - ``clk_ring``
+     - register ring input
+   * - ``ring_out_data[7:0]``, ``ring_out_frame``
+     - out
+     - ``clk_ring``
+     - register ring output
+   * - ``enc_a``, ``enc_b``
+     - in
+     - async
+     - web encoder quadrature
+   * - ``head<r>_data[7:0]``
+     - out
+     - ``clk_line``
+     - nozzle data beat, four nozzles of two bits
+   * - ``head<r>_start``
+     - out
+     - ``clk_line``
+     - high with the first of the 128 beats of a line
+   * - ``head<r>_fire``
+     - out
+     - ``clk_line``
+     - fire strobe, high for one cycle
+   * - ``scan_en``
+     - in
+     - each chain's clock
+     - scan shift enable; also forces every clock gate open. 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - static
+     - bypasses the reset synchronizers with the raw reset ports. 0 in functional mode
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - each chain's clock
+     - scan chains; ``scan_out`` is 0 in the RTL and the chains are stitched in the layout
+
+Web position
+------------
+
+The web position is a 32-bit count of 1/512 line that wraps. Bits [31:9] count lines, bits [8:0] are the fraction.
+Every comparison of two positions uses their 32-bit difference read as a signed number.
+
+Encoder
+~~~~~~~
+
+``enc_a`` and ``enc_b`` pass each through a two-flop synchronizer. The decoder compares the synchronized pair
+``{a, b}`` with its value one cycle earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change of ``{a, b}``
+     - step
+   * - 00 to 10, 10 to 11, 11 to 01, 01 to 00
+     - forward
+   * - 00 to 01, 01 to 11, 11 to 10, 10 to 00
+     - backward
+   * - both bits change
+     - illegal: ``ENC_ILLEGAL`` counts it, nothing else changes
+   * - no change
+     - none
+
+A count is 128 position units, four counts per line. The encoder keeps these registers, all updated at each
+rising edge of ``clk_line`` from their values in the cycle before:
+
+- ``base``: 32 bits, the position of the last count; plus 128 on a forward step, minus 128 on a backward step.
+- ``dir``: the direction of the last step (forward after reset).
+- ``since``: 16 bits, cycles since the last step; 1 in the cycle after a step, then plus 1 a cycle, saturating at
+  65535. Reset value 0.
+- ``length``: 16 bits, the length of the last count; on a step it takes the value of ``since`` (65535 after reset).
+- ``acc``: 17 bits, interpolation accumulator; 0 on a step.
+- ``interp``: 7 bits, 0 to 127; 0 on a step.
+
+In a cycle without a step, interpolation advances when ``interp`` is below 127 and ``since`` is at most
+``OVERDUE_LIMIT``: ``acc`` becomes ``acc + 128``, and if that sum is at least ``length`` then ``acc`` becomes the
+sum minus ``length`` and ``interp`` increases by one. At most one unit is added in a cycle. In any other cycle
+``acc`` and ``interp`` hold.
+
+The encoder's position register ``position`` is ``base + interp`` after a forward step and ``base - interp`` after a
+backward step, registered. So the position never runs ahead of the web by more than 127 units, holds when the web
+stops, never steps back while the web slows, and follows a reversal. The position register drives the bars, where
+it is registered once more (``position_bar``). From an edge of ``enc_a`` or ``enc_b`` at the pin, a step changes
+``position_bar`` after five rising edges of ``clk_line``: two synchronizer flops, ``base``, ``position`` and
+``position_bar``.
+
+Mark records
+------------
+
+A record is one 64-bit word on ``mark_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - [63:62]
+     - bar
+     - 0 to 3
+   * - [61:44]
+     - along-web mark error ``z_a``
+     - signed, 18 bits, 10 fraction bits, in lines
+   * - [43:26]
+     - lateral mark error ``z_l``
+     - signed, 18 bits, 10 fraction bits, in nozzles
+   * - [25:0]
+     - encoder stamp
+     - bits [25:0] of the web position when the mark was seen
+
+The intake holds a single credit. ``mark_ready`` is high only while the credit is on the ``clk_cam`` side. A record
+takes the credit. The credit returns to the ``clk_cam`` side through a synchronizer when that record's update has
+ended, so ``mark_ready`` stays low for at most 140 cycles after an accepted record (update at ``LANES`` = 4 plus
+the crossings both ways). After any reset of either side the ``clk_cam`` side holds no credit; the ``clk_line``
+side issues one when it is out of reset and the estimator is idle, and ignores the end of an update that began
+before the clear.
+
+From the handshake at the pins to the reload of the bar's strobe targets a record takes at most 128 cycles. A
+burst of records waits at the pins, so every accepted record meets this bound.
+
+Estimator
+---------
+
+Each bar has a state ``x = (x0, x1, x2, x3)`` and a symmetric covariance ``P`` held as its ten upper entries
+``P00 P01 P02 P03 P11 P12 P13 P22 P23 P33``:
+
+- ``x0``: register offset in lines, positive when the bar prints downstream of its nominal place.
+- ``x1``: web stretch, offset change per 1024 lines of travel.
+- ``x2``: slip rate, stretch change per 1024 lines of travel.
+- ``x3``: lateral walk in nozzles.
+
+Fixed point
+~~~~~~~~~~~
+
+Every value is an 18-bit two's complement number with 10 fraction bits (raw range -131072 to 131071). The
+constant ``ONE`` is raw 1024. An operation is
+
+``r = sat( floor( (c * 1024 + s1 * a1 * b1 + s2 * a2 * b2 + 512) / 1024 ) )``
+
+with the sum taken exactly, signs ``s1, s2`` of +1 or -1, a second product that may be absent (0), and ``sat``
+clamping to the 18-bit range. ``c`` may be 0.
+
+The reciprocal of ``S`` is raw 131071 when ``S`` is at most raw 8 (zero, negative or tiny), else
+``floor(2^20 / S)`` in raw units.
+
+Update per record
+~~~~~~~~~~~~~~~~~
+
+For a record of bar ``b`` with stamp ``t``, the elapsed interval ``f`` (raw) is 0 if the bar has no stamp yet,
+else ``max(0, d >> 9)`` where ``d`` is ``t`` minus the bar's last stamp, modulo 2^26, read as a signed 26-bit
+number and shifted arithmetically. ``f`` is thus the elapsed lines divided by 1024. The bar's last stamp becomes
+``t`` and it then has a stamp. ``q0`` to ``q3`` are ``Q_OFFSET``, ``Q_STRETCH``, ``Q_SLIP``, ``Q_WALK`` and
+``ra``, ``rl`` are ``R_ALONG``, ``R_LATERAL``.
+
+The phases run in order. Within a phase every operation reads the values from before the phase, and temporaries
+(``A..``, ``K0..K3``, ``H0..H3``, ``y``, ``S``, ``inv``) hold from one phase to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - operations
+   * - 1, predict
+     - ``A00 = P00 + f*P01``, ``A01 = P01 + f*P11``, ``A02 = P02 + f*P12``, ``A03 = P03 + f*P13``,
+       ``A11 = P11 + f*P12``, ``A12 = P12 + f*P22``, ``A13 = P13 + f*P23``, ``x0 = x0 + f*x1``
+   * - 2, predict
+     - ``P00 = A00 + f*A01 + q0*f``, ``P01 = A01 + f*A02``, ``P02 = A02``, ``P03 = A03``,
+       ``P11 = A11 + f*A12 + q1*f``, ``P12 = A12``, ``P13 = A13``, ``P22 = P22 + q2*f``, ``P33 = P33 + q3*f``,
+       ``x1 = x1 + f*x2``
+   * - 3, along
+     - ``y = z_a - x0*ONE``, ``S = P00 + ra*ONE``
+   * - 4, along
+     - ``inv = reciprocal(S)``
+   * - 5, along
+     - ``Ki = Pi0 * inv`` and ``Hi = P0i`` for i = 0..3 (``Pi0`` is ``P0i``)
+   * - 6, along
+     - ``xi = xi + Ki*y`` for i = 0..3; ``Pik = Pik - Ki*Hk`` for the ten entries i <= k
+   * - 7, lateral
+     - ``y = z_l - x3*ONE``, ``S = P33 + rl*ONE``
+   * - 8, lateral
+     - ``inv = reciprocal(S)``
+   * - 9, lateral
+     - ``Ki = Pi3 * inv`` and ``Hi = Pi3`` for i = 0..3
+   * - 10, lateral
+     - ``xi = xi + Ki*y`` for i = 0..3; ``Pik = Pik - Ki*Hk`` for the ten entries i <= k
+
+Each line of the table is one operation as defined above (``c`` is the first term, a copy has no product, and
+``P23`` is unchanged by the predict). The result is exact: it does not depend on ``LANES`` or on the order in which
+the lanes take the operations.
+
+At the end of the update the bar's new ``x0`` and ``x3`` are posted to the bar, which computes its corrections:
+
+- along: ``C = TRIM - ((x0 + 1) >>> 1)``, in position units (``x0`` in lines times 512, rounded half up);
+- lateral: ``L = (x3 + 512) >>> 10``, in whole nozzles.
+
+A register write to the estimator is applied between two phases of an update. Software writes a bar's state and
+covariance only while no record of that bar is in the estimator (``EST_STATUS``); otherwise which phase sees the
+new value is free.
+
+Strobe timers
+-------------
+
+Each row has a target register ``T``. While the bar's job runs, the row fires in the first cycle in which
+``position_bar - T`` is zero or positive (signed), except in the cycle right after a fire. ``head<r>_fire`` is high
+in the cycle after that cycle, for one cycle.
+
+The target of line ``p`` of a job is ``B + C``, where ``B = ORIGIN + ROW<i>_OFFSET + 512 * (p - START_LINE)``.
+After a fire the row moves to the next line. A target never comes less than 384 units (three quarters of a line)
+after the target of the row's previous fire. So the target is
+
+- ``B + C`` before the job's first fire;
+- ``max(B + C, T_fired + 384)`` after it, with ``T_fired`` the target that fired last and ``max`` taken on the
+  signed difference.
+
+The target register follows ``B``, ``C`` and ``T_fired`` with one cycle of delay, so a new correction moves the
+target one cycle after the bar takes it. A correction larger than the rule allows is applied in part, and the rest
+on later lines.
+
+Line buffers
+------------
+
+Image stream
+~~~~~~~~~~~~
+
+An image line is 128 beats of 64 bits: 16 beats for row 0, then 16 for row 1, and so on to row 7, with ``img_last``
+on beat 127. Beat ``i`` of a row's 16 holds nozzles ``32 i`` to ``32 i + 31``, nozzle ``32 i + j`` in bits
+``[2j+1:2j]``. A nozzle value of 0 does not fire; 1 to 3 are drop sizes.
+
+Lines are numbered by a 16-bit line counter ``k`` in the writer. Software writes ``IMG_NEXT_LINE`` with the number
+of the next line to be sent; each ``img_last`` then increments ``k``. An ``img_last`` on a beat other than 127, or a
+beat 128 and later, is a framing error (``IMG_STATUS``): the line ends at the ``img_last``, and beats past 127 are
+dropped. Line numbers compare by their signed 16-bit difference.
+
+Slots
+~~~~~
+
+Each row's SRAM holds 16 line slots of 32 words. Line ``k`` goes into slot ``k mod 16``. Each row keeps ``q``, the
+line whose data it sends next. When the writer meets the first beat of row ``r`` in line ``k``:
+
+- if the bar's ``IMG_EN`` is 0, the row's beats are dropped;
+- if ``k < q``, or ``k = q`` and the transfer of line ``q`` has started, the line is late and its beats are dropped;
+- if ``k >= q + 16``, the writer stalls until the row's transfer of line ``k - 16`` has ended. The image FIFO then
+  fills and ``img_ready`` falls, so a DMA that runs ahead waits;
+- else the row's 16 beats are written, and the slot is marked complete after the last of them if line ``k`` is still
+  not late then.
+
+Stopping a bar never blocks the stream for the others, because a bar with ``IMG_EN`` at 0 drops its beats.
+Setting ``IMG_EN`` (0 to 1) sets both rows' ``q`` to ``START_LINE`` and empties all their slots.
+
+Head ports
+~~~~~~~~~~
+
+A row sends line ``q`` when its job starts (``JOB`` set) and after each fire. If slot ``q mod 16`` is complete when
+the transfer starts, the line's data is sent, else 128 beats of zeros (non-firing) are sent and ``ROW<i>_LATE``
+counts it. Either way the slot is emptied and ``q`` increments when the transfer ends. ``head<r>_start`` is high
+8 cycles after ``head<r>_fire`` (or after the cycle in which the bar took ``JOB``), with beat 0, and the 128 beats
+follow back to back. ``head<r>_data`` is 0 outside a transfer.
+
+Beat ``i`` carries output nozzles ``4 i`` to ``4 i + 3``, nozzle ``4 i + j`` in bits ``[2j+1:2j]``. With the row's
+lateral shift ``s = L + ROW<i>_LAT_TRIM``, clamped to -511..511 and taken at the start of the transfer, output
+nozzle ``n`` shows stored nozzle ``n - s``, and 0 where ``n - s`` is outside 0..511.
+
+Register ring
+-------------
+
+The ring runs on ``clk_ring``. A frame is ``ring_in_frame`` high for 8 consecutive cycles carrying 8 bytes on
+``ring_in_data``. Frames are separated by at least one idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - hop count
+   * - 1
+     - command: bit 0 write, bit 7 acknowledge, other bits passed unchanged
+   * - 2, 3
+     - address [15:8], [7:0]
+   * - 4 to 7
+     - data [31:24] to [7:0]
+
+While active, the node repeats ``ring_in_frame`` and ``ring_in_data`` on ``ring_out_frame`` and ``ring_out_data``
+exactly 24 cycles later, with these changes:
+
+- A frame with acknowledge 0 and hop count 0 is executed by this node if the ``clk_line`` side is out of reset and
+  no earlier access of this node is still open. It leaves with acknowledge 1. A read returns the register's value in
+  bytes 4 to 7. A write is issued once byte 7 has arrived.
+- Any other frame with acknowledge 0 leaves with the hop count decremented (modulo 256), so no later node executes a
+  frame that this node did not.
+- A frame with acknowledge 1 passes unchanged.
+
+A read completes within the 24 cycles in every case, so one access at a time is always in time. A ring master keeps
+one frame to this node in flight.
+
+While ``rst_ring_n`` is low the node is a wire: ``ring_out_*`` equal ``ring_in_*``. After the reset the node becomes
+active only in a cycle where ``ring_in_frame`` is low, so no frame is cut by the change. A frame that is inside the
+node when ``rst_ring_n`` falls is lost.
+
+Registers
+---------
+
+Registers are 32 bits. Unused bits read 0, and writes to read-only or unused addresses are ignored. Signed fields are
+sign-extended when read.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x52434531
+     - block identification
+   * - 0x0004
+     - ``POSITION``
+     - R
+     - 0
+     - web position (the encoder's ``position``)
+   * - 0x0008
+     - ``ENC_ILLEGAL``
+     - R, write clears
+     - 0
+     - [15:0] illegal quadrature steps, saturating
+   * - 0x000C
+     - ``OVERDUE_LIMIT``
+     - RW
+     - 0x0800
+     - [15:0] cycles after which a missing count freezes interpolation
+   * - 0x0010
+     - ``MARK_COUNT``
+     - R
+     - 0
+     - [15:0] records accepted, wrapping
+   * - 0x0014
+     - ``IMG_NEXT_LINE``
+     - RW
+     - 0
+     - [15:0] write: number of the next line sent, and ends ``RESYNC``; read: the writer's ``k``
+   * - 0x0018
+     - ``IMG_STATUS``
+     - R, write clears counts
+     - 0x00000001
+     - [0] ``RESYNC``, [23:8] dropped beats (saturating), [31:24] framing errors (saturating)
+   * - 0x001C
+     - ``GATE_STATUS``
+     - R
+     - 0
+     - [0] estimator gate enable, [4:1] bar 0 to 3 gate enables
+
+Bar registers
+~~~~~~~~~~~~~
+
+Bar ``b`` has its registers at 0x1000 + 0x100 * b. ``<i>`` is 0 for row ``2b`` and 1 for row ``2b + 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``BAR_CTRL``
+     - RW
+     - 0
+     - [0] ``JOB``, [1] ``IMG_EN``
+   * - 0x04
+     - ``ORIGIN``
+     - RW
+     - 0
+     - web position of line ``START_LINE`` for a row offset of 0
+   * - 0x08
+     - ``START_LINE``
+     - RW
+     - 0
+     - [15:0] first line of the job
+   * - 0x0C
+     - ``TRIM``
+     - RW
+     - 0
+     - [15:0] signed static along-web correction in position units
+   * - 0x10, 0x14
+     - ``ROW<i>_OFFSET``
+     - RW
+     - 0
+     - [15:0] unsigned distance of the row behind ``ORIGIN`` in position units
+   * - 0x18, 0x1C
+     - ``ROW<i>_LAT_TRIM``
+     - RW
+     - 0
+     - [9:0] signed static lateral shift in nozzles
+   * - 0x20
+     - ``BAR_STATUS``
+     - R
+     - 0x2
+     - [0] job running, [1] idle, [3:2] transfer active per row
+   * - 0x24, 0x28
+     - ``ROW<i>_LATE``
+     - R, write clears
+     - 0
+     - [15:0] lines sent as non-firing because they were incomplete, saturating
+   * - 0x2C, 0x30
+     - ``ROW<i>_NEXT_LINE``
+     - R
+     - 0
+     - [15:0] ``q``
+   * - 0x34
+     - ``CORRECTION``
+     - R
+     - 0
+     - along correction ``C`` (without ``TRIM`` when no record has arrived: ``C`` = ``TRIM``)
+   * - 0x38
+     - ``LATERAL``
+     - R
+     - 0
+     - [9:0] signed lateral correction ``L``
+   * - 0x3C
+     - ``FIRES``
+     - R
+     - 0
+     - [15:0] row 0 fires, [31:16] row 1 fires, wrapping
+
+A bar is idle when its job is off, no transfer runs, no write to its buffers is pending and its fire outputs are low.
+Clearing ``JOB`` stops the timers at once; a transfer in progress completes. Setting ``JOB`` (0 to 1) sets each row's
+``B`` to its line ``START_LINE`` value, forgets ``T_fired`` and starts the transfer of line ``q``. ``C`` is
+recomputed from ``TRIM`` and the last posted ``x0`` whenever either changes.
+
+Estimator registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x2000 to 0x200C
+     - ``Q_OFFSET``, ``Q_STRETCH``, ``Q_SLIP``, ``Q_WALK``
+     - RW
+     - [17:0] process noise per 1024 lines
+   * - 0x2010, 0x2014
+     - ``R_ALONG``, ``R_LATERAL``
+     - RW
+     - [17:0] measurement noise
+   * - 0x2018
+     - ``EST_STATUS``
+     - R
+     - [0] busy, [2:1] bar of the record in the estimator, [31:16] updates completed, wrapping
+   * - 0x2100 + 0x40 b, + 0x00 to 0x0C
+     - ``X0`` to ``X3`` of bar ``b``
+     - RW
+     - [17:0] state
+   * - 0x2100 + 0x40 b, + 0x10 to 0x34
+     - ``P00 P01 P02 P03 P11 P12 P13 P22 P23 P33`` of bar ``b``
+     - RW
+     - [17:0] covariance
+   * - 0x2100 + 0x40 b, + 0x38
+     - ``STAMP`` of bar ``b``
+     - R
+     - [25:0] last stamp, [31] has a stamp
+
+All estimator registers reset to 0. A write to any ``X`` or ``P`` register of a bar clears that bar's stamp, so the
+first record after it uses ``f`` = 0.
+
+Where requests meet
+-------------------
+
+- A register write and an estimator update on the same bar state: applied between two phases, order free (see
+  Estimator).
+- A new correction and a fire in the same cycle: the fire uses the old target; the new correction counts from the
+  next line, clamped as above.
+- A write of ``BAR_CTRL`` while a transfer runs: the transfer completes; a new ``JOB`` start waits for it.
+- The writer and a head port on one SRAM: the read wins the port; the write waits a cycle. Reads need 32 of the 512
+  port cycles of a line and writes 32, so both always fit.
+- A ring frame for this node while its previous access is open: passed on with the hop count decremented.
+- ``IMG_NEXT_LINE`` written while beats flow: the next beat taken after the write is beat 0 of that line.
+
+Resets
+------
+
+Each reset acts at once on its own domain and reaches the far side of each crossing only through a synchronizer in
+that side's clock, as a synchronous clear. The table gives what a reset of one domain alone does, and its minimum
+length, which lets the slowest clock it must clear pass three edges. Every clock runs during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum low
+   * - ``rst_line_n``
+     - encoder, registers, estimator, bars, writer; the ``clk_line`` sides of all crossings; through synchronizers
+       the mark FIFO's write side, the image FIFO's write side and the ring's open access. Jobs stop.
+     - 200 ns
+   * - ``rst_cam_n``
+     - the mark FIFO's write side and the credit; through a synchronizer the FIFO's read side. An update in the
+       estimator completes and its correction is posted, and the credit comes back once the estimator is idle.
+     - 80 ns
+   * - ``rst_img_n``
+     - the image FIFO's write side; through a synchronizer its read side. The writer drops every beat until
+       ``IMG_NEXT_LINE`` is written (``RESYNC``). Rows whose lines are missing send non-firing data (see Slots).
+     - 70 ns
+   * - ``rst_ring_n``
+     - the ring port, which becomes a wire; through a synchronizer the ``clk_line`` side of its crossing: an access
+       already taken completes, and its reply is dropped.
+     - 200 ns
+
+No port accepts a transfer while the logic behind it is in reset: ``mark_ready`` and ``img_ready`` are low while
+either side of their crossing is in reset, and the ring node executes no frame while the ``clk_line`` side is in
+reset. After ``rst_line_n`` or ``rst_img_n`` the writer is in ``RESYNC`` until ``IMG_NEXT_LINE`` is written.

@@ -1,0 +1,229 @@
+Corvus-RCE implementation plan
+==============================
+
+Corvus-RCE is hardened flat in sky130hd as one level, ``corvus_rce``, with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, one line buffer per nozzle row. It runs from a 76.8 MHz main clock
+(``clk_line``, 13.02 ns, 512 cycles per line at 150 kHz) and three small asynchronous domains. The ports, registers
+and behaviour are in the interface note; this note covers how the block is built: units, clocking, regions and the
+clock trunk, floorplan, power and the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - ``rce_estimator``
+     - ``clk_est``
+     - per-bar state and covariance in flops, a phase sequencer, ``LANES`` ``rce_est_lane`` multipliers (18x18
+       signed, two stages split inside the adder tree, exact accumulate, one rounding), one ``rce_est_reciprocal``
+   * - ``rce_mark_intake``
+     - ``clk_cam`` to ``clk_line``
+     - 4-deep 64-bit ``rce_async_fifo`` under a single credit, record decode
+   * - ``rce_image_intake``
+     - ``clk_img`` to ``clk_line``
+     - 16-deep 65-bit ``rce_async_fifo``
+   * - ``rce_line_writer``
+     - ``clk_line``
+     - beat routing to the rows, line numbering, ``RESYNC``, framing errors
+   * - ``rce_encoder``
+     - ``clk_line``
+     - synchronizers, quadrature decode, interpolated 32-bit position
+   * - ``rce_ring_port``, ``rce_regfile``
+     - ``clk_ring`` to ``clk_line``
+     - 24-cycle ring node, request/acknowledge crossing, global registers and the register decoder
+   * - ``rce_clock_control``
+     - ``clk_line``
+     - the five registered regional gate enables, correction hand-off flags
+   * - ``rce_bar`` x4
+     - ``clk_bar<b>``
+     - bar registers, two ``rce_line_buffer``, two ``rce_strobe_timer``, two ``rce_head_port``
+
+SRAMs, clock gates and synchronizers sit behind ``rce_sram_512x32``, ``rce_clock_gate`` and ``rce_sync`` /
+``rce_reset_sync``. Every synchronizer flop in the design is inside one of these two modules, which keeps them out of
+the scan chains and lets the crossing constraints find them by name.
+
+Data flow and latency
+---------------------
+
+A mark record crosses from ``clk_cam`` in the mark FIFO, is decoded and waits at the estimator, whose gate opens for
+it. The update runs the ten phases of the interface note, then posts ``x0`` and ``x3`` of the bar. The bar's gate
+opens for the posted values, the bar registers them, computes ``C`` and ``L``, and the targets follow a cycle later.
+We budget the mark latency in ``clk_line`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - pin handshake to record at the estimator (FIFO, 3-flop pointer synchronizer, decode)
+     - 8
+   * - estimator gate opening
+     - 2
+   * - update at 4 lanes
+     - 96
+   * - correction hand-off, bar gate, ``C``, target reload
+     - 10
+   * - total, against 128
+     - 116
+
+The update cycle count and the measured latency come from the estimator's own count and the workload run's
+``FIGURE mark_latency_cycles``. Because a single credit holds records at the pin, a burst of records for four bars
+waits at ``mark_ready`` and each accepted record still reloads within the bound.
+
+Line data moves from the image FIFO through the writer to the row's SRAM, two 32-bit words a beat. Per 512-cycle
+line a row needs 32 writes and 32 reads, 64 of its 512 port cycles. The head port reads a word every four beats with
+a two-word window for the lateral shift and sends 128 beats back to back, so a line takes 128 of the 512 cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - enters
+     - domain
+   * - ``clk_line``
+     - 13.02 ns
+     - southwest corner, beside the PLL
+     - everything but the three below
+   * - ``clk_cam``
+     - 16.0 ns
+     - west edge, beside ``mark_*``
+     - mark FIFO write side
+   * - ``clk_img``
+     - 12.0 ns
+     - north edge, beside ``img_*``
+     - image FIFO write side
+   * - ``clk_ring``
+     - 40.0 ns
+     - west edge, beside ``ring_*``
+     - ring node and its side of the crossing
+
+Every crossing is one of three listed schemes: Gray pointers of the two FIFOs (the foreign pointer through three
+flops), the ring's request/acknowledge with held data, and the two-flop synchronizers on ``enc_a``, ``enc_b`` and on
+each foreign reset. Each is bounded by ``set_max_delay -ignore_clock_latency`` of 12.0 ns (one period of the fastest
+clock) with ``set_false_path -hold``. No clock groups are declared, so every other path between domains would be
+timed and would show.
+
+Each domain has its own reset synchronizer. A crossing is cleared on both sides by either side's reset, and a
+foreign reset reaches the far side only through a two-flop synchronizer in that side's clock, as a synchronous
+clear in assert and release. The foreign Gray pointer passes one flop more than the foreign clear, and the
+synchronized clear blocks the FIFO read directly, so a pointer that has already moved can never be read as data
+before the clear lands.
+
+In the ``shift`` mode every clock runs at 40 ns, ``scan_en`` is 1 and forces every clock gate open through its
+``SCE`` pin, and ``scan_mode`` is 1 and bypasses the reset synchronizers with the raw reset ports. Scan uses mux-D
+flops (``sdfrtp``, ``sdfxtp``), chains by clock domain with at most 600 flops each, no mixed-clock chain, and no
+synchronizer flop in a chain.
+
+Regions and the clock trunk
+---------------------------
+
+Five regional gates (``rce_clock_gate``, ``sky130_fd_sc_hd__sdlclkp_4``) drive ``clk_est`` and ``clk_bar0`` to
+``clk_bar3``:
+
+- the estimator gate is open while a record waits, an update runs or an estimator register access is pending;
+- a bar's gate is open while its job runs, while a register access, a correction or a writer beat for that bar is
+  pending, and until the bar reports idle.
+
+All handshakes into a gated region are levels held until the region answers, and every pending request is in that
+region's enable, so a gate never closes on a half-finished transfer. Local gates inside the regions (covariance
+banks, bar registers, line-buffer word registers) are ``rce_clock_gate`` instances too, with ``SCE`` on ``scan_en``.
+Yosys's ``clockgate`` pass is not used, since it would tie that pin low.
+
+The gate bank sits within 100 um of the clock pin, so the gates' clock pins see about 0.5 ns of latency while the
+leaves see about 3 ns. Enables are launched by flops in ``rce_clock_control`` and reach the gates through at most two
+logic levels, so the setup budget is 13.02 - 0.4 (uncertainty) - 2.6 (launch latency above the gate's) - 0.3 (gate
+setup) = 9.7 ns before derates. No exception is placed on an enable path.
+
+The trunk is a script of its own. A root buffer at the pin feeds the gate bank, with a ``clkbuf_16`` within 50 um of
+each gate. From each gate a trunk runs on met3 and met4 with double width and spacing, repeated by ``clkbuf_16`` about
+every 1 mm (157 fF, 0.45 ns at the slow corner). Each bar's trunk ends in a spine along its band's channel to the
+east strip, tapped about every 300 um. Taps near the spine's west end get sized delay buffers so that every tap of a
+spine arrives within a cluster's spread of the east end, because the tree builder only builds below the taps and does
+not balance them against each other. Regions close to the root (ungated logic, estimator) get delayed trunks sized
+from the same figures. The slow-corner estimate for bar 3's farthest head-port flop (about 4.8 mm Manhattan) is
+0.5 + 0.33 (gate) + 4.7 mm x 0.45 ns/mm + 0.3 (last cluster) = 3.25 ns against 3.8 ns. Skew is held to 0.7 ns
+across all regions, and the 80 head-port registers, which sit in four regions, to a 0.45 ns spread.
+
+By the unit estimates below about 85% of the ``clk_line`` flops sit behind a regional gate, against 75%.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized for 46% utilization at the floorplan, counting standard cells and SRAMs over
+the core. With 0.43 mm2 of cells and 2.28 mm2 of SRAM (eight macros of 683.1 x 416.54 um) the core is about
+5.9 mm2, about 2,970 x 1,980 um. The first synthesis fixes the cell area and with it the outline, which is then
+frozen with the RTL.
+
+- East: the SRAMs in two columns and four bands, bar 0 in the south band. Band ``b`` holds row ``2b`` in the west
+  column and row ``2b + 1`` in the east column, both R0. Under each SRAM pair runs a 60 um channel for the
+  line-buffer logic at the ``din0``/``dout0`` pins, a 60 um gap between the columns serves the east SRAM's west-edge
+  control pins, and an east strip of about 100 um holds the strobe timers and head-port flops. The stack is
+  4 x (416.54 + 60) = 1,906 um, which leaves a north strip of about 74 um. The array with its gap and strip is
+  2 x 683.1 + 60 + 100 = 1,526 um wide.
+- Port 1's tied pins lie on three edges, so every SRAM edge faces a channel, the gap, the strip or the north strip
+  with rows for its tie cells. SRAMs sit flush with a core edge where a row would be under 14 um.
+- East edge pins: each row's ``head<r>_*`` pins in its own band.
+- North edge, west of the SRAM array: ``img_*`` and ``clk_img``, with the image intake and line writer below them.
+  The write bus runs south along the array's west side into each band's channel.
+- West edge: ``mark_*`` with ``clk_cam``, ``ring_*`` with ``clk_ring``, ``enc_*``, ``rst_*``, ``scan_*``.
+  Southwest corner: ``clk_line``, the root buffer and gate bank, register file and clock control.
+- Center west at mid height: the estimator, so the correction bus to the four bands is short.
+
+The cell density over the free core is low (about 15%), so placement density is set to let logic cluster by unit
+near its pins and macros instead of spreading over the die.
+
+Power
+-----
+
+Met1 rails, met4 vertical straps and met5 horizontal straps; the met5 straps are the block's supply pins and the
+only met5 shapes. Each SRAM's met4 ring joins the grid. Signals use met1 to met4.
+
+Static IR drop is analysed with 6 mW for each SRAM (the specification's figure) plus the logic's power from the
+workload, about 80 mW at 1.8 V in total, or 44 mA. The limit is 3% per rail, 54 mV.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - cells by unit (4 lanes)
+     - estimator 14,000, bars 4 x 4,000, intake and writer 3,000, ring and registers 3,000, encoder and control
+       2,000: 38,000
+   * - ``clk_line`` flops
+     - estimator 2,300, bars 3,600, ungated 1,000 (85% gated)
+   * - SRAM read
+     - half a cycle (6.51 ns) less 0.53 ns access; 10% derate on the typical-only view
+   * - lane multiply
+     - two stages; a full adder takes 1.2 ns at the slow corner
+   * - position to the bars
+     - about 2.5 mm, registered at the encoder and again in each bar; the interface note counts both registers
+   * - estimator to the bars
+     - registered at both ends, about 1.5 mm, takes the full 0.7 ns inter-region skew
+   * - head ports
+     - output 5.9 ns into 50 fF from flops in the east strip
+   * - IR
+     - 8 x 6 mW SRAM plus logic, about 80 mW at 1.8 V
+
+``LANES`` is 4 to 6. It is set after the first synthesis to bring the placed netlist nearest 38,000 cells. If six
+lanes leave the count short, this plan's size is corrected; nothing is padded.
+
+Verification
+------------
+
+The interface note and the Python reference model (``model/``) come before the RTL. The model is bit-exact for the
+estimator and cycle-exact for the encoder, targets, fires, line numbers and head data. The testbench (``tb/``) is
+written from the interface note and the model, not from the RTL. Its workload run prints
+``FIGURE line_cycles`` and ``FIGURE mark_latency_cycles``. The project's own scripts measure insertion delay, skew,
+the gated-flop share, each regional gate's enable slack at its own clock pin, the floorplan against this outline,
+the scan shift through every chain and a four-state reset simulation, and write the trunk table for hand-off.

@@ -1,0 +1,28 @@
+include = "signoff/corvus_rce.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/corvus_rce/1_synth.v"
+odb = "build/corvus_rce/6_final.odb"
+gds = "build/corvus_rce/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after the floorplan and the chains are stitched by location after global placement"
