@@ -182,10 +182,11 @@ class Estimator:
             state = self.bars[bar]
             if index < 4:
                 state.x[index] = value
-                state.has_stamp = False
             elif index < 14:
                 state.p[COVARIANCE_INDEX[index - 4]] = value
+            if index < 14:
                 state.has_stamp = False
+                state.stamp = 0
 
 
 def pack_record(bar, z_along, z_lateral, stamp):
@@ -312,7 +313,7 @@ class Timing:
 
 
 EARLY = Timing("early", -1, 0, 2, 1, 1)
-LATE = Timing("late", 8, 3, 12, 3, 6)
+LATE = Timing("late", 8, 3, 12, 4, 6)
 
 
 class Row:
@@ -538,10 +539,12 @@ class Engine:
                     row.q = bar.start_line
                     row.complete = [False] * 16
             if job and not bar.job:
+                bar.job = job
                 for row in bar.rows:
                     row.p = bar.start_line
                     row.has_fired = False
                     row.pending_job_start = True
+                    row.target = (bar.base_target(row.index & 1) + bar.correction()) & MASK32
             bar.job = job
             bar.image_enable = enable
         elif offset == 0x04:

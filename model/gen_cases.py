@@ -140,7 +140,7 @@ class Case:
         self.power_on = int(ns_to_cycles(POWER_ON_NS)) + 4
         self.line_resets = [(0, self.power_on)]
         self.entries.append({"op": RESET, "cycle": 0, "mask": 0xF, "length_ns": POWER_ON_NS, "clock": 0,
-                             "offset_ps": 0})
+                             "offset_ps": 0, "anchor": 0, "anchor_index": 0, "edges": 0})
 
     # ENCODER
 
@@ -202,9 +202,9 @@ class Case:
 
     # RESETS
 
-    def reset(self, at, mask, length_ns, clock=0, offset_ps=0):
+    def reset(self, at, mask, length_ns, clock=0, offset_ps=0, anchor=0, anchor_index=0, edges=0):
         entry = {"op": RESET, "cycle": int(at), "mask": mask, "length_ns": length_ns, "clock": clock,
-                 "offset_ps": offset_ps}
+                 "offset_ps": offset_ps, "anchor": anchor, "anchor_index": anchor_index, "edges": edges}
         self.resets.append(entry)
         self.entries.append(entry)
         if mask & RESET_LINE:
@@ -277,7 +277,8 @@ def schedule(case, timing, late):
     for start, stop in case.line_resets:
         engine.line_reset_window(max(start, 1), stop - start + (4 if late else 1))
     effect = RING_EFFECT[1] if late else RING_EFFECT[0]
-    for entry in case.entries:
+    dma_free = 0
+    for entry in sorted(case.entries, key=lambda e: e["cycle"]):
         op = entry["op"]
         if op == RING and entry["kind"] == ACCESS and not entry["flags"] & FLAG_MUST_SKIP:
             if entry["write"]:
@@ -285,8 +286,11 @@ def schedule(case, timing, late):
             else:
                 engine.read(entry["cycle"] + effect, entry["address"], id(entry))
         elif op == IMAGE:
-            engine.image_line(entry["cycle"], entry["tag"], entry["line"], entry["beats"], entry["last"],
+            # the DMA sends its lines one after another
+            arrival = max(entry["cycle"], dma_free)
+            engine.image_line(arrival, entry["tag"], entry["line"], entry["beats"], entry["last"],
                               interval=model_interval(), first=entry["first"])
+            dma_free = arrival + int(model_interval() * (entry["beats"] - entry["first"])) + 2
         elif op == RESET and entry["mask"] & RESET_IMG:
             delay = 3 if late else 0
             engine.clear_image_fifo(entry["cycle"] + delay, entry["cycle"] + 1)
@@ -387,9 +391,9 @@ def encode(entry):
         a = (entry["tag"] << 48) | (entry["line"] << 32) | (entry["beats"] << 16) | (entry["last"] & 0xFFFF)
         b = entry["first"]
     elif op == RESET:
-        a = entry["mask"]
+        a = (entry["anchor"] << 56) | (entry["anchor_index"] << 32) | entry["mask"]
         b = int(round(entry["length_ns"] * 1000))
-        c = (entry["clock"] << 32) | entry["offset_ps"]
+        c = (entry["edges"] << 48) | (entry["clock"] << 40) | entry["offset_ps"]
     elif op == FIRE:
         a = (entry["row"] << 56) | (entry["flags"] << 48) | (entry["mark"] << 32) | entry["alt"]
     elif op == TRANSFER:
@@ -583,8 +587,356 @@ def workload(seed=1):
     return case
 
 
+def ring():
+    """Register map, hop count and acknowledge rules, and the node as a wire in ring reset."""
+    case = Case("ring", "register map, hop and acknowledge rules, pass-through in ring reset")
+
+    # reset values
+    for address in (ID, POSITION, ENC_ILLEGAL, OVERDUE_LIMIT, MARK_COUNT, IMG_NEXT_LINE, IMG_STATUS, GATE_STATUS):
+        case.read(address)
+    for bar in (0, 3):
+        for offset in range(0, 0x40, 4):
+            case.read(bar_address(bar, offset))
+    for address in range(EST_BASE, EST_BASE + 0x1C, 4):
+        case.read(address)
+    for index in range(15):
+        case.read(state_address(1, index))
+
+    # read and write patterns, with sign extension of signed fields
+    patterns = [
+        (OVERDUE_LIMIT, 0xFFFF0321), (IMG_NEXT_LINE, 0xABCD1234),
+        (bar_address(2, ORIGIN), 0xDEADBEEF), (bar_address(2, START_LINE), 0xFFFF8001),
+        (bar_address(2, TRIM), 0x00008765), (bar_address(2, TRIM), 0x12340123),
+        (bar_address(2, ROW_OFFSET[0]), 0xFFFFABCD), (bar_address(2, ROW_OFFSET[1]), 0x00001111),
+        (bar_address(2, ROW_LAT_TRIM[0]), 0xFFFFFE00), (bar_address(2, ROW_LAT_TRIM[1]), 0x000001FF),
+        (bar_address(1, BAR_CTRL), 0xFFFFFFFE), (bar_address(1, BAR_CTRL), 0x00000000),
+        (EST_BASE + 0x00, 0x0001FFFF), (EST_BASE + 0x0C, 0x00000005), (EST_BASE + 0x10, 0x00012345),
+        (EST_BASE + 0x14, 0x00000400),
+        (state_address(1, 0), 0x00020000), (state_address(1, 3), 0xFFFFFFFF), (state_address(1, 4), 0x0001FFFF),
+        (state_address(1, 13), 0x7FFC0007), (state_address(2, 7), 0x00000123),
+    ]
+    for address, value in patterns:
+        case.write(address, value)
+        case.read(address)
+    case.read(state_address(1, 14))
+
+    # read-only and unused addresses ignore writes
+    for address in (ID, POSITION, MARK_COUNT, GATE_STATUS, bar_address(0, BAR_STATUS), bar_address(0, ROW_NEXT_LINE[0]),
+                    bar_address(0, CORRECTION), bar_address(0, LATERAL), bar_address(0, FIRES), EST_STATUS,
+                    state_address(0, 14), 0x0020, 0x0FFC, 0x1040, 0x1400, 0x201C, 0x2200, 0x3000, 0xFFFC):
+        case.write(address, 0x5A5AA5A5)
+        case.read(address)
+
+    # hop count and acknowledge rules on frames for other nodes
+    for hop, command in ((1, 0x00), (3, 0x01), (255, 0x00), (0, 0x80), (0, 0x81), (7, 0x80), (2, 0x7E)):
+        case.ring(OVERDUE_LIMIT, 0x00000077, kind=RAW, hop=hop, command=command)
+    case.read(OVERDUE_LIMIT)
+    case.ring(ID, kind=ACCESS, command=0x5A)
+    case.ring(OVERDUE_LIMIT, 0x00000444, kind=ACCESS, command=0x7F)
+    case.read(OVERDUE_LIMIT)
+
+    # a second frame while the first access may still be open: executed or passed on
+    case.write(OVERDUE_LIMIT, 0x00000555, flags=FLAG_NO_WAIT, slot=0)
+    case.read(ID, flags=FLAG_MAY_SKIP)
+    case.write(bar_address(3, ORIGIN), 0x01020304, flags=FLAG_NO_WAIT, slot=0)
+    case.read(bar_address(3, ORIGIN), flags=FLAG_MAY_SKIP)
+    case.read(OVERDUE_LIMIT)
+    case.read(bar_address(3, ORIGIN))
+
+    # ring reset: frames pass as a wire and are not executed, a frame crossing the release stays whole
+    reset_at = case.ring_free + 20
+    case.reset(reset_at, RESET_RING, 1500.0)
+    case.write(OVERDUE_LIMIT, 0x00000AAA, at=reset_at + 12, flags=FLAG_MAY_SKIP | FLAG_MUST_SKIP, slot=45)
+    case.read(ID, flags=FLAG_MAY_SKIP | FLAG_MUST_SKIP, slot=30)
+    release = reset_at + int(ns_to_cycles(1500.0))
+    case.write(bar_address(0, TRIM), 0x00000066, at=release - 12, flags=FLAG_MAY_SKIP | FLAG_MUST_SKIP)
+    case.read(ID, flags=FLAG_MAY_SKIP)
+    case.read(OVERDUE_LIMIT)
+    case.read(bar_address(0, TRIM))
+
+    # a frame cut by the start of a ring reset is lost, and the next access is served
+    entry = case.write(bar_address(1, ORIGIN), 0x00000099, flags=FLAG_MAY_SKIP)
+    case.reset(entry["cycle"], RESET_RING, 200.0, clock=4, edges=3, offset_ps=7000, anchor=3,
+               anchor_index=ring_index(case, entry))
+    case.read(ID, at=entry["cycle"] + 160)
+    case.read(bar_address(1, ORIGIN), mask=0)
+
+    # dropped beats and the write that clears them
+    line_at = case.ring_free + 10
+    case.image(line_at, 0x7001, 5, beats=16, last=15)
+    case.read(IMG_STATUS, at=line_at + 200, mask=0xFF000001)
+    case.write(IMG_STATUS, 0)
+    case.read(IMG_STATUS)
+    case.write(IMG_NEXT_LINE, 0x0040)
+    case.read(IMG_STATUS)
+    case.read(IMG_NEXT_LINE)
+    case.end = case.ring_free + 20
+    return case
+
+
+def ring_index(case, entry):
+    return [e for e in case.entries if e["op"] == RING].index(entry)
+
+
+def estimator_case():
+    """Single records, each followed by the bar's state read back over the ring."""
+    case = Case("estimator", "records one at a time with the state and covariance read back")
+    parameters = {"q": [5000, 800, 60, 2500], "r_along": 150, "r_lateral": 400}
+    initial = {
+        0: {4: 900, 5: 120, 6: -40, 7: 15, 8: 700, 9: 30, 10: -8, 11: 300, 12: 20, 13: 1200, 0: 100, 1: 7},
+        1: {4: 0, 13: 0},
+        2: {4: 60000, 8: 50000, 13: 90000, 0: -2000, 3: 3000},
+        3: {4: -300, 13: 500},
+    }
+    estimator_setup(case, parameters, initial)
+    estimator = model.Estimator()
+    apply_estimator(estimator, parameters, initial)
+    case.write(bar_address(0, TRIM), 0x0010)
+    # bar, z_along, z_lateral, stamp: elapsed lines, wrap of the stamp, saturation, tiny and negative S
+    records = [
+        (0, 300, -500, 0x0000100), (0, 420, -300, 0x0000100 + 512 * 700), (0, -900, 2500, 0x0000100 + 512 * 2200),
+        (0, 5000, 7000, 0x0000100 + 512 * 2100), (1, 2000, -4000, 0x3FFFE00), (1, 100, 100, 0x0000400),
+        (2, 131071, -131072, 0x1000000), (2, -131072, 131071, 0x1000000 + 512 * 40000), (3, 700, 900, 0x2000000),
+        (3, -700, -900, 0x2000000 + 512 * 64000), (0, 0, 0, 0x3FFFFFF), (2, 12, -12, 0x1000000 + 512 * 90),
+    ]
+    cycle = case.ring_free + 20
+    for bar, z_along, z_lateral, stamp in records:
+        case.mark(model.pack_record(bar, z_along, z_lateral, stamp), cycle)
+        case.read(EST_STATUS, at=cycle + 200, mask=0xFFFF0001)
+        state_readback(case, bar)
+        case.read(bar_address(bar, CORRECTION))
+        case.read(bar_address(bar, LATERAL))
+        if bar == 3 and stamp == 0x2000000:
+            case.write(state_address(3, 13), 0xFFFFFF00)
+            case.read(state_address(3, 14))
+        cycle = case.ring_free + 20
+    case.read(MARK_COUNT)
+    case.end = case.ring_free + 20
+    return case
+
+
+def encoder_case():
+    """Stop at full speed, deceleration, reversal, over speed, illegal steps, overdue freeze, position reads."""
+    case = Case("encoder", "stop, deceleration, reversal, over speed, illegal steps and position read back")
+    start = 1200
+    cycle = case.encoder_steps(start, 48, 128)
+    stop_at = cycle
+    cycle += 2400
+    for interval in (128, 128, 160, 200, 256, 320, 400, 512, 700, 1000, 1000, 400, 200, 128, 128):
+        case.step(cycle)
+        cycle += interval
+    reverse_at = cycle
+    cycle = case.encoder_steps(cycle, 10, 200, forward=False)
+    cycle += 300
+    cycle = case.encoder_steps(cycle, 24, 128)
+    cycle = case.encoder_steps(cycle, 24, 64)
+    cycle = case.encoder_steps(cycle, 12, 90)
+    cycle = case.encoder_steps(cycle, 4, 128)
+    illegal_at = cycle + 600
+    pins = case.pin_state
+    for count in range(3):
+        case.set_pins(illegal_at + 40 * count, pins ^ 3)
+        case.set_pins(illegal_at + 40 * count + 20, pins)
+    cycle = illegal_at + 1800
+    overdue_at = cycle
+    cycle = case.encoder_steps(cycle + 300, 8, 128)
+    cycle = case.encoder_steps(cycle, 10, 400)
+    final = case.encoder_steps(cycle, 6, 128)
+
+    planner = Planner(case, final + 6000)
+    origin = planner.position[start + 2200]
+    case.write(bar_address(0, ORIGIN), origin)
+    case.write(bar_address(0, ROW_OFFSET[1]), 200)
+    case.write(bar_address(0, BAR_CTRL), 1)
+    case.read(POSITION, at=stop_at + 1000)
+    case.read(POSITION)
+    case.read(bar_address(0, FIRES), at=reverse_at - 300)
+    case.read(POSITION, at=illegal_at - 300)
+    case.read(ENC_ILLEGAL, at=illegal_at + 300)
+    case.read(POSITION)
+    case.write(ENC_ILLEGAL, 0x1234)
+    case.read(ENC_ILLEGAL)
+    case.write(OVERDUE_LIMIT, 300, at=overdue_at)
+    case.read(OVERDUE_LIMIT)
+    case.read(POSITION, at=final + 1000)
+    case.read(bar_address(0, FIRES))
+    case.read(bar_address(0, ROW_LATE[0]))
+    case.read(bar_address(0, ROW_LATE[1]))
+    case.read(bar_address(0, ROW_NEXT_LINE[0]))
+    case.read(bar_address(0, BAR_STATUS), mask=0x3)
+    case.end = case.ring_free + 20
+    return case
+
+
+def clamp_case():
+    """A large negative correction at the start of a job, a restart with it in place, a large positive one."""
+    case = Case("clamp", "large corrections at the start of a job: fires stay 384 units apart")
+    start = 300
+    final = case.encoder_steps(start, 4 * 30, 128)
+    planner = Planner(case, final + 2000)
+    case.write(EST_BASE + 0x10, 4)
+    case.write(state_address(0, 4), 8192)
+    case.write(state_address(0, 13), 1024)
+    case.write(EST_BASE + 0x14, 1024)
+    first = case.ring_free + 600
+    origin = planner.position[first]
+    case.write(bar_address(0, ORIGIN), origin)
+    case.write(bar_address(0, ROW_OFFSET[1]), 100)
+    case.write(bar_address(0, BAR_CTRL), 1)
+    first_fire = planner.first_reach(origin, 2)
+
+    # -410 units, about 50 cycles after the fire that it follows
+    case.mark(model.pack_record(0, 820, 0, planner.position[first_fire] & 0x3FFFFFF), first_fire + 110)
+    case.read(bar_address(0, CORRECTION), at=first_fire + 700)
+
+    # stop between fires, move the origin ahead and start again with the correction in place
+    stop_at = first_fire + 512 * 5 + 260
+    case.write(bar_address(0, BAR_CTRL), 0, at=stop_at)
+    restart = stop_at + 1000
+    case.write(bar_address(0, ORIGIN), planner.position[restart + 600] + 410, at=restart)
+    case.write(bar_address(0, BAR_CTRL), 1)
+
+    # a large positive correction is applied at once
+    later = restart + 600 + 512 * 4 + 160
+    case.mark(model.pack_record(0, -1200, 0, planner.position[later] & 0x3FFFFFF), later)
+    case.read(bar_address(0, CORRECTION), at=later + 600)
+    case.read(bar_address(0, FIRES), at=final + 600)
+    case.end = case.ring_free + 20
+    return case
+
+
+def configure_bar(case, bar, origin, row_offsets=(0, 0), start_line=0, trim=0, lateral=(0, 0)):
+    case.write(bar_address(bar, ORIGIN), origin)
+    if start_line:
+        case.write(bar_address(bar, START_LINE), start_line)
+    if trim:
+        case.write(bar_address(bar, TRIM), trim & 0xFFFF)
+    for row in range(2):
+        if row_offsets[row]:
+            case.write(bar_address(bar, ROW_OFFSET[row]), row_offsets[row])
+        if lateral[row]:
+            case.write(bar_address(bar, ROW_LAT_TRIM[row]), lateral[row] & 0x3FF)
+
+
+def alternatives(entries):
+    return sum(1 for e in entries if e["op"] == FIRE and e["flags"] == FIRE_ALT) + \
+        sum(1 for e in entries if e["op"] == TRANSFER and e["checksum"] != e["alt"])
+
+
+def bars_case():
+    """Stream before a bar's job, a bar stopped while the stream goes on, IMG_EN off drops its beats."""
+    case = Case("bars", "stream before a job, a bar stopped and restarted while the others print")
+    start = 300
+    lines = 30
+    final = case.encoder_steps(start, 4 * (lines + 12), 128)
+    planner = Planner(case, final + 2000)
+    tag = 0x6201
+    case.write(IMG_NEXT_LINE, 0)
+    first_fire = 4600
+    origins = {}
+    for bar in range(4):
+        origins[bar] = planner.position[first_fire + 128 * bar]
+    for bar in (0, 2, 3):
+        configure_bar(case, bar, origins[bar], row_offsets=(0, 64), lateral=(bar, -bar))
+    for bar in range(4):
+        case.write(bar_address(bar, BAR_CTRL), 2)
+    line_start = case.ring_free + 100
+    for line in range(lines + 2):
+        case.image(max(line_start, first_fire + 512 * (line - 2) + 200), tag, line)
+    case.write(bar_address(0, BAR_CTRL), 3, at=line_start + 400)
+    case.write(bar_address(2, BAR_CTRL), 3)
+    case.write(bar_address(3, BAR_CTRL), 3)
+    if case.ring_free > first_fire - 150:
+        raise CaseError("bars: setup runs into the first fire")
+
+    # bar 1 starts after six lines have streamed into its buffers with its job off
+    job_one = first_fire + 512 * 5 + 300
+    origin_one = planner.position[job_one + 700] - 128 * 0
+    case.write(bar_address(1, ORIGIN), origin_one, at=job_one)
+    case.write(bar_address(1, ROW_OFFSET[1]), 64)
+    case.write(bar_address(1, BAR_CTRL), 3)
+
+    # bar 2 stops while the stream goes on, then restarts on later lines
+    stop_two = first_fire + 512 * 10 + 420
+    case.write(bar_address(2, BAR_CTRL), 0, at=stop_two)
+    case.read(IMG_STATUS, at=stop_two + 512 * 3)
+    restart_line = 20
+    restart = first_fire + 512 * (restart_line - 3) + 420
+    case.write(bar_address(2, START_LINE), restart_line, at=restart)
+    case.write(bar_address(2, ORIGIN), (origins[2] + 512 * restart_line) & MASK32)
+    case.write(bar_address(2, BAR_CTRL), 2)
+    case.write(bar_address(2, BAR_CTRL), 3)
+    case.read(GATE_STATUS, at=final + 1500, mask=0x1E)
+    for bar in range(4):
+        case.read(bar_address(bar, FIRES))
+        case.read(bar_address(bar, ROW_LATE[0]))
+        case.read(bar_address(bar, ROW_NEXT_LINE[1]))
+    case.end = case.ring_free + 20
+    return case
+
+
+def buffers_case():
+    """A row at a 15-line delay with the DMA running ahead, then a late line and a short line."""
+    case = Case("buffers", "15-line delay with the DMA ahead, a line that comes after its target, a short line")
+    start = 300
+    lines = 24
+    final = case.encoder_steps(start, 4 * (2 * lines + 30), 128)
+    planner = Planner(case, final + 2000)
+    tag = 0x6301
+    case.write(IMG_NEXT_LINE, 0)
+    case.write(bar_address(0, BAR_CTRL), 2)
+    dma_at = case.ring_free + 50
+    for line in range(lines + 16):
+        case.image(dma_at, tag, line)
+    first_fire = dma_at + 2600
+    case.write(bar_address(0, ORIGIN), planner.position[first_fire], at=dma_at + 100)
+    case.write(bar_address(0, ROW_OFFSET[1]), 15 * 512 - 200)
+    case.write(bar_address(0, BAR_CTRL), 3, at=dma_at + 1600)
+    case.check(first_fire + 512 * 4, CHECK_IMG_READY_LOW)
+    case.read(bar_address(0, ROW_NEXT_LINE[1]), at=first_fire + 512 * 10)
+    phase_two = first_fire + 512 * (lines + 16) + 300
+    case.write(bar_address(0, BAR_CTRL), 0, at=phase_two)
+    case.read(bar_address(0, ROW_LATE[0]))
+    case.read(bar_address(0, ROW_LATE[1]))
+
+    # bar 2 one line behind the stream; line 52 comes after its target and line 53 ends at its first beat,
+    # so that the DMA catches up
+    base = phase_two + 1000
+    first_line = lines + 16
+    case.write(bar_address(2, START_LINE), first_line, at=base - 600)
+    case.write(bar_address(2, ORIGIN), planner.position[base + 1000] - 0)
+    case.write(bar_address(2, ROW_OFFSET[1]), 96)
+    case.write(bar_address(2, BAR_CTRL), 2)
+    previous = 0
+    for index in range(lines):
+        line = first_line + index
+        due = max(base + 1000 + 512 * (index - 1) - 650, base - 300 + 300 * min(index, 2))
+        if index == 12:
+            due += 720
+        due = max(due, previous + 1)
+        if index == 13:
+            case.image(due, tag, line, beats=1, last=0)
+        else:
+            case.image(due, tag, line)
+        previous = due
+    case.write(bar_address(2, BAR_CTRL), 3, at=base + 600)
+    case.read(IMG_STATUS, at=base + 1000 + 512 * (lines + 1))
+    case.read(IMG_NEXT_LINE)
+    case.read(bar_address(2, ROW_LATE[0]))
+    case.read(bar_address(2, ROW_LATE[1]))
+    case.read(bar_address(2, ROW_NEXT_LINE[0]))
+    case.end = case.ring_free + 20
+    return case
+
+
 CASES = {
     "workload": workload,
+    "ring": ring,
+    "estimator": estimator_case,
+    "encoder": encoder_case,
+    "clamp": clamp_case,
+    "bars": bars_case,
+    "buffers": buffers_case,
 }
 
 
@@ -604,7 +956,7 @@ def main():
         for entry in entries:
             counts[entry["op"]] = counts.get(entry["op"], 0) + 1
         print(f"{path}: {len(entries)} entries, end {case.end}, fires {counts.get(FIRE, 0)}, "
-              f"transfers {counts.get(TRANSFER, 0)}, marks {len(case.marks)}")
+              f"transfers {counts.get(TRANSFER, 0)}, marks {len(case.marks)}, alternatives {alternatives(entries)}")
     return 0
 
 
