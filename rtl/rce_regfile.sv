@@ -161,9 +161,6 @@ module rce_regfile (
             bus_state <= BUS_IDLE;
           end
         end
-        default: begin
-          bus_state <= BUS_IDLE;
-        end
       endcase
 
       if (finish) begin

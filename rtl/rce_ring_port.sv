@@ -172,9 +172,6 @@ module rce_ring_port (
               access_state <= ACCESS_IDLE;
             end
           end
-          default: begin
-            access_state <= ACCESS_IDLE;
-          end
         endcase
       end
     end
