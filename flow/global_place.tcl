@@ -1,0 +1,27 @@
+source flow/setup.tcl
+
+read_db $build/2_scan.odb
+read_flow_constraints
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal*}
+
+# BUFFERS
+# Nets of thousands of pins (resets, scan_en) make each Steiner update inside timing-driven placement slow, so they
+# are split by fanout before placement.
+remove_buffers
+set_max_fanout 32 [current_design]
+repair_design -pre_placement
+
+# GLOBAL PLACEMENT
+# The free core is about 15% full; a target density of 0.55 keeps each unit together near its pins and SRAMs.
+set_placement_padding -global -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 2 -right 2
+global_placement -timing_driven -density 0.55
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+write_db $build/3_global.odb
