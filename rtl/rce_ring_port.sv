@@ -20,7 +20,8 @@ module rce_ring_port (
 );
 
   localparam int NODE_DELAY = 24;
-  // An executed frame is decided with its byte 1 in the first stage and leaves the node 29 cycles later.
+  // An access stays open until its frame has left the node, 29 cycles after the decision at byte 1,
+  // so a later read can never overwrite a reply that is still to be sent.
   localparam logic [4:0] FRAME_HOLD = 5'(NODE_DELAY + 5);
 
   typedef enum logic [1:0] {
