@@ -406,7 +406,8 @@ Global registers
      - ``IMG_STATUS``
      - R, write clears counts
      - 0x00000001
-     - [0] ``RESYNC``, [23:8] dropped beats (saturating), [31:24] framing errors (saturating)
+     - [0] ``RESYNC``, [23:8] beats the writer dropped in ``RESYNC`` or past beat 127 (saturating), [31:24]
+       framing errors (saturating). Beats that a bar drops (``IMG_EN`` at 0, late lines) are not counted here.
    * - 0x001C
      - ``GATE_STATUS``
      - R
