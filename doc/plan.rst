@@ -105,9 +105,10 @@ Clocks, resets and modes
      - west edge, beside ``ring_*``
      - ring node and its side of the crossing
 
-Every crossing is one of three listed schemes: Gray pointers of the two FIFOs (the foreign pointer through three
-flops), the ring's request/acknowledge with held data, and the two-flop synchronizers on ``enc_a``, ``enc_b`` and on
-each foreign reset. Each is bounded by ``set_max_delay -ignore_clock_latency`` of 12.0 ns (one period of the fastest
+Every crossing is one of four listed schemes: Gray pointers of the two FIFOs (the foreign pointer through three
+flops) with their words held in write-side flops, the ring's request/acknowledge with held data, the mark credit as
+a toggle through a three-flop synchronizer, and two-flop synchronizers on ``enc_a``, ``enc_b`` and on each foreign
+reset. Each is bounded by ``set_max_delay -ignore_clock_latency`` of 12.0 ns (one period of the fastest
 clock) with ``set_false_path -hold``. No clock groups are declared, so every other path between domains would be
 timed and would show.
 
