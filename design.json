@@ -41,7 +41,17 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=ring",
+                 "+test=estimator",
+                 "+test=encoder",
+                 "+test=clamp",
+                 "+test=bars",
+                 "+test=buffers",
+                 "+test=image_reset",
+                 "+test=camera_reset",
+                 "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+                 "+test=sweep"]
   },
   "spec": "doc/interface.rst",
   "model": "model/corvus_model.py",

@@ -43,11 +43,14 @@ FLAG_CHECK = 0x02
 FLAG_ALT = 0x04
 FLAG_NO_WAIT = 0x08
 FLAG_MUST_SKIP = 0x10
+FLAG_AFTER_RESET = 0x20
+FLAG_MAYBE = 0x40
 
 # mark entry flags
 MARK_BURST = 0x01
 MARK_LATENCY = 0x02
 MARK_MAY_DROP = 0x04
+MARK_AFTER_RESET = 0x08
 
 # fire entry flags
 FIRE_ALT = 0x01
@@ -64,6 +67,7 @@ CHECK_IMG_READY_LOW = 1
 CHECK_NO_HANDSHAKE = 2
 CHECK_MARK_READY_LOW = 3
 CHECK_HANDSHAKE_GAP = 4
+CHECK_ACCEPTED_AFTER = 5
 
 # open delays, early and late, in clk_line cycles
 RING_EFFECT = (26, 105)
@@ -121,7 +125,7 @@ class CaseError(Exception):
 class Case:
     """A schedule of bench entries in clk_line cycles."""
 
-    def __init__(self, name, description):
+    def __init__(self, name, description, power_on=True):
         self.name = name
         self.description = description
         self.pins = []
@@ -138,9 +142,10 @@ class Case:
         self.notes = []
         self.end = 0
         self.power_on = int(ns_to_cycles(POWER_ON_NS)) + 4
-        self.line_resets = [(0, self.power_on)]
-        self.entries.append({"op": RESET, "cycle": 0, "mask": 0xF, "length_ns": POWER_ON_NS, "clock": 0,
-                             "offset_ps": 0, "anchor": 0, "anchor_index": 0, "edges": 0})
+        self.line_resets = [(0, self.power_on)] if power_on else []
+        if power_on:
+            self.entries.append({"op": RESET, "cycle": 0, "mask": 0xF, "length_ns": POWER_ON_NS, "clock": 0,
+                                 "offset_ps": 0, "anchor": 0, "anchor_index": 0, "edges": 0})
 
     # ENCODER
 
@@ -193,9 +198,9 @@ class Case:
 
     # IMAGE
 
-    def image(self, at, tag, line, beats=128, last=127, first=0):
+    def image(self, at, tag, line, beats=128, last=127, first=0, after_reset=False):
         entry = {"op": IMAGE, "cycle": int(at), "tag": tag, "line": line, "beats": beats, "last": last,
-                 "first": first}
+                 "first": first, "after_reset": after_reset}
         self.images.append(entry)
         self.entries.append(entry)
         return entry
@@ -209,6 +214,16 @@ class Case:
         self.entries.append(entry)
         if mask & RESET_LINE:
             self.line_resets.append((int(at), int(at) + int(ns_to_cycles(length_ns)) + 6))
+        return entry
+
+    def anchored_reset(self, model_cycle, mask, length_ns, anchor, anchor_index, clock, edges, offset_ps, due):
+        """A reset placed by the bench after an event; the model takes it at model_cycle."""
+        entry = self.reset(due, 0, length_ns, clock=clock, offset_ps=offset_ps, anchor=anchor,
+                           anchor_index=anchor_index, edges=edges)
+        entry["mask"] = mask
+        entry["model_cycle"] = int(model_cycle)
+        if mask & RESET_LINE:
+            self.line_resets.append((int(model_cycle), int(model_cycle) + int(ns_to_cycles(length_ns)) + 6))
         return entry
 
     def check(self, at, kind, value=0):
@@ -281,7 +296,11 @@ def schedule(case, timing, late):
     for entry in sorted(case.entries, key=lambda e: e["cycle"]):
         op = entry["op"]
         if op == RING and entry["kind"] == ACCESS and not entry["flags"] & FLAG_MUST_SKIP:
-            if entry["write"]:
+            if entry["flags"] & FLAG_MAYBE:
+                # an access cut by a reset: it lands in the early run and is lost in the late one
+                if not late:
+                    engine.write(after_line_resets(case, entry["cycle"] + effect), entry["address"], entry["data"])
+            elif entry["write"]:
                 engine.write(entry["cycle"] + effect, entry["address"], entry["data"])
             else:
                 engine.read(entry["cycle"] + effect, entry["address"], id(entry))
@@ -293,10 +312,11 @@ def schedule(case, timing, late):
             dma_free = arrival + int(model_interval() * (entry["beats"] - entry["first"])) + 2
         elif op == RESET and entry["mask"] & RESET_IMG:
             delay = 3 if late else 0
-            engine.clear_image_fifo(entry["cycle"] + delay, entry["cycle"] + 1)
+            at = entry.get("model_cycle", entry["cycle"])
+            engine.clear_image_fifo(at + delay, at + 1)
     previous = None
     for entry in case.marks:
-        if entry.get("skip"):
+        if entry.get("skip") or entry.get("lost") or (late and entry.get("maybe")):
             continue
         if entry["flags"] & MARK_BURST and previous is not None:
             handshake = previous + (MARK_BUSY[1] if late else MARK_BUSY[0])
@@ -312,6 +332,13 @@ def schedule(case, timing, late):
         previous = handshake
     engine.run_to(case.end)
     return engine
+
+
+def after_line_resets(case, cycle):
+    for start, stop in case.line_resets:
+        if start <= cycle <= stop + 6:
+            return stop + 7
+    return cycle
 
 
 def model_interval():
@@ -389,7 +416,7 @@ def encode(entry):
         b = (entry["flags"] << 56) | entry["index"]
     elif op == IMAGE:
         a = (entry["tag"] << 48) | (entry["line"] << 32) | (entry["beats"] << 16) | (entry["last"] & 0xFFFF)
-        b = entry["first"]
+        b = (int(entry["after_reset"]) << 32) | entry["first"]
     elif op == RESET:
         a = (entry["anchor"] << 56) | (entry["anchor_index"] << 32) | entry["mask"]
         b = int(round(entry["length_ns"] * 1000))
@@ -929,6 +956,364 @@ def buffers_case():
     return case
 
 
+def image_reset_case():
+    """rst_img_n while the FIFO holds the end of line N and the start of N+1."""
+    case = Case("image_reset", "rst_img_n with the writer stalled on row 7 of line N")
+    start = 300
+    lines = 44
+    final = case.encoder_steps(start, 4 * (lines + 8), 128)
+    planner = Planner(case, final + 2000)
+    tag = 0x6601
+    case.write(IMG_NEXT_LINE, 0)
+    first_fire = 5200
+    origin = planner.position[first_fire]
+    for bar in range(4):
+        offsets = (16 * 2 * bar, 16 * (2 * bar + 1)) if bar < 3 else (96, 15 * 512 + 200)
+        configure_bar(case, bar, origin, row_offsets=offsets)
+        case.write(bar_address(bar, BAR_CTRL), 2)
+    dma_start = case.ring_free + 40
+    line_due = {0: dma_start, 1: dma_start + 400, 2: dma_start + 800}
+    for line in range(3, lines):
+        line_due[line] = first_fire + 512 * (line - 3) + 50
+    victim = 24
+    reset_at = first_fire + 512 * (victim - 2) + 200
+    for line in range(lines):
+        if line_due[line] <= reset_at or line >= victim + 2:
+            case.image(line_due[line], tag, line)
+    for bar in range(4):
+        case.write(bar_address(bar, BAR_CTRL), 3, at=dma_start + 1200)
+    if case.ring_free > first_fire - 200:
+        raise CaseError("image_reset: setup runs into the first fire")
+    case.reset(reset_at, RESET_IMG, 70.0)
+    case.write(IMG_NEXT_LINE, victim + 2, at=reset_at + 20)
+    case.read(IMG_STATUS, mask=0xFF000001)
+    case.read(IMG_NEXT_LINE, at=reset_at + 512 * 4)
+    for row in range(2):
+        case.read(bar_address(3, ROW_LATE[row]), at=final + 500)
+    case.read(bar_address(0, ROW_LATE[0]))
+    case.end = case.ring_free + 20
+    case.victim = victim
+    return case
+
+
+def camera_reset_case():
+    """rst_cam_n during an update and with an empty FIFO; one credit afterwards and the latency bound kept."""
+    case = Case("camera_reset", "rst_cam_n during an update and with the FIFO empty")
+    start = 300
+    lines = 34
+    final = case.encoder_steps(start, 4 * (lines + 8), 128)
+    planner = Planner(case, final + 2000)
+    estimator_setup(case, WORKLOAD_PARAMETERS, {b: WORKLOAD_INITIAL[b] for b in (0, 1)})
+    estimator = model.Estimator()
+    apply_estimator(estimator, WORKLOAD_PARAMETERS, {b: WORKLOAD_INITIAL[b] for b in (0, 1)})
+    first_fire = case.ring_free + 800
+    origin = planner.position[first_fire]
+    configure_bar(case, 0, origin, row_offsets=(0, 256))
+    case.write(bar_address(0, BAR_CTRL), 1)
+
+    def stamp_at(cycle):
+        return planner.position[cycle] & 0x3FFFFFF
+
+    def record(bar, at, z_along, z_lateral, flags=0):
+        stamp = stamp_at(at)
+        estimator.update(bar, z_along, z_lateral, stamp)
+        return case.mark(model.pack_record(bar, z_along, z_lateral, stamp), at, flags)
+
+    # reset in the middle of an update: the update completes, one credit comes back
+    at = first_fire + 200
+    first = record(1, at, 300, 700)
+    case.reset(at, RESET_CAM, 80.0, clock=1, edges=30, offset_ps=2000, anchor=1, anchor_index=first["index"])
+    release = at + 2 + 30 + 8
+    second = record(1, release, -200, 900)
+    second["credit"] = at + 130
+    record(1, release, 150, -400, MARK_BURST)
+    case.check(release + 600, CHECK_HANDSHAKE_GAP, (40 << 32) | second["index"])
+    case.check(release + 600, CHECK_ACCEPTED_AFTER, ((release + 1) << 32) | second["index"])
+    state_readback(case, 1, at=release + 700)
+
+    # with the FIFO empty: no stale record after any of these resets
+    quiet = case.ring_free + 100
+    case.read(MARK_COUNT, at=quiet)
+    for offset in (0, 300, 700):
+        case.reset(quiet + 150 + offset, RESET_CAM, 80.0)
+    case.read(MARK_COUNT, at=quiet + 1200)
+    case.read(EST_STATUS, mask=0xFFFF0001)
+    case.read(bar_address(0, CORRECTION))
+
+    # latency marks afterwards still reload in time
+    cycle = case.ring_free + 300
+    trim = 0
+    for k in range(128, 108, -2):
+        fires = []
+        line = 0
+        while True:
+            target = (origin + 512 * line + model.along_correction(trim, estimator.bars[0].x[0])) & MASK32
+            fire = planner.first_reach(target, 2)
+            if fire > cycle + k + 40:
+                break
+            line += 1
+        stamp = stamp_at(cycle)
+        z_along = choose_along(estimator, 0, stamp, estimator.bars[0].x[3], trim, -5)
+        trial = copy.deepcopy(estimator)
+        trial.update(0, z_along, estimator.bars[0].x[3], stamp)
+        target = (origin + 512 * line + model.along_correction(trim, trial.bars[0].x[0])) & MASK32
+        fire = planner.first_reach(target, 2)
+        entry = record(0, fire - k - 2, z_along, estimator.bars[0].x[3], MARK_LATENCY)
+        case.latency_fires[(0, line)] = entry["index"]
+        cycle = fire + 300
+    case.read(MARK_COUNT, at=cycle + 200)
+    case.read(EST_STATUS, mask=0xFFFF0001)
+    state_readback(case, 0)
+    case.end = case.ring_free + 20
+    return case
+
+
+def bring_up(case, planner, first_fire, tag, lines, parameters, initial, line_due=None):
+    """Estimator, bars 0 and 2 with jobs and images, and one image line per line period."""
+    estimator_setup(case, parameters, initial)
+    case.write(IMG_NEXT_LINE, 0)
+    origin0 = planner.position[first_fire]
+    origin2 = planner.position[first_fire + 256]
+    configure_bar(case, 0, origin0, row_offsets=(0, 64), lateral=(2, -3))
+    configure_bar(case, 2, origin2, row_offsets=(32, 0), trim=-9)
+    case.write(bar_address(0, BAR_CTRL), 2)
+    case.write(bar_address(2, BAR_CTRL), 2)
+    early = case.ring_free + 20
+    due = {0: early, 1: early + 450}
+    for line in range(2, lines):
+        due[line] = max(first_fire + 512 * (line - 1) - 650, due[line - 1] + 150)
+    for line in range(lines):
+        if line_due is None or line in line_due:
+            case.image(due[line], tag, line)
+    case.write(bar_address(0, BAR_CTRL), 3, at=early + 900)
+    case.write(bar_address(2, BAR_CTRL), 3)
+    if case.ring_free > first_fire - 150:
+        raise CaseError(f"{case.name}: setup runs into the first fire")
+    return due
+
+
+def resets_case():
+    """Each reset alone in mid-traffic at its minimum length, the four together, from a random start."""
+    case = Case("resets", "each reset alone mid-traffic, an access in the first cycle after, all four together",
+                power_on=False)
+    line_reset = {"start": 0}
+    first_reset = 150
+    case.reset(first_reset, 0xF, 200.0)
+    case.line_resets.append((first_reset, first_reset + 16 + 6))
+    case.ring_free = first_reset + 60
+
+    # encoder: stopped on state 00 around each line reset
+    first_fire = 4100
+    lines_one = 18
+    event_line = first_fire + 512 * lines_one + 300
+    cycle = case.encoder_steps(400, 4 * ((event_line - 700) // 512), 128)
+    first_fire_two = event_line + 4300
+    lines_two = 7
+    event_all = first_fire_two + 512 * lines_two + 300
+    cycle = case.encoder_steps(event_line + 400, 4 * ((event_all - event_line - 1100) // 512), 128)
+    first_fire_three = event_all + 4300
+    lines_three = 6
+    final = case.encoder_steps(event_all + 400, 4 * ((first_fire_three - event_all + 512 * (lines_three + 1)) // 512),
+                               128)
+    case.reset(event_line, RESET_LINE, 200.0)
+    case.reset(event_all, 0xF, 200.0)
+    planner = Planner(case, final + 2000)
+
+    parameters = {"q": [4000, 500, 30, 2000], "r_along": 120, "r_lateral": 250}
+    initial = {1: {4: 300, 5: 20, 8: 150, 13: 600, 0: 40}}
+
+    def records(start, stop, count):
+        for index in range(count):
+            at = start + index * (stop - start) // max(count, 1)
+            stamp = planner.position[at] & 0x3FFFFFF
+            case.mark(model.pack_record(1, 200 + 37 * index, -300 + 91 * index, stamp), at)
+
+    # bring-up from the random start
+    due = bring_up(case, planner, first_fire, 0x7101, lines_one + 1, parameters, initial,
+                   line_due=[line for line in range(lines_one + 1) if line not in (10,)])
+    records(first_fire + 100, first_fire + 1200, 2)
+
+    # rst_ring_n alone; a frame in the first cycle after it passes as a wire
+    ring_event = first_fire + 512 * 2 + 200
+    case.reset(ring_event, RESET_RING, 200.0)
+    case.read(OVERDUE_LIMIT, at=ring_event - 8, flags=FLAG_MAY_SKIP | FLAG_MUST_SKIP | FLAG_AFTER_RESET, slot=60)
+    case.read(ID)
+    case.read(bar_address(2, ORIGIN))
+
+    # rst_cam_n alone with no record in flight; a record in the first cycle after it
+    cam_event = first_fire + 512 * 4 + 300
+    case.reset(cam_event, RESET_CAM, 80.0)
+    entry = case.mark(model.pack_record(1, 500, 600, planner.position[cam_event] & 0x3FFFFFF), cam_event - 20,
+                      MARK_AFTER_RESET)
+    entry["credit"] = cam_event + 7
+    records(cam_event + 600, cam_event + 1300, 2)
+
+    # rst_img_n alone in the middle of line 9: rows 0 to 3 of it are in, the rest never comes
+    for item in case.images:
+        if item["line"] == 9:
+            item["beats"] = 64
+            item["last"] = 0xFFFF
+    img_event = due[9] + 380
+    case.reset(img_event, RESET_IMG, 70.0)
+    case.image(img_event - 10, 0x7171, 0, beats=16, last=15, after_reset=True)
+    case.write(IMG_NEXT_LINE, 11, at=img_event + 120)
+    case.read(IMG_STATUS, mask=0xFF000001)
+    case.read(bar_address(0, ROW_LATE[0]), at=first_fire + 512 * 12)
+    case.read(bar_address(2, ROW_LATE[1]))
+    state_readback(case, 1)
+    if case.ring_free > event_line - 100:
+        raise CaseError("resets: first phase runs into the line reset")
+
+    # rst_line_n alone mid-line, with a ring frame, a record and an image beat in the first cycle after it
+    case.read(ID, at=event_line - 10, flags=FLAG_MAY_SKIP | FLAG_AFTER_RESET, slot=40)
+    entry = case.mark(model.pack_record(1, 800, -800, 0x123), event_line - 10, MARK_AFTER_RESET)
+    entry["credit"] = event_line + 17
+    case.image(event_line - 10, 0x7272, 0, beats=16, last=15, after_reset=True)
+    case.read(MARK_COUNT, at=event_line + 200)
+    case.read(EST_STATUS, mask=0xFFFF0001)
+    case.read(bar_address(0, BAR_CTRL))
+    case.read(IMG_STATUS, mask=0xFF000001)
+    bring_up(case, planner, first_fire_two, 0x7301, lines_two + 1, parameters, initial)
+    records(first_fire_two + 100, first_fire_two + 2000, 3)
+    state_readback(case, 1, at=first_fire_two + 512 * 4)
+
+    # all four together, again with accesses in the first cycle after
+    case.read(ID, at=event_all - 10, flags=FLAG_MAY_SKIP | FLAG_MUST_SKIP | FLAG_AFTER_RESET, slot=40)
+    entry = case.mark(model.pack_record(1, -800, 800, 0x456), event_all - 10, MARK_AFTER_RESET)
+    entry["credit"] = event_all + 17
+    case.image(event_all - 10, 0x7474, 0, beats=16, last=15, after_reset=True)
+    case.read(MARK_COUNT, at=event_all + 200)
+    case.read(POSITION)
+    bring_up(case, planner, first_fire_three, 0x7501, lines_three + 1, parameters, initial)
+    records(first_fire_three + 100, first_fire_three + 1500, 2)
+    case.read(MARK_COUNT, at=first_fire_three + 512 * (lines_three - 1))
+    state_readback(case, 1)
+    case.end = case.ring_free + 20
+    return case
+
+
+def sweep_case():
+    """Each reset asserted in each cycle of a record, an image beat and a ring access crossing."""
+    case = Case("sweep", "resets swept over the cycles of a record, an image beat and a ring access")
+    start = 300
+    tag = 0x7801
+    image_points = 8
+    lines = 4 + 2 * image_points
+    first_fire = 3800
+    final = case.encoder_steps(start, 4 * ((first_fire + 512 * (lines + 2)) // 512), 128)
+    record_points = 13
+    line_points = 11
+    image_line_points = 5
+    ring_points = 12
+    ring_line_points = 8
+    beats = 0
+
+    # image beat against rst_img_n: row 0's 16 beats of line L, then the reset i edges of clk_img later
+    planner = Planner(case, final + 100)
+    case.write(IMG_NEXT_LINE, 0)
+    configure_bar(case, 0, planner.position[first_fire], row_offsets=(0, 64))
+    case.write(bar_address(0, BAR_CTRL), 2)
+    due = {}
+    for line in range(lines):
+        due[line] = max(first_fire + 512 * (line - 1) - 650, case.ring_free + 20 + 400 * min(line, 2))
+    for line in range(4):
+        case.image(due[line], tag, line)
+        beats += 128
+    case.write(bar_address(0, BAR_CTRL), 3, at=due[0] + 560)
+    for point in range(image_points):
+        line = 4 + 2 * point
+        case.image(due[line], tag, line, beats=16, last=0xFFFF)
+        beats += 16
+        case.anchored_reset(due[line] + 16 + point + 4, RESET_IMG, 70.0, anchor=2, anchor_index=beats, clock=3,
+                            edges=point, offset_ps=3000, due=due[line])
+        case.write(IMG_NEXT_LINE, line + 1, at=due[line] + 150)
+        case.image(due[line + 1], tag, line + 1)
+        beats += 128
+    case.read(bar_address(0, ROW_LATE[1]), at=final + 600)
+    case.write(bar_address(0, BAR_CTRL), 0)
+
+    # record against rst_cam_n: processed or lost, never half; one credit afterwards
+    parameters = {"q": [0, 0, 0, 0], "r_along": 200, "r_lateral": 300}
+    estimator_setup(case, parameters, {})
+    cycle = case.ring_free + 20
+    for point in range(record_points):
+        for index, value in ((0, 100 * point), (3, -50 * point), (4, 900), (13, 700)):
+            case.write(state_address(1, index), value & MASK32, at=cycle)
+        at = case.ring_free + 30
+        entry = case.mark(model.pack_record(1, 400 + point, -600 - point, 0x10000 + point), at)
+        entry["maybe"] = True
+        case.anchored_reset(at + 8 + point, RESET_CAM, 80.0, anchor=1, anchor_index=entry["index"], clock=1,
+                            edges=point, offset_ps=3000, due=at)
+        case.read(state_address(1, 0), at=at + 300)
+        case.read(state_address(1, 3))
+        for index, value in ((0, 7), (3, 11), (4, 900), (13, 700)):
+            case.write(state_address(1, index), value)
+        burst = case.mark(model.pack_record(1, 300, 200, 0x20000 + point), case.ring_free + 20)
+        case.mark(model.pack_record(1, -300, -200, 0x30000 + point), case.ring_free + 20, MARK_BURST)
+        case.check(case.ring_free + 420, CHECK_HANDSHAKE_GAP, (40 << 32) | burst["index"])
+        case.read(state_address(1, 0), at=case.ring_free + 430)
+        cycle = case.ring_free + 20
+
+    # ring write against rst_ring_n: the write lands or is lost, the ring goes on
+    for point in range(ring_points):
+        value = 0x00A00000 + point
+        entry = case.write(bar_address(3, ORIGIN), value, at=cycle, flags=FLAG_MAY_SKIP | FLAG_MAYBE)
+        case.reset(entry["cycle"], RESET_RING, 200.0, clock=4, edges=point, offset_ps=5000, anchor=3,
+                   anchor_index=ring_index(case, entry))
+        case.read(bar_address(3, ORIGIN), at=entry["cycle"] + 160)
+        case.write(bar_address(3, ORIGIN), 0)
+        cycle = case.ring_free + 10
+    stops = []
+    part_b = cycle + 300
+    stops += [part_b + 700 * point for point in range(line_points)]
+    part_d = part_b + 700 * line_points + 300
+    stops += [part_d + 2200 * point for point in range(image_line_points)]
+    part_f = part_d + 2200 * image_line_points + 300
+    stops += [part_f + 500 * point for point in range(ring_line_points)]
+
+    # record against rst_line_n: always lost, and the next record is taken
+    for point in range(line_points):
+        at = stops[point]
+        entry = case.mark(model.pack_record(1, 500, 500, 0x40000 + point), at - 40)
+        entry["lost"] = True
+        case.anchored_reset(at, RESET_LINE, 200.0, anchor=1, anchor_index=entry["index"], clock=1,
+                            edges=point, offset_ps=3000, due=at - 40)
+        case.read(MARK_COUNT, at=at + 60)
+        case.read(EST_STATUS, mask=0xFFFF0001)
+        case.mark(model.pack_record(1, 500, 500, 0x50000 + point), at + 300)
+        case.read(MARK_COUNT, at=at + 500)
+
+    # image beat against rst_line_n: the next line after the reset is written and printed in its place
+    for point in range(image_line_points):
+        at = stops[line_points + point]
+        line_tag = 0x7900 + point
+        case.image(at - 120, line_tag, 0, beats=16, last=0xFFFF)
+        beats += 16
+        case.anchored_reset(at, RESET_LINE, 200.0, anchor=2, anchor_index=beats, clock=1, edges=2 * point,
+                            offset_ps=3000, due=at - 120)
+        case.write(IMG_NEXT_LINE, 0, at=at + 40)
+        case.read(IMG_STATUS)
+        case.write(bar_address(0, ORIGIN), 100000)
+        case.write(bar_address(0, BAR_CTRL), 2)
+        case.image(at + 500, line_tag, 0)
+        case.image(at + 900, line_tag, 1)
+        beats += 256
+        case.write(bar_address(0, BAR_CTRL), 3, at=at + 1300)
+        case.read(bar_address(0, ROW_LATE[0]), at=at + 2150)
+
+    # ring write against rst_line_n: cleared, or taken after the reset ends
+    for point in range(ring_line_points):
+        at = stops[line_points + image_line_points + point]
+        entry = case.write(bar_address(1, TRIM), 0x0100 + point, at=at - 3 * point - 25,
+                           flags=FLAG_MAY_SKIP | FLAG_MAYBE)
+        case.anchored_reset(at, RESET_LINE, 200.0, anchor=3, anchor_index=ring_index(case, entry), clock=4,
+                            edges=point, offset_ps=5000, due=entry["cycle"])
+        case.read(bar_address(1, TRIM), at=at + 150)
+    case.end = case.ring_free + 20
+    case.images_beats = beats
+    return case
+
+
 CASES = {
     "workload": workload,
     "ring": ring,
@@ -937,6 +1322,10 @@ CASES = {
     "clamp": clamp_case,
     "bars": bars_case,
     "buffers": buffers_case,
+    "image_reset": image_reset_case,
+    "camera_reset": camera_reset_case,
+    "resets": resets_case,
+    "sweep": sweep_case,
 }
 
 
