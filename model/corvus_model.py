@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Reference model of Corvus-RCE, written from doc/interface.rst.
-
-The estimator is bit-exact. The encoder, strobe timers, line writer and head
-ports are cycle-exact in clk_line cycles, given the cycles at which register
-writes, record posts and image beats reach the clk_line side. Those crossing
-delays are not fixed by the specification, so the engine takes them as
-inputs and the case generator runs it at both ends of each range.
-"""
 
 import argparse
 import copy
@@ -301,7 +293,9 @@ ZERO_CHECKSUM = checksum([0] * 128)
 # ENGINE
 
 class Timing:
-    """Crossing delays that the specification leaves open, in clk_line cycles."""
+    """Crossing delays that the specification leaves open, in clk_line cycles.
+
+    The engine is cycle-exact once these are fixed; the case generator runs it at both ends of each range."""
 
     def __init__(self, name, transfer_lead, transfer_lag, writer_delay, writer_interval, stall_resume):
         self.name = name
@@ -677,7 +671,9 @@ class Engine:
         self.writer_free = t + timing.writer_interval
 
     def take_beat(self, data, last, source):
-        """Returns False when the writer stalls on this beat."""
+        """Returns False when the writer stalls on this beat.
+
+        IMG_STATUS counts the beats dropped in RESYNC and past beat 127, not those a bar drops."""
         if self.resync:
             self.dropped = min(0xFFFF, self.dropped + 1)
             return True
@@ -706,8 +702,6 @@ class Engine:
                         row.complete[line % 16] = True
                         self.image_lines[(row.index, line)] = stored_nozzles(self.segment[2])
                     self.segment = None
-            else:
-                self.dropped = min(0xFFFF, self.dropped + 1)
         self.beat += 1
         if last:
             if beat != 127:

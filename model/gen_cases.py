@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the testbench's stimulus and expected results, one file per run, under tests/cases/.
-
-Each case is built as a schedule in clk_line cycles and run through the reference
-model twice, once with every open crossing delay at its short end and once at its
-long end. Where the two runs differ, the testbench accepts either result.
-"""
 
 import argparse
 import bisect
@@ -307,6 +301,8 @@ def schedule(case, timing, late):
         elif op == IMAGE:
             # the DMA sends its lines one after another
             arrival = max(entry["cycle"], dma_free)
+            if entry.get("after_reset"):
+                arrival = max(arrival, next_release(case, entry["cycle"]))
             engine.image_line(arrival, entry["tag"], entry["line"], entry["beats"], entry["last"],
                               interval=model_interval(), first=entry["first"])
             dma_free = arrival + int(model_interval() * (entry["beats"] - entry["first"])) + 2
@@ -334,6 +330,12 @@ def schedule(case, timing, late):
     return engine
 
 
+def next_release(case, cycle):
+    ends = [r.get("model_cycle", r["cycle"]) + int(ns_to_cycles(r["length_ns"])) + 2 for r in case.resets
+            if r.get("model_cycle", r["cycle"]) >= cycle]
+    return min(ends) if ends else cycle
+
+
 def after_line_resets(case, cycle):
     for start, stop in case.line_resets:
         if start <= cycle <= stop + 6:
@@ -346,6 +348,8 @@ def model_interval():
 
 
 def evaluate(case):
+    """Runs the model with every open delay short and again with every one long; where the two differ the
+    testbench accepts either result."""
     early = schedule(case, model.EARLY, False)
     late = schedule(case, model.LATE, True)
     entries = []
@@ -618,9 +622,11 @@ def ring():
     """Register map, hop count and acknowledge rules, and the node as a wire in ring reset."""
     case = Case("ring", "register map, hop and acknowledge rules, pass-through in ring reset")
 
-    # reset values
-    for address in (ID, POSITION, ENC_ILLEGAL, OVERDUE_LIMIT, MARK_COUNT, IMG_NEXT_LINE, IMG_STATUS, GATE_STATUS):
+    # reset values, and beats dropped in RESYNC
+    case.image(case.ring_free, 0x7000, 0, beats=24, last=0xFFFF)
+    for address in (ID, POSITION, ENC_ILLEGAL, OVERDUE_LIMIT, MARK_COUNT, IMG_NEXT_LINE, GATE_STATUS):
         case.read(address)
+    case.read(IMG_STATUS, mask=0x00FFFF01)
     for bar in (0, 3):
         for offset in range(0, 0x40, 4):
             case.read(bar_address(bar, offset))
@@ -691,7 +697,7 @@ def ring():
     # dropped beats and the write that clears them
     line_at = case.ring_free + 10
     case.image(line_at, 0x7001, 5, beats=16, last=15)
-    case.read(IMG_STATUS, at=line_at + 200, mask=0xFF000001)
+    case.read(IMG_STATUS, at=line_at + 200)
     case.write(IMG_STATUS, 0)
     case.read(IMG_STATUS)
     case.write(IMG_NEXT_LINE, 0x0040)
@@ -1157,7 +1163,7 @@ def resets_case():
     case.reset(img_event, RESET_IMG, 70.0)
     case.image(img_event - 10, 0x7171, 0, beats=16, last=15, after_reset=True)
     case.write(IMG_NEXT_LINE, 11, at=img_event + 120)
-    case.read(IMG_STATUS, mask=0xFF000001)
+    case.read(IMG_STATUS, mask=0x00FFFF01)
     case.read(bar_address(0, ROW_LATE[0]), at=first_fire + 512 * 12)
     case.read(bar_address(2, ROW_LATE[1]))
     state_readback(case, 1)
@@ -1172,7 +1178,7 @@ def resets_case():
     case.read(MARK_COUNT, at=event_line + 200)
     case.read(EST_STATUS, mask=0xFFFF0001)
     case.read(bar_address(0, BAR_CTRL))
-    case.read(IMG_STATUS, mask=0xFF000001)
+    case.read(IMG_STATUS, mask=0x00FFFF01)
     bring_up(case, planner, first_fire_two, 0x7301, lines_two + 1, parameters, initial)
     records(first_fire_two + 100, first_fire_two + 2000, 3)
     state_readback(case, 1, at=first_fire_two + 512 * 4)
