@@ -703,6 +703,18 @@ def ring():
     case.write(IMG_NEXT_LINE, 0x0040)
     case.read(IMG_STATUS)
     case.read(IMG_NEXT_LINE)
+
+    # every bit of the writer's line number, and a carry through it
+    for value in (0x5A5A, 0xA5A5, 0x00FF):
+        case.write(IMG_NEXT_LINE, value)
+        case.read(IMG_NEXT_LINE)
+    line_at = case.ring_free + 10
+    case.image(line_at, 0x7002, 0x00FF, beats=1, last=0)
+    case.read(IMG_NEXT_LINE, at=line_at + 60)
+    case.write(IMG_NEXT_LINE, 0xFFFF)
+    line_at = case.ring_free + 10
+    case.image(line_at, 0x7003, 0xFFFF, beats=1, last=0)
+    case.read(IMG_NEXT_LINE, at=line_at + 60)
     case.end = case.ring_free + 20
     return case
 
@@ -904,6 +916,11 @@ def bars_case():
         case.read(bar_address(bar, FIRES))
         case.read(bar_address(bar, ROW_LATE[0]))
         case.read(bar_address(bar, ROW_NEXT_LINE[1]))
+    for row in range(2):
+        case.read(bar_address(2, ROW_LATE[row]))
+        case.write(bar_address(2, ROW_LATE[row]), 0xFFFF)
+        case.read(bar_address(2, ROW_LATE[0]))
+        case.read(bar_address(2, ROW_LATE[1]))
     case.end = case.ring_free + 20
     return case
 
@@ -1046,6 +1063,14 @@ def camera_reset_case():
     case.read(EST_STATUS, mask=0xFFFF0001)
     case.read(bar_address(0, CORRECTION))
 
+    # after a reset with the credit on the camera side, a burst still waits for each update
+    case.reset(case.ring_free + 50, RESET_CAM, 80.0)
+    burst = record(1, case.ring_free + 100, 120, -80)
+    burst["credit"] = case.ring_free + 60
+    record(1, case.ring_free + 100, -60, 40, MARK_BURST)
+    case.check(case.ring_free + 600, CHECK_HANDSHAKE_GAP, (40 << 32) | burst["index"])
+    case.read(MARK_COUNT, at=case.ring_free + 620)
+
     # latency marks afterwards still reload in time
     cycle = case.ring_free + 300
     trim = 0
@@ -1152,6 +1177,8 @@ def resets_case():
     entry = case.mark(model.pack_record(1, 500, 600, planner.position[cam_event] & 0x3FFFFFF), cam_event - 20,
                       MARK_AFTER_RESET)
     entry["credit"] = cam_event + 7
+    case.mark(model.pack_record(1, -500, 300, planner.position[cam_event] & 0x3FFFFFF), cam_event - 20, MARK_BURST)
+    case.check(cam_event + 500, CHECK_HANDSHAKE_GAP, (40 << 32) | entry["index"])
     records(cam_event + 600, cam_event + 1300, 2)
 
     # rst_img_n alone in the middle of line 9: rows 0 to 3 of it are in, the rest never comes
