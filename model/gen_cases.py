@@ -733,6 +733,12 @@ def estimator_case():
         2: {4: 60000, 8: 50000, 13: 90000, 0: -2000, 3: 3000},
         3: {4: -300, 13: 500},
     }
+    # straight after the reset the camera side holds no credit of its own: a burst waits for each update
+    first = case.mark(model.pack_record(3, 50, -50, 0x100), 80)
+    first["credit"] = case.power_on
+    case.mark(model.pack_record(3, 60, -60, 0x200), 80, MARK_BURST)
+    case.check(900, CHECK_HANDSHAKE_GAP, (40 << 32) | first["index"])
+    case.ring_free = 700
     estimator_setup(case, parameters, initial)
     estimator = model.Estimator()
     apply_estimator(estimator, parameters, initial)
@@ -876,18 +882,22 @@ def bars_case():
     final = case.encoder_steps(start, 4 * (lines + 12), 128)
     planner = Planner(case, final + 2000)
     tag = 0x6201
-    case.write(IMG_NEXT_LINE, 0)
-    first_fire = 4600
+    # line numbers wrap through 0xFFFF during the run; bar 3's lateral trims need the -511..511 clamp
+    base = 0xFFF8
+    case.write(IMG_NEXT_LINE, base)
+    first_fire = 5600
     origins = {}
     for bar in range(4):
         origins[bar] = planner.position[first_fire + 128 * bar]
+    lateral = {0: (0, 0), 2: (2, -2), 3: (-512, 511)}
     for bar in (0, 2, 3):
-        configure_bar(case, bar, origins[bar], row_offsets=(0, 64), lateral=(bar, -bar))
+        configure_bar(case, bar, origins[bar], row_offsets=(0, 64), start_line=base, lateral=lateral[bar])
+    case.write(bar_address(1, START_LINE), base)
     for bar in range(4):
         case.write(bar_address(bar, BAR_CTRL), 2)
     line_start = case.ring_free + 100
     for line in range(lines + 2):
-        case.image(max(line_start, first_fire + 512 * (line - 2) + 200), tag, line)
+        case.image(max(line_start, first_fire + 512 * (line - 2) + 200), tag, (base + line) & 0xFFFF)
     case.write(bar_address(0, BAR_CTRL), 3, at=line_start + 400)
     case.write(bar_address(2, BAR_CTRL), 3)
     case.write(bar_address(3, BAR_CTRL), 3)
@@ -907,7 +917,7 @@ def bars_case():
     case.read(IMG_STATUS, at=stop_two + 512 * 3)
     restart_line = 20
     restart = first_fire + 512 * (restart_line - 3) + 420
-    case.write(bar_address(2, START_LINE), restart_line, at=restart)
+    case.write(bar_address(2, START_LINE), (base + restart_line) & 0xFFFF, at=restart)
     case.write(bar_address(2, ORIGIN), (origins[2] + 512 * restart_line) & MASK32)
     case.write(bar_address(2, BAR_CTRL), 2)
     case.write(bar_address(2, BAR_CTRL), 3)
@@ -1158,6 +1168,12 @@ def resets_case():
             at = start + index * (stop - start) // max(count, 1)
             stamp = planner.position[at] & 0x3FFFFFF
             case.mark(model.pack_record(1, 200 + 37 * index, -300 + 91 * index, stamp), at)
+
+    # a burst straight after the first reset: one credit only
+    first = case.mark(model.pack_record(3, 50, -50, 0x100), first_reset + 30)
+    first["credit"] = first_reset + 22
+    case.mark(model.pack_record(3, 60, -60, 0x200), first_reset + 30, MARK_BURST)
+    case.check(first_reset + 800, CHECK_HANDSHAKE_GAP, (40 << 32) | first["index"])
 
     # bring-up from the random start
     due = bring_up(case, planner, first_fire, 0x7101, lines_one + 1, parameters, initial,
