@@ -806,6 +806,37 @@ def selftest():
     transfers = [x for x in engine.transfer_log if x["row"] == 0]
     check("start eight after fire", transfers[0]["start"], fires[0] + 8)
 
+    # one cycle of target delay: a correction posted in cycle t moves a fire no earlier than t + 2
+    engine = Engine(EARLY)
+    engine.pins = [(5 + 128 * i, [2, 3, 1, 0][i % 4]) for i in range(40)]
+    engine.position_log = [0]
+    engine.run_to(600)
+    bar = engine.bars[1]
+    bar.origin = engine.position_log[600] + 200
+    engine.run_to(602)
+    bar.job = True
+    engine.at(700, lambda: setattr(bar, "posted_x0", 800))
+    engine.run_to(1400)
+    fires = [cycle for row, cycle in engine.fire_log if row == 2]
+    check("fire after the reload", fires[0], 702)
+    check("single-cycle fire", all(b - a > 1 for a, b in zip(fires, fires[1:])), True)
+
+    # writer: line k waits while k >= q + 16, a line that comes after its transfer began is late
+    engine = Engine(EARLY)
+    engine.write(2, 0x14, 0)
+    engine.write(2, 0x1000, 2)
+    for line in range(17):
+        engine.image_line(10 + 140 * line, 0x11, line)
+    engine.run_to(3000)
+    check("stall on line 16", engine.stall_log[:1], [(0, 16, engine.stall_log[0][2])] if engine.stall_log else [])
+    check("lines 0 to 15 complete", engine.bars[0].rows[0].complete, [True] * 16)
+    engine.bars[0].job = True
+    for row in engine.bars[0].rows:
+        row.pending_job_start = True
+    engine.run_to(3300)
+    check("slot freed, line 16 written", engine.bars[0].rows[0].complete[0], True)
+    check("job start sends line 0", [x["line"] for x in engine.transfer_log if x["row"] == 0], [0])
+
     # head beats: lateral shift by whole nozzles with zero fill
     nozzles = [(n % 3) + 1 for n in range(512)]
     shifted = head_beats(nozzles, 5)
