@@ -92,3 +92,19 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # CROSSINGS
+# Each pair of clocks below meets only at a listed crossing scheme (Gray pointers and held FIFO words, the ring
+# request and acknowledge with held address and data, the mark credit toggle, synchronized foreign resets), so the
+# whole pair is bounded to one period of the fastest clock instead of being timed as a single-clock path.
+foreach {launch capture} {
+    clk_cam clk_line
+    clk_line clk_cam
+    clk_img clk_line
+    clk_line clk_img
+    clk_ring clk_line
+    clk_line clk_ring
+} {
+    # Bounded to one period of clk_img, the fastest clock, with latency left out as the scheme needs.
+    set_max_delay 12.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    # A synchronizer or a held word has no hold relation to the launching clock.
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
