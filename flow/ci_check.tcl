@@ -112,8 +112,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Cells are not on rows yet after global placement, so only the grid itself is checked.
 foreach net {VPWR VGND} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         lappend problems "$net: $message"
     }
 }

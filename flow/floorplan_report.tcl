@@ -56,7 +56,7 @@ foreach term [$block getBTerms] {
 
 # CLOCK GATES
 proc source_of {net} {
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
         foreach term [$net getBTerms] {
             if {[$term getIoType] eq "INPUT"} {
                 return [$term getName]

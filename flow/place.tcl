@@ -6,12 +6,137 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal*}
 
+# FANOUT TREES
+# The buffering before placement strung the resets and scan_en into chains up to 55 buffers deep, and repair on a
+# net of thousands of pins takes hours. Those chains are taken out, and each such net gets a tree by location.
+set block [ord::get_db_block]
+set tree_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set max_fanout 24
+
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc buffers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+            lappend found $inst {*}[buffers_below [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_buffer $inst]} {
+            incr count [sink_count [[$inst findITerm X] getNet]]
+        } else {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Each buffer's loads move to its input net before it goes.
+proc remove_chain {buffers} {
+    foreach buffer $buffers {
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+
+# Loads are grouped bottom up: columns by x, then runs of max_fanout by y, one buffer at each group's centre.
+proc build_tree {block net master max_fanout} {
+    set level 0
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {[llength $loads] <= $max_fanout} {
+            return $level
+        }
+        set columns [expr {int(ceil(sqrt(double([llength $loads]) / $max_fanout)))}]
+        set loads [lsort -integer -index 0 $loads]
+        set per_column [expr {int(ceil(double([llength $loads]) / $columns))}]
+        set index 0
+        for {set first 0} {$first < [llength $loads]} {incr first $per_column} {
+            set column [lsort -integer -index 1 [lrange $loads $first [expr {$first + $per_column - 1}]]]
+            for {set start 0} {$start < [llength $column]} {incr start $max_fanout} {
+                set group [lrange $column $start [expr {$start + $max_fanout - 1}]]
+                set sum_x 0
+                set sum_y 0
+                foreach load $group {
+                    incr sum_x [lindex $load 0]
+                    incr sum_y [lindex $load 1]
+                }
+                set name "tree_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]_${level}_[incr index]"
+                set buffer [odb::dbInst_create $block $master $name]
+                $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+                $buffer setPlacementStatus PLACED
+                set branch [odb::dbNet_create $block $name]
+                [$buffer findITerm X] connect $branch
+                foreach load $group {
+                    set iterm [lindex $load 2]
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+                [$buffer findITerm A] connect $net
+            }
+        }
+        incr level
+    }
+}
+
+# Sources are nets driven by a port or by logic, never by a buffer, tie, clock port or clock gate.
+set sources {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [string match clk_* [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" && ![llength [$net getBTerms]]} {
+        continue
+    }
+    if {$driver ne "NULL" && ([is_buffer [$driver getInst]] || [regexp {conb|sdlclkp} [[[$driver getInst] getMaster] getName]])} {
+        continue
+    }
+    if {[sink_count $net] >= 200} {
+        lappend sources $net
+    }
+}
+foreach net $sources {
+    set chain [buffers_below $net]
+    remove_chain $chain
+    set levels [build_tree $block $net $tree_buffer $max_fanout]
+    puts "fanout tree for [$net getName]: [sink_count $net] sinks, $levels levels, [llength $chain] buffers removed"
+}
+global_connect
+
 # Port buffers come after stitching, which rewires the scan ports.
 buffer_ports
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 report_design_area
 
 # DETAILED PLACEMENT
@@ -52,4 +177,4 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 
 # PICTURE
-save_image -width 2000 $reports/place.png
+save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/place.png
