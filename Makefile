@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth libs floorplan pdn scan global-place scan-stitch place ci-flow ci-check check-floorplan clean
+.PHONY: all synth libs floorplan pdn scan global-place scan-stitch place ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -96,6 +96,27 @@ check-floorplan: scan-stitch
 	@DATABASE=$(BUILD)/2_floorplan.odb REPORT=$(REPORTS)/floorplan_check.txt $(OPENROAD) flow/floorplan_report.tcl > $(LOGS)/floorplan_report.log 2>&1 || { tail -5 $(LOGS)/floorplan_report.log; exit 1; }
 	@DATABASE=$(BUILD)/3_stitch.odb REPORT=$(REPORTS)/placed_check.txt $(OPENROAD) flow/floorplan_report.tcl > $(LOGS)/placed_report.log 2>&1 || { tail -5 $(LOGS)/placed_report.log; exit 1; }
 	python3 scripts/check_floorplan.py --floorplan $(REPORTS)/floorplan_check.txt --placed $(REPORTS)/placed_check.txt
+
+# CI
+# Each step runs even when an earlier one failed, and the last line counts them.
+SIGNOFF_OUT := build/signoff
+CI_STEPS := ci-function model-check ci-flow ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/corvus_rce.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+ci-early: scan-stitch
+	signoff run signoff/corvus_rce.toml --early $(BUILD)/3_stitch.odb --out $(SIGNOFF_OUT)/early
+
+include tests/cases/Makefile.inc
 
 clean:
 	rm -rf $(BUILD)

@@ -21,6 +21,14 @@ sdc = ["constraints/shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 # SCAN
+# The specification budgets the scan ports only in shift. In func they keep the same 40% share of their chain's
+# clock, so that every port stays constrained while scan_en holds them out of the data paths.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
