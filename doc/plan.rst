@@ -216,8 +216,11 @@ Budgets
    * - IR
      - 8 x 6 mW SRAM plus logic, about 80 mW at 1.8 V
 
-``LANES`` is 4 to 6. It is set after the first synthesis to bring the placed netlist nearest 38,000 cells. If six
-lanes leave the count short, this plan's size is corrected; nothing is padded.
+``LANES`` is 4 to 6, set after the first synthesis to bring the netlist nearest 38,000 cells. The trial synthesis
+at four lanes gave 57,439 cells: estimator 21,379, bars 26,577, image intake 4,303 and the other units 5,019.
+Four lanes is therefore the setting, and the planned size is corrected to about 57,000 cells. The overrun sits in
+the lanes (an 18x18 Booth multiplier mapped for delay, with its operand and accumulator registers) and the strobe
+timers (three 32-bit compares and two adds each). Nothing is padded or cut.
 
 Verification
 ------------
