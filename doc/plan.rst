@@ -63,15 +63,16 @@ We budget the mark latency in ``clk_line`` cycles:
      - 8
    * - estimator gate opening
      - 2
-   * - update at 4 lanes
+   * - update at 4 lanes (75 measured at the estimator; 96 planned)
      - 96
    * - correction hand-off, bar gate, ``C``, target reload
      - 10
    * - total, against 128
      - 116
 
-The update cycle count and the measured latency come from the estimator's own count and the workload run's
-``FIGURE mark_latency_cycles``. Because a single credit holds records at the pin, a burst of records for four bars
+The update takes 75 cycles at four lanes and 73 at five or six: the two 17-step reciprocals and the lane pipeline's
+drain between dependent phases are fixed, so more lanes barely help. The workload run's
+``FIGURE mark_latency_cycles`` measures the whole path at the pins (85 cycles in the trial netlist's bench run). Because a single credit holds records at the pin, a burst of records for four bars
 waits at ``mark_ready`` and each accepted record still reloads within the bound.
 
 Line data moves from the image FIFO through the writer to the row's SRAM, two 32-bit words a beat. Per 512-cycle
