@@ -25,7 +25,8 @@ testbench runs.
      - Yosys ``clockgate`` ties the gate's test pin low, so gated banks lose bits in shift.
      - serious
      - Every gate is an ``rce_clock_gate`` with ``SCE`` on ``scan_en``; no ``clockgate`` pass.
-     - scan shift simulation; floorplan and scan check in CI (test pin of every gate)
+     - floorplan and scan check in CI (test pin of every gate, seen failing on a gate tied low); scan shift
+       simulation (being written)
    * - R3
      - ``rst_img_n`` alone mid-line shifts every later line; ``rst_ring_n`` ending mid-frame reads data as an
        address.
@@ -37,7 +38,8 @@ testbench runs.
      - A foreign reset asserts asynchronously into a crossing's far side just before a capture.
      - serious
      - Foreign resets reach the far side only through a synchronizer in its clock, as a synchronous clear.
-     - ``test=resets`` sweeping the assertion over each cycle of a transfer; crossings check
+     - ``test=sweep`` (each reset in each cycle of a record, an image beat and a ring access); ``test=resets``;
+       crossings check (not yet run)
    * - R5
      - After a stop the interpolated position runs on; it cannot step back on deceleration or follow a reversal.
      - serious
@@ -83,7 +85,7 @@ testbench runs.
      - An 18x18 product in one stage takes about 13 ns at the slow corner.
      - moderate
      - Two lane stages split inside the adder tree.
-     - placed slow-corner timing of the trial netlist
+     - placed slow-corner timing of the trial netlist (``runs/trial_netlist.rst``: lanes meet with 2.5 ns to spare)
    * - S1
      - A stopped bar's rows stop reading, the writer stalls on their slots, and the other six rows starve.
      - serious
@@ -106,7 +108,8 @@ testbench runs.
        is read as a record.
      - serious
      - The foreign pointer passes one flop more than the foreign clear, and the synchronized clear blocks reads.
-     - ``test=resets`` (camera reset with an empty FIFO); the FIFO's structure in the crossings check
+     - ``test=camera_reset`` (camera reset with an empty FIFO); the three-flop pointer and the blocking clear
+       are in ``rce_async_fifo``; the skewed capture itself cannot occur in RTL simulation
    * - S5
      - An end-fed spine puts the channel's first taps 0.68 ns ahead of the east strip, 0.86 ns of spread in one bar.
      - serious
