@@ -96,3 +96,17 @@ Not done in this run
   (GPL-0307) twice.
 - No comparison of ABC scripts by placed slack; one recipe was run.
 - No clock tree, routing or shift-mode timing after placement.
+
+Project checks seen failing
+---------------------------
+
+- ``scripts/check_floorplan.py`` on a copy of the placed database with SRAM row 0 turned MX and the first clock
+  gate's ``SCE`` moved to a new tie-low cell: 25 failures and exit 1, among them ``SRAM row 0
+  (u_bar0.g_row[0].u_buffer.u_sram.u_macro) is MX, not R0`` and ``clock gate ... has its test pin on spoil_tie, not
+  scan_en``. The clean database passes 844 items.
+- ``flow/ci_check.tcl`` (``make ci-check``): the same spoiled copy failed the macro check (``FAIL macro placement:
+  3``) and the supply check; a copy of ``func.sdc`` naming a pin that does not exist gave STA-0363 and ``FAIL
+  constraints name objects that do not exist``; the missing ``global_connect`` above was a real failure of the
+  supply check.
+- ``make ci`` on a clean clone with an empty home folder: 4 steps passed (sign-off function checks, model
+  self-test, flow checks, early sign-off) in about 13 minutes.
