@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+
+# LIMITS
+# The specification's clock targets for clk_line.
+INSERTION_LIMIT_NS = 3.8
+SKEW_LIMIT_NS = 0.7
+HEAD_SPREAD_LIMIT_NS = 0.45
+GATED_SHARE_LIMIT = 0.75
+HEAD_PORT_COUNT = 80
+CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+REGIONS = ["ungated", "estimator", "bar0", "bar1", "bar2", "bar3"]
+GATE_NAMES = {
+    "estimator": "u_gate_est.u_cell",
+    "bar0": "u_gate_bar0.u_cell",
+    "bar1": "u_gate_bar1.u_cell",
+    "bar2": "u_gate_bar2.u_cell",
+    "bar3": "u_gate_bar3.u_cell",
+}
+
+# A net of the clk_line network with more loads than this has not been through the tree builder.
+TREE_FANOUT_LIMIT = 100
+
+parser = argparse.ArgumentParser(description="clk_line insertion delay, skew, head-port spread, gated share and "
+                                             "regional gate enables at every corner; writes the trunk table.")
+parser.add_argument("--database", default=os.environ.get("DATABASE"), help="database with a built clock tree")
+parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
+                    help="parasitics of one corner; corners without one are estimated from placement")
+parser.add_argument("--work", default="build/signoff_scripts/clock_tree", help="folder for the corner reports")
+parser.add_argument("--table", default="runs/trunk_table.rst", help="trunk table to write")
+arguments = parser.parse_args()
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL clock_tree: {message}")
+
+
+def passed(message):
+    print(f"PASS clock_tree: {message}")
+
+
+def finish():
+    if failures:
+        print(f"check_clock_tree: {len(failures)} failed")
+        sys.exit(1)
+    print("check_clock_tree: passed")
+    sys.exit(0)
+
+
+# INPUTS
+pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
+flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+sram_lib = os.environ.get("SRAM_LIB", "build/corvus_rce/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib")
+here = os.path.dirname(os.path.abspath(__file__))
+
+spef = {}
+for entry in arguments.spef:
+    corner, _, path = entry.partition("=")
+    if corner not in CORNERS or not path:
+        fail(f"--spef {entry} does not name a corner and a file")
+    spef[corner] = path
+
+inputs = [arguments.database or "", sram_lib, os.path.join(flow_home, "platforms/sky130hd/setRC.tcl"),
+          "constraints/func.sdc", *spef.values()]
+cell_libs = {}
+for corner in CORNERS:
+    cell_libs[corner] = f"{pdk_root}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__{corner}.lib"
+    inputs.append(cell_libs[corner])
+for path in inputs:
+    if not os.path.isfile(path):
+        fail(f"input missing: '{path}'")
+if failures:
+    finish()
+
+# ONE SESSION PER CORNER
+os.makedirs(arguments.work, exist_ok=True)
+sessions = {}
+for corner in CORNERS:
+    report = os.path.join(arguments.work, f"{corner}.txt")
+    if os.path.exists(report):
+        os.remove(report)
+    environment = dict(os.environ, DATABASE=arguments.database, CORNER=corner, CELL_LIB=cell_libs[corner],
+                       SRAM_LIB=sram_lib, FLOW_HOME=flow_home, SPEF=spef.get(corner, ""), REPORT=report)
+    log = open(os.path.join(arguments.work, f"{corner}.log"), "w")
+    command = ["openroad", "-no_init", "-exit", os.path.join(here, "clock_tree_report.tcl")]
+    sessions[corner] = (subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT), report, log)
+
+reports = {}
+for corner, (process, report, log) in sessions.items():
+    code = process.wait()
+    log.close()
+    if code != 0:
+        fail(f"{corner}: OpenROAD ended with exit code {code}, see {arguments.work}/{corner}.log")
+        continue
+    reports[corner] = report
+
+
+def parse(corner, path):
+    data = {"sinks": [], "gates": {}, "local_gates": 0, "enables": {}, "head_ports": {}, "other_loads": [],
+            "nested": [], "end": False}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        try:
+            key = fields[0]
+            if key in ("DATABASE", "CORNER", "PERIOD", "PARASITICS"):
+                data[key.lower()] = line.split(" ", 1)[1]
+            elif key == "PORT":
+                data["port_arrival"] = float(fields[2])
+            elif key == "HEADPORT":
+                data["head_ports"][fields[1]] = None if fields[2] == "none" else fields[2]
+            elif key == "GATE":
+                if fields[1] in data["gates"]:
+                    raise ValueError("second gate for one region")
+                data["gates"][fields[1]] = (fields[2], float(fields[3]))
+            elif key == "NESTEDGATE":
+                data["nested"].append((fields[2], fields[3]))
+            elif key == "LOCALGATE":
+                float(fields[3])
+                data["local_gates"] += 1
+            elif key == "SINK":
+                region, kind, head, latency, pin = fields[1], fields[2], fields[3] == "1", float(fields[4]), fields[5]
+                if region not in REGIONS or kind not in ("flop", "sram"):
+                    raise ValueError("unknown region or sink kind")
+                data["sinks"].append((region, kind, head, latency, pin))
+            elif key == "OTHERLOAD":
+                data["other_loads"].append(fields[2])
+            elif key == "TREE":
+                data["buffers"] = int(fields[2])
+                data["largest_fanout"] = int(fields[4])
+            elif key == "ENABLE":
+                region, check = fields[1], fields[2]
+                if len(fields) == 4:
+                    data["enables"][(region, check)] = {"missing": fields[3]}
+                else:
+                    values = dict(zip(fields[4::2], fields[5::2]))
+                    values["slack"] = float(fields[3])
+                    data["enables"][(region, check)] = values
+            elif key == "END":
+                data["end"] = True
+            else:
+                raise ValueError("unknown key")
+        except (IndexError, ValueError) as error:
+            fail(f"{corner}: cannot parse line {number} of {path} ({error}): {line!r}")
+    for key in ("port_arrival", "period", "buffers"):
+        if key not in data:
+            fail(f"{corner}: {path} has no {key} line")
+    if not data["end"]:
+        fail(f"{corner}: {path} ends before END")
+    return data
+
+
+figures = {}
+for corner in CORNERS:
+    if corner not in reports:
+        continue
+    data = parse(corner, reports[corner])
+    if "buffers" not in data or "period" not in data or not data["sinks"]:
+        fail(f"{corner}: no clk_line sinks in the report")
+        continue
+    prefix = f"{corner}:"
+
+    # TREE
+    if data["buffers"] == 0 or data["largest_fanout"] > TREE_FANOUT_LIMIT:
+        fail(f"{prefix} no built clock tree ({data['buffers']} buffers, a clock net with {data['largest_fanout']} loads)")
+    for pin in data["other_loads"]:
+        fail(f"{prefix} clk_line reaches {pin}, which is not a clock pin")
+    for gate, region in data["nested"]:
+        fail(f"{prefix} regional gate {gate} sits below the {region} gate")
+    for region, gate in GATE_NAMES.items():
+        if region not in data["gates"]:
+            fail(f"{prefix} regional gate {gate} is not on the clk_line network")
+
+    # INSERTION DELAY AND SKEW
+    sinks = data["sinks"]
+    latest = max(sinks, key=lambda sink: sink[3])
+    earliest = min(sinks, key=lambda sink: sink[3])
+    insertion = latest[3]
+    skew = latest[3] - earliest[3]
+    message = f"{prefix} insertion delay {insertion:.3f} ns (limit {INSERTION_LIMIT_NS}) at {latest[4]}, {len(sinks)} sinks"
+    (passed if insertion <= INSERTION_LIMIT_NS else fail)(message)
+    message = (f"{prefix} skew {skew:.3f} ns (limit {SKEW_LIMIT_NS}) between {earliest[4]} at {earliest[3]:.3f} and "
+               f"{latest[4]} at {latest[3]:.3f}")
+    (passed if skew <= SKEW_LIMIT_NS else fail)(message)
+
+    # HEAD-PORT FLOPS
+    for port, pin in sorted(data["head_ports"].items()):
+        if pin is None:
+            fail(f"{prefix} {port} is not driven by a flop through buffers")
+    head_sinks = [sink for sink in sinks if sink[2]]
+    expected = {pin for pin in data["head_ports"].values() if pin}
+    if len(data["head_ports"]) != HEAD_PORT_COUNT or len(head_sinks) != HEAD_PORT_COUNT or len(expected) != HEAD_PORT_COUNT:
+        fail(f"{prefix} {len(data['head_ports'])} head ports, {len(expected)} head-port flops, {len(head_sinks)} of "
+             f"them on clk_line, against {HEAD_PORT_COUNT}")
+    head_spread = None
+    if head_sinks:
+        head_latest = max(head_sinks, key=lambda sink: sink[3])
+        head_earliest = min(head_sinks, key=lambda sink: sink[3])
+        head_spread = head_latest[3] - head_earliest[3]
+        message = (f"{prefix} head-port flop spread {head_spread:.3f} ns (limit {HEAD_SPREAD_LIMIT_NS}) between "
+                   f"{head_earliest[4]} at {head_earliest[3]:.3f} and {head_latest[4]} at {head_latest[3]:.3f}")
+        (passed if head_spread <= HEAD_SPREAD_LIMIT_NS else fail)(message)
+
+    # GATED SHARE
+    flops = [sink for sink in sinks if sink[1] == "flop"]
+    gated = [sink for sink in flops if sink[0] != "ungated"]
+    share = len(gated) / len(flops) if flops else 0.0
+    message = f"{prefix} gated share {100 * share:.1f}% (limit {100 * GATED_SHARE_LIMIT:.0f}%), {len(gated)} of {len(flops)} clk_line flops"
+    (passed if share >= GATED_SHARE_LIMIT else fail)(message)
+
+    # GATE ENABLES
+    period = float(data["period"])
+    for region, gate in GATE_NAMES.items():
+        for check, edge in (("setup", period), ("hold", 0.0)):
+            values = data["enables"].get((region, check))
+            if values is None or "missing" in values:
+                reason = values["missing"] if values else "no line in the report"
+                fail(f"{prefix} {gate}/GATE {check}: no timed path ({reason})")
+                continue
+            problems = []
+            if values.get("start_clock") != "clk_line" or values.get("capture_clock") != "clk_line":
+                problems.append(f"clocks {values.get('start_clock')} to {values.get('capture_clock')}")
+            if abs(float(values.get("capture_edge", "nan")) - edge) > 0.001:
+                problems.append(f"capture edge at {values.get('capture_edge')} ns")
+            if values.get("clock_pin") != f"{gate}/CLK":
+                problems.append(f"checked at {values.get('clock_pin')}")
+            if values.get("exception") != "no":
+                problems.append("under an exception")
+            if values["slack"] < 0:
+                problems.append("negative slack")
+            message = f"{prefix} {gate}/GATE {check} slack {values['slack']:.3f} ns at {gate}/CLK"
+            if problems:
+                fail(f"{message}: {', '.join(problems)}")
+            else:
+                passed(message)
+
+    # FIGURES FOR THE TABLE
+    rows = []
+    for region in REGIONS:
+        leaves = [sink[3] for sink in sinks if sink[0] == region]
+        gate_latency = data["gates"].get(region, (None, None))[1]
+        rows.append((region, gate_latency, len(leaves), min(leaves, default=None), max(leaves, default=None)))
+    head_values = [sink[3] for sink in head_sinks]
+    rows.append(("head-port flops", None, len(head_values), min(head_values, default=None), max(head_values, default=None)))
+    all_values = [sink[3] for sink in sinks]
+    rows.append(("all clk_line sinks", None, len(all_values), min(all_values), max(all_values)))
+    figures[corner] = (data, rows)
+
+
+# TRUNK TABLE
+def number(value):
+    return "" if value is None else f"{value:.3f}"
+
+
+command = "python3 scripts/check_clock_tree.py " + " ".join(shlex.quote(argument) for argument in sys.argv[1:])
+lines = [
+    ".. Generated file, do not edit. Written by:",
+    f"..   {command}",
+    "",
+    "Trunk table",
+    "===========",
+    "",
+    f"This table is generated by ``{command}`` from ``{arguments.database}``.",
+    "Latencies of ``clk_line`` count from the pin to each clock pin, late arrivals with the functional constraints' "
+    "derates, one OpenROAD session per corner with the corner's cell Liberty and the SRAM's typical view.",
+    "",
+]
+for corner in CORNERS:
+    if corner not in figures:
+        lines += [f"{corner}: not measured, the session failed.", ""]
+        continue
+    data, rows = figures[corner]
+    lines += [
+        f".. list-table:: {corner}, parasitics {data['parasitics']}",
+        "   :header-rows: 1",
+        "",
+        "   * - region",
+        "     - gate clock pin (ns)",
+        "     - leaves",
+        "     - min (ns)",
+        "     - max (ns)",
+        "     - spread (ns)",
+    ]
+    for region, gate_latency, count, low, high in rows:
+        spread = None if low is None else high - low
+        cells = [region, number(gate_latency), str(count), number(low), number(high), number(spread)]
+        lines.append(f"   * - {cells[0]}")
+        lines += [f"     - {cell}".rstrip() for cell in cells[1:]]
+    lines.append("")
+if arguments.table:
+    os.makedirs(os.path.dirname(arguments.table) or ".", exist_ok=True)
+    with open(arguments.table, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"check_clock_tree: trunk table written to {arguments.table}")
+
+finish()
