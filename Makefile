@@ -117,6 +117,7 @@ ci-early: scan-stitch
 	signoff run signoff/corvus_rce.toml --early $(BUILD)/3_stitch.odb --out $(SIGNOFF_OUT)/early
 
 include tests/cases/Makefile.inc
+include scripts/Makefile.inc
 
 clean:
 	rm -rf $(BUILD)
