@@ -30,6 +30,7 @@ parser = argparse.ArgumentParser(description="clk_line insertion delay, skew, he
 parser.add_argument("--database", default=os.environ.get("DATABASE"), help="database with a built clock tree")
 parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
                     help="parasitics of one corner; corners without one are estimated from placement")
+parser.add_argument("--sdc", default="constraints/func.sdc", help="functional constraints")
 parser.add_argument("--work", default="build/signoff_scripts/clock_tree", help="folder for the corner reports")
 parser.add_argument("--table", default="runs/trunk_table.rst", help="trunk table to write")
 arguments = parser.parse_args()
@@ -68,7 +69,7 @@ for entry in arguments.spef:
     spef[corner] = path
 
 inputs = [arguments.database or "", sram_lib, os.path.join(flow_home, "platforms/sky130hd/setRC.tcl"),
-          "constraints/func.sdc", *spef.values()]
+          arguments.sdc, *spef.values()]
 cell_libs = {}
 for corner in CORNERS:
     cell_libs[corner] = f"{pdk_root}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__{corner}.lib"
@@ -87,7 +88,8 @@ for corner in CORNERS:
     if os.path.exists(report):
         os.remove(report)
     environment = dict(os.environ, DATABASE=arguments.database, CORNER=corner, CELL_LIB=cell_libs[corner],
-                       SRAM_LIB=sram_lib, FLOW_HOME=flow_home, SPEF=spef.get(corner, ""), REPORT=report)
+                       SRAM_LIB=sram_lib, FLOW_HOME=flow_home, SPEF=spef.get(corner, ""), SDC=arguments.sdc,
+                       REPORT=report)
     log = open(os.path.join(arguments.work, f"{corner}.log"), "w")
     command = ["openroad", "-no_init", "-exit", os.path.join(here, "clock_tree_report.tcl")]
     sessions[corner] = (subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT), report, log)
@@ -104,7 +106,7 @@ for corner, (process, report, log) in sessions.items():
 
 def parse(corner, path):
     data = {"sinks": [], "gates": {}, "local_gates": 0, "enables": {}, "head_ports": {}, "other_loads": [],
-            "nested": [], "end": False}
+            "end": False}
     with open(path) as handle:
         lines = handle.read().splitlines()
     for number, line in enumerate(lines, 1):
@@ -118,18 +120,14 @@ def parse(corner, path):
             elif key == "HEADPORT":
                 data["head_ports"][fields[1]] = None if fields[2] == "none" else fields[2]
             elif key == "GATE":
-                if fields[1] in data["gates"]:
-                    raise ValueError("second gate for one region")
-                data["gates"][fields[1]] = (fields[2], float(fields[3]))
-            elif key == "NESTEDGATE":
-                data["nested"].append((fields[2], fields[3]))
+                data["gates"].setdefault(fields[1], []).append((fields[2], float(fields[3])))
             elif key == "LOCALGATE":
                 float(fields[3])
                 data["local_gates"] += 1
             elif key == "SINK":
                 region, kind, head, latency, pin = fields[1], fields[2], fields[3] == "1", float(fields[4]), fields[5]
-                if region not in REGIONS or kind not in ("flop", "sram"):
-                    raise ValueError("unknown region or sink kind")
+                if kind not in ("flop", "sram"):
+                    raise ValueError("unknown sink kind")
                 data["sinks"].append((region, kind, head, latency, pin))
             elif key == "OTHERLOAD":
                 data["other_loads"].append(fields[2])
@@ -173,11 +171,12 @@ for corner in CORNERS:
         fail(f"{prefix} no built clock tree ({data['buffers']} buffers, a clock net with {data['largest_fanout']} loads)")
     for pin in data["other_loads"]:
         fail(f"{prefix} clk_line reaches {pin}, which is not a clock pin")
-    for gate, region in data["nested"]:
-        fail(f"{prefix} regional gate {gate} sits below the {region} gate")
+    for region, gates in data["gates"].items():
+        if region not in GATE_NAMES or len(gates) != 1 or gates[0][0] != GATE_NAMES[region]:
+            fail(f"{prefix} {', '.join(gate for gate, _ in gates)} directly on clk_line, not the {region} gate")
     for region, gate in GATE_NAMES.items():
         if region not in data["gates"]:
-            fail(f"{prefix} regional gate {gate} is not on the clk_line network")
+            fail(f"{prefix} regional gate {gate} is not directly on clk_line")
 
     # INSERTION DELAY AND SKEW
     sinks = data["sinks"]
@@ -246,7 +245,7 @@ for corner in CORNERS:
     rows = []
     for region in REGIONS:
         leaves = [sink[3] for sink in sinks if sink[0] == region]
-        gate_latency = data["gates"].get(region, (None, None))[1]
+        gate_latency = data["gates"][region][0][1] if region in data["gates"] else None
         rows.append((region, gate_latency, len(leaves), min(leaves, default=None), max(leaves, default=None)))
     head_values = [sink[3] for sink in head_sinks]
     rows.append(("head-port flops", None, len(head_values), min(head_values, default=None), max(head_values, default=None)))

@@ -3,7 +3,7 @@ set_thread_count 1
 read_liberty $::env(CELL_LIB)
 read_liberty $::env(SRAM_LIB)
 read_db $::env(DATABASE)
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -86,11 +86,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# CLOCK NETWORK
-# The walk starts at the clk_line port and passes buffers, inverters and clock gates. A sink's region is the
-# regional gate above it, or ungated when there is none; local gates inside a region keep the region.
-set regional_names {u_gate_est.u_cell estimator u_gate_bar0.u_cell bar0 u_gate_bar1.u_cell bar1 u_gate_bar2.u_cell bar2 u_gate_bar3.u_cell bar3}
-
+# PIN ARRIVAL
 # Latencies count from the clk_line pin: the arrival at the port, which is the delay of the SDC's driving cell, is
 # read from the launch side of the worst clk_line path and taken off.
 with_output_to_variable text {
@@ -103,7 +99,12 @@ if {![regexp -line {^\s*[-0-9.]+\s+([-0-9.]+) \^ clk_line \(in\)} $text -> port_
 }
 puts $report "PORT clk_line [format %.4f $port_arrival]"
 
+# CLOCK NETWORK
+# The walk starts at the clk_line port and passes buffers, inverters and clock gates. A gate with no gate above it
+# is a regional gate, and the region of a sink is that of the regional gate above it, or ungated when there is none.
+
 set pending [list [list [[$block findBTerm clk_line] getNet] ungated 0]]
+set regional_gates {}
 set buffer_count 0
 set largest_fanout 0
 while {[llength $pending]} {
@@ -125,12 +126,13 @@ while {[llength $pending]} {
             lappend pending [list [output_net $inst] $region [expr {$inverted ^ [is_inverter $inst]}]]
         } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
             set latency [expr {[arrival $pin_name $inverted] - $port_arrival}]
-            if {[dict exists $regional_names [$inst getName]]} {
-                set gate_region [dict get $regional_names [$inst getName]]
-                if {$region ne "ungated"} {
-                    puts $report "NESTEDGATE $gate_region [$inst getName] $region"
+            if {$region eq "ungated"} {
+                set gate_region [$inst getName]
+                if {[regexp {^u_gate_(est|bar[0-9]+)\.} [$inst getName] -> unit]} {
+                    set gate_region [string map {est estimator} $unit]
                 }
                 puts $report "GATE $gate_region [$inst getName] [format %.4f $latency]"
+                dict set regional_gates [$inst getName] $gate_region
                 lappend pending [list [[$inst findITerm GCLK] getNet] $gate_region $inverted]
             } else {
                 puts $report "LOCALGATE $region [$inst getName] [format %.4f $latency]"
@@ -154,13 +156,9 @@ puts $report "TREE buffers $buffer_count largest_fanout $largest_fanout"
 # GATE ENABLES
 # Setup and hold of each regional gate's GATE pin against its own CLK pin, with the path report kept for reading.
 set paths [open $::env(REPORT).paths w]
-foreach {name region} $regional_names {
-    set pin [get_pins -quiet $name/GATE]
+foreach {name region} $regional_gates {
+    set pin [get_pins $name/GATE]
     foreach {check delay_type} {setup max hold min} {
-        if {![llength $pin]} {
-            puts $report "ENABLE $region $check no_gate"
-            continue
-        }
         set path [lindex [find_timing_paths -path_delay $delay_type -to $pin] 0]
         if {$path eq ""} {
             puts $report "ENABLE $region $check no_path"
