@@ -101,7 +101,10 @@ with open(os.path.join(arguments.work, "simulation.log"), "w") as handle:
 
 results = {}
 shifted = None
+enables = None
 for line in result.stdout.splitlines():
+    if line.startswith("ENABLES "):
+        enables = line.split(" ", 1)[1]
     match = re.match(r"CHAIN (\d+) length (\d+) compared (\d+) errors (\d+) first_error (-?\d+)", line)
     if match:
         results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
@@ -123,6 +126,7 @@ for chain, (length, clock) in sorted(lengths.items()):
     else:
         print(f"PASS scan_shift: chain {chain} ({clock}): scan_out[{chain}] gives scan_in[{chain}] after {length} "
               f"cycles, {compared} bits")
+print(f"scan_shift_sim: regional gate enables when the shift started: {enables}")
 print(f"scan_shift_sim: {shifted[0]} shift cycles after {shifted[1]} functional clk_line cycles, netlist of "
       f"{arguments.database}, compile {compile_seconds:.0f} s, simulation {time.time() - start:.0f} s")
 finish()

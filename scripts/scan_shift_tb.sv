@@ -163,6 +163,11 @@ module scan_shift_tb;
     repeat (FUNCTIONAL_CYCLES + 2) @(posedge line_clock);
     functional = 1'b0;
     #100ns;
+
+    // The regional gates' enables as the functional run left them, to show that closed banks are shifted too.
+    $display("ENABLES estimator %b bar0 %b bar1 %b bar2 %b bar3 %b", dut.\u_gate_est.u_cell .GATE,
+             dut.\u_gate_bar0.u_cell .GATE, dut.\u_gate_bar1.u_cell .GATE, dut.\u_gate_bar2.u_cell .GATE,
+             dut.\u_gate_bar3.u_cell .GATE);
     shift = 1'b1;
     scan_mode = 1'b1;
     scan_en = 1'b1;
