@@ -1,5 +1,6 @@
 set_thread_count 1
 
+# DESIGN AND PARASITICS
 read_liberty $::env(CELL_LIB)
 read_liberty $::env(SRAM_LIB)
 read_db $::env(DATABASE)
@@ -15,6 +16,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set parasitics "estimated from placement"
 }
 
+# REPORT
 set block [ord::get_db_block]
 set report [open $::env(REPORT) w]
 puts $report "DATABASE $::env(DATABASE)"
@@ -166,7 +168,8 @@ foreach {name region} $regional_gates {
         }
         # The path object is read before report_checks, which frees it.
         set slack [get_property $path slack]
-        set start_clock [get_full_name [get_property $path startpoint_clock]]
+        set start_clock [get_property $path startpoint_clock]
+        set start_clock [expr {$start_clock eq "" ? "none" : [get_full_name $start_clock]}]
         set end_pin [get_full_name [get_property $path endpoint_clock_pin]]
         with_output_to_variable text [list report_checks -to $pin -path_delay $delay_type -format full_clock_expanded -digits 3]
         puts $paths $text
