@@ -106,7 +106,7 @@ for corner, (process, report, log) in sessions.items():
 
 def parse(corner, path):
     data = {"sinks": [], "gates": {}, "local_gates": 0, "enables": {}, "head_ports": {}, "other_loads": [],
-            "end": False}
+            "unannotated": [], "end": False}
     with open(path) as handle:
         lines = handle.read().splitlines()
     for number, line in enumerate(lines, 1):
@@ -129,6 +129,10 @@ def parse(corner, path):
                 if kind not in ("flop", "sram"):
                     raise ValueError("unknown sink kind")
                 data["sinks"].append((region, kind, head, latency, pin))
+            elif key == "UNANNOTATED":
+                data["unannotated"].append(fields[1])
+            elif key == "ANNOTATION":
+                data["annotation"] = (int(fields[2]), int(fields[4]))
             elif key == "OTHERLOAD":
                 data["other_loads"].append(fields[2])
             elif key == "TREE":
@@ -165,6 +169,17 @@ for corner in CORNERS:
         fail(f"{corner}: no clk_line sinks in the report")
         continue
     prefix = f"{corner}:"
+
+    # PARASITICS
+    if corner in spef:
+        if "annotation" not in data:
+            fail(f"{prefix} no annotation line for {spef[corner]}")
+        elif data["annotation"][1]:
+            fail(f"{prefix} {data['annotation'][1]} clk_line network drivers have no parasitics in {spef[corner]}, "
+                 f"first {data['unannotated'][0]}")
+        else:
+            passed(f"{prefix} every clk_line network net annotated from {spef[corner]} "
+                   f"({data['annotation'][0]} unannotated drivers elsewhere)")
 
     # TREE
     if data["buffers"] == 0 or data["largest_fanout"] > TREE_FANOUT_LIMIT:

@@ -107,6 +107,7 @@ puts $report "PORT clk_line [format %.4f $port_arrival]"
 
 set pending [list [list [[$block findBTerm clk_line] getNet] ungated 0]]
 set regional_gates {}
+set clock_drivers [list clk_line]
 set buffer_count 0
 set largest_fanout 0
 while {[llength $pending]} {
@@ -126,6 +127,7 @@ while {[llength $pending]} {
         if {[is_buffer $inst] || [is_inverter $inst]} {
             incr buffer_count
             lappend pending [list [output_net $inst] $region [expr {$inverted ^ [is_inverter $inst]}]]
+            lappend clock_drivers "[$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]"
         } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
             set latency [expr {[arrival $pin_name $inverted] - $port_arrival}]
             if {$region eq "ungated"} {
@@ -136,9 +138,11 @@ while {[llength $pending]} {
                 puts $report "GATE $gate_region [$inst getName] [format %.4f $latency]"
                 dict set regional_gates [$inst getName] $gate_region
                 lappend pending [list [[$inst findITerm GCLK] getNet] $gate_region $inverted]
+                lappend clock_drivers "[$inst getName]/GCLK"
             } else {
                 puts $report "LOCALGATE $region [$inst getName] [format %.4f $latency]"
                 lappend pending [list [[$inst findITerm GCLK] getNet] $region $inverted]
+                lappend clock_drivers "[$inst getName]/GCLK"
             }
         } elseif {[string match *sky130_sram* [master_name $inst]]} {
             set latency [expr {[arrival $pin_name $inverted] - $port_arrival}]
@@ -154,6 +158,27 @@ while {[llength $pending]} {
     set largest_fanout [expr {max($largest_fanout, $loads)}]
 }
 puts $report "TREE buffers $buffer_count largest_fanout $largest_fanout"
+
+# ANNOTATION
+# A SPEF must cover every net of the clk_line network; a driver that it leaves out would time as an ideal wire.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    with_output_to_variable text {
+        report_parasitic_annotation -report_unannotated
+    }
+    set unannotated {}
+    foreach line [split $text "\n"] {
+        dict set unannotated [string trim $line] 1
+    }
+    set missing 0
+    foreach driver $clock_drivers {
+        if {[dict exists $unannotated [string map {\\ ""} $driver]]} {
+            incr missing
+            puts $report "UNANNOTATED $driver"
+        }
+    }
+    regexp {Found ([0-9]+) unannotated drivers} $text -> all_missing
+    puts $report "ANNOTATION unannotated_drivers $all_missing clock_network $missing"
+}
 
 # GATE ENABLES
 # Setup and hold of each regional gate's GATE pin against its own CLK pin, with the path report kept for reading.
