@@ -11,10 +11,12 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 
 export BUILD FLOW_HOME
 export CELL_LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export CELL_LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export SRAM_LIB := $(BUILD)/lib/$(SRAM)_TT_1p8V_25C.lib
+export SRAM_LIB_FAST := $(BUILD)/lib/$(SRAM)_TT_1p8V_25C_fast.lib
 export TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-export SRAM_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+export SRAM_LEF := $(BUILD)/lib/$(SRAM).lef
 export CLOCK_PERIOD_NS := 13.02
 export QT_QPA_PLATFORM := offscreen
 export DESIGN_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
@@ -42,16 +44,23 @@ define stage
 	fi
 endef
 
-.PHONY: all synth libs floorplan pdn scan global-place scan-stitch place ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
 # The SRAM's Liberty limits its address and mask pins to 0.04 ns, which stops repair at the slow corner; the
-# run-time copy drops that limit and the SDC's maximum transition holds those pins instead.
+# run-time copy drops that limit and the SDC's maximum transition holds those pins instead. A second copy under
+# another library name serves the fast corner, since one library cannot be read into two corners. The SRAM's LEF
+# states no antenna gate area, so nets into it could break the antenna rule unseen; the run-time copy gives each
+# input pin 0.06 um2 and the router's antenna repair protects them.
 libs:
 	@mkdir -p $(BUILD)/lib
 	@sed '/max_transition *: *0\.04 *;/d' $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib > $(SRAM_LIB).new
 	@cmp -s $(SRAM_LIB).new $(SRAM_LIB) && rm $(SRAM_LIB).new || mv $(SRAM_LIB).new $(SRAM_LIB)
+	@sed 's/^library *(\([A-Za-z0-9_]*\))/library (\1_fast)/' $(SRAM_LIB) > $(SRAM_LIB_FAST).new
+	@cmp -s $(SRAM_LIB_FAST).new $(SRAM_LIB_FAST) && rm $(SRAM_LIB_FAST).new || mv $(SRAM_LIB_FAST).new $(SRAM_LIB_FAST)
+	@sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $(KIT)/sky130_sram_macros/lef/$(SRAM).lef > $(SRAM_LEF).new
+	@cmp -s $(SRAM_LEF).new $(SRAM_LEF) && rm $(SRAM_LEF).new || mv $(SRAM_LEF).new $(SRAM_LEF)
 
 synth: libs
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
@@ -74,6 +83,32 @@ scan-stitch: global-place
 
 place: scan-stitch
 	$(call stage,place,flow/place.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_stitch.odb,$(BUILD)/3_place.odb,$(OPENROAD) flow/place.tcl)
+
+trunk: place
+	$(call stage,trunk,flow/trunk.tcl flow/clock_taps.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_place.odb,$(BUILD)/4_trunk.odb,$(OPENROAD) flow/trunk.tcl)
+
+cts: trunk
+	$(call stage,cts,flow/cts.tcl flow/clock_taps.tcl flow/corners.tcl $(CONSTRAINTS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(BUILD)/4_trunk.odb,$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
+
+global-route: cts
+	$(call stage,global-route,flow/global_route.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/4_cts.odb,$(BUILD)/5_global.odb,$(OPENROAD) flow/global_route.tcl)
+
+route: global-route
+	$(call stage,route,flow/detail_route.tcl flow/corners.tcl $(BUILD)/5_global.odb,$(BUILD)/5_route.odb,$(OPENROAD) flow/detail_route.tcl)
+
+final: route
+	$(call stage,final,flow/final.tcl flow/corners.tcl flow/clock_taps.tcl $(CONSTRAINTS) $(BUILD)/5_route.odb,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
+
+# KLayout finds the LEFs named in the .lyt relative to the DEF's folder, so they are copied beside it; streamed
+# otherwise, the GDS loses its vias with only a warning. Cells and SRAM come from the kit's GDS.
+LAYOUT_LEFS := $(BUILD)/lib/$(notdir $(TECH_LEF)) $(BUILD)/lib/$(notdir $(CELL_LEF)) $(SRAM_LEF)
+STREAM_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
+
+gds: final
+	@cp $(TECH_LEF) $(CELL_LEF) $(BUILD)/lib/
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--output $(BUILD)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD)
+	$(call stage,gds,$(BUILD)/6_final.def $(BUILD)/klayout.lyt $(LAYOUT_LEFS) $(STREAM_GDS),$(BUILD)/6_final.gds,klayout -zz -rd design_name=corvus_rce -rd in_def=$(BUILD)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # CHECKS
 # CI stops after global placement and stitching. A failing check there, or an STA warning in the logs of the stages

@@ -92,7 +92,8 @@ proc build_tree {block net master max_fanout} {
                 set buffer [odb::dbInst_create $block $master $name]
                 $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
                 $buffer setPlacementStatus PLACED
-                set branch [odb::dbNet_create $block $name]
+                # The written netlist needs a net name apart from the buffer's.
+                set branch [odb::dbNet_create $block ${name}_out]
                 [$buffer findITerm X] connect $branch
                 foreach load $group {
                     set iterm [lindex $load 2]
@@ -131,6 +132,68 @@ foreach net $sources {
 }
 global_connect
 
+# CLOCK PLAN PLACEMENT
+# Region constraints in timing-driven global placement diverged (GPL-0307), so the cells that the clock trunk plan
+# fixes are moved here, after global placement, and legalized with the rest.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_centre {term} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Head-port flops go to the east strip beside their pins.
+set strip_x [expr {[$core xMax] - round(12 * $dbu)}]
+set head_flops {}
+foreach term [$block getBTerms] {
+    if {![string match head* [$term getName]]} {
+        continue
+    }
+    lassign [pin_centre $term] x y
+    set driver [[$term getNet] getFirstOutput]
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        [$driver getInst] setLocation [expr {$strip_x - [[[$driver getInst] getMaster] getWidth]}] $y
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![regexp {__s?df} [[[$driver getInst] getMaster] getName]]} {
+        error "port [$term getName] is not driven by a flop"
+    }
+    [$driver getInst] setLocation [expr {$strip_x - [[[$driver getInst] getMaster] getWidth]}] $y
+    lappend head_flops [$driver getInst]
+}
+puts "head-port flops moved to the east strip: [llength $head_flops]"
+
+# Regional gates form a bank beside the clk_line pin, the clock control that drives their enables next to it.
+lassign [pin_centre [$block findBTerm clk_line]] pin_x pin_y
+set bank_x [expr {[$core xMin] + round(30 * $dbu)}]
+set bank_y [expr {max($pin_y, [$core yMin] + round(20 * $dbu))}]
+set regional_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_gate_(est|bar[0-9])\.} [$inst getName]] && [string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend regional_gates $inst
+    }
+}
+if {[llength $regional_gates] != 5} {
+    error "expected 5 regional gates, found [llength $regional_gates]"
+}
+set step [expr {round(10 * $dbu)}]
+set index 0
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $regional_gates] {
+    $gate setLocation $bank_x [expr {$bank_y + $index * $step}]
+    incr index
+}
+set control_x [expr {$bank_x + round(60 * $dbu)}]
+set control_y [expr {$bank_y + round(20 * $dbu)}]
+set control 0
+foreach inst [$block getInsts] {
+    if {[string match u_clock_control.* [$inst getName]]} {
+        $inst setLocation $control_x $control_y
+        incr control
+    }
+}
+puts "clock control cells moved beside the gate bank: $control"
+
 # Port buffers come after stitching, which rewires the scan ports.
 buffer_ports
 
@@ -146,6 +209,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+foreach gate $regional_gates {
+    $gate setPlacementStatus FIRM
+}
 
 write_db $build/3_place.odb
 
