@@ -60,12 +60,13 @@ testbench runs.
      - Trunk repeated every 500 um: bar 3's farthest flop at 3.97 to 4.35 ns, over 3.8 ns.
      - serious
      - ``clkbuf_16`` about every 1 mm, a buffer within 50 um of each gate, spines in the channels: 3.25 ns estimate.
-     - trunk table from the tree and routed databases at every corner (not yet built)
+     - trunk table (``make signoff-scripts``, ``runs/trunk_table.rst``) from the tree and routed databases at
+       every corner
    * - R9
      - Head-port registers in four regions balanced only to 0.7 ns fall outside sign-off's port-register window.
      - moderate
      - Head-port registers held to a 0.45 ns spread with matched taps in the east strip.
-     - trunk table; sign-off clocks check (not yet built)
+     - head-port spread in ``make signoff-scripts`` and the trunk table; sign-off clocks check
    * - R10
      - With 75 um channels the stack leaves 14 um at the north edge and no rows for band 3's tie cells.
      - moderate
@@ -114,7 +115,7 @@ testbench runs.
      - An end-fed spine puts the channel's first taps 0.68 ns ahead of the east strip, 0.86 ns of spread in one bar.
      - serious
      - Sized delay buffers at the spine's near taps, matched to its east end.
-     - trunk table (not yet built)
+     - per-region leaf spread in the trunk table (``make signoff-scripts``)
    * - S6
      - A camera reset during an update returns the credit early, so two credits circulate and latency exceeds 128.
      - serious
