@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: signoff all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -150,6 +150,15 @@ ci-function:
 
 ci-early: scan-stitch
 	signoff run signoff/corvus_rce.toml --early $(BUILD)/3_stitch.odb --out $(SIGNOFF_OUT)/early
+
+# SIGN-OFF
+# The whole run: every stage to GDS, sign-off in both modes at every corner, then the project's own scripts, which
+# read sign-off's extracted parasitics. Both verdicts are printed; either failure fails the target.
+signoff: gds
+	@status=0; \
+	signoff run signoff/corvus_rce.toml --out $(SIGNOFF_OUT)/corvus_rce || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
 
 include tests/cases/Makefile.inc
 include scripts/Makefile.inc
