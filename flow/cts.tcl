@@ -49,7 +49,6 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-write_db $build/4_tree.odb
 
 # TAP DELAYS
 # The tree builder balances each tap on its own, so each group (a flop tap, or a local clock gate on a gate tap) gets

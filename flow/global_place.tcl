@@ -13,10 +13,11 @@ set_max_fanout 32 [current_design]
 repair_design -pre_placement
 
 # GLOBAL PLACEMENT
-# The free core is about 15% full; a target density of 0.55 keeps each unit together near its pins and SRAMs.
+# The free core is about 15% full; a target density of 0.40 keeps each unit together near its pins and SRAMs.
+# At 0.55 global routing on met1 to met4 overflowed by 172,000 (92,000 on met2) across the west logic.
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 2 -right 2
-global_placement -timing_driven -density 0.55
+global_placement -timing_driven -density 0.40
 global_connect
 
 estimate_parasitics -placement

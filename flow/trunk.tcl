@@ -143,7 +143,8 @@ if {[llength $gates] != 5} {
 }
 puts "regional gates: [llength $gates], ungated clk_line sinks: [llength $ungated]"
 
-# REPEATER_DISTANCE
+# A 1 mm stage of clkbuf_16 took 0.57 ns at the slow corner. With stages 1.5 mm apart, and the bar logic on a trunk
+# of its own, bar 3's spine taps came from 3.40 to 2.88 ns.
 set repeat_distance [expr {round(1500 * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tap_pitch [expr {round(300 * $dbu)}]

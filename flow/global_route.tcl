@@ -1,0 +1,61 @@
+source flow/corners.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_flow_constraints
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal*}
+
+# GLOBAL ROUTE
+# Signals stay on met1 to met4; met5 holds only the supply straps. The adjustments are set here, where only the
+# router reads them.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+
+# TIMING
+# Repair with global-route parasitics; legalization and routing then redo only what the repair changed.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/antenna_global.txt
+global_connect
+
+write_db $build/5_global.odb
+
+# REPORTS
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -global_routing
+set timing $reports/global_route_timing.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $timing
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $timing
+foreach corner {slow fast} {
+    puts "worst slack at the $corner corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+}
+report_tns -digits 3
+report_worst_slack -max -digits 3 >> $timing
+report_worst_slack -min -digits 3 >> $timing
+report_tns -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
+report_design_area
