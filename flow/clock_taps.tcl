@@ -1,6 +1,3 @@
-# Procedures shared by the trunk and the tree stages. A tap is a buffer of the trunk whose output net the tree
-# builder builds below.
-
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
