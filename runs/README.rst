@@ -24,3 +24,19 @@ figures are estimates. Records of the runs are beside this table.
      - not routed
      - not routed
      - 57,439 cells synthesized; 0.527 mm2 of cells without taps; 46.04% at floorplan
+   * - ``clock_tree`` C7 (flow at 670bcf7)
+     - clock tree, setup and hold repair at ss and ff
+     - +0.228 (``clk_line``, ss, estimated parasitics)
+     - 0
+     - +0.092 (ff)
+     - not routed
+     - not routed
+     - 2,979,976 um2 design area, 51%
+   * - ``global_route`` G5 (flow at 670bcf7)
+     - global route probe, three iterations
+     - n/a
+     - n/a
+     - n/a
+     - 93,263
+     - not routed
+     - as above
