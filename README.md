@@ -6,29 +6,34 @@ and the web encoder, estimates each color bar's register error with a Kalman fil
 buffer. It is a flat sky130hd block, `corvus_rce`, with four clock domains, regional clock gates for the estimator
 and each bar, and a planned clock trunk from the southwest corner.
 
-![placed layout](runs/trial_place.png)
+![layout after the clock tree](runs/cts_place.png)
 
 ## Status
 
-The trial netlist is complete: specification, reference model, RTL at full size, testbench, constraints and the
-flow through detailed placement. The clock tree, routing and GDS are not built yet, so nothing is signed off and
-most targets are not yet measured. Figures below come from the runs named, on RTL at commit 9e9bd26.
+The trial netlist is complete: specification, reference model, full-size RTL, testbench, constraints and the flow
+through detailed placement, with CI. The planned clock trunk and the tree below its taps are built, but global
+routing still overflows, so there is no routed database, GDS or full sign-off run yet, and nothing is signed off.
+The RTL is not frozen. Figures come from the runs named (records in `runs/`), on RTL at commit 9e9bd26 and the flow
+at 670bcf7.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, ss_100C_1v60 with OCV | >= 0 | +2.263 ns after placement, ideal clocks (estimate) | `trial_netlist` |
-| hold, func, ss_100C_1v60 | >= 0 | +0.249 ns after placement, ideal clocks (estimate) | `trial_netlist` |
-| setup and hold in shift, hold at ff | clean | not yet measured | |
-| clk_line insertion delay | <= 3.8 ns | not yet measured (no clock tree) | |
-| clk_line skew, all regions | <= 0.7 ns | not yet measured (no clock tree) | |
-| clk_line flops behind a regional gate | >= 75% | not yet measured | |
+| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.228 ns after the tree (placement parasitics, estimate) | `clock_tree` C7 |
+| hold, func, ss and ff | >= 0 | +0.365 ns (ss), +0.092 ns (ff) after the tree (estimate) | `clock_tree` C7 |
+| setup and hold in shift | clean | not yet measured | |
+| clk_line insertion delay | <= 3.8 ns | 5.121 ns at ss (miss), 2.74 at tt, 1.93 at ff (estimate) | `clock_tree`, `runs/trunk_table.rst` |
+| clk_line skew, all regions | <= 0.7 ns | 0.992 ns at ss (miss), 0.48 at tt, 0.39 at ff (estimate) | `clock_tree` |
+| head-port register spread | <= 0.45 ns | 0.076 ns at ss | `clock_tree` |
+| clk_line flops behind a regional gate | >= 75% | 91.4% (6,309 of 6,904) | `clock_tree` |
+| regional gate enables at their own clock pins | setup and hold >= 0, no exception | worst +4.60 ns setup, +1.81 ns hold | `clock_tree` |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
-| static IR drop per rail | <= 3% | not yet measured | |
+| static IR drop per rail | <= 3% | not yet measured (no routed layout) | |
+| global route | no overflow | 93,263 after three iterations (miss) | `global_route` G5 |
 | cells | about 38,000 planned, 76,000 ceiling | 57,439 at LANES = 4 | `trial_netlist` |
 | utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
 
-Open items are listed in `signoff/pending`.
+Open items, each with its figure, are listed in `signoff/pending`.
 
 ## Layout
 
@@ -56,5 +61,8 @@ sign-off.
 - `make ci` is the test command. It runs sign-off's lock, design, bench, coverage and mutants checks, the reference
   model's self-test, the flow through global placement and scan stitching with its constraint, macro and supply
   checks, the floorplan and scan check, and the early sign-off run on the stitched database.
-- `make place` builds through detailed placement into `build/corvus_rce/`.
+- `make place` builds through detailed placement into `build/corvus_rce/`, `make cts` through the clock tree.
+- `make signoff` builds every stage to GDS, runs `signoff` in both modes at every corner and then the project's own
+  scripts (`make signoff-scripts`: clock tree and trunk table, scan shift simulation, four-state reset check). It
+  stops at global routing today.
 - `make cases` writes the bench's cases from the reference model.
