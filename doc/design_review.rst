@@ -39,7 +39,7 @@ testbench runs.
      - serious
      - Foreign resets reach the far side only through a synchronizer in its clock, as a synchronous clear.
      - ``test=sweep`` (each reset in each cycle of a record, an image beat and a ring access); ``test=resets``;
-       crossings check (not yet run)
+       crossings check (passes on the clock-tree database, 9 of 9 items)
    * - R5
      - After a stop the interpolated position runs on; it cannot step back on deceleration or follow a reversal.
      - serious
