@@ -88,6 +88,11 @@ placement, so these are estimates; the full table is ``trunk_table.rst``):
      - 91.4%
      - +9.64 / +1.81 ns
 
+Sign-off's structure and crossings checks were run on this database
+(``signoff run signoff/corvus_rce.toml -D stage=4_cts --only crossings,structure``): structure passed 6 of 6 items and,
+once the schemes were listed, crossings 9 of 9. The first try of that run failed to read the netlist because a
+placement tree buffer and its net had the same name; the flow now names such nets ``NAME_out``.
+
 Why the slow corner misses
 --------------------------
 
