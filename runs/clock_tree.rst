@@ -90,7 +90,9 @@ placement, so these are estimates; the full table is ``trunk_table.rst``):
 
 Sign-off's structure and crossings checks were run on this database
 (``signoff run signoff/corvus_rce.toml -D stage=4_cts --only crossings,structure``): structure passed 6 of 6 items and,
-once the schemes were listed, crossings 9 of 9. The first try of that run failed to read the netlist because a
+once the schemes were listed, crossings 9 of 9. ``--only size,gatesim`` on the same database passed as well: size 2
+of 2 (57,431 synthesized cells) and gatesim 22 of 22 (every bench run on the synthesized and the tree database's
+netlist, from random starts and from all ones). The first try of that run failed to read the netlist because a
 placement tree buffer and its net had the same name; the flow now names such nets ``NAME_out``.
 
 Why the slow corner misses
