@@ -33,6 +33,10 @@ at 670bcf7.
 | cells | about 38,000 planned, 76,000 ceiling | 57,439 at LANES = 4 | `trial_netlist` |
 | utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
 
+Sign-off checks run so far: lock, design, bench, coverage and mutants pass on the RTL (CI); the early run passes on
+the stitched database (CI); size, gate-level simulation, structure and crossings pass on the clock-tree database
+(`runs/clock_tree.rst`). The layout, timing, IR, DRC and LVS checks wait for a routed layout.
+
 Open items, each with its figure, are listed in `signoff/pending`.
 
 ## Layout
