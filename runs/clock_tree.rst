@@ -111,3 +111,16 @@ Not checked
 
 No repair of the 133 slew misses after the tree (``reports/cts_electrical.txt``); the trunk's non-default rule has not
 been seen in a routed layout; shift-mode timing after the tree was not run.
+
+The project's scripts seen failing
+----------------------------------
+
+- ``scripts/check_clock_tree.py`` on a copy of ``4_cts.odb`` with one bar 3 head-port flop moved to a clock net at
+  the southwest corner and bar 2's gate enable tied high: exit 1 with 14 FAIL lines, among them head-port spread
+  2.914 ns at ss and ``u_gate_bar2.u_cell/GATE setup: no timed path``. A constraints copy with a multicycle path on
+  one gate enable failed (capture edge at 26.040 ns); a database without a tree, a missing database and a SPEF
+  without the clock nets each failed too.
+- ``scripts/scan_shift_sim.py`` with bar 1's gate test pin tied low and one flop of chain 14 bypassed: exit 1,
+  every compared bit wrong on chains 0 to 3 and 8 to 11, 185 of 375 on chain 14 (review finding R2).
+- ``scripts/reset_xcheck.py`` on an RTL copy with bar 2's reset tied off: exit 1, 3,600 unknown values on the
+  head4 and head5 outputs. Removing the reset of a single head-port flop was not caught (listed in the pending list).
