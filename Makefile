@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: signoff all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: signoff ir-sources all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -156,9 +156,18 @@ ci-early: scan-stitch
 # read sign-off's extracted parasitics. Both verdicts are printed; either failure fails the target.
 signoff: gds
 	@status=0; \
+	$(MAKE) --no-print-directory ir-sources || status=1; \
 	signoff run signoff/corvus_rce.toml --out $(SIGNOFF_OUT)/corvus_rce || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
+
+# The IR check's feed points are typed into the configuration; they must still be the ends of the final straps.
+ir-sources:
+	@test -f $(BUILD)/6_final.odb || { echo "FAIL ir-sources: $(BUILD)/6_final.odb is missing"; exit 1; }
+	@DATABASE=$(BUILD)/6_final.odb $(OPENROAD) scripts/ir_sources.tcl 2>&1 | sed -n '/^sources.VPWR/,$$p' > $(REPORTS)/ir_sources.txt
+	@sed -n '/^sources.VPWR/,$$p' signoff/corvus_rce.toml | diff -q - $(REPORTS)/ir_sources.txt > /dev/null || \
+		{ echo "FAIL ir-sources: power.sources in signoff/corvus_rce.toml differ from $(REPORTS)/ir_sources.txt"; exit 1; }
+	@echo "ir-sources: passed"
 
 include tests/cases/Makefile.inc
 include scripts/Makefile.inc

@@ -39,7 +39,8 @@ Pins and supplies
 - The eight head ports are on the east edge, each row's pins in its own SRAM band (bar 0 in the south). Their
   budget is 5.9 ns of output delay into 50 fF, the first segment of the 2 mm route to the head-driver serializers.
 - Signal pins are on met2 and met3. Signals use met1 to met4 inside the block; met5 holds only the horizontal
-  supply straps, which are the block's ``VPWR`` and ``VGND`` pins. The chip's grid joins them from above.
+  supply straps, which are the block's ``VPWR`` and ``VGND`` pins. met5 is the top layer, so the chip's straps
+  join them at the block's west and east edges. The IR analysis feeds every strap at both ends.
 - The block's static IR drop target is 3% per rail at its own pins. A chip-level drop adds to it, so the chip's
   budget must leave room for the block's share.
 
