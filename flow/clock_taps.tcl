@@ -7,12 +7,21 @@ proc clock_buffer {name master x y input} {
     set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
+    [output_iterm $inst] connect $output
     return $inst
 }
 
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
 proc output_net {inst} {
-    return [[$inst findITerm X] getNet]
+    return [[output_iterm $inst] getNet]
 }
 
 # A delay buffer ahead of a clock input, beside its cell.
@@ -132,4 +141,29 @@ proc clock_report {file} {
     }
     close $handle
     puts [exec cat $file]
+}
+
+# Sinks in squares of the given size, each square split by x into parts of at most limit sinks.
+proc compact_groups {iterms size limit} {
+    set squares [dict create]
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
+        dict lappend squares "[expr {$x / $size}] [expr {$y / $size}]" $iterm
+    }
+    set groups {}
+    dict for {square members} $squares {
+        set sorted [lsort -command compare_x $members]
+        set parts [expr {int(ceil(double([llength $sorted]) / $limit))}]
+        set part_size [expr {int(ceil(double([llength $sorted]) / $parts))}]
+        for {set first 0} {$first < [llength $sorted]} {incr first $part_size} {
+            lappend groups [lrange $sorted $first [expr {$first + $part_size - 1}]]
+        }
+    }
+    return $groups
+}
+
+proc compare_x {a b} {
+    lassign [$a getAvgXY] ok xa ya
+    lassign [$b getAvgXY] ok xb yb
+    return [expr {$xa < $xb ? -1 : ($xa > $xb ? 1 : 0)}]
 }

@@ -11,9 +11,9 @@ set block [ord::get_db_block]
 set delay_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 
 # TREE NETS
-# The trunk's flop taps, the other clocks' ports, and the outputs of clock gates with more than 24 sinks. A local gate
-# with fewer drives its flops itself, which keeps its flops level with the ungated ones of its region.
-set gate_fanout 24
+# The trunk's taps drive their flops themselves, so the tree builder gets the other clocks' ports and any clk_line
+# net left with more loads than a tap takes.
+set tap_limit 24
 set root_net [clock_root_net]
 set regional_gates {}
 foreach iterm [$root_net getITerms] {
@@ -21,61 +21,93 @@ foreach iterm [$root_net getITerms] {
         lappend regional_gates [$iterm getInst]
     }
 }
-set taps {}
 set tree_nets {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(spine|region)_.*_tap[0-9]+_(flops|gates)$} [$inst getName] -> source kind]} {
-        lappend taps $inst
-        if {$kind eq "flops"} {
-            lappend tree_nets [[output_net $inst] getName]
-        }
-    } elseif {[is_clock_gate $inst] && [lsearch -exact $regional_gates $inst] < 0} {
-        set net [[$inst findITerm GCLK] getNet]
-        if {[llength [$net getITerms]] > $gate_fanout + 1} {
-            lappend tree_nets [$net getName]
+    set output [expr {[is_clock_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    if {[regexp {_tap[0-9_]+$} [$inst getName]] || ([is_clock_gate $inst] && [lsearch -exact $regional_gates $inst] < 0)} {
+        if {[llength [[$output getNet] getITerms]] > $tap_limit + 1} {
+            lappend tree_nets [[$output getNet] getName]
         }
     }
 }
 foreach port {clk_cam clk_img clk_ring} {
     lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
-puts "trees below [llength $taps] taps, [llength $tree_nets] nets in all"
+puts "[llength $tree_nets] tree nets"
 
 # TREES
+# repair_clock_inverters would clone each trunk inverter beside its loads, which undoes the trunk.
+set trunk_inverters [get_cells -filter "ref_name == sky130_fd_sc_hd__clkinv_16" {spine_* trunk_*}]
+set_dont_touch $trunk_inverters
 repair_clock_inverters
+unset_dont_touch $trunk_inverters
+# Leaves of clkbuf_16 on at most 12 sinks within 60 um keep clk_ring's clock pins under sign-off's 150 ps at the
+# typical corner; clkbuf_8 on 20 within 80 um gave 175 ps.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 80 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 60 \
     -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TAP DELAYS
-# The tree builder balances each tap on its own, so each group (a flop tap, or a local clock gate on a gate tap) gets
-# delay buffers ahead of its clock input until the mean arrival at its sinks is within one stage of the latest.
-# Each round adds one clkbuf_2 for every whole stage missing, so that no group passes the latest.
-set stage_delay 0.25
-set groups {}
-foreach tap $taps {
-    if {[string match *_flops [$tap getName]]} {
-        lappend groups [list [$tap findITerm A] [clock_sinks [output_net $tap]]]
-        continue
-    }
-    foreach iterm [[output_net $tap] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set sinks [clock_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
-            if {[llength $sinks]} {
-                lappend groups [list $iterm $sinks]
-            }
+# The head of the point trunk above a clock input, or NULL outside the clk_line trunks.
+proc point_head {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && ![regexp {^(spine|trunk)_.*_[0-9]+_0$} [[$driver getInst] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            set input [[$driver getInst] findITerm CLK]
         }
+        if {$input eq "NULL"} {
+            return NULL
+        }
+        set driver [[$input getNet] getFirstOutput]
+    }
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+# A group is a tap, or a local gate with its flops. Groups are padded with clkbuf_2 to within pad_window of the
+# latest: first a whole point at the head of its trunk, by its latest group, then each group on its own.
+set pad_window 0.25
+set stage_delay 0.2
+set groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spine|trunk)_.*_tap[0-9]+_[0-9]+$} [$inst getName]]} {
+        lappend groups [list [$inst findITerm A] [clock_sinks [output_net $inst]]]
+    } elseif {[is_clock_gate $inst] && [lsearch -exact $regional_gates $inst] < 0 && [point_head [$inst findITerm CLK]] ne "NULL"} {
+        lappend groups [list [$inst findITerm CLK] [clock_sinks [[$inst findITerm GCLK] getNet]]]
     }
 }
+
+set means {}
+foreach group $groups {
+    lappend means [mean_latency [lindex $group 1]]
+}
+set target [expr {[tcl::mathfunc::max {*}$means] - $pad_window}]
+set point_latest [dict create]
+foreach group $groups mean $means {
+    set head [point_head [lindex $group 0]]
+    if {![dict exists $point_latest $head] || [dict get $point_latest $head] < $mean} {
+        dict set point_latest $head $mean
+    }
+}
+set added_total 0
+dict for {head latest} $point_latest {
+    for {set stage 1} {$stage * $stage_delay <= $target - $latest} {incr stage} {
+        delay_input [$head findITerm A] $delay_buffer
+        incr added_total
+    }
+}
+puts "point delays: $added_total delay buffers"
+estimate_parasitics -placement
+
 for {set round 0} {$round < 20} {incr round} {
     set means {}
     foreach group $groups {
         lappend means [mean_latency [lindex $group 1]]
     }
-    set latest [tcl::mathfunc::max {*}$means]
+    set target [expr {[tcl::mathfunc::max {*}$means] - $pad_window}]
     if {$round == 0} {
         set handle [open $reports/cts_groups.txt w]
         foreach group $groups mean $means {
@@ -86,17 +118,19 @@ for {set round 0} {$round < 20} {incr round} {
     }
     set added 0
     foreach group $groups mean $means {
-        for {set stage 1} {$stage * $stage_delay <= $latest - $mean} {incr stage} {
+        for {set stage 1} {$stage * $stage_delay <= $target - $mean} {incr stage} {
             delay_input [lindex $group 0] $delay_buffer
             incr added
         }
     }
-    puts "tap delay round $round: latest mean [format %.3f $latest] ns, $added delay buffers added"
+    incr added_total $added
+    puts "tap delay round $round: target [format %.3f $target] ns, $added delay buffers added"
     if {!$added} {
         break
     }
     estimate_parasitics -placement
 }
+puts "tap delays: $added_total delay buffers"
 
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -111,7 +145,8 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 10
+# Without a margin, repair stops as soon as each endpoint meets, wherever the tree left it.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

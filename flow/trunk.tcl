@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set trunk_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set tap_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set trunk_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set tap_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_nets {}
 
 proc input_iterms {net} {
@@ -36,17 +37,27 @@ proc centre {iterms} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# Repeaters about every repeat_distance along an L from start to end, east-west leg first; returns the last
-# repeater, which stands at the end.
+# Repeaters along an L from start to end, east-west leg first; returns the net that reaches the end, whose loads
+# hang there. The repeaters are clkinv_16, which drives 400 fF in 0.4 ns at the slow corner against 0.7 ns for the
+# head's clkbuf_16, so the head drives only head_reach of wire and the inverters split the rest, at most
+# repeat_distance each. Every trunk has an even number of inverters, so every point sees the gate's rising edge.
 proc run_trunk {name input start end} {
     lassign $start x0 y0
     lassign $end x1 y1
     set horizontal [expr {abs($x1 - $x0)}]
     set length [expr {$horizontal + abs($y1 - $y0)}]
-    set stages [expr {max(1, int(ceil(double($length) / $::repeat_distance)))}]
+    set distances {}
+    if {$length > $::head_length} {
+        set rest [expr {$length - $::head_reach}]
+        set count [expr {int(ceil(double($rest) / $::repeat_distance))}]
+        set count [expr {$count + $count % 2}]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            lappend distances [expr {$::head_reach + $rest * $stage / $count}]
+        }
+    }
     set net $input
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set distance [expr {$length * $stage / $stages}]
+    set stage 1
+    foreach distance $distances {
         if {$distance <= $horizontal} {
             set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
             set y $y0
@@ -54,14 +65,17 @@ proc run_trunk {name input start end} {
             set x $x1
             set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $horizontal)}]
         }
-        set repeater [clock_buffer ${name}_$stage $::trunk_buffer $x $y $net]
+        set repeater [clock_buffer ${name}_$stage $::trunk_inverter $x $y $net]
         set net [output_net $repeater]
         lappend ::trunk_nets $net
+        incr stage
     }
-    return $repeater
+    return $net
 }
 
-# Centres of the sinks in each square of the given size, for regions without a spine.
+# Centres of the sinks in each square of the given size, for regions without a spine. A square whose point would
+# carry more than point_limit loads (its local gates and taps) is split by x: 35 loads across one square gave
+# 0.81 ns of slew.
 proc cluster_points {iterms size} {
     set cells [dict create]
     foreach iterm $iterms {
@@ -70,7 +84,22 @@ proc cluster_points {iterms size} {
     }
     set points {}
     dict for {cell members} $cells {
-        lappend points [centre $members]
+        set gates 0
+        set flops {}
+        foreach iterm $members {
+            if {[is_clock_gate [$iterm getInst]]} {
+                incr gates
+            } else {
+                lappend flops $iterm
+            }
+        }
+        set loads [expr {$gates + [llength [compact_groups $flops $::group_size $::tap_limit]]}]
+        set parts [expr {int(ceil(double($loads) / $::point_limit))}]
+        set sorted [lsort -command compare_x $members]
+        set part_size [expr {int(ceil(double([llength $sorted]) / $parts))}]
+        for {set first 0} {$first < [llength $sorted]} {incr first $part_size} {
+            lappend points [centre [lrange $sorted $first [expr {$first + $part_size - 1}]]]
+        }
     }
     return $points
 }
@@ -82,10 +111,9 @@ proc move_sinks {iterms net} {
     }
 }
 
-# Each sink joins its nearest tap; flops and macros take the tap's flop buffer, below which the tree builder works.
-# Local clock gates take a clkbuf_16 of their own that drives them directly: the gate itself stands for the tree
-# level that the flops get below their tap.
-proc hang_sinks {name input sinks points} {
+# Each sink joins its nearest point. At a point, local clock gates hang on the point's net themselves, level with
+# the taps, and flops and macros form compact groups, each driven by a tap of its own.
+proc hang_sinks {name inputs sinks points} {
     set taps {}
     set groups [dict create]
     foreach iterm $sinks {
@@ -100,22 +128,46 @@ proc hang_sinks {name input sinks points} {
                 set best_distance $distance
             }
         }
-        set kind [expr {[is_clock_gate [$iterm getInst]] ? "gates" : "flops"}]
-        dict lappend groups "$best $kind" $iterm
+        dict lappend groups $best $iterm
     }
-    dict for {key iterms} $groups {
-        lassign $key index kind
-        lassign [lindex $points $index] x y
-        set master [expr {$kind eq "gates" ? $::trunk_buffer : $::tap_buffer}]
-        set tap [clock_buffer ${name}_tap${index}_$kind $master $x $y $input]
-        move_sinks $iterms [output_net $tap]
-        lappend taps $tap
+    dict for {index iterms} $groups {
+        set input [lindex $inputs $index]
+        set flops {}
+        foreach iterm $iterms {
+            if {[is_clock_gate [$iterm getInst]]} {
+                move_sinks [list $iterm] $input
+                lappend ::local_gates [$iterm getInst]
+            } else {
+                lappend flops $iterm
+            }
+        }
+        set count 0
+        foreach group [compact_groups $flops $::group_size $::tap_limit] {
+            set tap [clock_buffer ${name}_tap${index}_$count $::tap_buffer {*}[centre $group] $input]
+            move_sinks $group [output_net $tap]
+            lappend taps $tap
+            incr count
+        }
     }
     return $taps
 }
 
+# A trunk to each point, each from a head of its own beside the driver.
+proc point_trunks {name driver_net start sinks points} {
+    set inputs {}
+    set index 0
+    foreach point $points {
+        set head_start [list [expr {[lindex $start 0] + $index * $::head_pitch}] [lindex $start 1]]
+        set head [clock_buffer ${name}_${index}_0 $::trunk_buffer {*}$head_start $driver_net]
+        lappend ::trunk_nets [output_net $head]
+        lappend inputs [run_trunk ${name}_$index [output_net $head] $head_start $point]
+        incr index
+    }
+    return [hang_sinks $name $inputs $sinks $points]
+}
+
 # ROOT
-# The root buffer stands at the clk_line pin and drives the regional gates and the ungated trunk.
+# The root buffer stands at the clk_line pin and drives the regional gates and the head of the ungated trunks.
 set clock_port [$block findBTerm clk_line]
 set clock_net [$clock_port getNet]
 set pin_box [$clock_port getBBox]
@@ -143,17 +195,24 @@ if {[llength $gates] != 5} {
 }
 puts "regional gates: [llength $gates], ungated clk_line sinks: [llength $ungated]"
 
-# A 1 mm stage of clkbuf_16 took 0.57 ns at the slow corner. With stages 1.5 mm apart, and the bar logic on a trunk
-# of its own, bar 3's spine taps came from 3.40 to 2.88 ns.
-set repeat_distance [expr {round(1500 * $dbu)}]
+# Trunks over head_length get repeaters. Bar 3's farthest point (4.4 mm) then has a head driving 0.5 mm and two
+# inverters of 1.9 mm each: 0.53 + 1.24 ns at the slow corner, against 2.44 ns for three clkbuf_16 stages.
+set repeat_distance [expr {round(1900 * $dbu)}]
+set head_reach [expr {round(500 * $dbu)}]
+set head_length [expr {round(1000 * $dbu)}]
+set head_pitch [expr {round(10 * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tap_pitch [expr {round(300 * $dbu)}]
 set cluster_size [expr {round(400 * $dbu)}]
+set group_size [expr {round(120 * $dbu)}]
+set tap_limit 24
+set point_limit 24
 set strip_tap_x [expr {[$core xMax] - round(50 * $dbu)}]
 set all_taps {}
+set local_gates {}
 
-# Each regional gate drives, through buffers beside it, a trunk to the centre of its logic, and for a bar a second
-# trunk to the spine along its band's channel, which serves the sinks over the SRAM array and in the east strip.
+# Each regional gate drives, through heads beside it, a trunk to each point of its logic, and for a bar a trunk to
+# each point of the spine along its band's channel, which serves the sinks over the SRAM array and in the east strip.
 foreach gate $gates {
     set region [[$gate findITerm GCLK] getNet]
     set region_name [regsub -all {[^A-Za-z0-9]+} [$region getName] _]
@@ -170,6 +229,8 @@ foreach gate $gates {
 
     if {[llength $srams]} {
         # SPINE
+        # Points every tap_pitch along the channel, and one in the east strip, each at the end of its own trunk:
+        # repeaters along the spine with taps on them came 1.7 ns later at the strip.
         set spine_x [lindex [[lindex $srams 0] getLocation] 0]
         set band_y [lindex [[lindex $srams 0] getLocation] 1]
         foreach sram $srams {
@@ -188,49 +249,67 @@ foreach gate $gates {
                 lappend logic_sinks $iterm
             }
         }
-        set head [clock_buffer trunk_${region_name}_spine_0 $trunk_buffer {*}$start $region]
-        lappend trunk_nets [output_net $head]
-        set spine_start [list [expr {$spine_x - round(20 * $dbu)}] $spine_y]
-        set driver [run_trunk trunk_${region_name}_spine [output_net $head] $start $spine_start]
         set points {}
         for {set x $spine_x} {$x < $strip_tap_x - $tap_pitch / 2} {incr x $tap_pitch} {
             lappend points [list $x $spine_y]
         }
         lappend points [list $strip_tap_x $spine_y]
-        set taps [hang_sinks spine_$region_name [output_net $driver] $spine_sinks $points]
+        set taps [point_trunks spine_$region_name $region $start $spine_sinks $points]
         lappend all_taps {*}$taps
         puts "$region_name: [llength $srams] SRAMs, spine at y [expr {$spine_y / double($dbu)}] um, [llength $spine_sinks] sinks on [llength $taps] spine taps"
     }
 
     if {[llength $logic_sinks]} {
-        set head [clock_buffer trunk_${region_name}_0 $trunk_buffer [lindex $start 0] [expr {[lindex $start 1] + $row_height}] $region]
-        lappend trunk_nets [output_net $head]
-        set end [centre $logic_sinks]
-        set driver [run_trunk trunk_$region_name [output_net $head] $start $end]
+        set start_logic [list [lindex $start 0] [expr {[lindex $start 1] + $row_height}]]
         set points [cluster_points $logic_sinks $cluster_size]
-        set taps [hang_sinks region_$region_name [output_net $driver] $logic_sinks $points]
+        set taps [point_trunks trunk_$region_name $region $start_logic $logic_sinks $points]
         lappend all_taps {*}$taps
-        puts "$region_name: [llength $logic_sinks] sinks, trunk ends at [expr {[lindex $end 0] / double($dbu)}] [expr {[lindex $end 1] / double($dbu)}] um, [llength $taps] taps"
+        puts "$region_name: [llength $logic_sinks] sinks, [llength $points] trunks, [llength $taps] taps"
     }
 }
 
-# The ungated flops lie all over the west half, so each square of them gets its own trunk from the root.
+# UNGATED
+# The ungated flops lie all over the west half. A head beside the root keeps the root's load small.
 set head_x [expr {[$core xMin] + round(20 * $dbu)}]
-set clusters [dict create]
-foreach iterm $ungated {
-    lassign [$iterm getAvgXY] ok x y
-    dict lappend clusters "[expr {$x / $cluster_size}]_[expr {$y / $cluster_size}]" $iterm
+set head [clock_buffer trunk_line_head $trunk_buffer $head_x $pin_y $root_net]
+lappend trunk_nets [output_net $head]
+set points [cluster_points $ungated $cluster_size]
+set taps [point_trunks trunk_line [output_net $head] [list $head_x [expr {$pin_y + $row_height}]] $ungated $points]
+lappend all_taps {*}$taps
+puts "ungated: [llength $ungated] sinks on [llength $points] trunks, [llength $taps] taps"
+
+# LOCAL GATES
+# A local gate with more sinks than local_limit drives taps of its own, so that its flops see one level below the
+# gate as the flops on a tap do. Where a tap lies farther than gate_reach, the gate drives a clkbuf_16 beside it
+# instead: an sdlclkp_4 on 0.8 mm of wire took 1 ns.
+set local_limit 8
+set gate_reach [expr {round(150 * $dbu)}]
+foreach gate $local_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set sinks [input_iterms $net]
+    if {[llength $sinks] <= $local_limit} {
+        continue
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+    lassign [$gate getLocation] gate_x gate_y
+    set groups [compact_groups $sinks $group_size $tap_limit]
+    set tap_net $net
+    foreach group $groups {
+        lassign [centre $group] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach} {
+            set head [clock_buffer ${name}_head $trunk_buffer $gate_x $gate_y $net]
+            set tap_net [output_net $head]
+            break
+        }
+    }
+    set count 0
+    foreach group $groups {
+        set tap [clock_buffer ${name}_tap$count $tap_buffer {*}[centre $group] $tap_net]
+        move_sinks $group [output_net $tap]
+        incr count
+    }
 }
-set index 0
-dict for {cell members} $clusters {
-    set head [clock_buffer trunk_line${index}_0 $trunk_buffer $head_x [expr {$pin_y + $index * $row_height}] $root_net]
-    lappend trunk_nets [output_net $head]
-    set end [centre $members]
-    set driver [run_trunk trunk_line$index [output_net $head] [$head getLocation] $end]
-    lappend all_taps {*}[hang_sinks region_line$index [output_net $driver] $members [list $end]]
-    incr index
-}
-puts "ungated: [llength $ungated] sinks on $index trunks"
+puts "local gates on points: [llength $local_gates]"
 
 # NON-DEFAULT RULE
 # Trunks and spines take double width and spacing on met3 and met4.
