@@ -70,7 +70,8 @@ testbench runs.
    * - R10
      - With 75 um channels the stack leaves 14 um at the north edge and no rows for band 3's tie cells.
      - moderate
-     - 60 um channels and gap, a 74 um north strip, tie cells on every edge with port-1 pins.
+     - Channels and gap of at least 60 um, a north strip of at least 14 um (about 27 um once the SRAM edges are
+       set to the router's grid, see P1), tie cells on every edge with port-1 pins.
      - floorplan check in CI; sign-off placement and macros checks
    * - R11
      - A reload shows at the head only through the next fire, so a latency figure taken from traces cannot fail.
@@ -122,3 +123,13 @@ testbench runs.
      - The ``clk_cam`` side resets with no credit; the ``clk_line`` side issues one when the estimator is idle and
        ignores the end of an update from before the clear.
      - ``test=camera_reset``
+   * - P1
+     - Global routing of the first layout overflows (93,263 after three iterations). With the bars' row logic
+       placed freely, SRAM, head-port and read-back nets cross the array. With the row logic inside the 60 um
+       channels, its own word and shift nets overflow the channels (124,000 with no layer adjustment). Every SRAM's
+       south edge lay just past a line of the router's 6.9 um grid, so the grid cell and the vertical edge that
+       hold its pins were almost fully blocked.
+     - serious
+     - Each row's line buffer and head port are placed beside its band (even row west of the array, odd row in the
+       east strip), so the channels carry only the pins' nets. SRAM edges are set 5.2 to 6.6 um into a grid cell.
+     - global route record (``runs/global_route.rst``); floorplan check in CI

@@ -144,15 +144,18 @@ leaves see about 3 ns. Enables are launched by flops in ``rce_clock_control`` an
 logic levels, so the setup budget is 13.02 - 0.4 (uncertainty) - 2.6 (launch latency above the gate's) - 0.3 (gate
 setup) = 9.7 ns before derates. No exception is placed on an enable path.
 
-The trunk is a script of its own. A root buffer at the pin feeds the gate bank, with a ``clkbuf_16`` within 50 um of
-each gate. From each gate a trunk runs on met3 and met4 with double width and spacing, repeated by ``clkbuf_16`` about
-every 1 mm (157 fF, 0.45 ns at the slow corner). Each bar's trunk ends in a spine along its band's channel to the
-east strip, tapped about every 300 um. Taps near the spine's west end get sized delay buffers so that every tap of a
-spine arrives within a cluster's spread of the east end, because the tree builder only builds below the taps and does
-not balance them against each other. Regions close to the root (ungated logic, estimator) get delayed trunks sized
-from the same figures. The slow-corner estimate for bar 3's farthest head-port flop (about 4.8 mm Manhattan) is
-0.5 + 0.33 (gate) + 4.7 mm x 0.45 ns/mm + 0.3 (last cluster) = 3.25 ns against 3.8 ns. Skew is held to 0.7 ns
-across all regions, and the 80 head-port registers, which sit in four regions, to a 0.45 ns spread.
+The trunk is a script of its own. A root buffer at the pin feeds the gate bank. Each gate drives one trunk for every
+point of its region: every 300 um of a bar's channel, the east strip, and every 400 um square of logic elsewhere.
+A trunk starts at a ``clkbuf_16`` head beside the gate, which drives the first 500 um; longer trunks then run on
+``clkinv_16`` repeaters at most 1.9 mm apart, always an even number, on met3 and met4 with double width and spacing.
+At the slow corner a ``clkbuf_16`` stage over 1 mm took 0.53 to 0.88 ns, not the 0.45 ns first assumed, and a
+``clkinv_16`` stage over 1.9 mm about 0.62 ns. At a point each group of at most 24 flops or SRAM clocks within
+120 um gets a ``clkbuf_16`` tap that drives it directly, and local gates hang on the point's net beside the taps, so
+the tree builder runs only for the three small clocks. Groups that arrive early get delay cells until they are
+within 0.25 ns of the latest. The latest path, to bar 3's odd row in the east strip, is the root (0.26 ns), the
+regional gate (0.60), the head (0.53), two inverters over 3.8 mm (1.24), the row's local gate (0.69) and its tap
+(0.39), about 3.7 ns against 3.8 ns. Skew is held to 0.7 ns across all regions, and the 80 head-port registers,
+which sit in four regions, to a 0.45 ns spread.
 
 By the unit estimates below about 85% of the ``clk_line`` flops sit behind a regional gate, against 75%.
 
@@ -165,16 +168,21 @@ the core. With 0.43 mm2 of cells and 2.28 mm2 of SRAM (eight macros of 683.1 x 4
 frozen with the RTL.
 
 - East: the SRAMs in two columns and four bands, bar 0 in the south band. Band ``b`` holds row ``2b`` in the west
-  column and row ``2b + 1`` in the east column, both R0. Under each SRAM pair runs a 60 um channel for the
-  line-buffer logic at the ``din0``/``dout0`` pins, a 60 um gap between the columns serves the east SRAM's west-edge
-  control pins, and an east strip of about 100 um holds the strobe timers and head-port flops. The stack is
-  4 x (416.54 + 60) = 1,906 um, which leaves a north strip of about 74 um. The array with its gap and strip is
-  2 x 683.1 + 60 + 100 = 1,526 um wide.
+  column and row ``2b + 1`` in the east column, both R0. Under each SRAM pair runs a channel of at least 60 um that
+  carries the nets of the ``din0``, ``dout0``, address and mask pins on the SRAMs' south edges, a gap of at least
+  60 um between the columns serves the east SRAM's west-edge control pins, and an east strip of about 100 um holds
+  the head-port flops. Each SRAM then moves up or west until its south and west edges lie 5.2 to 6.6 um into a
+  6.9 um cell of the global router's grid, since an edge just past a grid line blocks the pins' own grid cell.
+  This gives channels of 68 to 73 um, a gap of 62 um and a north strip of about 27 um. The array with its gap and
+  strip is about 1,530 um wide.
+- Each row's line buffer and head port sit beside its own band: row ``2b`` in a 100 um region just west of the
+  array, row ``2b + 1`` in the east strip. The channels then carry only the pins' nets, about 150 at the west end of a
+  band. With the row logic inside 60 um channels, its own word and shift nets overflowed global routing there.
 - Port 1's tied pins lie on three edges, so every SRAM edge faces a channel, the gap, the strip or the north strip
   with rows for its tie cells. SRAMs sit flush with a core edge where a row would be under 14 um.
 - East edge pins: each row's ``head<r>_*`` pins in its own band.
 - North edge, west of the SRAM array: ``img_*`` and ``clk_img``, with the image intake and line writer below them.
-  The write bus runs south along the array's west side into each band's channel.
+  The write bus runs south along the array's west side to each band.
 - West edge: ``mark_*`` with ``clk_cam``, ``ring_*`` with ``clk_ring``, ``enc_*``, ``rst_*``, ``scan_*``.
   Southwest corner: ``clk_line``, the root buffer and gate bank, register file and clock control.
 - Center west at mid height: the estimator, so the correction bus to the four bands is short.

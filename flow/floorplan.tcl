@@ -50,12 +50,33 @@ set gap [expr {round(60.0 * $dbu)}]
 set east_strip [expr {round(100.0 * $dbu)}]
 set min_strip [expr {round(14.0 * $dbu)}]
 
+# ROUTER GRID
+# The SRAM pins sit on its south and west edges. An edge just past a gcell boundary blocks most of that gcell and
+# the vertical edge into it, so global routing could not reach the pins (overflow piled up along every band's south
+# edge). Each SRAM moves up or west until its south and west edges lie 5.2 to 6.6 um into a gcell of 6.9 um (15 met2
+# pitches, the router's grid on this platform from the die origin), so that the pins' gcell is mostly free.
+set gcell [expr {round(6.9 * $dbu)}]
+proc off_grid {value} {
+    set offset [expr {$value % $::gcell}]
+    return [expr {$offset < round(5.2 * $::dbu) || $offset > round(6.6 * $::dbu)}]
+}
+
 set east_x [expr {$core_left + (($core_right - $east_strip - $sram_width - $core_left) / $site_width) * $site_width}]
+while {[off_grid $east_x]} {
+    incr east_x -$site_width
+}
 set west_x [expr {$core_left + (($east_x - $gap - $sram_width - $core_left) / $site_width) * $site_width}]
+while {[off_grid $west_x]} {
+    incr west_x -$site_width
+}
 
 proc row_above {y} {
     set offset [expr {$y - $::core_bottom}]
-    return [expr {$::core_bottom + (($offset + $::row_height - 1) / $::row_height) * $::row_height}]
+    set y [expr {$::core_bottom + (($offset + $::row_height - 1) / $::row_height) * $::row_height}]
+    while {[off_grid $y]} {
+        incr y $::row_height
+    }
+    return $y
 }
 
 set band_y [list [row_above [expr {$core_bottom + $channel}]]]

@@ -16,7 +16,9 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+# A run that ends with overflow goes on, so that detailed routing shows what is left; the overflow stands in the log
+# and in the congestion report.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 # TIMING
 # Repair with global-route parasitics; legalization and routing then redo only what the repair changed.

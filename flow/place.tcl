@@ -203,6 +203,14 @@ repair_design -slew_margin 10 -cap_margin 10
 report_design_area
 
 # DETAILED PLACEMENT
+# The row regions served global placement only. Repair buffers belong to no group, and legalization would push
+# those on row nets out of the channels.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -20,7 +20,7 @@ dict for {clock flops} [scan_flops_by_clock $block $scan_chain_clocks] {
         lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flop]
     }
     set ordered {}
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $entry 2]
     }
     dict set serpentine $clock $ordered

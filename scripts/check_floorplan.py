@@ -9,6 +9,7 @@ import sys
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 CHANNEL_UM = 60.0
 GAP_UM = 60.0
+ROUTER_GRID_UM = 6.9  # SRAM edges move by up to two gcells to clear the router's grid
 EAST_STRIP_UM = 100.0
 MIN_STRIP_UM = 14.0
 UTILIZATION_PCT = (45.0, 47.0)
@@ -96,7 +97,7 @@ def check_macros(check, report):
     check.expect(len({box[0] for box in west}) == 1, "even rows are not in one west column")
     check.expect(len({box[0] for box in east}) == 1, "odd rows are not in one east column")
     gap = east[0][0] - west[0][2]
-    check.expect(GAP_UM <= gap <= GAP_UM + 1.0, f"gap between the columns is {gap:.2f} um, not 60")
+    check.expect(GAP_UM <= gap <= GAP_UM + ROUTER_GRID_UM, f"gap between the columns is {gap:.2f} um, not 60 to 67")
     strip = right - east[0][2]
     check.expect(abs(strip - EAST_STRIP_UM) <= 5.0, f"east strip is {strip:.2f} um, not about 100")
     for band in range(4):
@@ -105,8 +106,8 @@ def check_macros(check, report):
         below = bottom if band == 0 else west[band - 1][3]
         channel = low[1] - below
         flush = band == 0 and channel == 0.0
-        check.expect(flush or CHANNEL_UM <= channel <= CHANNEL_UM + row_height + 0.01,
-                     f"channel under band {band} is {channel:.2f} um, not 60")
+        check.expect(flush or CHANNEL_UM <= channel <= CHANNEL_UM + 2 * ROUTER_GRID_UM + row_height + 0.01,
+                     f"channel under band {band} is {channel:.2f} um, not 60 to 77")
     north = top - west[3][3]
     check.expect(north == 0.0 or north >= MIN_STRIP_UM, f"north strip is {north:.2f} um: rows under 14 um get no tap")
     check.expect(west[0][0] > left + MIN_STRIP_UM, "SRAM array leaves no rows west of it")
