@@ -18,7 +18,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 # A run that ends with overflow goes on, so that detailed routing shows what is left; the overflow stands in the log
 # and in the congestion report.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 # TIMING
 # Repair with global-route parasitics; legalization and routing then redo only what the repair changed.

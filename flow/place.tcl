@@ -6,10 +6,17 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal*}
 
+# TIE CELLS
+# Synthesis leaves one tie cell for every constant of a module, so an SRAM's tied port-1 pins on three edges shared a
+# net that crossed the macro. Each tied pin gets a tie cell beside it.
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
+
 # FANOUT TREES
 # The buffering before placement strung the resets and scan_en into chains up to 55 buffers deep, and repair on a
 # net of thousands of pins takes hours. Those chains are taken out, and each such net gets a tree by location.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set tree_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set max_fanout 24
 
@@ -77,9 +84,25 @@ proc build_tree {block net master max_fanout} {
         set columns [expr {int(ceil(sqrt(double([llength $loads]) / $max_fanout)))}]
         set loads [lsort -integer -index 0 $loads]
         set per_column [expr {int(ceil(double([llength $loads]) / $columns))}]
+
+        # A column also ends at a gap in x wider than 200 um, so that no group spans the SRAM array.
+        set column_list {}
+        set column {}
+        set last_x ""
+        foreach load $loads {
+            set x [lindex $load 0]
+            if {[llength $column] == $per_column || ($last_x ne "" && $x - $last_x > 200 * $::dbu)} {
+                lappend column_list $column
+                set column {}
+            }
+            lappend column $load
+            set last_x $x
+        }
+        lappend column_list $column
+
         set index 0
-        for {set first 0} {$first < [llength $loads]} {incr first $per_column} {
-            set column [lsort -integer -index 1 [lrange $loads $first [expr {$first + $per_column - 1}]]]
+        foreach column $column_list {
+            set column [lsort -integer -index 1 $column]
             for {set start 0} {$start < [llength $column]} {incr start $max_fanout} {
                 set group [lrange $column $start [expr {$start + $max_fanout - 1}]]
                 set sum_x 0

@@ -1,13 +1,18 @@
-# ROW REGIONS
-# Each row's line buffer and head port are held beside its own band. Left to the placer, they sat 500 to 1,000 um west
-# of the array, and their nets crossed the array in the channels, which overflowed global routing. Members are the
-# row's u_buffer and u_head cells, then every cell whose loads all belong to one row, found backwards to a fixed point.
+# BAND REGIONS
+# Each bar's logic is held beside its own band: the odd row's line buffer and head port in the east strip, the rest
+# of the bar, with the even row, west of the array. Left to the placer, the rows sat 500 to 1,000 um west of the
+# array and their nets crossed it, while the bar's write buffer sat in the channels under the SRAMs' din0 pins and
+# the write bus ran straight across the bands. Members are the bar's named cells, then every cell whose loads all
+# belong to one region, found backwards to a fixed point.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc row_key {name} {
-    if {[regexp {^u_bar([0-9])\.g_row\\?\[([0-9])\\?\]\.u_(buffer|head)\.} $name -> bar row]} {
-        return "$bar.$row"
+    if {[regexp {^u_bar([0-9])\.g_row\\?\[1\\?\]\.u_(buffer|head)\.} $name -> bar]} {
+        return "$bar.1"
+    }
+    if {[regexp {^u_bar([0-9])\.} $name -> bar]} {
+        return "$bar.0"
     }
     return ""
 }
@@ -89,9 +94,9 @@ while {[llength $pending]} {
     set pending $next
 }
 
-# The even row's region lies west of the array and the odd row's in the east strip, each over its band's height, so
-# the channels carry only the SRAM pins' nets. With the rows' logic inside the 60 um channels, their own word and
-# shift nets overflowed global routing there (124,000 with no layer adjustment).
+# Both regions span the band's height, so the channels carry only the SRAM pins' nets. With the rows' logic inside
+# the 60 um channels, their own word and shift nets overflowed global routing there (124,000 with no layer
+# adjustment).
 set halo [expr {round(2.0 * $dbu)}]
 set core [$block getCoreArea]
 
@@ -108,7 +113,7 @@ proc band_bottom {sram} {
     return $bottom
 }
 
-set west_width [expr {round(100.0 * $dbu)}]
+set west_width [expr {round(300.0 * $dbu)}]
 expr {srand(1)}
 set west_column [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] xMin}]]
 set east_edge [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] xMax}]]
@@ -140,6 +145,6 @@ foreach sram $srams {
             set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
         }
     }
-    puts [format "row region %s: %d cells, %.0f um2 in %.0f um2" $key $count $area \
+    puts [format "band region %s: %d cells, %.0f um2 in %.0f um2" $key $count $area \
         [expr {($right - $left) * double([$box yMax] - $bottom) / ($dbu * $dbu)}]]
 }
