@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements in three passes (ordinary operation; limits, errors and mode changes;
 budgets), and a second pass read the plan for further cases. Each row gives the failing case, its severity, the fix
 taken into the plan and the interface note, and the test or run that covers it. Runs named ``test=...`` are
-testbench runs.
+testbench runs. Rows P come from runs of the layout and changed the plan's floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -124,12 +124,12 @@ testbench runs.
        ignores the end of an update from before the clear.
      - ``test=camera_reset``
    * - P1
-     - Global routing of the first layout overflows (93,263 after three iterations). With the bars' row logic
-       placed freely, SRAM, head-port and read-back nets cross the array. With the row logic inside the 60 um
-       channels, its own word and shift nets overflow the channels (124,000 with no layer adjustment). Every SRAM's
-       south edge lay just past a line of the router's 6.9 um grid, so the grid cell and the vertical edge that
-       hold its pins were almost fully blocked.
+     - Global routing of the first layout overflows (93,263 after three iterations, 144,302 in a later trial). The
+       scan chains swept up and down the die across every band, the bars' logic and write buffers sat far from or
+       under their SRAMs so the write bus and the rows' data crossed the array, and with 72 um channels every SRAM's
+       south edge lay 0.6 to 1.5 um past a line of the router's 6.9 um grid, which blocked its pins' grid cell.
      - serious
-     - Each row's line buffer and head port are placed beside its band (even row west of the array, odd row in the
-       east strip), so the channels carry only the pins' nets. SRAM edges are set 5.2 to 6.6 um into a grid cell.
+     - Scan order by stripe first; each bar's logic in a region beside its band (odd row in the east strip, the
+       rest west of the array); one tie cell per tied pin; fanout trees that never span the array; SRAM edges set
+       5.2 to 6.6 um into a grid cell.
      - global route record (``runs/global_route.rst``); floorplan check in CI

@@ -147,7 +147,9 @@ setup) = 9.7 ns before derates. No exception is placed on an enable path.
 The trunk is a script of its own. A root buffer at the pin feeds the gate bank. Each gate drives one trunk for every
 point of its region: every 300 um of a bar's channel, the east strip, and every 400 um square of logic elsewhere.
 A trunk starts at a ``clkbuf_16`` head beside the gate, which drives the first 500 um; longer trunks then run on
-``clkinv_16`` repeaters at most 1.9 mm apart, always an even number, on met3 and met4 with double width and spacing.
+``clkinv_16`` repeaters at most 1.9 mm apart, always an even number, on met3 and met4. The trunk nets are
+built with a double-width, double-spacing rule, but global routing takes it off: with it, the channels stayed
+over capacity round after round.
 At the slow corner a ``clkbuf_16`` stage over 1 mm took 0.53 to 0.88 ns, not the 0.45 ns first assumed, and a
 ``clkinv_16`` stage over 1.9 mm about 0.62 ns. At a point each group of at most 24 flops or SRAM clocks within
 120 um gets a ``clkbuf_16`` tap that drives it directly, and local gates hang on the point's net beside the taps, so
@@ -175,9 +177,10 @@ frozen with the RTL.
   6.9 um cell of the global router's grid, since an edge just past a grid line blocks the pins' own grid cell.
   This gives channels of 68 to 73 um, a gap of 62 um and a north strip of about 27 um. The array with its gap and
   strip is about 1,530 um wide.
-- Each row's line buffer and head port sit beside its own band: row ``2b`` in a 100 um region just west of the
-  array, row ``2b + 1`` in the east strip. The channels then carry only the pins' nets, about 150 at the west end of a
-  band. With the row logic inside 60 um channels, its own word and shift nets overflowed global routing there.
+- Each bar's logic sits beside its own band: the odd row's line buffer and head port in the east strip, the rest of
+  the bar, with the even row, in a 300 um region just west of the array. The channels then carry only the pins'
+  nets and the bar's nets to its odd row. With the row logic inside the channels, its own word and shift nets
+  overflowed global routing there.
 - Port 1's tied pins lie on three edges, so every SRAM edge faces a channel, the gap, the strip or the north strip
   with rows for its tie cells. SRAMs sit flush with a core edge where a row would be under 14 um.
 - East edge pins: each row's ``head<r>_*`` pins in its own band.

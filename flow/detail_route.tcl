@@ -1,5 +1,8 @@
 source flow/corners.tcl
 
+# Detailed routing is the longest stage, so it takes 12 threads; the result repeats at a fixed count.
+set_thread_count 12
+
 read_db $build/5_global.odb
 
 # FILL AND DECAP

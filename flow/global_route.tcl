@@ -16,24 +16,34 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
+
+# The trunk's double-width rule is taken off. With it, every round of iterations ended with overflow in the
+# channels, and the router then dropped the rule from a few trunk nets at a time and began again (20 minutes for
+# three rounds); without it, ten iterations left 5,334.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 # A run that ends with overflow goes on, so that detailed routing shows what is left; the overflow stands in the log
 # and in the congestion report.
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 # TIMING
-# Repair with global-route parasitics; legalization and routing then redo only what the repair changed.
+# Repair with global-route parasitics; legalization and routing then redo only what the repair changed. The
+# incremental runs keep going with overflow too: without that, the first one was still iterating after 15 minutes.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
 check_placement -verbose
 
 # ANTENNAS
