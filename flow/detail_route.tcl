@@ -5,15 +5,24 @@ set_thread_count 12
 
 read_db $build/5_global.odb
 
+# DETAILED ROUTE
+# Signals end on met4; met5 holds only the supply straps.
+set route_args {-bottom_routing_layer met1 -top_routing_layer met4 -verbose 1}
+detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+
+# ANTENNAS
+# Repaired here and not at global routing, where the incremental route after each round of diodes ran for over
+# 15 minutes in the congested channels. Each round costs another pass of the router over the changed nets.
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
+}
+check_antennas -report_file $reports/antenna_route.txt
+
 # FILL AND DECAP
-# Placed ahead of routing, so the router sees them; they have no signal pins.
+# After the diodes, so that every gap is filled; the cells have no signal pins.
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 global_connect
-
-# DETAILED ROUTE
-# Signals end on met4; met5 holds only the supply straps.
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-check_antennas -report_file $reports/antenna_route.txt
 
 write_db $build/5_route.odb

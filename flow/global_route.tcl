@@ -46,9 +46,6 @@ detailed_placement
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
 check_placement -verbose
 
-# ANTENNAS
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_antennas -report_file $reports/antenna_global.txt
 global_connect
 
 write_db $build/5_global.odb
