@@ -7,7 +7,8 @@ read_db $build/5_global.odb
 
 # DETAILED ROUTE
 # Signals end on met4; met5 holds only the supply straps.
-set route_args {-bottom_routing_layer met1 -top_routing_layer met4 -verbose 1}
+set_routing_layers -signal met1-met4 -clock met3-met4
+set route_args {-verbose 1}
 detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
 
 # ANTENNAS
