@@ -7,7 +7,11 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# An odd row's slot flags stay west with the bar's beat decision, which reads and writes them every beat.
 proc row_key {name} {
+    if {[regexp {^u_bar([0-9])\.g_row\\?\[1\\?\]\.u_buffer\.(next_line|complete)} $name -> bar]} {
+        return "$bar.0"
+    }
     if {[regexp {^u_bar([0-9])\.g_row\\?\[1\\?\]\.u_(buffer|head)\.} $name -> bar]} {
         return "$bar.1"
     }
