@@ -76,7 +76,7 @@ scan: pdn
 	$(call stage,scan,flow/scan_swap.tcl flow/scan_domains.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/2_pdn.odb $(BUILD)/sync_instances.txt,$(BUILD)/2_scan.odb,$(OPENROAD) flow/scan_swap.tcl)
 
 global-place: scan
-	$(call stage,global-place,flow/global_place.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/2_scan.odb,$(BUILD)/3_global.odb,$(OPENROAD) flow/global_place.tcl)
+	$(call stage,global-place,flow/global_place.tcl flow/row_regions.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/2_scan.odb,$(BUILD)/3_global.odb,$(OPENROAD) flow/global_place.tcl)
 
 scan-stitch: global-place
 	$(call stage,scan-stitch,flow/scan_stitch.tcl flow/scan_domains.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_global.odb,$(BUILD)/3_stitch.odb,$(OPENROAD) flow/scan_stitch.tcl)
