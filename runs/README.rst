@@ -40,3 +40,35 @@ figures are estimates. Records of the runs are beside this table.
      - 93,263
      - not routed
      - as above
+   * - ``global_route`` N5 (flow at cc33df9)
+     - global route probe, three iterations
+     - +0.309 (``clk_line``) after the tree (estimate)
+     - 0
+     - n/a
+     - 15,869
+     - not routed
+     - as above
+   * - ``global_route`` N7 (flow at 200f0db)
+     - global route probe, three iterations
+     - +0.281 (``clk_line``) after the tree (estimate)
+     - 0
+     - n/a
+     - 9,814
+     - not routed
+     - 2,955,598 um2 design area, 50%
+   * - ``routed`` (flow at 8bf2d47)
+     - detailed route, five passes; final database and GDS
+     - -1.769 (``clk_line``, flow's own extraction); -1.167 at global route
+     - -25.990
+     - +0.051 (ff, ``clk_line``)
+     - 5,334
+     - 38,178
+     - 2,970,851 um2 design area at global route, 51%
+   * - ``routed`` next run (flow at e79da5f), global route only
+     - global route with repair
+     - +0.025 (``clk_line``) at global route
+     - 0
+     - +0.062 (ff)
+     - 1,697
+     - not routed
+     - n/a

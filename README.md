@@ -6,38 +6,55 @@ and the web encoder, estimates each color bar's register error with a Kalman fil
 buffer. It is a flat sky130hd block, `corvus_rce`, with four clock domains, regional clock gates for the estimator
 and each bar, and a planned clock trunk from the southwest corner.
 
-![layout after the clock tree](runs/cts_place.png)
+![routed layout](runs/routed.png)
 
 ## Status
 
-The trial netlist is complete: specification, reference model, full-size RTL, testbench, constraints and the flow
-through detailed placement, with CI. The planned clock trunk and the tree below its taps are built, but global
-routing still overflows, so there is no routed database, GDS or full sign-off run yet, and nothing is signed off.
-The RTL is not frozen. Figures come from the runs named (records in `runs/`), on RTL at commit 9e9bd26 and the flow
-at 670bcf7.
+The RTL, testbench, constraints and the flow to a routed layout are in place. The RTL has not changed since commit
+9e9bd26 and is frozen at that commit (see below). The floorplan was reworked for routing (`doc/design_review.rst`,
+row P1): each bar's logic sits beside its own SRAM band, and the SRAM edges are set off the global router's grid.
+The clock trunk was rebuilt with a trunk for every tap point and `clkinv_16` repeaters. Nothing is signed off yet.
+
+The first routed layout and its GDS exist (`runs/routed.rst`), but detailed routing was stopped after five
+passes with 38,178 violations, setup misses by 1.769 ns at the slow corner on the odd rows' slot flags, and the
+routed clock misses its insertion and skew targets. The flow as committed moves those slot flags next to the bars'
+decision logic, which met setup and cut the overflow to 1,697 at global route; it has not been routed yet.
+Sign-off's checks were run group by group on the routed layout; their results are in `runs/routed.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.228 ns after the tree (placement parasitics, estimate) | `clock_tree` C7 |
-| hold, func, ss and ff | >= 0 | +0.365 ns (ss), +0.092 ns (ff) after the tree (estimate) | `clock_tree` C7 |
-| setup and hold in shift | clean | not yet measured | |
-| clk_line insertion delay | <= 3.8 ns | 5.121 ns at ss (miss), 2.74 at tt, 1.93 at ff (estimate) | `clock_tree`, `runs/trunk_table.rst` |
-| clk_line skew, all regions | <= 0.7 ns | 0.992 ns at ss (miss), 0.48 at tt, 0.39 at ff (estimate) | `clock_tree` |
-| head-port register spread | <= 0.45 ns | 0.076 ns at ss | `clock_tree` |
+| setup, func, ss_100C_1v60 with OCV | >= 0 | -1.769 ns on the routed layout (miss; the flow's own extraction), +0.025 ns at global route with the committed flow | `routed` |
+| hold, func, ss and ff | >= 0 | +0.051 ns at ff on the routed layout (the flow's own extraction) | `routed` |
+| setup and hold in shift | clean | not measured: sign-off's timing run on the routed layout has not run | |
+| clk_line insertion delay | <= 3.8 ns | 3.924 ns at ss on the routed layout (miss), 1.454 ns at ff; 3.627 ns after the tree (estimate) | `routed` (`final_clock.txt`) |
+| clk_line skew, all regions | <= 0.7 ns | 0.995 ns at ss on the routed layout (miss), 0.454 ns at ff; 0.541 ns after the tree (estimate) | `routed` |
+| head-port register spread | <= 0.45 ns | 0.210 ns at ss, 0.100 ns at ff on the routed layout | `routed` |
 | clk_line flops behind a regional gate | >= 75% | 91.4% (6,309 of 6,904) | `clock_tree` |
-| regional gate enables at their own clock pins | setup and hold >= 0, no exception | worst +4.60 ns setup, +1.81 ns hold | `clock_tree` |
+| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met: setup >= +7.770 ns, hold >= +1.341 ns after the tree (estimates) | `global_route` N7 (`cts_gate_enables.txt`) |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
-| static IR drop per rail | <= 3% | not yet measured (no routed layout) | |
-| global route | no overflow | 93,263 after three iterations (miss) | `global_route` G5 |
+| static IR drop per rail | <= 3% | not measured (sign-off's IR check has not run on the routed layout) | |
+| global route | no overflow | 5,334 after ten iterations (miss) | `routed` |
+| detailed route | no violation | 38,178 after five passes (miss) | `routed` |
+| coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | CI (`signoff --only coverage`) |
 | cells | about 38,000 planned, 76,000 ceiling | 57,439 at LANES = 4 | `trial_netlist` |
 | utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
 
-Sign-off checks run so far: lock, design, bench, coverage and mutants pass on the RTL (CI); the early run passes on
-the stitched database (CI); size, gate-level simulation, structure and crossings pass on the clock-tree database
-(`runs/clock_tree.rst`). The layout, timing, IR, DRC and LVS checks wait for a routed layout.
-
 Open items, each with its figure, are listed in `signoff/pending`.
+
+### RTL freeze and outline
+
+The RTL is frozen at commit 9e9bd26: the runs of the layout called for no RTL change, and coverage in CI is 99.4% of
+lines and 98.6% of branches. Later RTL changes need a reason from a report, a review or a failing test. The outline
+at the freeze:
+
+| item | value |
+|---|---|
+| die | 2,988.38 x 1,998.91 um, 5.973 mm2 |
+| core | 2,967.92 x 1,977.44 um (10.12, 10.88 to 2,978.04, 1,988.32), 5.869 mm2 |
+| utilization at the floorplan | 46.04% (standard cells and SRAMs over the core) |
+| SRAM columns (x of the lower left corner) | 1,448.54 and 2,193.74 um |
+| SRAM bands (y of the lower left corner) | 81.60, 571.20, 1,055.36 and 1,544.96 um |
 
 ## Layout
 
