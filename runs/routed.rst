@@ -111,7 +111,51 @@ through global route in a separate folder (same flow otherwise), it gave +0.025 
 hold +0.062 ns at ff, and 1,697 overflow instead of 5,334. Its detailed route was started and stopped after the
 first pass (64,691 violations against 82,846) to give this run's final stages the machine.
 
-What was not run
-----------------
+Sign-off
+--------
 
-SIGNOFF_RESULT
+Sign-off ran on the routed layout group by group, each in its own output folder (``signoff run
+signoff/corvus_rce.toml --only GROUP``), not as one ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - checks
+     - result
+   * - logic
+     - size, structure, equiv, crossings, rtl
+     - all pass (``frozen`` not applicable)
+   * - layout
+     - grid, placement, macros, power, ir
+     - pass: 89.02 mW on ``test=workload`` at tt (62.45 mW in the SRAMs); static drop 0.242% on VPWR and 0.240% on
+       VGND against 3%
+   * - layout
+     - routing
+     - fail: 12,389 shorts, 2,601 met1 and 2,347 met2 spacing violations, cut spacing and cut shorts
+   * - layout
+     - antenna
+     - fail: 834 nets over the ratio (worst ``net2036`` on met3, 624.71 against 400)
+   * - timing
+     - corners, sdc, constrained, exceptions
+     - all pass
+   * - timing
+     - slack
+     - fail: func setup at ss_100C_1v60 -3.157 ns, 74 of 17,634 endpoints, 73.94 ns in all, worst
+       ``u_bar1.g_row[1].u_buffer.next_line[3]`` to ``complete[6]``. Func hold +0.063 ns (ff). Shift setup
+       +1.426 ns (ss), shift hold +0.063 ns (ff): shift mode is clean.
+   * - timing
+     - clocks
+     - fail: 16 ``clk_img`` clock pins over 150 ps slew at tt_025C_1v80 (250.73 ps at ``u_reset_img.first``), in
+       both modes; the other 26 items pass
+   * - timing
+     - electrical
+     - fail: 1,705 pins over the 0.75 ns slew at ss (worst ``wire6443/A`` 6.929 ns, on a net routed around the
+       congestion), 7 over capacitance at ss (estimator storage flops), 2 SRAM ``dout0`` pins over 27.56 fF at tt
+   * - decks
+     - drc, lvs
+     - DECKS_RESULT
+
+Not run on this layout: the function group (it passes in CI on the RTL; ``gatesim`` on the final netlist was not
+run), the project group, and ``make signoff-scripts`` (clock check and trunk table with sign-off's parasitics, scan
+shift simulation, four-state reset check).

@@ -19,13 +19,15 @@ The first routed layout and its GDS exist (`runs/routed.rst`), but detailed rout
 passes with 38,178 violations, setup misses by 1.769 ns at the slow corner on the odd rows' slot flags, and the
 routed clock misses its insertion and skew targets. The flow as committed moves those slot flags next to the bars'
 decision logic, which met setup and cut the overflow to 1,697 at global route; it has not been routed yet.
-Sign-off's checks were run group by group on the routed layout; their results are in `runs/routed.rst`.
+Sign-off's checks were run group by group on the routed layout (`runs/routed.rst`): logic, power, IR, grid,
+placement, macros and the timing set-up checks pass, shift mode meets setup and hold, and routing, antennas,
+functional setup, clock slew at the typical corner and electrical limits fail.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, ss_100C_1v60 with OCV | >= 0 | -1.769 ns on the routed layout (miss; the flow's own extraction), +0.025 ns at global route with the committed flow | `routed` |
-| hold, func, ss and ff | >= 0 | +0.051 ns at ff on the routed layout (the flow's own extraction) | `routed` |
-| setup and hold in shift | clean | not measured: sign-off's timing run on the routed layout has not run | |
+| setup, func, ss_100C_1v60 with OCV | >= 0 | -3.157 ns, 74 endpoints, by sign-off on the routed layout (miss; -1.769 ns by the flow's own extraction); +0.025 ns at global route with the committed flow | `routed` |
+| hold, func, ss and ff | >= 0 | +0.063 ns at ff, +0.324 ns at ss, by sign-off on the routed layout | `routed` |
+| setup and hold in shift | clean | setup +1.426 ns (ss), hold +0.063 ns (ff), by sign-off on the routed layout | `routed` |
 | clk_line insertion delay | <= 3.8 ns | 3.924 ns at ss on the routed layout (miss), 1.454 ns at ff; 3.627 ns after the tree (estimate) | `routed` (`final_clock.txt`) |
 | clk_line skew, all regions | <= 0.7 ns | 0.995 ns at ss on the routed layout (miss), 0.454 ns at ff; 0.541 ns after the tree (estimate) | `routed` |
 | head-port register spread | <= 0.45 ns | 0.210 ns at ss, 0.100 ns at ff on the routed layout | `routed` |
@@ -33,7 +35,7 @@ Sign-off's checks were run group by group on the routed layout; their results ar
 | regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met: setup >= +7.770 ns, hold >= +1.341 ns after the tree (estimates) | `global_route` N7 (`cts_gate_enables.txt`) |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
-| static IR drop per rail | <= 3% | not measured (sign-off's IR check has not run on the routed layout) | |
+| static IR drop per rail | <= 3% | 0.242% VPWR, 0.240% VGND at 89.02 mW (`test=workload`, tt), by sign-off | `routed` |
 | global route | no overflow | 5,334 after ten iterations (miss) | `routed` |
 | detailed route | no violation | 38,178 after five passes (miss) | `routed` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | CI (`signoff --only coverage`) |
