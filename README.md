@@ -28,11 +28,11 @@ functional setup, clock slew at the typical corner and electrical limits fail.
 | setup, func, ss_100C_1v60 with OCV | >= 0 | -3.157 ns, 74 endpoints, by sign-off on the routed layout (miss; -1.769 ns by the flow's own extraction); +0.025 ns at global route with the committed flow | `routed` |
 | hold, func, ss and ff | >= 0 | +0.063 ns at ff, +0.324 ns at ss, by sign-off on the routed layout | `routed` |
 | setup and hold in shift | clean | setup +1.426 ns (ss), hold +0.063 ns (ff), by sign-off on the routed layout | `routed` |
-| clk_line insertion delay | <= 3.8 ns | 3.924 ns at ss on the routed layout (miss), 1.454 ns at ff; 3.627 ns after the tree (estimate) | `routed` (`final_clock.txt`) |
-| clk_line skew, all regions | <= 0.7 ns | 0.995 ns at ss on the routed layout (miss), 0.454 ns at ff; 0.541 ns after the tree (estimate) | `routed` |
-| head-port register spread | <= 0.45 ns | 0.210 ns at ss, 0.100 ns at ff on the routed layout | `routed` |
+| clk_line insertion delay | <= 3.8 ns | 4.023 ns at ss on the routed layout (miss), 2.259 ns at tt, 1.460 ns at ff; 3.627 ns after the tree (estimate) | `routed`, `runs/trunk_table.rst` |
+| clk_line skew, all regions | <= 0.7 ns | 1.087 ns at ss on the routed layout (miss), 0.660 ns at tt, 0.405 ns at ff; 0.541 ns after the tree (estimate) | `routed`, `runs/trunk_table.rst` |
+| head-port register spread | <= 0.45 ns | 0.205 ns at ss, 0.119 ns at tt, 0.080 ns at ff on the routed layout | `routed`, `runs/trunk_table.rst` |
 | clk_line flops behind a regional gate | >= 75% | 91.4% (6,309 of 6,904) | `clock_tree` |
-| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met: setup >= +7.770 ns, hold >= +1.341 ns after the tree (estimates) | `global_route` N7 (`cts_gate_enables.txt`) |
+| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met on the routed layout, setup >= +7.83 ns and hold >= +3.8 ns at ss | `routed` (`make signoff-scripts`) |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
 | static IR drop per rail | <= 3% | 0.242% VPWR, 0.240% VGND at 89.02 mW (`test=workload`, tt), by sign-off | `routed` |
