@@ -60,19 +60,23 @@ testbench runs. Rows P come from runs of the layout and changed the plan's floor
      - Trunk repeated every 500 um: bar 3's farthest flop at 3.97 to 4.35 ns, over 3.8 ns.
      - serious
      - ``clkbuf_16`` about every 1 mm, a buffer within 50 um of each gate, spines in the channels: 3.25 ns estimate.
-     - trunk table (``make signoff-scripts``, ``runs/trunk_table.rst``) from the tree and routed databases at
-       every corner
+       The stages measured 0.53 to 0.88 ns, so trunks now run on ``clkinv_16`` repeaters up to 1.9 mm apart, with
+       one trunk per tap point.
+     - trunk table (``make signoff-scripts``, ``runs/trunk_table.rst``). Routed run: 4.023 ns at ss, still over
+       3.8 ns (3.627 ns estimated after the tree); 2.259 ns at tt and 1.460 ns at ff. Open.
    * - R9
      - Head-port registers in four regions balanced only to 0.7 ns fall outside sign-off's port-register window.
      - moderate
      - Head-port registers held to a 0.45 ns spread with matched taps in the east strip.
-     - head-port spread in ``make signoff-scripts`` and the trunk table; sign-off clocks check
+     - head-port spread in ``make signoff-scripts`` and the trunk table; sign-off clocks check. Routed run:
+       0.205 ns at ss, 0.119 ns at tt, 0.080 ns at ff, and the clocks check's port-register items pass.
    * - R10
      - With 75 um channels the stack leaves 14 um at the north edge and no rows for band 3's tie cells.
      - moderate
      - Channels and gap of at least 60 um, a north strip of at least 14 um (about 27 um once the SRAM edges are
        set to the router's grid, see P1), tie cells on every edge with port-1 pins.
-     - floorplan check in CI; sign-off placement and macros checks
+     - floorplan check in CI; sign-off placement and macros checks. Routed run: placement and macros pass,
+       north strip 26.8 um with its tie cells placed.
    * - R11
      - A reload shows at the head only through the next fire, so a latency figure taken from traces cannot fail.
      - moderate

@@ -161,8 +161,8 @@ run's folder) and regenerated ``runs/trunk_table.rst``:
 
 - clock check: fail. At ss_100C_1v60 insertion 4.023 ns (limit 3.8) and skew 1.087 ns (limit 0.7); at tt 2.259
   and 0.660 ns, at ff 1.460 and 0.405 ns, both within. Head-port spread 0.205 ns at ss, gated share 91.4%, and
-  every regional gate enable meets setup (at least +7.83 ns) and hold (at least +3.8 ns) at its own clock pin
-  at ss. The check also fails at every corner because 12 trunk drivers have no parasitics in the SPEF.
+  every regional gate enable meets setup (at least +7.834 ns, ss) and hold (at least +1.288 ns, ff) at its own clock pin
+  at every corner. The check also fails at every corner because 12 trunk drivers have no parasitics in the SPEF.
 - scan shift simulation: pass, all 16 chains on the final netlist after 300 functional cycles.
 - four-state reset check: pass, 28 outputs over 600 cycles with no unknown value.
 

@@ -32,7 +32,7 @@ functional setup, clock slew at the typical corner and electrical limits fail.
 | clk_line skew, all regions | <= 0.7 ns | 1.087 ns at ss on the routed layout (miss), 0.660 ns at tt, 0.405 ns at ff; 0.541 ns after the tree (estimate) | `routed`, `runs/trunk_table.rst` |
 | head-port register spread | <= 0.45 ns | 0.205 ns at ss, 0.119 ns at tt, 0.080 ns at ff on the routed layout | `routed`, `runs/trunk_table.rst` |
 | clk_line flops behind a regional gate | >= 75% | 91.4% (6,309 of 6,904) | `clock_tree` |
-| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met on the routed layout, setup >= +7.83 ns and hold >= +3.8 ns at ss | `routed` (`make signoff-scripts`) |
+| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met on the routed layout at every corner: setup >= +7.834 ns (ss), hold >= +1.288 ns (ff) | `routed` (`make signoff-scripts`) |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
 | static IR drop per rail | <= 3% | 0.242% VPWR, 0.240% VGND at 89.02 mW (`test=workload`, tt), by sign-off | `routed` |
