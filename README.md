@@ -86,6 +86,6 @@ sign-off.
   checks, the floorplan and scan check, and the early sign-off run on the stitched database.
 - `make place` builds through detailed placement into `build/corvus_rce/`, `make cts` through the clock tree.
 - `make signoff` builds every stage to GDS, runs `signoff` in both modes at every corner and then the project's own
-  scripts (`make signoff-scripts`: clock tree and trunk table, scan shift simulation, four-state reset check). It
-  stops at global routing today.
+  scripts (`make signoff-scripts`: clock tree and trunk table, scan shift simulation, four-state reset check). Its
+  detailed route ends after five passes (about an hour on 14 threads), with the violations left in the report.
 - `make cases` writes the bench's cases from the reference model.
