@@ -16,7 +16,7 @@ row P1): each bar's logic sits beside its own SRAM band, and the SRAM edges are 
 The clock trunk was rebuilt with a trunk for every tap point and `clkinv_16` repeaters. Nothing is signed off yet.
 
 The first routed layout and its GDS exist (`runs/routed.rst`), but detailed routing was stopped after five
-passes with 38,178 violations, setup misses by 1.769 ns at the slow corner on the odd rows' slot flags, and the
+passes with 38,178 violations, setup misses by 3.157 ns at the slow corner on the odd rows' slot flags, and the
 routed clock misses its insertion and skew targets. The flow as committed moves those slot flags next to the bars'
 decision logic, which met setup and cut the overflow to 1,697 at global route; it has not been routed yet.
 Sign-off's checks were run group by group on the routed layout (`runs/routed.rst`): logic, power, IR, grid,
