@@ -154,8 +154,8 @@ signoff/corvus_rce.toml --only GROUP``), not as one ``make signoff``:
        congestion), 7 over capacitance at ss (estimator storage flops), 2 SRAM ``dout0`` pins over 27.56 fF at tt
    * - decks
      - drc, lvs
-     - not finished: the KLayout DRC deck and the Magic extraction for LVS were still running when this record
-       was written; no result is claimed
+     - lvs: fail, 8 of 10 items passed after 1,325 s (the item texts were not yet in the run's report, since
+       the DRC deck was still running). drc: not finished when this record was written; no result is claimed
 
 ``make signoff-scripts`` then ran with sign-off's extracted parasitics (``SIGNOFF_SPEF_DIR`` set to the timing
 run's folder) and regenerated ``runs/trunk_table.rst``:
