@@ -8,10 +8,9 @@ read_db $build/5_global.odb
 # DETAILED ROUTE
 # Signals end on met4; met5 holds only the supply straps.
 set_routing_layers -signal met1-met4 -clock met3-met4
-# The router stops after pass 4, its fifth. On the banded floorplan the passes took 8 to 15 minutes each and left
-# 82,846, 63,258, 62,305, 43,251 and 38,178 violations, so a full run of 64 passes does not end in a working day;
-# the violations that remain stand in the report.
-set route_args {-verbose 1 -droute_end_iter 4}
+# The router stops after pass 29, its thirtieth. Passes that end with the same few violations repeat them, and on
+# the first banded floorplan, five passes left 38,178 of 82,846.
+set route_args {-verbose 1 -droute_end_iter 29}
 detailed_route -output_drc $reports/route_drc.rpt {*}$route_args
 
 # ANTENNAS

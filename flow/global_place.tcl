@@ -18,11 +18,13 @@ repair_design -pre_placement
 # force, and placement diverged (GPL-0305). So a first pass only makes the initial placement, the row cells are then
 # scattered over their regions, and the second pass spreads everything. With the regions, the timing-driven mode left
 # 0.5 ns more setup to repair after placement (-1.43 against -0.95 ns), so placement is driven by wire length only.
+# The estimator's lane and covariance buses packed its cells to about 55% in places, and global routing overflowed
+# by 1,300 there; the routability mode spreads those cells and halved the overflow.
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 2 -right 2
 global_placement -skip_nesterov_place -density 0.40
 source flow/row_regions.tcl
-global_placement -skip_initial_place -density 0.40
+global_placement -skip_initial_place -density 0.40 -routability_driven
 global_connect
 
 estimate_parasitics -placement
