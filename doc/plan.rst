@@ -191,7 +191,9 @@ frozen with the RTL.
 - Center west at mid height: the estimator, so the correction bus to the four bands is short.
 
 The cell density over the free core is low (about 15%), so placement density is set to let logic cluster by unit
-near its pins and macros instead of spreading over the die.
+near its pins and macros instead of spreading over the die. At a target of 0.40 the estimator still packed to
+about 55% in places, where its buses fan out over every entry, so the second placement pass is routability-driven
+and spreads the cells where the placer's own routing estimate overflows.
 
 Power
 -----

@@ -126,3 +126,41 @@ Full runs
 
 The full global route of N7's flow, with the trunk rule taken off and ten iterations, ended with 5,334 overflow,
 and with the odd rows' slot flags moved west (commit e79da5f) with 1,697. Both are recorded in ``runs/routed.rst``.
+
+Third series
+------------
+
+With the slot flags west (commit e79da5f), the full global route left 1,697 overflow. Of that, about 1,300 lay over
+the estimator, at 200 to 600 um east and 800 to 1,100 um north, and the rest at the west mouths of the channels.
+A count of cell area in 100 um squares gave 47% to 58% there, against a target density of 0.40 for the whole die;
+the estimator's lane and covariance buses fan out over every entry.
+
+.. list-table:: Full global route (ten iterations), with repair, on the committed floorplan
+   :header-rows: 1
+
+   * - run
+     - placement
+     - overflow after ten iterations
+     - overflow after repair
+     - setup, hold at global route (ns)
+     - wire length
+   * - J (e79da5f)
+     - wire length only, density 0.40
+     - 1,697
+     - not recorded
+     - +0.025, +0.062
+     - 5,984,942 um
+   * - K (8f587a0)
+     - second pass routability-driven, density 0.40
+     - 835
+     - 574
+     - +0.222, +0.050
+     - 6,684,147 um
+
+- K's first routability round read 3,919 overflow in the placer's own estimate and inflated cells by 81%; the
+  later rounds added 2% to 4%. The estimator spread out and no overflow is left over it.
+- What is left lies at the channels' west mouths, in the grid cells that hold an SRAM edge, where the router
+  counts no vertical capacity: 293 of the 574 at the mouth between bar 0 and bar 1.
+- Padding the estimator's cells by two sites on each side (found by their loads, like the band regions) gave the
+  same placement as J (-7.66 ns before repair), so the padding set through the detailed placer did not reach the
+  global placer. It was stopped before global route and is not kept.
