@@ -1,0 +1,124 @@
+source flow/corners.tcl
+
+set_thread_count 14
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_flow_constraints
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal*}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Nets that the repair changes fall back to the placement estimate.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+puts "before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# REPAIR
+# Only new and resized cells move: the rest are locked around legalization.
+# The fill came from filler_placement, whose cells are named FILLER_; remove_fillers would leave the decaps.
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before $inst]} {
+        continue
+    }
+    if {[lindex [dict get $before $inst] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, resized or moved cell, and of every net whose pins changed, are destroyed, so that
+# the router joins their pins again.
+set touched [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+        dict set touched $net 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $before $inst] && [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched $net 1
+        }
+    }
+}
+foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before $inst]} {
+        incr added
+    }
+}
+puts "eco: $added cells added, $resized resized, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+
+# DETAILED ROUTE
+# Ten passes: the changed nets route in the first, and the later ones only rework what the routing stage left.
+set route_args {-verbose 1 -droute_end_iter 9}
+detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+
+# ANTENNAS
+# Rerouted long nets can break the rule again, so repair and routing repeat.
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+}
+check_antennas -report_file $reports/antenna_eco.txt
+
+# FILL AND DECAP
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+
+write_db $build/5_eco.odb
