@@ -104,16 +104,11 @@ puts "eco: $added cells added, $resized resized, [dict size $touched] nets rerou
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 # DETAILED ROUTE
-# Ten passes: the changed nets route in the first, and the later ones only rework what the routing stage left.
-set route_args {-verbose 1 -droute_end_iter 9}
+set route_args {-verbose 1 -droute_end_iter 29}
 detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
 
 # ANTENNAS
-# Rerouted long nets can break the rule again, so repair and routing repeat.
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
-}
+# A round of diodes here would send the router back over the whole block, so what is left stands in the report.
 check_antennas -report_file $reports/antenna_eco.txt
 
 # FILL AND DECAP

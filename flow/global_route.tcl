@@ -46,6 +46,12 @@ detailed_placement
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
 check_placement -verbose
 
+# ANTENNAS
+# Diodes go in here, on the global routes. Repaired after detailed routing, a round of diodes made the router start
+# again from its first pass over the whole block (49,603 violations, against 0 before the round).
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+
 global_connect
 
 write_db $build/5_global.odb
