@@ -89,6 +89,15 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Nets that the routing stage left with a violation are routed again from new guides too.
+set handle [open $reports/route_drc.rpt]
+foreach name [regexp -all -inline {net:\S+} [read $handle]] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+    }
+}
+close $handle
 foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
