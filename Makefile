@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: signoff ir-sources all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route eco final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: signoff ir-sources all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -96,9 +96,12 @@ global-route: cts
 route: global-route
 	$(call stage,route,flow/detail_route.tcl flow/corners.tcl $(BUILD)/5_global.odb,$(BUILD)/5_route.odb,$(OPENROAD) flow/detail_route.tcl)
 
-# Repair with extracted parasitics, then the router again over the nets that changed, and antenna repair.
-eco: route
-	$(call stage,eco,flow/eco.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/5_route.odb,$(BUILD)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
+# Repair with extracted parasitics, then the router again over the nets that changed.
+extract: route
+	$(call stage,extract,flow/extract.tcl flow/corners.tcl $(BUILD)/5_route.odb,$(BUILD)/5_route.spef,$(OPENROAD) flow/extract.tcl)
+
+eco: extract
+	$(call stage,eco,flow/eco.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/5_route.odb $(BUILD)/5_route.spef,$(BUILD)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
 
 final: eco
 	$(call stage,final,flow/final.tcl flow/corners.tcl flow/clock_taps.tcl $(CONSTRAINTS) $(BUILD)/5_eco.odb,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)

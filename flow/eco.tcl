@@ -12,9 +12,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# Nets that the repair changes fall back to the placement estimate.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# The timer reads the extraction only through a SPEF; without it the repair saw wire-load delays.
+read_spef $build/5_route.spef
 puts "before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -39,7 +38,7 @@ proc net_pins {net} {
 }
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -79,7 +78,7 @@ foreach net [$block getNets] {
     }
 }
 foreach inst [$block getInsts] {
-    if {[dict exists $before $inst] && [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $before $inst] && [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
