@@ -20,6 +20,30 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# SRAM PIN NETS
+# The nets on the SRAMs' pins, with their drivers, stay as routed. Their channel mouths are full, and when the ECO
+# rerouted eight of them the router took them up to 4 mm round the array (u_bar1.buffer_data[20] from 16 to 820 fF).
+set kept 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        foreach pin [$net getITerms] {
+            if {![[[$pin getInst] getMaster] isBlock]} {
+                [$pin getInst] setDoNotTouch 1
+            }
+        }
+        incr kept
+    }
+}
+puts "SRAM pin nets kept: $kept"
+
 # REPAIR
 # Only new and resized cells move: the rest are locked around legalization.
 # The fill came from filler_placement, whose cells are named FILLER_; remove_fillers would leave the decaps.
