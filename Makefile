@@ -161,10 +161,13 @@ ci-early: scan-stitch
 # SIGN-OFF
 # The whole run: every stage to GDS, sign-off in both modes at every corner, then the project's own scripts, which
 # read sign-off's extracted parasitics. Both verdicts are printed; either failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	@status=0; \
 	$(MAKE) --no-print-directory ir-sources || status=1; \
-	signoff run signoff/corvus_rce.toml --out $(SIGNOFF_OUT)/corvus_rce || status=1; \
+	signoff run signoff/corvus_rce.toml --out $(SIGNOFF_OUT)/corvus_rce $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 

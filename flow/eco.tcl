@@ -20,32 +20,7 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# SRAM PIN NETS
-# The nets on the SRAMs' pins, with their drivers, stay as routed. Their channel mouths are full, and when the ECO
-# rerouted eight of them the router took them up to 4 mm round the array (u_bar1.buffer_data[20] from 16 to 820 fF).
-set kept 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        $net setDoNotTouch 1
-        foreach pin [$net getITerms] {
-            if {![[[$pin getInst] getMaster] isBlock]} {
-                [$pin getInst] setDoNotTouch 1
-            }
-        }
-        incr kept
-    }
-}
-puts "SRAM pin nets kept: $kept"
-
-# REPAIR
-# Only new and resized cells move: the rest are locked around legalization.
+# FILL
 # The fill came from filler_placement, whose cells are named FILLER_; remove_fillers would leave the decaps.
 foreach inst [$block getInsts] {
     if {[string match FILLER_* [$inst getName]]} {
@@ -53,6 +28,81 @@ foreach inst [$block getInsts] {
     }
 }
 
+# UNLOADED TRUNKS
+# A trunk whose spine point no sink chose ends in an inverter with no load. Such chains are taken out back to the
+# regional gate's net, whose wires are then routed again.
+set removed 0
+set trunk_nets {}
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set driver [$inst getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set output [$driver getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend trunk_nets [[$iterm getNet] getName]
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+    }
+}
+puts "unloaded buffers and inverters removed: $removed"
+
+# CHANNEL MOUTHS
+# The nets of the cells at the west mouths of the channels, and every net on an SRAM pin, stay as routed. The
+# mouths are full, and when the ECO rerouted nets there the router took them up to 4 mm round the array (a bar's
+# write-data flop output from 16 to 820 fF). For the same reason the ECO repairs only setup and hold: repair_design
+# resized 210 cells and rerouted 879 nets, many of them at the mouths.
+set dbu [$block getDbUnitsPerMicron]
+set west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : 1e12}}]]
+set mouths {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == $west} {
+        set bottom [[$inst getBBox] yMin]
+        lappend mouths [list [expr {$west - 100 * $dbu}] [expr {$bottom - 100 * $dbu}] [expr {$west + 150 * $dbu}] [expr {$bottom + 30 * $dbu}]]
+    }
+}
+set kept [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set inside [$master isBlock]
+    foreach mouth $mouths {
+        lassign $mouth x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set kept $net 1
+        }
+    }
+}
+foreach net [dict keys $kept] {
+    $net setDoNotTouch 1
+}
+puts "nets kept as routed: [dict size $kept]"
+
+# REPAIR
+# Only new and resized cells move: the rest are locked around legalization.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -71,7 +121,6 @@ foreach net [$block getNets] {
     }
 }
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
@@ -88,6 +137,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -112,6 +162,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach name $trunk_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $net 1
+    }
+}
+
 # Nets that the routing stage left with a violation are routed again from new guides too.
 set handle [open $reports/route_drc.rpt]
 foreach name [regexp -all -inline {net:\S+} [read $handle]] {
@@ -144,6 +201,8 @@ detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
 check_antennas -report_file $reports/antenna_eco.txt
 
 # FILL AND DECAP
+# The tie cells' padding is for legalization only; the fill may abut them.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 global_connect

@@ -144,6 +144,9 @@ while {[llength $pending]} {
                 lappend pending [list [[$inst findITerm GCLK] getNet] $region $inverted]
                 lappend clock_drivers "[$inst getName]/GCLK"
             }
+        } elseif {[regexp {__diode_[0-9]+$} [master_name $inst]]} {
+            # Antenna diodes on clock nets are loads without a clock function.
+            incr loads -1
         } elseif {[string match *sky130_sram* [master_name $inst]]} {
             set latency [expr {[arrival $pin_name $inverted] - $port_arrival}]
             puts $report "SINK $region sram 0 [format %.4f $latency] $pin_name"
