@@ -72,3 +72,27 @@ figures are estimates. Records of the runs are beside this table.
      - 1,697
      - not routed
      - n/a
+   * - ``global_route`` K (flow at 8f587a0)
+     - global route with repair, ten iterations
+     - +0.222 (``clk_line``) at global route
+     - 0
+     - +0.050 (ff)
+     - 835 (574 after repair)
+     - not routed
+     - n/a
+   * - ``full_signoff`` A (flow at 5c42b61)
+     - make signoff: ECO, final database, GDS, sign-off, own scripts
+     - -4.005 (``clk_line``, sign-off), from nets the ECO rerouted round the array
+     - -182.5
+     - +0.066 (ff)
+     - 835
+     - 27 after detailed route, 48 after the ECO; 12 DRC markers
+     - 667,980 um2 of cells (sign-off)
+   * - ``full_signoff`` B (flow at 9544f2a)
+     - make signoff
+     - -0.667 (``clk_line``, sign-off)
+     - -20.68
+     - +0.067 (ff)
+     - 835
+     - 34 after the ECO
+     - see record

@@ -1,0 +1,133 @@
+Full sign-off runs
+==================
+
+These are the first runs of the whole ``make signoff`` target on a routed layout: every stage to GDS, ``signoff
+run`` in both modes at every corner, then ``make signoff-scripts``. Both start from the placement of commit
+8f587a0 (routability-driven second placement pass).
+
+Stages global-place to route ran once, in a separate build folder with the same scripts (they differ only in
+comments from the committed ones), and their databases were copied into ``build/corvus_rce`` with each stage's
+checksum, so ``make signoff`` took them as built. The ECO database of run B was made the same way.
+
+Placement to detailed route
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - global place
+     - routability mode: first round 3,919 overflow in the placer's estimate, cells inflated by 81%
+   * - place
+     - setup +0.902 ns after repair (estimate)
+   * - clock tree
+     - ss insertion 3.830 ns, spread 0.531 ns (placement estimate, nominal RC)
+   * - global route
+     - overflow 835 after ten iterations, 574 after repair; setup +0.057 ns, hold +0.060 ns with the diodes
+   * - antennas at global route
+     - 896 nets (1,765 violations) before, 3,421 diodes in five rounds, 11 left by the router's estimate
+   * - detailed route
+     - 30 passes on 14 threads in 36 minutes: 45,441 after the first, 888 after the fifth, 27 at the end. 21 of
+       the 27 are one net (``u_bar1.g_row[1].u_buffer.complete[4]``) through the SW corner of bar 1's west SRAM
+
+An earlier detailed route of the same global route without diodes reached no violation at pass 20 (41,187 after
+the first pass, 56 minutes). A round of diodes after it sent the router back over the whole block (49,603 after
+its first pass), so it was stopped and the diodes moved to global routing.
+
+Run A (flow at 5c42b61)
+-----------------------
+
+The ECO stage read the flow's extraction of the routed database (setup -0.184 ns, TNS -0.717 ns, hold +0.030 ns,
+346 slew and 40 capacitance violations), repaired slew, capacitance, setup and hold, and routed the changed nets
+again: 76 cells added, 210 resized, 885 nets rerouted, 48 violations after 30 passes.
+
+.. list-table:: sign-off, run A
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench, structure, equiv, crossings, coverage, gatesim, mutants, rtl
+     - pass
+   * - grid, placement, macros, power, ir, parasitics
+     - pass; 89.59 mW at tt on ``test=workload``
+   * - corners, sdc, constrained, exceptions, goals
+     - pass
+   * - clocks
+     - every measured item passes; fails only on the stale pending row for ``clk_img`` slew
+   * - slack
+     - func setup -4.005 ns at ss on 88 endpoints (182.5 ns in all); func hold +0.066 ns (ff); shift setup
+       +1.947 ns, hold +0.066 ns
+   * - electrical
+     - 520 pins over the 0.75 ns slew at ss, 46 over capacitance
+   * - routing
+     - 51 short markers and 4 supply shorts, all at the SW corner of bar 1's west SRAM (``net2038`` and
+       ``u_bar1.g_row[1].u_buffer.complete[4]``)
+   * - antenna
+     - 154 nets
+   * - drc
+     - 12 markers: m1.2 (10) and m2.2 (1) at the same corner, npc.2 (1) at a tie cell
+   * - lvs
+     - 8 of 10 items: 9 faults at the same SRAM's edge and one short, both from ``net2038``
+   * - record
+     - error: no ``runs/signoff.csv``
+
+The whole ``signoff run`` took 37 minutes.
+
+The setup miss and most slew misses came from the ECO. ``u_bar1.buffer_data[20]`` drives 862.5 fF in sign-off's
+extraction against 16 fF in the routed database: its neighbour flop was resized, the net was routed again, and the
+channel mouth at bar 1's SW corner had no room, so the router took it about 4 mm round the array. Eight of the
+bars' write-data nets grew by 0.4 to 0.8 pF in the same way:
+
+.. code-block:: text
+
+   0.804 u_bar1\.buffer_data\[20\] 0.0164 -> 0.8202
+   0.653 u_bar2\.buffer_data\[0\] 0.0442 -> 0.6973
+   0.546 u_bar1\.buffer_data\[21\] 0.0428 -> 0.5890
+   0.522 u_bar0\.buffer_data\[52\] 0.0196 -> 0.5412
+
+Keeping only the SRAM pin nets as routed left the same eight detours, since the nets that grew are the flops' own
+outputs at the mouth. The ECO now repairs setup and hold only, and the nets of every cell within 100 um west, 150 um
+east, 100 um south and 30 um north of a west-column SRAM's SW corner stay as routed.
+
+``make signoff-scripts`` on run A's layout: scan shift passes all 16 chains, the four-state reset check passes, and
+the clock check failed on the antenna diodes of clock nets, which it took for non-clock loads, and on 12 spine
+trunks without parasitics. Those 12 trunks end at spine points that no sink chose, so their last net has no wire.
+With the diodes skipped, the check on run A's layout gave at ss insertion 3.721 ns and skew 0.612 ns with
+sign-off's SPEF.
+
+Run B (flow at 9544f2a)
+-----------------------
+
+The ECO repaired setup and hold only, with the flow's nominal extraction, kept the nets at the channel mouths and on
+the SRAM pins as routed, and removed the 12 unloaded spine trunks (36 cells): 6 cells added, 2 resized, 33 nets
+rerouted, 34 router violations after 30 passes, all at bar 1's SW corner.
+
+.. list-table:: sign-off, run B
+   :header-rows: 1
+
+   * - check
+     - result
+   * - function, logic, layout set-up and power checks as in run A
+     - pass
+   * - clocks
+     - pass, 28 of 28 items
+   * - slack
+     - func setup -0.667 ns at ss on 64 endpoints (20.68 ns in all), ``u_bar2.g_row[1].u_head.active`` to
+       ``u_bar2.g_row[1].u_buffer.complete[14]``; func hold +0.067 ns (ff); shift setup +5.795 ns, hold +0.067 ns
+   * - electrical
+     - 812 pins over the 0.75 ns slew at ss (worst ``wire7438/A`` 2.894 ns, a long net with a diode), 9 over
+       capacitance at ss; 3 SRAM ``dout0`` pins over 27.56 fF at tt
+   * - routing
+     - 38 markers and 4 supply shorts, all at bar 1's SW corner on ``net2038`` and
+       ``u_bar1.g_row[1].u_buffer.complete[4]``
+   * - antenna
+     - 132 nets (worst ratio 463 against 400)
+   * - lvs
+     - 8 of 10 items: 11 faults at the same SRAM's edge, and one short through ``net2038``
+
+The flow's nominal extraction had read +0.049 ns after the ECO where sign-off's maximum extraction read -0.667 ns,
+and the ECO had not repaired slew. The flow now extracts with the kit's maximum and minimum OpenRCX rules, as one
+SPEF per corner, and the ECO reads them: the routed database then reads -0.974 ns at ss (TNS -29.4 ns), 568 slew
+violations. With the mouths kept, ``repair_design`` is back in the ECO: 123 cells added, 385 resized, 1,488 nets
+rerouted, 11 router violations after 30 passes, and only two nets grew by more than 0.1 pF (0.30 pF at most).
