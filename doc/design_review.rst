@@ -62,14 +62,15 @@ testbench runs. Rows P come from runs of the layout and changed the plan's floor
      - ``clkbuf_16`` about every 1 mm, a buffer within 50 um of each gate, spines in the channels: 3.25 ns estimate.
        The stages measured 0.53 to 0.88 ns, so trunks now run on ``clkinv_16`` repeaters up to 1.9 mm apart, with
        one trunk per tap point.
-     - trunk table (``make signoff-scripts``, ``runs/trunk_table.rst``). Routed run: 4.023 ns at ss, still over
-       3.8 ns (3.627 ns estimated after the tree); 2.259 ns at tt and 1.460 ns at ff. Open.
+     - trunk table (``make signoff-scripts``, ``runs/trunk_table.rst``). Full run B on the routed layout with
+       sign-off's parasitics: 3.708 ns at ss, 2.055 ns at tt, 1.371 ns at ff, skew 0.663 ns at ss. Met. The first
+       routed run, with shorts on the spines, read 4.023 ns.
    * - R9
      - Head-port registers in four regions balanced only to 0.7 ns fall outside sign-off's port-register window.
      - moderate
      - Head-port registers held to a 0.45 ns spread with matched taps in the east strip.
-     - head-port spread in ``make signoff-scripts`` and the trunk table; sign-off clocks check. Routed run:
-       0.205 ns at ss, 0.119 ns at tt, 0.080 ns at ff, and the clocks check's port-register items pass.
+     - head-port spread in ``make signoff-scripts`` and the trunk table; sign-off clocks check. Full run B:
+       0.221 ns at ss, 0.109 ns at tt, 0.068 ns at ff, and sign-off's clocks check passes (port skew 0.167 ns).
    * - R10
      - With 75 um channels the stack leaves 14 um at the north edge and no rows for band 3's tie cells.
      - moderate

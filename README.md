@@ -6,38 +6,35 @@ and the web encoder, estimates each color bar's register error with a Kalman fil
 buffer. It is a flat sky130hd block, `corvus_rce`, with four clock domains, regional clock gates for the estimator
 and each bar, and a planned clock trunk from the southwest corner.
 
-![routed layout](runs/routed.png)
+![routed layout](runs/full_signoff.png)
 
 ## Status
 
-The RTL, testbench, constraints and the flow to a routed layout are in place. The RTL has not changed since commit
-9e9bd26 and is frozen at that commit (see below). The floorplan was reworked for routing (`doc/design_review.rst`,
-row P1): each bar's logic sits beside its own SRAM band, and the SRAM edges are set off the global router's grid.
-The clock trunk was rebuilt with a trunk for every tap point and `clkinv_16` repeaters. Nothing is signed off yet.
+The RTL, testbench, constraints and the whole flow to a routed GDS are in place, and `make signoff` runs from a
+clean build to sign-off and the project's own scripts. The RTL has not changed since commit 9e9bd26 and is frozen at
+that commit (see below). The design is not signed off: sign-off's verdict on the latest full run is OPEN, with
+every failing check listed in `signoff/pending`.
 
-The first routed layout and its GDS exist (`runs/routed.rst`), but detailed routing was stopped after five
-passes with 38,178 violations, setup misses by 3.157 ns at the slow corner on the odd rows' slot flags, and the
-routed clock misses its insertion and skew targets. The flow as committed moves those slot flags next to the bars'
-decision logic, which met setup and cut the overflow to 1,697 at global route; it has not been routed yet.
-Sign-off's checks were run group by group on the routed layout (`runs/routed.rst`): logic, power, IR, grid,
-placement, macros and the timing set-up checks pass, shift mode meets setup and hold, and routing, antennas,
-functional setup, clock slew at the typical corner and electrical limits fail.
+In the full run B (`runs/full_signoff.rst`, flow at 9544f2a) 23 of sign-off's checks pass, the clocks check among
+them, and the project's clock, scan and reset scripts pass. Open are: two nets that the router could not take
+through the channel mouth at bar 1's SW corner (routing, LVS and one DRC marker), 132 antenna nets, 812 pins over
+the slew limit at ss, and func setup at ss on the paths from the odd rows' head ports to the bars' slot flags.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, ss_100C_1v60 with OCV | >= 0 | -3.157 ns, 74 endpoints, by sign-off on the routed layout (miss; -1.769 ns by the flow's own extraction); +0.025 ns at global route with the committed flow | `routed` |
-| hold, func, ss and ff | >= 0 | +0.063 ns at ff, +0.324 ns at ss, by sign-off on the routed layout | `routed` |
-| setup and hold in shift | clean | setup +1.426 ns (ss), hold +0.063 ns (ff), by sign-off on the routed layout | `routed` |
-| clk_line insertion delay | <= 3.8 ns | 4.023 ns at ss on the routed layout (miss), 2.259 ns at tt, 1.460 ns at ff; 3.627 ns after the tree (estimate) | `routed`, `runs/trunk_table.rst` |
-| clk_line skew, all regions | <= 0.7 ns | 1.087 ns at ss on the routed layout (miss), 0.660 ns at tt, 0.405 ns at ff; 0.541 ns after the tree (estimate) | `routed`, `runs/trunk_table.rst` |
-| head-port register spread | <= 0.45 ns | 0.205 ns at ss, 0.119 ns at tt, 0.080 ns at ff on the routed layout | `routed`, `runs/trunk_table.rst` |
-| clk_line flops behind a regional gate | >= 75% | 91.4% (6,309 of 6,904) | `clock_tree` |
-| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met on the routed layout at every corner: setup >= +7.834 ns (ss), hold >= +1.288 ns (ff) | `routed` (`make signoff-scripts`) |
+| setup, func, ss_100C_1v60 with OCV | >= 0 | -0.667 ns, 64 endpoints, TNS -20.68 ns (miss) | `full_signoff` B |
+| hold, func, ss and ff | >= 0 | +0.067 ns at ff, +0.386 ns at ss | `full_signoff` B |
+| setup and hold in shift | clean | setup +5.795 ns (ss), hold +0.067 ns (ff) | `full_signoff` B |
+| clk_line insertion delay | <= 3.8 ns | 3.708 ns at ss, 2.055 ns at tt, 1.371 ns at ff | `full_signoff` B, `runs/trunk_table.rst` |
+| clk_line skew, all regions | <= 0.7 ns | 0.663 ns at ss, 0.378 ns at tt, 0.283 ns at ff | `full_signoff` B, `runs/trunk_table.rst` |
+| head-port register spread | <= 0.45 ns | 0.221 ns at ss, 0.109 ns at tt, 0.068 ns at ff; sign-off's port skew 0.167 ns | `full_signoff` B, `runs/trunk_table.rst` |
+| clk_line flops behind a regional gate | >= 75% | 91.4% (6,309 of 6,904) | `full_signoff` B |
+| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` B (`make signoff-scripts`) |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
-| static IR drop per rail | <= 3% | 0.242% VPWR, 0.240% VGND at 89.02 mW (`test=workload`, tt), by sign-off | `routed` |
-| global route | no overflow | 5,334 after ten iterations (miss) | `routed` |
-| detailed route | no violation | 38,178 after five passes (miss) | `routed` |
+| static IR drop per rail | <= 3% | 0.250% (4.50 mV) at 88.08 mW (`test=workload`, tt), by sign-off | `full_signoff` B |
+| global route | no overflow | 835 after ten iterations (miss) | `global_route` K |
+| detailed route | no violation | 27 after 30 passes, 34 after the ECO (miss) | `full_signoff` B |
 | coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | CI (`signoff --only coverage`) |
 | cells | about 38,000 planned, 76,000 ceiling | 57,439 at LANES = 4 | `trial_netlist` |
 | utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
