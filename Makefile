@@ -98,10 +98,10 @@ route: global-route
 
 # Repair with extracted parasitics, then the router again over the nets that changed.
 extract: route
-	$(call stage,extract,flow/extract.tcl flow/corners.tcl $(BUILD)/5_route.odb,$(BUILD)/5_route_min.spef,$(OPENROAD) flow/extract.tcl)
+	$(call stage,extract,flow/extract.tcl flow/corners.tcl $(BUILD)/5_route.odb,$(BUILD)/5_route.spef,$(OPENROAD) flow/extract.tcl)
 
 eco: extract
-	$(call stage,eco,flow/eco.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/5_route.odb $(BUILD)/5_route_max.spef $(BUILD)/5_route_min.spef,$(BUILD)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,flow/eco.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/5_route.odb $(BUILD)/5_route.spef,$(BUILD)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
 
 final: eco
 	$(call stage,final,flow/final.tcl flow/corners.tcl flow/clock_taps.tcl $(CONSTRAINTS) $(BUILD)/5_eco.odb,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)

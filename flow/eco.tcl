@@ -13,8 +13,7 @@ set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
 # The timer reads the extraction only through a SPEF; without it the repair saw wire-load delays.
-read_spef -corner slow $build/5_route_max.spef
-read_spef -corner fast $build/5_route_min.spef
+read_spef $build/5_route.spef
 puts "before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -65,7 +64,8 @@ puts "unloaded buffers and inverters removed: $removed"
 # CHANNEL MOUTHS
 # The nets of the cells at the west mouths of the channels, and every net on an SRAM pin, stay as routed. The
 # mouths are full, and when the ECO rerouted nets there the router took them up to 4 mm round the array (a bar's
-# write-data flop output from 16 to 820 fF).
+# write-data flop output from 16 to 820 fF). For the same reason the ECO repairs only setup and hold: repair_design
+# resized 210 cells and rerouted 879 nets, many of them at the mouths.
 set dbu [$block getDbUnitsPerMicron]
 set west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : 1e12}}]]
 set mouths {}
@@ -121,7 +121,6 @@ foreach net [$block getNets] {
     }
 }
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
