@@ -94,5 +94,13 @@ figures are estimates. Records of the runs are beside this table.
      - -20.68
      - +0.067 (ff)
      - 835
-     - 34 after the ECO
-     - see record
+     - 34 after the ECO; 2 DRC markers
+     - 665,728 um2 of cells, 51.2% with the SRAMs (sign-off)
+   * - ``full_signoff`` C (flow at b93597e), reverted
+     - make signoff
+     - -3.964 (``clk_line``, sign-off), from buffers the ECO added across the array
+     - -158
+     - +0.061 (ff)
+     - 835
+     - 11 after the ECO
+     - n/a

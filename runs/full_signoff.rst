@@ -131,3 +131,34 @@ and the ECO had not repaired slew. The flow now extracts with the kit's maximum 
 SPEF per corner, and the ECO reads them: the routed database then reads -0.974 ns at ss (TNS -29.4 ns), 568 slew
 violations. With the mouths kept, ``repair_design`` is back in the ECO: 123 cells added, 385 resized, 1,488 nets
 rerouted, 11 router violations after 30 passes, and only two nets grew by more than 0.1 pF (0.30 pF at most).
+
+Run C (flow at b93597e)
+-----------------------
+
+The ECO read the kit's maximum and minimum extraction, which gave the routed database -0.974 ns of setup at ss
+(TNS -29.4 ns), and repaired slew and capacitance as well as setup and hold: 123 cells added, 385 resized, 1,488
+nets rerouted, 11 router violations after 30 passes. A comparison of the two SPEFs showed no net that existed before
+growing by more than 0.30 pF, but it did not cover the nets that the ECO created.
+
+.. list-table:: sign-off, run C against run B
+   :header-rows: 1
+
+   * - check
+     - run B
+     - run C
+   * - func setup at ss
+     - -0.667 ns, 64 endpoints, TNS -20.68 ns
+     - -3.964 ns, 71 endpoints, TNS -158 ns
+   * - slew over 0.75 ns at ss
+     - 812 pins
+     - 686 pins
+   * - routing
+     - 38 markers, 4 supply shorts, two nets
+     - 11 markers, 2 supply shorts, one net (``net2038``)
+   * - antenna
+     - 132 nets
+     - 150 nets
+
+The worst paths in run C run from an odd row's head-port state in the east strip to the bar's slot flags west of
+the array, through buffers that the ECO added (``wire9623`` 356 fF, ``load_slew9600`` 756 fF): their new nets were
+routed round the full channel mouths. The flow went back to run B's ECO, whose results ``make signoff`` reproduces.
