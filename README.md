@@ -85,6 +85,6 @@ sign-off.
 - `make signoff` builds every stage to GDS, runs `signoff` in both modes at every corner and then the project's own
   scripts (`make signoff-scripts`: clock tree and trunk table, scan shift simulation, four-state reset check). The
   stages after the clock tree are global route with antenna diodes, detailed route (up to 30 passes, about an hour
-  on 14 threads), an ECO stage that repairs timing and electrical limits with extracted parasitics and routes the
-  changed nets again, the final database and the GDS.
+  on 14 threads), an ECO stage that repairs setup and hold with the routed layout's extraction and routes the changed
+  nets again, the final database and the GDS. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - `make cases` writes the bench's cases from the reference model.
