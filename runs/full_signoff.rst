@@ -125,6 +125,9 @@ rerouted, 34 router violations after 30 passes, all at bar 1's SW corner.
      - 132 nets (worst ratio 463 against 400)
    * - lvs
      - 8 of 10 items: 11 faults at the same SRAM's edge, and one short through ``net2038``
+   * - drc
+     - 2 markers: m2.2 at the same corner, and npc.2 at (1220.46, 306.26), where an ``o21ai_0`` abuts an
+       ``and2_0``
 
 The flow's nominal extraction had read +0.049 ns after the ECO where sign-off's maximum extraction read -0.667 ns,
 and the ECO had not repaired slew. The flow now extracts with the kit's maximum and minimum OpenRCX rules, as one
@@ -158,6 +161,15 @@ growing by more than 0.30 pF, but it did not cover the nets that the ECO created
    * - antenna
      - 132 nets
      - 150 nets
+   * - drc
+     - m2.2 and npc.2
+     - npc.2 only
+   * - lvs
+     - 8 of 10 items
+     - 8 of 10 items, both from ``net2038``
+   * - clk_line insertion and skew at ss (own script)
+     - 3.708 ns, 0.663 ns
+     - 3.707 ns, 0.630 ns
 
 The worst paths in run C run from an odd row's head-port state in the east strip to the bar's slot flags west of
 the array, through buffers that the ECO added (``wire9623`` 356 fF, ``load_slew9600`` 756 fF): their new nets were
