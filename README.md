@@ -12,8 +12,9 @@ and each bar, and a planned clock trunk from the southwest corner.
 
 The RTL, testbench, constraints and the whole flow to a routed GDS are in place, and `make signoff` runs from a
 clean build to sign-off and the project's own scripts. The RTL has not changed since commit 9e9bd26 and is frozen at
-that commit (see below). The design is not signed off: sign-off's verdict on the latest full run is OPEN, with
-every failing check listed in `signoff/pending`.
+that commit (see below). The design is not signed off: sign-off's verdict on the full run of the committed flow
+(run B) is OPEN, with every failing check listed in `signoff/pending`. A later run with slew repair in the ECO
+(run C) missed setup by 3.964 ns and was reverted.
 
 In the full run B (`runs/full_signoff.rst`, flow at 9544f2a) 23 of sign-off's checks pass, the clocks check among
 them, and the project's clock, scan and reset scripts pass. Open are: two nets that the router could not take
