@@ -211,7 +211,7 @@ number and shifted arithmetically. ``f`` is thus the elapsed lines divided by 10
 ``ra``, ``rl`` are ``R_ALONG``, ``R_LATERAL``.
 
 The phases run in order. Within a phase every operation reads the values from before the phase, and temporaries
-(``A..``, ``K0..K3``, ``H0..H3``, ``y``, ``S``, ``inv``) hold from one phase to the next.
+(``A..``, ``K0..K3``, ``y``, ``S``, ``inv``) hold from one phase to the next.
 
 .. list-table::
    :header-rows: 1
@@ -219,41 +219,52 @@ The phases run in order. Within a phase every operation reads the values from be
    * - phase
      - operations
    * - 1, predict
-     - ``A00 = P00 + f*P01``, ``A01 = P01 + f*P11``, ``A02 = P02 + f*P12``, ``A03 = P03 + f*P13``,
-       ``A11 = P11 + f*P12``, ``A12 = P12 + f*P22``, ``A13 = P13 + f*P23``, ``x0 = x0 + f*x1``
+     - ``A00 = P00 + f*P01``, ``A01 = P01 + f*P11``, ``P02 = P02 + f*P12``, ``P03 = P03 + f*P13``,
+       ``A11 = P11 + f*P12``, ``P12 = P12 + f*P22``, ``P13 = P13 + f*P23``, ``x0 = x0 + f*x1``
    * - 2, predict
-     - ``P00 = A00 + f*A01 + q0*f``, ``P01 = A01 + f*A02``, ``P02 = A02``, ``P03 = A03``,
-       ``P11 = A11 + f*A12 + q1*f``, ``P12 = A12``, ``P13 = A13``, ``P22 = P22 + q2*f``, ``P33 = P33 + q3*f``,
-       ``x1 = x1 + f*x2``
+     - ``P00 = A00 + f*A01 + q0*f``, ``P01 = A01 + f*P02``, ``P11 = A11 + f*P12 + q1*f``, ``P22 = P22 + q2*f``,
+       ``P33 = P33 + q3*f``, ``x1 = x1 + f*x2``
    * - 3, along
      - ``y = z_a - x0*ONE``, ``S = P00 + ra*ONE``
    * - 4, along
      - ``inv = reciprocal(S)``
    * - 5, along
-     - ``Ki = Pi0 * inv`` and ``Hi = P0i`` for i = 0..3 (``Pi0`` is ``P0i``)
+     - ``Ki = Pi0 * inv`` for i = 0..3 (``Pi0`` is ``P0i``)
    * - 6, along
-     - ``xi = xi + Ki*y`` for i = 0..3; ``Pik = Pik - Ki*Hk`` for the ten entries i <= k
+     - ``xi = xi + Ki*y`` for i = 0..3; ``Pik = Pik - Ki*P0k`` for the ten entries i <= k
    * - 7, lateral
      - ``y = z_l - x3*ONE``, ``S = P33 + rl*ONE``
    * - 8, lateral
      - ``inv = reciprocal(S)``
    * - 9, lateral
-     - ``Ki = Pi3 * inv`` and ``Hi = Pi3`` for i = 0..3
+     - ``Ki = Pi3 * inv`` for i = 0..3
    * - 10, lateral
-     - ``xi = xi + Ki*y`` for i = 0..3; ``Pik = Pik - Ki*Hk`` for the ten entries i <= k
+     - ``xi = xi + Ki*y`` for i = 0..3; ``Pik = Pik - Ki*Pk3`` for the ten entries i <= k
 
-Each line of the table is one operation as defined above (``c`` is the first term, a copy has no product, and
-``P23`` is unchanged by the predict). The result is exact: it does not depend on ``LANES`` or on the order in which
-the lanes take the operations.
+Each line of the table is one operation as defined above (``c`` is the first term, and ``P23`` is unchanged by
+the predict). Phase 1 writes ``P02``, ``P03``, ``P12`` and ``P13`` in place, and phase 2 reads them back from there.
+The result is exact: it does not depend on ``LANES`` or on the order in which the lanes take the operations.
 
 At the end of the update the bar's new ``x0`` and ``x3`` are posted to the bar, which computes its corrections:
 
 - along: ``C = TRIM - ((x0 + 1) >>> 1)``, in position units (``x0`` in lines times 512, rounded half up);
 - lateral: ``L = (x3 + 512) >>> 10``, in whole nozzles.
 
-A register write to the estimator is applied between two phases of an update. Software writes a bar's state and
-covariance only while no record of that bar is in the estimator (``EST_STATUS``); otherwise which phase sees the
-new value is free.
+Register accesses to the estimator are served while no update runs, or between two phases of an update. A record
+that arrives while an access waits starts after it. An access that meets an update acts as if it came before phase
+``n`` of that update, for some ``n`` from 1 to 10, or after the update's end; which ``n`` is free. So:
+
+- a write of the updating bar's ``X`` or ``P``, or of ``Q`` or ``R``, is seen by phases ``n`` to 10, and a later
+  phase that computes the same entry overwrites it. The posted ``x0`` and ``x3`` include its effect unless it came
+  after the end;
+- a write of the updating bar's ``X`` or ``P`` during the update clears the stamp that the record has just set, so
+  the bar's next record uses ``f`` = 0;
+- a read of the updating bar's ``X``, ``P`` or ``STAMP`` returns the value before phase ``n`` or after the end, and
+  ``EST_STATUS`` shows the record's bar with busy set, or the end with the count advanced;
+- an access to another bar's registers is exact, because an update reads and writes only its own bar.
+
+Software that needs an exact result writes a bar's state and covariance only while no record of that bar is in the
+estimator (``EST_STATUS``).
 
 Strobe timers
 -------------
@@ -302,8 +313,18 @@ line whose data it sends next. When the writer meets the first beat of row ``r``
 - else the row's 16 beats are written, and the slot is marked complete after the last of them if line ``k`` is still
   not late then.
 
+The first beat decides for all 16 beats of the row. A section that has begun is written to its end even when
+``IMG_EN`` is cleared meanwhile. A section whose line becomes late meanwhile, because the row's transfer of line
+``k`` starts before the last beat is written, leaves its slot incomplete: the line goes out as zeros and
+``ROW<i>_LATE`` counts it. The crossing delays are open, so a line whose beats arrive close to the start of its
+transfer may go either way, but it is never sent in part.
+
+A stalled writer checks the row again every cycle. It resumes when the row's transfer of line ``k - 16`` ends, or
+when the bar's ``IMG_EN`` is cleared, and then drops the row's beats.
+
 Stopping a bar never blocks the stream for the others, because a bar with ``IMG_EN`` at 0 drops its beats.
-Setting ``IMG_EN`` (0 to 1) sets both rows' ``q`` to ``START_LINE`` and empties all their slots.
+Setting ``IMG_EN`` (0 to 1) sets both rows' ``q`` to ``START_LINE`` and empties all their slots. A transfer that runs
+at that moment completes, but its end moves neither ``q`` nor a slot, so the next line sent is ``START_LINE``.
 
 Head ports
 ~~~~~~~~~~
@@ -313,6 +334,13 @@ the transfer starts, the line's data is sent, else 128 beats of zeros (non-firin
 counts it. Either way the slot is emptied and ``q`` increments when the transfer ends. ``head<r>_start`` is high
 8 cycles after ``head<r>_fire`` (or after the cycle in which the bar took ``JOB``), with beat 0, and the 128 beats
 follow back to back. ``head<r>_data`` is 0 outside a transfer.
+
+A row's transfers never overlap. A fire whose transfer would start while the row's previous transfer still runs
+makes its line wait: ``head<r>_start`` then comes 9 cycles after the last beat of the running transfer instead of
+8 cycles after the fire. This happens when the first target of a job comes less than 136 cycles after the job's
+start, or when the web moves faster than 384 units in 136 cycles. A row holds one waiting line. A fire while a line
+already waits strobes as usual and counts in ``FIRES``, but sends no line of its own, and ``q`` does not move for
+it.
 
 Beat ``i`` carries output nozzles ``4 i`` to ``4 i + 3``, nozzle ``4 i + j`` in bits ``[2j+1:2j]``. With the row's
 lateral shift ``s = L + ROW<i>_LAT_TRIM``, clamped to -511..511 and taken at the start of the transfer, output
@@ -359,7 +387,8 @@ Registers
 ---------
 
 Registers are 32 bits. Unused bits read 0, and writes to read-only or unused addresses are ignored. Signed fields are
-sign-extended when read.
+sign-extended when read. A write that clears a count (``ENC_ILLEGAL``, ``IMG_STATUS``, ``ROW<i>_LATE``) in the cycle
+of a new event leaves that event counted, so the count reads 1.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -489,9 +518,10 @@ Bar ``b`` has its registers at 0x1000 + 0x100 * b. ``<i>`` is 0 for row ``2b`` a
      - [15:0] row 0 fires, [31:16] row 1 fires, wrapping
 
 A bar is idle when its job is off, no transfer runs, no write to its buffers is pending and its fire outputs are low.
-Clearing ``JOB`` stops the timers at once; a transfer in progress completes. Setting ``JOB`` (0 to 1) sets each row's
-``B`` to its line ``START_LINE`` value, forgets ``T_fired`` and starts the transfer of line ``q``. ``C`` is
-recomputed from ``TRIM`` and the last posted ``x0`` whenever either changes.
+Clearing ``JOB`` stops the timers at once; a transfer in progress completes. A fire whose condition held in the job's
+last cycle still goes out after the stop, and its line and any waiting line are sent. Setting ``JOB`` (0 to 1) sets
+each row's ``B`` to its line ``START_LINE`` value, forgets ``T_fired`` and starts the transfer of line ``q``. ``C``
+is recomputed from ``TRIM`` and the last posted ``x0`` whenever either changes.
 
 Estimator registers
 ~~~~~~~~~~~~~~~~~~~
@@ -534,15 +564,52 @@ first record after it uses ``f`` = 0.
 Where requests meet
 -------------------
 
-- A register write and an estimator update on the same bar state: applied between two phases, order free (see
-  Estimator).
-- A new correction and a fire in the same cycle: the fire uses the old target; the new correction counts from the
-  next line, clamped as above.
-- A write of ``BAR_CTRL`` while a transfer runs: the transfer completes; a new ``JOB`` start waits for it.
-- The writer and a head port on one SRAM: the read wins the port; the write waits a cycle. Reads need 32 of the 512
-  port cycles of a line and writes 32, so both always fit.
-- A ring frame for this node while its previous access is open: passed on with the hop count decremented.
-- ``IMG_NEXT_LINE`` written while beats flow: the next beat taken after the write is beat 0 of that line.
+The table gathers every case in which two requests meet on one register, state or port, with its outcome. Where the
+outcome depends on crossing delays that this note leaves open, it names every outcome allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - register write and estimator update of the same bar's ``X``, ``P``, or of ``Q``, ``R``
+     - applied before one of phases 1 to 10 or after the end, which one free; a write of ``X`` or ``P`` clears the
+       stamp (see Estimator)
+   * - register read and estimator update of the same bar
+     - the value before one of the phases or after the end
+   * - register access and a record waiting to start
+     - the access first, then the update
+   * - new correction and a fire in the same cycle
+     - the fire uses the old target; the new correction counts from the next line, clamped as above
+   * - ``JOB`` cleared and a fire due in the same cycle
+     - the fire found in the job's last cycle goes out with its line; none after it
+   * - ``JOB`` set while a transfer runs
+     - the transfer completes; the job start waits for it
+   * - fire while the row's transfer runs
+     - the line waits and starts 9 cycles after the running transfer's last beat; one line waits at most
+   * - image section and the transfer of the same line (one slot)
+     - sent complete if its last beat is written before the transfer starts, else sent as zeros and counted late;
+       never in part
+   * - writer and head port on one SRAM port
+     - the read wins; the write waits a cycle. Reads need 32 of the 512 port cycles of a line and writes 32, so
+       both always fit
+   * - ``IMG_EN`` cleared while the writer is in or stalled on the bar's section
+     - a section that has begun is written; a stalled writer resumes and drops the section
+   * - ``IMG_EN`` set while a transfer of the bar runs
+     - the transfer completes; ``q`` is ``START_LINE`` afterwards
+   * - ``IMG_NEXT_LINE`` written while beats flow
+     - the next beat taken after the write is beat 0 of that line
+   * - clear of a count and a new event in the same cycle
+     - the count reads 1
+   * - ring frame for this node while its previous access is open
+     - passed on with the hop count decremented
+   * - ``rst_line_n`` during any of these
+     - everything on ``clk_line`` is cleared: the update, the waiting line and the job are lost, and ``q`` and the
+       counts return to 0
+   * - ``rst_ring_n`` during a register write that meets an update
+     - the write is already taken, so it completes as above; its reply is dropped
+   * - ``rst_img_n`` while a row's section is written
+     - the section's remaining beats never come, so the line goes out as zeros (see Slots)
 
 Resets
 ------

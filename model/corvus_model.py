@@ -91,7 +91,8 @@ class Estimator:
         self.r_lateral = 0
         self.updates = 0
 
-    def update(self, bar, z_along, z_lateral, stamp):
+    def update(self, bar, z_along, z_lateral, stamp, between=None):
+        """The ten phases. between(n), if given, runs before phase n, where a register access may meet the update."""
         state = self.bars[bar]
         f = elapsed_interval(stamp, state.stamp, state.has_stamp)
         state.stamp = stamp & ((1 << 26) - 1)
@@ -100,35 +101,48 @@ class Estimator:
         p = state.p
         cov = state.cov
 
-        # predict
+        def phase(number):
+            if between is not None:
+                between(number)
+
+        # predict; P02, P03, P12 and P13 are written in place
+        phase(1)
         a00 = operation(p[(0, 0)], (1, f, p[(0, 1)]))
         a01 = operation(p[(0, 1)], (1, f, p[(1, 1)]))
-        a02 = operation(p[(0, 2)], (1, f, p[(1, 2)]))
-        a03 = operation(p[(0, 3)], (1, f, p[(1, 3)]))
         a11 = operation(p[(1, 1)], (1, f, p[(1, 2)]))
-        a12 = operation(p[(1, 2)], (1, f, p[(2, 2)]))
-        a13 = operation(p[(1, 3)], (1, f, p[(2, 3)]))
-        x[0] = operation(x[0], (1, f, x[1]))
+        in_place = {
+            (0, 2): operation(p[(0, 2)], (1, f, p[(1, 2)])),
+            (0, 3): operation(p[(0, 3)], (1, f, p[(1, 3)])),
+            (1, 2): operation(p[(1, 2)], (1, f, p[(2, 2)])),
+            (1, 3): operation(p[(1, 3)], (1, f, p[(2, 3)])),
+        }
+        x0 = operation(x[0], (1, f, x[1]))
+        p.update(in_place)
+        x[0] = x0
 
-        p22 = p[(2, 2)]
-        p33 = p[(3, 3)]
-        p[(0, 0)] = operation(a00, (1, f, a01), (1, self.q[0], f))
-        p[(0, 1)] = operation(a01, (1, f, a02))
-        p[(0, 2)] = operation(a02)
-        p[(0, 3)] = operation(a03)
-        p[(1, 1)] = operation(a11, (1, f, a12), (1, self.q[1], f))
-        p[(1, 2)] = operation(a12)
-        p[(1, 3)] = operation(a13)
-        p[(2, 2)] = operation(p22, (1, self.q[2], f))
-        p[(3, 3)] = operation(p33, (1, self.q[3], f))
-        x[1] = operation(x[1], (1, f, x[2]))
+        phase(2)
+        predicted = {
+            (0, 0): operation(a00, (1, f, a01), (1, self.q[0], f)),
+            (0, 1): operation(a01, (1, f, p[(0, 2)])),
+            (1, 1): operation(a11, (1, f, p[(1, 2)]), (1, self.q[1], f)),
+            (2, 2): operation(p[(2, 2)], (1, self.q[2], f)),
+            (3, 3): operation(p[(3, 3)], (1, self.q[3], f)),
+        }
+        x1 = operation(x[1], (1, f, x[2]))
+        p.update(predicted)
+        x[1] = x1
 
         # along-web and lateral scalar updates
-        for measured, axis, noise in ((z_along, 0, self.r_along), (z_lateral, 3, self.r_lateral)):
+        for measured, axis, first in ((z_along, 0, 3), (z_lateral, 3, 7)):
+            phase(first)
+            noise = self.r_along if axis == 0 else self.r_lateral
             innovation = operation(measured, (-1, x[axis], ONE))
             total = operation(cov(axis, axis), (1, noise, ONE))
+            phase(first + 1)
             inverse = reciprocal(total)
+            phase(first + 2)
             gain = [operation(0, (1, cov(i, axis), inverse)) for i in range(4)]
+            phase(first + 3)
             row = [cov(axis, k) for k in range(4)]
             new_x = [operation(x[i], (1, gain[i], innovation)) for i in range(4)]
             new_p = {}
@@ -206,6 +220,7 @@ class Encoder:
         self.reset()
 
     def reset(self):
+        self.illegal_now = False
         self.base = 0
         self.forward = True
         self.since = 0
@@ -220,6 +235,7 @@ class Encoder:
         self.previous = self.sync2
         self.sync2 = self.sync1
         self.sync1 = pins
+        self.illegal_now = False
         if in_reset:
             self.reset()
             return
@@ -235,6 +251,7 @@ class Encoder:
             return
         if change[0] != change[1]:
             self.illegal = min(0xFFFF, self.illegal + 1)
+            self.illegal_now = True
         if self.interp < 127 and self.since <= overdue_limit:
             total = self.acc + UNITS_PER_COUNT
             if total >= self.length:
@@ -324,6 +341,8 @@ class Row:
         self.late = 0
         self.fires = 0
         self.transfer = None
+        self.waiting = False
+        self.late_at = -1
         self.pending_job_start = False
 
 
@@ -387,6 +406,8 @@ class Engine:
         self.segment = None
         self.dropped = 0
         self.framing = 0
+        self.dropped_at = -1
+        self.framing_at = -1
         self.bars = [Bar(b) for b in range(4)]
         self.encoder.reset()
         self.position_bar = 0
@@ -512,7 +533,7 @@ class Engine:
                 self.bar_write(self.bars[index], address & 0xFF, data)
             return
         if address == 0x08:
-            self.encoder.illegal = 0
+            self.encoder.illegal = int(self.encoder.illegal_now)
         elif address == 0x0C:
             self.overdue_limit = data & 0xFFFF
         elif address == 0x14:
@@ -521,8 +542,8 @@ class Engine:
             self.beat = 0
             self.segment = None
         elif address == 0x18:
-            self.dropped = 0
-            self.framing = 0
+            self.dropped = int(self.dropped_at == self.cycle)
+            self.framing = int(self.framing_at == self.cycle)
 
     def bar_write(self, bar, offset, data):
         if offset == 0x00:
@@ -532,6 +553,8 @@ class Engine:
                 for row in bar.rows:
                     row.q = bar.start_line
                     row.complete = [False] * 16
+                    if row.transfer is not None:
+                        row.transfer["stale"] = True
             if job and not bar.job:
                 bar.job = job
                 for row in bar.rows:
@@ -552,7 +575,8 @@ class Engine:
         elif offset in (0x18, 0x1C):
             bar.lateral_trim[(offset - 0x18) // 4] = data & 0x3FF
         elif offset in (0x24, 0x28):
-            bar.rows[(offset - 0x24) // 4].late = 0
+            row = bar.rows[(offset - 0x24) // 4]
+            row.late = int(row.late_at == self.cycle)
 
     # CYCLE
 
@@ -620,9 +644,13 @@ class Engine:
             row.pending_job_start = False
             row.transfer = {"origin": t, "kind": "job", "started": False}
         elif row.fire:
-            if row.transfer is not None:
-                raise RuntimeError(f"row {row.index}: fire at {t} during a transfer")
-            row.transfer = {"origin": t, "kind": "fire", "started": False}
+            # the running transfer's last beat went out at origin + 135; only the open lag keeps it here
+            if row.transfer is not None and t > row.transfer["origin"] + 136:
+                self.finish_transfer(row)
+            if row.transfer is None:
+                row.transfer = {"origin": t, "kind": "fire", "started": False}
+            else:
+                row.waiting = True
         transfer = row.transfer
         if transfer is None:
             return
@@ -638,13 +666,24 @@ class Engine:
                 beats = [0] * 128
             if not complete:
                 row.late = min(0xFFFF, row.late + 1)
+                row.late_at = t
             self.transfer_log.append({
                 "row": row.index, "start": origin + 8, "kind": transfer["kind"], "line": row.q,
                 "complete": complete, "shift": shift, "checksum": checksum(beats)})
         if t >= origin + 8 + 128 + timing.transfer_lag:
+            self.finish_transfer(row)
+
+    def finish_transfer(self, row):
+        """The slot is emptied and q moves on, unless IMG_EN was set meanwhile; a waiting line starts 136 cycles
+        after the last one."""
+        transfer = row.transfer
+        if not transfer.get("stale"):
             row.complete[row.q % 16] = False
             row.q = (row.q + 1) & 0xFFFF
-            row.transfer = None
+        row.transfer = None
+        if row.waiting:
+            row.waiting = False
+            row.transfer = {"origin": transfer["origin"] + 136, "kind": "fire", "started": False}
 
     def line_late(self, row, line):
         distance = signed(line - row.q, 16)
@@ -656,7 +695,7 @@ class Engine:
         timing = self.timing
         if self.writer_stall is not None:
             row, line = self.writer_stall
-            if signed(line - row.q, 16) >= 16:
+            if signed(line - row.q, 16) >= 16 and self.bars[row.index // 2].image_enable:
                 return
             self.writer_stall = None
             self.writer_free = max(self.writer_free, t + timing.stall_resume)
@@ -676,11 +715,13 @@ class Engine:
         IMG_STATUS counts the beats dropped in RESYNC and past beat 127, not those a bar drops."""
         if self.resync:
             self.dropped = min(0xFFFF, self.dropped + 1)
+            self.dropped_at = self.cycle
             return True
         beat = self.beat
         line = self.next_line
         if beat >= 128:
             self.dropped = min(0xFFFF, self.dropped + 1)
+            self.dropped_at = self.cycle
         else:
             row_index = beat // 16
             bar = self.bars[row_index // 2]
@@ -706,6 +747,7 @@ class Engine:
         if last:
             if beat != 127:
                 self.framing = min(0xFF, self.framing + 1)
+                self.framing_at = self.cycle
             self.next_line = (self.next_line + 1) & 0xFFFF
             self.beat = 0
             self.segment = None
@@ -820,6 +862,52 @@ def selftest():
     fires = [cycle for row, cycle in engine.fire_log if row == 2]
     check("fire after the reload", fires[0], 702)
     check("single-cycle fire", all(b - a > 1 for a, b in zip(fires, fires[1:])), True)
+
+    # a fire during a transfer waits for its end; one line waits at most
+    engine = Engine(EARLY)
+    engine.pins = [(5 + 2 * i, [2, 3, 1, 0][i % 4]) for i in range(120)]
+    engine.position_log = [0]
+    bar = engine.bars[0]
+    bar.origin = 600
+    bar.job = True
+    engine.run_to(600)
+    fires = [cycle for row, cycle in engine.fire_log if row == 0]
+    starts = [x["start"] for x in engine.transfer_log if x["row"] == 0]
+    check("fires at over speed", len(fires) > 10, True)
+    check("first line after its fire", starts[0], fires[0] + 8)
+    check("waiting line after the last beat", starts[1], starts[0] + 127 + 9)
+    check("lines back to back", [b - a for a, b in zip(starts, starts[1:])], [136] * (len(starts) - 1))
+    check("no line for a merged fire", len(starts) < len(fires) // 4, True)
+
+    # IMG_EN set during a transfer: q stays at START_LINE
+    engine = Engine(EARLY)
+    engine.pins = [(5 + 128 * i, [2, 3, 1, 0][i % 4]) for i in range(40)]
+    engine.position_log = [0]
+    bar = engine.bars[0]
+    bar.origin = 700
+    bar.start_line = 40
+    engine.write(300, 0x1000, 1)
+    engine.run_to(1620)
+    fire = [cycle for row, cycle in engine.fire_log if row == 0][-1]
+    engine.write(1621, 0x1000, 3)
+    engine.run_to(1900)
+    check("restart during a transfer", fire < 1621 < fire + 136, True)
+    check("q after the restart", bar.rows[0].q, 40)
+
+    # a write before phase n of an update
+    estimator = Estimator()
+    estimator.write(0x110, 2048)
+    estimator.write(0x010, 1024)
+    estimator.update(0, 100, 0, 0)
+    outcomes = set()
+    for number in range(1, 12):
+        trial = copy.deepcopy(estimator)
+        trial.update(0, 300, 0, 512 * 100, between=lambda n, e=trial, at=number: n == at and e.write(0x100, 900))
+        if number == 11:
+            trial.write(0x100, 900)
+        outcomes.add(trial.bars[0].x[0])
+    check("write outcomes", len(outcomes) >= 3, True)
+    check("write clears the stamp", trial.read(0x138), 0)
 
     # writer: line k waits while k >= q + 16, a line that comes after its transfer began is late
     engine = Engine(EARLY)
