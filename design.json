@@ -51,7 +51,8 @@
                  "+test=image_reset",
                  "+test=camera_reset",
                  "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-                 "+test=sweep"]
+                 "+test=sweep",
+                 "+test=meetings"]
   },
   "spec": "doc/interface.rst",
   "model": "model/corvus_model.py",

@@ -119,6 +119,10 @@ Encoder
    * - no change
      - none
 
+``rst_line_n`` clears the synchronizers and the previous pair to 00 as well, so pins that are not at 00 when the
+reset ends give one step (forward from 10, backward from 01) or one illegal change (from 11) once they have
+passed the synchronizers.
+
 A count is 128 position units, four counts per line. The encoder keeps these registers, all updated at each
 rising edge of ``clk_line`` from their values in the cycle before:
 
@@ -274,7 +278,9 @@ Each row has a target register ``T``. While the bar's job runs, the row fires in
 in the cycle after that cycle, for one cycle.
 
 The target of line ``p`` of a job is ``B + C``, where ``B = ORIGIN + ROW<i>_OFFSET + 512 * (p - START_LINE)``.
-After a fire the row moves to the next line. A target never comes less than 384 units (three quarters of a line)
+After a fire the row moves to the next line. ``B`` is formed when the job starts and then grows by 512 with each
+fire, so ``ORIGIN``, ``ROW<i>_OFFSET`` and ``START_LINE`` are read only at the start, and a write of them during a
+job acts from the next start. A target never comes less than 384 units (three quarters of a line)
 after the target of the row's previous fire. So the target is
 
 - ``B + C`` before the job's first fire;
@@ -579,6 +585,8 @@ outcome depends on crossing delays that this note leaves open, it names every ou
      - the value before one of the phases or after the end
    * - register access and a record waiting to start
      - the access first, then the update
+   * - write of ``ORIGIN``, ``ROW<i>_OFFSET`` or ``START_LINE`` while the job runs
+     - the running job's targets do not move; the value acts from the next job start
    * - new correction and a fire in the same cycle
      - the fire uses the old target; the new correction counts from the next line, clamped as above
    * - ``JOB`` cleared and a fire due in the same cycle

@@ -237,6 +237,8 @@ class Encoder:
         self.sync1 = pins
         self.illegal_now = False
         if in_reset:
+            # the synchronizers and the previous pair clear to 00 as well
+            self.sync1 = self.sync2 = self.previous = 0
             self.reset()
             return
         self.position = (self.base + self.interp if self.forward else self.base - self.interp) & MASK32
@@ -341,6 +343,7 @@ class Row:
         self.late = 0
         self.fires = 0
         self.transfer = None
+        self.base = 0
         self.waiting = False
         self.late_at = -1
         self.pending_job_start = False
@@ -367,8 +370,7 @@ class Bar:
         return lateral_correction(self.posted_x3)
 
     def base_target(self, row):
-        span = UNITS_PER_LINE * signed(self.rows[row].p - self.start_line, 16)
-        return (self.origin + self.row_offset[row] + span) & MASK32
+        return self.rows[row].base
 
 
 class Engine:
@@ -559,6 +561,7 @@ class Engine:
                 bar.job = job
                 for row in bar.rows:
                     row.p = bar.start_line
+                    row.base = (bar.origin + bar.row_offset[row.index & 1]) & MASK32
                     row.has_fired = False
                     row.pending_job_start = True
                     row.target = (bar.base_target(row.index & 1) + bar.correction()) & MASK32
@@ -635,6 +638,7 @@ class Engine:
             row.fired_target = row.target
             row.has_fired = True
             row.p = (row.p + 1) & 0xFFFF
+            row.base = (row.base + UNITS_PER_LINE) & MASK32
             row.launch = t
         row.target = target
 
@@ -759,6 +763,12 @@ class Engine:
 def selftest():
     failures = []
 
+    def start_job(bar):
+        bar.job = True
+        for row in bar.rows:
+            row.base = (bar.origin + bar.row_offset[row.index & 1]) & MASK32
+            row.target = (row.base + bar.correction()) & MASK32
+
     def check(name, seen, expected):
         if seen != expected:
             failures.append(f"{name}: expected {expected}, seen {seen}")
@@ -835,7 +845,7 @@ def selftest():
     bar = engine.bars[0]
     bar.origin = 1024
     engine.run_to(302)
-    bar.job = True
+    start_job(bar)
     engine.run_to(950)
     fires = [cycle for row, cycle in engine.fire_log if row == 0]
     check("one fire", len(fires), 1)
@@ -856,7 +866,7 @@ def selftest():
     bar = engine.bars[1]
     bar.origin = engine.position_log[600] + 200
     engine.run_to(602)
-    bar.job = True
+    start_job(bar)
     engine.at(700, lambda: setattr(bar, "posted_x0", 800))
     engine.run_to(1400)
     fires = [cycle for row, cycle in engine.fire_log if row == 2]
@@ -869,7 +879,7 @@ def selftest():
     engine.position_log = [0]
     bar = engine.bars[0]
     bar.origin = 600
-    bar.job = True
+    start_job(bar)
     engine.run_to(600)
     fires = [cycle for row, cycle in engine.fire_log if row == 0]
     starts = [x["start"] for x in engine.transfer_log if x["row"] == 0]

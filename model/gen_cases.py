@@ -27,6 +27,8 @@ FIRE = 0x06
 TRANSFER = 0x07
 CHECK = 0x08
 NOTE = 0x09
+CHOICE = 0x0A
+STEPS = 0x0B
 END = 0xFE
 
 # ring entry kinds and flags
@@ -49,6 +51,7 @@ MARK_AFTER_RESET = 0x08
 # fire entry flags
 FIRE_ALT = 0x01
 FIRE_LATENCY = 0x02
+FIRE_OPTIONAL = 0x04
 
 # reset mask bits
 RESET_LINE = 0x1
@@ -62,6 +65,7 @@ CHECK_NO_HANDSHAKE = 2
 CHECK_MARK_READY_LOW = 3
 CHECK_HANDSHAKE_GAP = 4
 CHECK_ACCEPTED_AFTER = 5
+CHECK_FIRE_COUNT = 6
 
 # open delays, early and late, in clk_line cycles
 RING_EFFECT = (26, 105)
@@ -124,6 +128,9 @@ class Case:
         self.description = description
         self.pins = []
         self.pin_state = 0
+        self.runs = []
+        self.fire_windows = []
+        self.align = False
         self.entries = []
         self.ring_free = 60
         self.mark_free = 60
@@ -159,6 +166,25 @@ class Case:
     def set_pins(self, cycle, value):
         self.pin_state = value
         self.pins.append((int(cycle), value))
+
+    def encoder_run(self, start, count, interval=1, forward=True):
+        """Steps that the testbench expands itself, for runs too long to list."""
+        self.runs.append({"cycle": int(start), "count": count, "interval": interval, "forward": forward,
+                          "pins": self.pin_state})
+        order = FORWARD if forward else FORWARD[::-1]
+        position = order.index(self.pin_state) if self.pin_state in order else 0
+        self.pin_state = order[(position + count) % 4]
+        return int(start) + count * interval
+
+    def all_pins(self):
+        pins = list(self.pins)
+        for run in self.runs:
+            order = FORWARD if run["forward"] else FORWARD[::-1]
+            position = order.index(run["pins"]) if run["pins"] in order else 0
+            for index in range(run["count"]):
+                position = (position + 1) % 4
+                pins.append((run["cycle"] + index * run["interval"], order[position]))
+        return sorted(pins)
 
     # RING
 
@@ -231,7 +257,7 @@ class Planner:
 
     def __init__(self, case, end):
         engine = model.Engine(model.EARLY)
-        engine.pins = sorted(case.pins)
+        engine.pins = case.all_pins()
         engine.position_log = [0]
         for start, stop in case.line_resets:
             engine.line_reset_window(max(start, 1), stop - start)
@@ -282,7 +308,7 @@ def choose_along(estimator, bar, stamp, z_lateral, trim, want_delta, keep_latera
 
 def schedule(case, timing, late):
     engine = model.Engine(timing)
-    engine.pins = sorted(case.pins)
+    engine.pins = case.all_pins()
     for start, stop in case.line_resets:
         engine.line_reset_window(max(start, 1), stop - start + (4 if late else 1))
     effect = RING_EFFECT[1] if late else RING_EFFECT[0]
@@ -354,6 +380,21 @@ def evaluate(case):
     late = schedule(case, model.LATE, True)
     entries = []
 
+    # fires counted in a window instead of listed
+    for row, start, stop in case.fire_windows:
+        counts = [sum(1 for r, cycle in run.fire_log if r == row and start <= cycle <= stop) for run in (early, late)]
+        if counts[0] != counts[1]:
+            raise CaseError(f"{case.name}: row {row} fires {counts[0]} early and {counts[1]} late in its window")
+        entries.append({"op": CHECK, "cycle": stop, "kind": CHECK_FIRE_COUNT,
+                        "value": (row << 56) | (start << 24) | counts[0]})
+
+    def counted(row, cycle):
+        return any(r == row and start <= cycle <= stop for r, start, stop in case.fire_windows)
+
+    if case.align:
+        entries += aligned_entries(case, early, late, counted)
+        return early, late, entries + read_entries(case, early, late)
+
     # fires
     for row in range(8):
         first = [cycle for r, cycle in early.fire_log if r == row and cycle < case.end - 4]
@@ -388,7 +429,13 @@ def evaluate(case):
                             "checksum": a["checksum"], "alt": b["checksum"], "low": low, "high": high,
                             "line": a["line"], "complete": a["complete"]})
 
-    # register reads
+    return early, late, entries + read_entries(case, early, late)
+
+
+def read_entries(case, early, late):
+    """Register reads take the early and late values; a read may also list choices, written as entries."""
+    entries = []
+    rings = [e for e in case.entries if e["op"] == RING]
     for entry in case.reads:
         key = id(entry)
         if key not in early.reads or key not in late.reads:
@@ -400,7 +447,66 @@ def evaluate(case):
         entry["alt"] = late.reads[key]
         if (entry["expect"] ^ entry["alt"]) & entry["mask"]:
             entry["flags"] |= FLAG_ALT
-    return early, late, entries
+        index = rings.index(entry) if entry.get("choices") or entry.get("range") else None
+        for value in sorted(set(entry.get("choices", ()))):
+            entries.append({"op": CHOICE, "cycle": index, "low": value & MASK32, "high": 0, "range": False})
+        if entry.get("range"):
+            low = min(entry["expect"], entry["alt"]) & entry["mask"]
+            high = max(entry["expect"], entry["alt"]) & entry["mask"]
+            entries.append({"op": CHOICE, "cycle": index, "low": low, "high": high, "range": True})
+    return entries
+
+
+def pair_up(first, second, tolerance):
+    """Matches two sorted lists of cycles; what finds no partner within the tolerance stands alone."""
+    pairs = []
+    i = j = 0
+    while i < len(first) or j < len(second):
+        if i < len(first) and j < len(second) and abs(first[i] - second[j]) <= tolerance:
+            pairs.append((first[i], second[j]))
+            i += 1
+            j += 1
+        elif j >= len(second) or (i < len(first) and first[i] < second[j]):
+            pairs.append((first[i], None))
+            i += 1
+        else:
+            pairs.append((None, second[j]))
+            j += 1
+    return pairs
+
+
+def aligned_entries(case, early, late, counted):
+    """Fires and lines that one run has and the other has not are optional for the testbench."""
+    entries = []
+    for row in range(8):
+        first = [c for r, c in early.fire_log if r == row and c < case.end - 4 and not counted(row, c)]
+        second = [c for r, c in late.fire_log if r == row and c < case.end - 4 and not counted(row, c)]
+        for a, b in pair_up(first, second, 100):
+            flags = FIRE_ALT if a is not None and b is not None and a != b else 0
+            if a is None or b is None:
+                flags |= FIRE_OPTIONAL
+            cycle = a if a is not None else b
+            entries.append({"op": FIRE, "cycle": cycle, "row": row, "flags": flags, "mark": 0,
+                            "alt": b if b is not None else cycle})
+        first = [x for x in early.transfer_log if x["row"] == row and x["start"] < case.end - 140]
+        second = [x for x in late.transfer_log if x["row"] == row and x["start"] < case.end - 140]
+        starts = pair_up([x["start"] for x in first], [x["start"] for x in second], 100)
+        i = j = 0
+        for a, b in starts:
+            one = first[i] if a is not None else None
+            two = second[j] if b is not None else None
+            i += a is not None
+            j += b is not None
+            if one is not None and two is not None and one["kind"] != two["kind"]:
+                raise CaseError(f"{case.name}: row {row} transfer at {one['start']} kind differs")
+            base = one or two
+            low = min(x["start"] for x in (one, two) if x is not None) - 2
+            high = max(x["start"] for x in (one, two) if x is not None) + 2
+            entries.append({"op": TRANSFER, "cycle": base["start"], "row": row, "kind": base["kind"],
+                            "checksum": base["checksum"], "alt": (two or one)["checksum"], "low": low, "high": high,
+                            "line": base["line"], "complete": base["complete"],
+                            "optional": one is None or two is None})
+    return entries
 
 
 # OUTPUT
@@ -410,6 +516,13 @@ def encode(entry):
     a = b = c = 0
     if op == PIN:
         a = entry["value"]
+    elif op == STEPS:
+        a = entry["count"]
+        b = entry["interval"]
+        c = (int(entry["forward"]) << 8) | entry["pins"]
+    elif op == CHOICE:
+        a = entry["low"]
+        b = (int(entry["range"]) << 32) | entry["high"]
     elif op == RING:
         a = (entry["kind"] << 56) | (entry["hop"] << 48) | (entry["command"] << 40) | (entry["flags"] << 32) | \
             (entry["address"] << 16)
@@ -429,7 +542,8 @@ def encode(entry):
         a = (entry["row"] << 56) | (entry["flags"] << 48) | (entry["mark"] << 32) | entry["alt"]
     elif op == TRANSFER:
         kind = 1 if entry["kind"] == "job" else 0
-        a = (entry["row"] << 56) | (kind << 48) | (entry["line"] << 16) | int(entry["complete"])
+        a = (entry["row"] << 56) | (int(entry.get("optional", False)) << 50) | (kind << 48) | (entry["line"] << 16) | \
+            int(entry["complete"])
         b = (entry["checksum"] << 32) | entry["alt"]
         c = (entry["low"] << 32) | entry["high"]
     elif op == CHECK:
@@ -443,10 +557,12 @@ def encode(entry):
 def write_case(case, directory, command):
     early, late, expected = evaluate(case)
     entries = [{"op": PIN, "cycle": cycle, "value": value} for cycle, value in sorted(case.pins)]
+    entries += [dict(run, op=STEPS) for run in case.runs]
     entries += [e for e in case.entries if e["op"] != MARK or not e.get("skip")]
     entries += expected
     entries.append({"op": END, "cycle": case.end})
-    order = {PIN: 0, RESET: 1, RING: 2, MARK: 3, IMAGE: 4, CHECK: 5, NOTE: 6, FIRE: 7, TRANSFER: 8, END: 9}
+    order = {PIN: 0, STEPS: 0, RESET: 1, RING: 2, MARK: 3, IMAGE: 4, CHECK: 5, NOTE: 6, FIRE: 7, TRANSFER: 8,
+             CHOICE: 9, END: 10}
     entries.sort(key=lambda e: (order[e["op"]], e["cycle"]))
     path = os.path.join(directory, case.name + ".hex")
     with open(path, "w") as handle:
@@ -1363,6 +1479,241 @@ def sweep_case():
     return case
 
 
+def timed(entry, at):
+    if entry["cycle"] != at:
+        raise CaseError(f"{entry['address']:#06x} due at {at} goes out at {entry['cycle']}")
+    return entry
+
+
+def estimator_outcomes(estimator, bar, record, access):
+    """Copies of the estimator after an update that an access meets: before the record is taken, before each
+    phase, or after the end."""
+    results = []
+    trial = copy.deepcopy(estimator)
+    access(trial)
+    trial.update(bar, *record)
+    results.append(trial)
+    for number in range(1, 11):
+        trial = copy.deepcopy(estimator)
+        trial.update(bar, *record, between=lambda phase, e=trial, n=number: phase == n and access(e))
+        results.append(trial)
+    trial = copy.deepcopy(estimator)
+    trial.update(bar, *record)
+    access(trial)
+    results.append(trial)
+    return results
+
+
+def meetings_case():
+    """Requests that meet on one register, state or port, and fires past 16 bits of FIRES at over speed."""
+    case = Case("meetings", "accesses against updates, a slot against its transfer, stops against fires, waiting "
+                "lines, IMG_EN against the writer and a transfer, 16,400 fires at over speed")
+    case.align = True
+
+    # ESTIMATOR
+    # No bar runs a job here; each trial uses its own bar, whose state the trial leaves open.
+    parameters = {"q": [3000, 400, 30, 1500], "r_along": 200, "r_lateral": 300}
+    covariance = {4: 900, 5: 40, 6: -20, 8: 600, 9: 25, 11: 300, 13: 1000}
+    initial = {bar: dict(covariance) for bar in range(4)}
+    estimator_setup(case, parameters, initial)
+    estimator = model.Estimator()
+    apply_estimator(estimator, parameters, initial)
+    bank = 0x100
+
+    def record(bar, values, at):
+        case.mark(model.pack_record(bar, *values), at)
+        estimator.update(bar, *values)
+
+    def readback(bar, indexes, results, mask=MASK32):
+        for index in indexes:
+            entry = case.read(state_address(bar, index), mask=mask)
+            entry["choices"] = [e.read(bank + 0x40 * bar + 4 * index) for e in results]
+
+    # stamps for the bars whose trials need f above 0
+    cycle = case.ring_free + 40
+    for bar in (0, 2):
+        record(bar, (100, -80, 0x0001000), cycle)
+        cycle += 300
+    case.ring_free = max(case.ring_free, cycle)
+
+    # X0 written during its bar's update
+    at = case.ring_free + 40
+    values = (400, 250, 0x0002000)
+    results = estimator_outcomes(estimator, 1, values, lambda e: e.write(bank + 0x40, 1500))
+    case.mark(model.pack_record(1, *values), at)
+    timed(case.write(state_address(1, 0), 1500, at=at - 10), at - 10)
+    estimator = results[-1]
+    readback(1, range(4), results)
+    readback(1, [14], results)
+
+    # P02, which phase 1 writes in place, written during an update with f above 0
+    at = case.ring_free + 40
+    values = (-300, 500, 0x0001000 + 512 * 180)
+    results = estimator_outcomes(estimator, 2, values, lambda e: e.write(bank + 0x80 + 4 * 6, 2000))
+    case.mark(model.pack_record(2, *values), at)
+    timed(case.write(state_address(2, 6), 2000, at=at - 15), at - 15)
+    estimator = results[-1]
+    readback(2, range(15), results)
+
+    # X0 and EST_STATUS read during an update
+    at = case.ring_free + 40
+    values = (600, -700, 0x0003000)
+    snapshots = []
+    estimator_outcomes(estimator, 3, values, lambda e: snapshots.append(e.read(bank + 0xC0)))
+    count = estimator.updates
+    case.mark(model.pack_record(3, *values), at)
+    entry = timed(case.read(EST_STATUS, at=at - 5, mask=0xFFFF0007), at - 5)
+    entry["choices"] = [count << 16, (count << 16) | (3 << 1) | 1, ((count + 1) & 0xFFFF) << 16]
+    entry = case.read(state_address(3, 0))
+    entry["choices"] = snapshots
+    estimator.update(3, *values)
+
+    # Q_OFFSET written during bar 0's update, and bar 3's X1 during it, which is exact
+    at = case.ring_free + 40
+    values = (200, 100, 0x0001000 + 512 * 300)
+    results = estimator_outcomes(estimator, 0, values, lambda e: e.write(0x000, 6000))
+    case.mark(model.pack_record(0, *values), at)
+    timed(case.write(EST_BASE, 6000, at=at - 20), at - 20)
+    case.write(state_address(3, 1), 777)
+    readback(0, range(5), results)
+    case.read(state_address(3, 0))
+    case.read(state_address(3, 1))
+    case.read(EST_BASE)
+
+    # ENC_ILLEGAL cleared while illegal steps come every cycle; the count lies between the early and late ends
+    start = case.ring_free + 40
+    for index in range(400):
+        case.set_pins(start + index, 3 if index % 2 == 0 else 0)
+    timed(case.write(ENC_ILLEGAL, 0, at=start + 150), start + 150)
+    entry = case.read(ENC_ILLEGAL, at=start + 420)
+    entry["range"] = True
+
+    # a line reset clears the open state before the bars run
+    reset_one = case.ring_free + 40
+    case.reset(reset_one, RESET_LINE, 200.0)
+    case.ring_free = reset_one + 60
+
+    # BARS
+    # bar 0 prints with lines that arrive close to their transfers; bar 1 holds its buffers until the writer
+    # stalls; bar 2 stops near its fires; bar 3 fires during its job-start line, then a line reset
+    phase_b = case.ring_free
+    first_fire = phase_b + 3200
+    lines = 22
+    steps_end = case.encoder_steps(phase_b + 100, 4 * ((first_fire - phase_b) // 512 + lines + 8), 128)
+    planner = Planner(case, steps_end + 500)
+    origin0 = planner.position[first_fire]
+    origin2 = planner.position[first_fire + 200]
+
+    case.write(IMG_NEXT_LINE, 0)
+    case.write(bar_address(0, ORIGIN), origin0)
+    case.write(bar_address(0, BAR_CTRL), 2)
+    case.write(bar_address(1, BAR_CTRL), 2)
+    case.write(bar_address(2, ORIGIN), origin2)
+    case.write(bar_address(2, ROW_OFFSET[1]), 30)
+    case.write(bar_address(2, BAR_CTRL), 1)
+    tag = 0x7A01
+    line_at = case.ring_free + 20
+    case.image(line_at, tag, 0)
+    case.image(line_at + 250, tag, 1)
+    case.write(bar_address(0, BAR_CTRL), 3, at=line_at + 600)
+    if case.ring_free > first_fire - 300:
+        raise CaseError("meetings: bar setup runs into the first fire")
+
+    def fire_of(origin, line):
+        return planner.first_reach((origin + 512 * line) & MASK32, 2)
+
+    def timed_write(address, data, at, **keywords):
+        return timed(case.write(address, data, at=at, **keywords), at)
+
+    # line n + 1 goes out with fire n; lines 4 to 9 arrive 60 to 0 cycles before it
+    close = {4: 60, 5: 45, 6: 30, 7: 20, 8: 10, 9: 0}
+    for line in range(2, lines):
+        case.image(fire_of(origin0, line - 1) - close.get(line, 250), tag, line)
+
+    # bar 2 stopped 45 cycles before a fire, restarted, and stopped 25 cycles before one; its odd row fires
+    # 30 cycles later than the even one
+    stop = fire_of(origin2, 5) - 45
+    timed_write(bar_address(2, BAR_CTRL), 0, stop)
+    restart = stop + 600
+    origin2 = planner.position[restart + 500]
+    timed_write(bar_address(2, ORIGIN), origin2, restart)
+    case.write(bar_address(2, BAR_CTRL), 1)
+    timed_write(bar_address(2, BAR_CTRL), 0, fire_of(origin2, 3) - 25)
+    case.read(bar_address(2, FIRES))
+    case.read(bar_address(2, ROW_NEXT_LINE[0]))
+    case.read(bar_address(2, ROW_LATE[1]))
+
+    # the writer stalls on line 16 for bar 1, until its IMG_EN is cleared
+    stall = fire_of(origin0, 15) - 250
+    timed_write(bar_address(1, BAR_CTRL), 0, stall + 150)
+    case.read(bar_address(1, ROW_NEXT_LINE[0]))
+    for row in range(2):
+        entry = case.read(bar_address(0, ROW_LATE[row]), at=fire_of(origin0, lines - 1) + 200)
+        entry["range"] = True
+    case.read(bar_address(0, ROW_NEXT_LINE[1]))
+
+    # bar 3's first fire comes 130 cycles after its job start is written, so its line waits; a line reset
+    # then comes while it waits
+    job_three = case.ring_free + 400
+    origin3 = planner.position[job_three + 129]
+    case.write(bar_address(3, ORIGIN), origin3, at=job_three - 250)
+    case.write(bar_address(3, ROW_OFFSET[1]), 45)
+    timed_write(bar_address(3, BAR_CTRL), 1, job_three, slot=150)
+    if fire_of(origin3, 0) - job_three not in range(120, 140):
+        raise CaseError(f"meetings: bar 3 fires {fire_of(origin3, 0) - job_three} cycles after its job start")
+    reset_two = job_three + 150
+    if reset_two + 40 > steps_end:
+        raise CaseError("meetings: the encoder stops before bar 3's job")
+    case.reset(reset_two, RESET_LINE, 200.0)
+    case.ring_free = reset_two + 60
+    case.read(bar_address(3, BAR_STATUS))
+    case.read(bar_address(3, FIRES))
+    case.read(bar_address(3, ROW_NEXT_LINE[0]))
+
+    # OVER SPEED
+    # A step every cycle moves the web 128 units a cycle, so each row fires every 4 cycles while its transfers
+    # follow back to back with one line waiting; row 0 fires 16,400 times and FIRES passes bit 14.
+    run_start = max(case.ring_free + 620, steps_end + 200)
+    fires = 16400
+    count = 4 * fires + 8
+    planner = Planner(case, run_start + 10)
+    origin = (planner.position[run_start] + 64) & MASK32
+    # the job-start line ends before the first fire, so the position alone sets every later line
+    case.write(bar_address(0, ORIGIN), origin, at=run_start - 600)
+    case.write(bar_address(0, ROW_OFFSET[1]), 256)
+    case.write(bar_address(0, BAR_CTRL), 1)
+    run_end = case.encoder_run(run_start, count)
+    case.fire_windows = [(0, run_start, run_end + 300), (1, run_start, run_end + 300)]
+    timed_write(bar_address(0, ROW_LATE[0]), 0, run_start + count // 2)
+    case.read(POSITION, at=run_end + 400)
+    case.read(bar_address(0, FIRES))
+    entry = case.read(bar_address(0, ROW_LATE[0]))
+    entry["range"] = True
+    case.read(bar_address(0, ROW_NEXT_LINE[0]))
+
+    # IMG_EN SET DURING A TRANSFER
+    # Bar 0 runs on at the line rate with IMG_EN off. IMG_EN is set 20 cycles before a fire, so the write lands
+    # while that fire's line goes out; the next line sent must be START_LINE.
+    final_steps = case.encoder_steps(case.ring_free + 100, 4 * 12, 128)
+    planner = Planner(case, final_steps + 500)
+    case.write(bar_address(0, START_LINE), 100)
+    case.write(IMG_NEXT_LINE, 100)
+    target = origin + 512 * (fires + 2)
+    while planner.first_reach(target & MASK32, 2) < case.ring_free + 80:
+        target += 512
+    fire = planner.first_reach(target & MASK32, 2)
+    timed_write(bar_address(0, BAR_CTRL), 3, fire - 20)
+    case.read(bar_address(0, ROW_NEXT_LINE[0]), at=fire + 250)
+    case.read(bar_address(0, ROW_NEXT_LINE[1]))
+    for index in range(4):
+        case.image(fire + 200 + 500 * index, 0x7A02, 100 + index)
+    timed_write(bar_address(0, BAR_CTRL), 0, fire + 512 * 4 + 100)
+    if case.ring_free > final_steps:
+        raise CaseError("meetings: the last phase runs past the encoder steps")
+    case.end = case.ring_free + 200
+    return case
+
+
 CASES = {
     "workload": workload,
     "ring": ring,
@@ -1375,6 +1726,7 @@ CASES = {
     "camera_reset": camera_reset_case,
     "resets": resets_case,
     "sweep": sweep_case,
+    "meetings": meetings_case,
 }
 
 
