@@ -244,4 +244,5 @@ estimator and cycle-exact for the encoder, targets, fires, line numbers and head
 written from the interface note and the model, not from the RTL. Its workload run prints
 ``FIGURE line_cycles`` and ``FIGURE mark_latency_cycles``. The project's own scripts measure insertion delay, skew,
 the gated-flop share, each regional gate's enable slack at its own clock pin, the floorplan against this outline,
-the scan shift through every chain and a four-state reset simulation, and write the trunk table for hand-off.
+the scan shift through every chain and a four-state reset simulation (the resets together and then each alone, with
+traffic in every domain), and write the trunk table for hand-off.

@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from sram_model import write_sram_model
 
-parser = argparse.ArgumentParser(description="Four-state reset simulation of the RTL in Icarus Verilog.")
+parser = argparse.ArgumentParser(description="Four-state reset simulation of the RTL in Icarus Verilog, the resets together and each alone.")
 parser.add_argument("--root", default=".", help="checkout whose design.json and RTL are simulated")
 parser.add_argument("--work", default="build/signoff_scripts/reset_xcheck", help="folder for the simulation")
 arguments = parser.parse_args()
@@ -72,11 +72,17 @@ with open(os.path.join(arguments.work, "simulation.log"), "w") as handle:
     handle.write(result.stdout + result.stderr)
 
 first_unknown = {}
+phases = []
 summary = None
 for line in result.stdout.splitlines():
-    match = re.match(r"UNKNOWN (\S+) = (\S+) at (\d+) ps, clk_line cycle (\d+) after the resets", line)
+    match = re.match(r"UNKNOWN (\S+) = (\S+) at (\d+) ps, clk_line cycle (\d+) after (.+)$", line)
     if match:
-        first_unknown.setdefault(match.group(1), (match.group(2), int(match.group(4))))
+        first_unknown.setdefault((match.group(1), match.group(5)), (match.group(2), int(match.group(4))))
+        continue
+    match = re.match(r"PHASE (.+): (\d+) clk_line cycles, (\d+) unknown values, (\d+) fires, (\d+) line starts, "
+                     r"(\d+) records, (\d+) image beats, (\d+) ring frames", line)
+    if match:
+        phases.append((match.group(1), [int(value) for value in match.groups()[1:]]))
         continue
     match = re.match(r"CHECKED (\d+) clk_line cycles after the resets, (\d+) outputs checked per cycle, (\d+) unknown values", line)
     if match:
@@ -86,10 +92,19 @@ if result.returncode != 0 or summary is None:
     fail(f"simulation did not finish (exit {result.returncode}), see {arguments.work}/simulation.log")
     finish()
 
+# Each phase must have carried traffic in every domain, or an unknown could stay hidden behind idle inputs.
 cycles, outputs, unknown_count = summary
-for name, (value, cycle) in sorted(first_unknown.items()):
-    fail(f"{name} is unknown ({value}) at clk_line cycle {cycle} after the resets")
+expected = ["the resets", "rst_ring_n alone", "rst_cam_n alone", "rst_img_n alone", "rst_line_n alone"]
+if [name for name, _ in phases] != expected:
+    fail(f"phases run: {[name for name, _ in phases]}, expected {expected}")
+for name, (length, unknown, fires, starts, records, beats, frames) in phases:
+    print(f"reset_xcheck: after {name}: {length} cycles, {unknown} unknown values, {fires} fires, {starts} line starts, "
+          f"{records} records, {beats} image beats")
+    if min(length, fires, starts, records, beats) == 0:
+        fail(f"no traffic of some kind after {name}")
+for (name, phase), (value, cycle) in sorted(first_unknown.items()):
+    fail(f"{name} is unknown ({value}) at clk_line cycle {cycle}, after {phase}")
 if unknown_count and not first_unknown:
     fail(f"{unknown_count} unknown output values")
-print(f"reset_xcheck: {outputs} outputs checked over {cycles} clk_line cycles after the resets, {unknown_count} unknown values")
+print(f"reset_xcheck: {outputs} outputs checked over {cycles} clk_line cycles, {unknown_count} unknown values")
 finish()
