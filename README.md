@@ -85,8 +85,9 @@ sign-off.
 - `make place` builds through detailed placement into `build/corvus_rce/`, `make cts` through the clock tree.
 - `make signoff` builds every stage to GDS, runs `signoff` in both modes at every corner and then the project's own
   scripts (`make signoff-scripts`: clock tree and trunk table, scan shift simulation, four-state reset check with
-  traffic after the resets together and after each alone). The stages after the clock tree are global route with
-  antenna diodes, detailed route (up to 30 passes, about an hour on 14 threads), an ECO stage that repairs setup
-  and hold with the routed layout's extraction and routes the changed nets again, the final database and the GDS.
-  `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+  traffic after the resets together and after each alone). `make signoff-scripts` first brings the final database
+  up to date, so a stage whose inputs changed runs again before any script reads it. The stages after the clock
+  tree are global route with antenna diodes, detailed route (up to 30 passes, about an hour on 14 threads), an ECO
+  stage that repairs setup and hold with the routed layout's extraction and routes the changed nets again, the
+  final database and the GDS. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - `make cases` writes the bench's cases from the reference model.
