@@ -280,8 +280,8 @@ in the cycle after that cycle, for one cycle.
 The target of line ``p`` of a job is ``B + C``, where ``B = ORIGIN + ROW<i>_OFFSET + 512 * (p - START_LINE)``.
 After a fire the row moves to the next line. ``B`` is formed when the job starts and then grows by 512 with each
 fire, so ``ORIGIN``, ``ROW<i>_OFFSET`` and ``START_LINE`` are read only at the start, and a write of them during a
-job acts from the next start. A target never comes less than 384 units (three quarters of a line)
-after the target of the row's previous fire. So the target is
+job acts from the next start. A target never comes less than 384 units (three quarters of a line) after the target
+of the row's previous fire. So the target is
 
 - ``B + C`` before the job's first fire;
 - ``max(B + C, T_fired + 384)`` after it, with ``T_fired`` the target that fired last and ``max`` taken on the
