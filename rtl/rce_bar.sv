@@ -273,6 +273,7 @@ module rce_bar #(
     logic [31:0] start_base;
     logic [15:0] late_count;
     logic [15:0] fire_count;
+    logic        stale;         // transfer of the stopped job still running
 
     rce_clock_gate u_offset_gate (
       .clk     (clk),
@@ -344,6 +345,17 @@ module rce_bar #(
       .head_start    (head_start[row])
     );
 
+    // A transfer that runs when IMG_EN is set belongs to the stopped job, so its end moves neither q nor a slot.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stale <= 1'b0;
+      end else if (image_restart) begin
+        stale <= active[row] && !finish[row];
+      end else if (finish[row]) begin
+        stale <= 1'b0;
+      end
+    end
+
     rce_line_buffer u_buffer (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -357,7 +369,7 @@ module rce_bar #(
       .write_done    (write_done[row]),
       .restart       (image_restart),
       .start_line    (start_line),
-      .finish        (finish[row]),
+      .finish        (finish[row] && !stale),
       .finish_slot   (finish_slot[row]),
       .refill        (store && first_beat && wr_row == row[0]),
       .refill_slot   (wr_line[3:0]),
