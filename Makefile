@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 
-export BUILD FLOW_HOME
+export BUILD FLOW_HOME PDK_ROOT
 export CELL_LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export CELL_LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export SRAM_LIB := $(BUILD)/lib/$(SRAM)_TT_1p8V_25C.lib
@@ -76,32 +76,32 @@ scan: pdn
 	$(call stage,scan,flow/scan_swap.tcl flow/scan_domains.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/2_pdn.odb $(BUILD)/sync_instances.txt,$(BUILD)/2_scan.odb,$(OPENROAD) flow/scan_swap.tcl)
 
 global-place: scan
-	$(call stage,global-place,flow/global_place.tcl flow/row_regions.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/2_scan.odb,$(BUILD)/3_global.odb,$(OPENROAD) flow/global_place.tcl)
+	$(call stage,global-place,flow/global_place.tcl flow/layer_rc.tcl flow/band_regions.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/2_scan.odb,$(BUILD)/3_global.odb,$(OPENROAD) flow/global_place.tcl)
 
 scan-stitch: global-place
 	$(call stage,scan-stitch,flow/scan_stitch.tcl flow/scan_domains.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_global.odb,$(BUILD)/3_stitch.odb,$(OPENROAD) flow/scan_stitch.tcl)
 
 place: scan-stitch
-	$(call stage,place,flow/place.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_stitch.odb,$(BUILD)/3_place.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,place,flow/place.tcl flow/layer_rc.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_stitch.odb,$(BUILD)/3_place.odb,$(OPENROAD) flow/place.tcl)
 
 trunk: place
-	$(call stage,trunk,flow/trunk.tcl flow/clock_taps.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_place.odb,$(BUILD)/4_trunk.odb,$(OPENROAD) flow/trunk.tcl)
+	$(call stage,trunk,flow/trunk.tcl flow/layer_rc.tcl flow/clock_taps.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_place.odb,$(BUILD)/4_trunk.odb,$(OPENROAD) flow/trunk.tcl)
 
 cts: trunk
-	$(call stage,cts,flow/cts.tcl flow/clock_taps.tcl flow/corners.tcl $(CONSTRAINTS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(BUILD)/4_trunk.odb,$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/cts.tcl flow/layer_rc.tcl flow/clock_taps.tcl flow/corners.tcl $(CONSTRAINTS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(BUILD)/4_trunk.odb,$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 global-route: cts
-	$(call stage,global-route,flow/global_route.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/4_cts.odb,$(BUILD)/5_global.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,global-route,flow/global_route.tcl flow/layer_rc.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/4_cts.odb,$(BUILD)/5_global.odb,$(OPENROAD) flow/global_route.tcl)
 
 route: global-route
 	$(call stage,route,flow/detail_route.tcl flow/corners.tcl $(BUILD)/5_global.odb,$(BUILD)/5_route.odb,$(OPENROAD) flow/detail_route.tcl)
 
 # Repair with extracted parasitics, then the router again over the nets that changed.
 extract: route
-	$(call stage,extract,flow/extract.tcl flow/corners.tcl $(BUILD)/5_route.odb,$(BUILD)/5_route.spef,$(OPENROAD) flow/extract.tcl)
+	$(call stage,extract,flow/extract.tcl flow/corners.tcl $(BUILD)/5_route.odb,$(BUILD)/5_route_min.spef,$(OPENROAD) flow/extract.tcl)
 
 eco: extract
-	$(call stage,eco,flow/eco.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/5_route.odb $(BUILD)/5_route.spef,$(BUILD)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,flow/eco.tcl flow/layer_rc.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/5_route.odb $(BUILD)/5_route_max.spef $(BUILD)/5_route_min.spef,$(BUILD)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
 
 final: eco
 	$(call stage,final,flow/final.tcl flow/corners.tcl flow/clock_taps.tcl $(CONSTRAINTS) $(BUILD)/5_eco.odb,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)

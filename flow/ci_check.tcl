@@ -2,7 +2,7 @@ source flow/setup.tcl
 
 read_db $build/3_stitch.odb
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

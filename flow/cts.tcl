@@ -3,9 +3,9 @@ source flow/clock_taps.tcl
 
 read_db $build/4_trunk.odb
 read_flow_constraints
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal*}
+set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
 
 set block [ord::get_db_block]
 set delay_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
@@ -54,7 +54,7 @@ estimate_parasitics -placement
 # The head of the point trunk above a clock input, or NULL outside the clk_line trunks.
 proc point_head {iterm} {
     set driver [[$iterm getNet] getFirstOutput]
-    while {$driver ne "NULL" && ![regexp {^(spine|trunk)_.*_[0-9]+_0$} [[$driver getInst] getName]]} {
+    while {$driver ne "NULL" && ![regexp {^(spine|trunk)_.*_[0-9]+_0(_part[0-9]+)?$} [[$driver getInst] getName]]} {
         set input [[$driver getInst] findITerm A]
         if {$input eq "NULL"} {
             set input [[$driver getInst] findITerm CLK]

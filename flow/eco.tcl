@@ -5,15 +5,17 @@ set_thread_count 14
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal*}
+set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The timer reads the extraction only through a SPEF; without it the repair saw wire-load delays.
-read_spef $build/5_route.spef
+# The timer reads the extraction only through a SPEF; without it the repair saw wire-load delays. Each corner reads
+# its own extraction, so the repair sees the wiring that sign-off times.
+read_spef -corner slow $build/5_route_max.spef
+read_spef -corner fast $build/5_route_min.spef
 puts "before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -27,79 +29,6 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
-
-# UNLOADED TRUNKS
-# A trunk whose spine point no sink chose ends in an inverter with no load. Such chains are taken out back to the
-# regional gate's net, whose wires are then routed again.
-set removed 0
-set trunk_nets {}
-set found 1
-while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-        if {![regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set driver [$inst getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set output [$driver getNet]
-        if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend trunk_nets [[$iterm getNet] getName]
-            }
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
-        set found 1
-    }
-}
-puts "unloaded buffers and inverters removed: $removed"
-
-# CHANNEL MOUTHS
-# The nets of the cells at the west mouths of the channels, and every net on an SRAM pin, stay as routed. The
-# mouths are full, and when the ECO rerouted nets there the router took them up to 4 mm round the array (a bar's
-# write-data flop output from 16 to 820 fF). For the same reason the ECO repairs only setup and hold: repair_design
-# resized 210 cells and rerouted 879 nets, many of them at the mouths.
-set dbu [$block getDbUnitsPerMicron]
-set west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : 1e12}}]]
-set mouths {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == $west} {
-        set bottom [[$inst getBBox] yMin]
-        lappend mouths [list [expr {$west - 100 * $dbu}] [expr {$bottom - 100 * $dbu}] [expr {$west + 150 * $dbu}] [expr {$bottom + 30 * $dbu}]]
-    }
-}
-set kept [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    set inside [$master isBlock]
-    foreach mouth $mouths {
-        lassign $mouth x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            set inside 1
-        }
-    }
-    if {!$inside} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set kept $net 1
-        }
-    }
-}
-foreach net [dict keys $kept] {
-    $net setDoNotTouch 1
-}
-puts "nets kept as routed: [dict size $kept]"
 
 # REPAIR
 # Only new and resized cells move: the rest are locked around legalization.
@@ -121,6 +50,7 @@ foreach net [$block getNets] {
     }
 }
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
@@ -160,12 +90,6 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched $net 1
         }
-    }
-}
-foreach name $trunk_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set touched $net 1
     }
 }
 

@@ -46,34 +46,44 @@ set sram_master [[lindex $srams 0 1] getMaster]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
 set channel [expr {round(60.0 * $dbu)}]
-set gap [expr {round(60.0 * $dbu)}]
-set east_strip [expr {round(100.0 * $dbu)}]
 set min_strip [expr {round(14.0 * $dbu)}]
 
+# COLUMNS
+# West to east: the logic region, the west SRAM column mirrored (MY), the gap, the east SRAM column (R0) and the east
+# strip. Mirrored, the west SRAM turns its port-0 pins (east edge and the south edge's east part) to the gap, where
+# the east SRAM's port-0 pins face it too, so each band's bar, its line buffers and the register file's bus sit
+# between its two SRAMs and no channel mouth carries them. The gap width comes from the bars, register file,
+# encoder and image intake (doc/plan.rst). The east strip must hold a VPWR and a VGND met4 strap (13.57 um apart).
+set gap [expr {round(475.0 * $dbu)}]
+set east_strip [expr {round(28.0 * $dbu)}]
+
 # ROUTER GRID
-# The SRAM pins sit on its south and west edges. An edge just past a gcell boundary blocks most of that gcell and
-# the vertical edge into it, so global routing could not reach the pins (overflow piled up along every band's south
-# edge). Each SRAM moves up or west until its south and west edges lie 5.2 to 6.6 um into a gcell of 6.9 um (15 met2
-# pitches, the router's grid on this platform from the die origin), so that the pins' gcell is mostly free.
+# An SRAM edge just past a gcell boundary blocks most of that gcell, so global routing could not reach the pins
+# there (overflow piled up along every band's south edge). Gcells are 6.9 um (15 met2 pitches, from the die origin).
+# A south or west pin edge lies 5.2 to 6.6 um into its gcell, so that the macro covers at most 1.7 um of it. The SRAM
+# is exactly 99 gcells wide, so a mirrored SRAM's east pin edge has its west edge's offset, which lies 0.3 to 1.7 um
+# into a gcell for the same reason.
 set gcell [expr {round(6.9 * $dbu)}]
-proc off_grid {value} {
+proc off_grid {value low high} {
     set offset [expr {$value % $::gcell}]
-    return [expr {$offset < round(5.2 * $::dbu) || $offset > round(6.6 * $::dbu)}]
+    return [expr {$offset < round($low * $::dbu) || $offset > round($high * $::dbu)}]
 }
 
 set east_x [expr {$core_left + (($core_right - $east_strip - $sram_width - $core_left) / $site_width) * $site_width}]
-while {[off_grid $east_x]} {
+while {[off_grid $east_x 5.2 6.6]} {
     incr east_x -$site_width
 }
 set west_x [expr {$core_left + (($east_x - $gap - $sram_width - $core_left) / $site_width) * $site_width}]
-while {[off_grid $west_x]} {
+while {[off_grid $west_x 0.3 1.7]} {
     incr west_x -$site_width
 }
+set gap_left [expr {$west_x + $sram_width}]
+set gap_right $east_x
 
 proc row_above {y} {
     set offset [expr {$y - $::core_bottom}]
     set y [expr {$::core_bottom + (($offset + $::row_height - 1) / $::row_height) * $::row_height}]
-    while {[off_grid $y]} {
+    while {[off_grid $y 5.2 6.6]} {
         incr y $::row_height
     }
     return $y
@@ -96,13 +106,19 @@ set row 0
 foreach entry $srams {
     set inst [lindex $entry 1]
     set band [expr {$row / 2}]
-    set x [expr {$row % 2 == 0 ? $west_x : $east_x}]
-    $inst setOrient R0
-    $inst setLocation $x [lindex $band_y $band]
+    if {$row % 2 == 0} {
+        $inst setOrient MY
+        $inst setLocation $west_x [lindex $band_y $band]
+    } else {
+        $inst setOrient R0
+        $inst setLocation $east_x [lindex $band_y $band]
+    }
     $inst setPlacementStatus FIRM
-    puts "SRAM row $row band $band [$inst getName] at [expr {$x / double($dbu)}] [expr {[lindex $band_y $band] / double($dbu)}]"
+    set box [$inst getBBox]
+    puts "SRAM row $row band $band [$inst getName] [$inst getOrient] at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
     incr row
 }
+puts "gap [expr {($gap_right - $gap_left) / double($dbu)}] um, east strip [expr {($core_right - $east_x - $sram_width) / double($dbu)}] um"
 
 # ROWS AND TAPS
 # The 2 um halo keeps cells off the SRAM edges, and tapcell cuts the rows there.
@@ -148,14 +164,16 @@ pin_region $block left [at_height 0.08] [at_height 0.18] {ring_* clk_ring}
 pin_region $block left [at_height 0.18] [at_height 0.36] {scan_*}
 pin_region $block left [at_height 0.38] [at_height 0.62] {mark_* clk_cam}
 
-# North edge, just west of the SRAM array
-pin_region $block top [expr {$west_x - round(700.0 * $dbu)}] [expr {$west_x - round(40.0 * $dbu)}] {img_* clk_img}
+# North edge, above the gap, where the image intake and line writer sit
+pin_region $block top [expr {$gap_left + round(40.0 * $dbu)}] [expr {$gap_right - round(40.0 * $dbu)}] {img_* clk_img}
 
-# East edge: rows 2b and 2b+1 share band b, the even row in its lower half
+# East edge: rows 2b and 2b+1 in band b's channel, the even row in its lower half. The head-port registers sit at
+# the gap's east side level with their pins, and each net runs east along the channel.
 for {set head 0} {$head < 8} {incr head} {
-    set band_bottom [expr {[lindex $band_y [expr {$head / 2}]] - $channel}]
-    set half [expr {($sram_height + $channel) / 2}]
-    set low [expr {$band_bottom + ($head % 2) * $half}]
+    set band [expr {$head / 2}]
+    set channel_bottom [expr {$band == 0 ? $core_bottom : [lindex $band_y [expr {$band - 1}]] + $sram_height}]
+    set half [expr {([lindex $band_y $band] - $channel_bottom) / 2}]
+    set low [expr {$channel_bottom + ($head % 2) * $half}]
     pin_region $block right $low [expr {$low + $half}] "head${head}_*"
 }
 
@@ -182,6 +200,8 @@ set die [$block getDieArea]
 puts $report "die_um [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]"
 puts $report "utilization_pct [format %.2f [expr {100.0 * $cell_area / $core_area}]]"
 puts $report "north_strip_um [microns $north_strip]"
+puts $report "gap_um [microns [expr {$gap_right - $gap_left}]]"
+puts $report "east_strip_um [microns [expr {$core_right - $east_x - $sram_width}]]"
 close $report
 puts [exec cat $reports/floorplan.txt]
 

@@ -2,8 +2,8 @@ source flow/setup.tcl
 
 read_db $build/2_scan.odb
 read_flow_constraints
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal*}
+source flow/layer_rc.tcl
+set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
 
 # BUFFERS
 # Nets of thousands of pins (resets, scan_en) are split by fanout before placement.
@@ -14,16 +14,17 @@ repair_design -pre_placement
 # GLOBAL PLACEMENT
 # The free core is about 15% full; a target density of 0.40 keeps each unit together near its pins and SRAMs.
 # At 0.55 global routing on met1 to met4 overflowed by 172,000 (92,000 on met2) across the west logic.
-# The row regions need their cells inside them from the start: a region holding none of its cells gets no density
-# force, and placement diverged (GPL-0305). So a first pass only makes the initial placement, the row cells are then
+# The band regions need their cells inside them from the start: a region holding none of its cells gets no density
+# force, and placement diverged (GPL-0305). So a first pass only makes the initial placement, the band cells are then
 # scattered over their regions, and the second pass spreads everything. With the regions, the timing-driven mode left
 # 0.5 ns more setup to repair after placement (-1.43 against -0.95 ns), so placement is driven by wire length only.
 # The estimator's lane and covariance buses packed its cells to about 55% in places, and global routing overflowed
 # by 1,300 there; the routability mode spreads those cells and halved the overflow.
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 2 -right 2
+
 global_placement -skip_nesterov_place -density 0.40
-source flow/row_regions.tcl
+source flow/band_regions.tcl
 global_placement -skip_initial_place -density 0.40 -routability_driven
 global_connect
 

@@ -3,8 +3,8 @@ source flow/corners.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal*}
+source flow/layer_rc.tcl
+set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
 
 # GLOBAL ROUTE
 # Signals stay on met1 to met4; met5 holds only the supply straps. The adjustments are set here, where only the
@@ -17,14 +17,6 @@ set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 
-# The trunk's double-width rule is taken off. With it, every round of iterations ended with overflow in the
-# channels, and the router then dropped the rule from a few trunk nets at a time and began again (20 minutes for
-# three rounds); without it, ten iterations left 5,334.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
 # A run that ends with overflow goes on, so that detailed routing shows what is left; the overflow stands in the log
 # and in the congestion report.
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose

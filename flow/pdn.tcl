@@ -41,4 +41,29 @@ if {$unconnected} {
 check_power_grid -net VPWR
 check_power_grid -net VGND
 
+# The east strip's taps and tie cells reach both supplies only through met4 straps inside the strip.
+set block [ord::get_db_block]
+set strip_left 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set strip_left [expr {max($strip_left, [[$inst getBBox] xMax])}]
+    }
+}
+set strip_right [[$block getCoreArea] xMax]
+foreach net {VPWR VGND} {
+    set straps 0
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "met4" && [$box xMin] > $strip_left && [$box xMax] < $strip_right} {
+                incr straps
+            }
+        }
+    }
+    puts "east strip: $straps met4 shapes of $net"
+    if {!$straps} {
+        error "the east strip holds no met4 strap of $net"
+    }
+}
+
 write_db $build/2_pdn.odb

@@ -2,9 +2,9 @@ source flow/setup.tcl
 
 read_db $build/3_stitch.odb
 read_flow_constraints
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal*}
+set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
 
 # TIE CELLS
 # Synthesis leaves one tie cell for every constant of a module, so an SRAM's tied port-1 pins on three edges shared a
@@ -166,8 +166,15 @@ proc pin_centre {term} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Head-port flops go to the east strip beside their pins.
+# Head-port flops go to the gap's east side, level with their pins, and any buffer to the east strip beside the pin,
+# so that each output net runs straight along its band's channel.
 set strip_x [expr {[$core xMax] - round(12 * $dbu)}]
+set gap_right [$core xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+        set gap_right [expr {min($gap_right, [[$inst getBBox] xMin] - round(5 * $dbu))}]
+    }
+}
 set head_flops {}
 foreach term [$block getBTerms] {
     if {![string match head* [$term getName]]} {
@@ -182,10 +189,10 @@ foreach term [$block getBTerms] {
     if {$driver eq "NULL" || ![regexp {__s?df} [[[$driver getInst] getMaster] getName]]} {
         error "port [$term getName] is not driven by a flop"
     }
-    [$driver getInst] setLocation [expr {$strip_x - [[[$driver getInst] getMaster] getWidth]}] $y
+    [$driver getInst] setLocation [expr {$gap_right - [[[$driver getInst] getMaster] getWidth]}] $y
     lappend head_flops [$driver getInst]
 }
-puts "head-port flops moved to the east strip: [llength $head_flops]"
+puts "head-port flops moved to the gap's east side: [llength $head_flops]"
 
 # Regional gates form a bank beside the clk_line pin, the clock control that drives their enables next to it.
 lassign [pin_centre [$block findBTerm clk_line]] pin_x pin_y
@@ -226,7 +233,7 @@ repair_design -slew_margin 10 -cap_margin 10
 report_design_area
 
 # DETAILED PLACEMENT
-# The row regions served global placement only. Repair buffers belong to no group, and legalization would push
+# The band regions served global placement only. Repair buffers belong to no group, and legalization would push
 # those on row nets out of the channels.
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group

@@ -3,9 +3,9 @@ source flow/clock_taps.tcl
 
 read_db $build/3_place.odb
 read_flow_constraints
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal*}
+set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,15 +37,15 @@ proc centre {iterms} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# Repeaters along an L from start to end, east-west leg first; returns the net that reaches the end, whose loads
-# hang there. The repeaters are clkinv_16, which drives 400 fF in 0.4 ns at the slow corner against 0.7 ns for the
-# head's clkbuf_16, so the head drives only head_reach of wire and the inverters split the rest, at most
-# repeat_distance each. Every trunk has an even number of inverters, so every point sees the gate's rising edge.
-proc run_trunk {name input start end} {
-    lassign $start x0 y0
-    lassign $end x1 y1
-    set horizontal [expr {abs($x1 - $x0)}]
-    set length [expr {$horizontal + abs($y1 - $y0)}]
+# Repeaters along a path of corner points; returns the net that reaches its end, whose loads hang there. The
+# repeaters are clkinv_16, which drives 400 fF in 0.4 ns at the slow corner against 0.7 ns for the head's
+# clkbuf_16, so the head drives only head_reach of wire and the inverters split the rest, at most repeat_distance
+# each. Every trunk has an even number of inverters, so every point sees the gate's rising edge.
+proc run_trunk {name input path} {
+    set length 0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
     set distances {}
     if {$length > $::head_length} {
         set rest [expr {$length - $::head_reach}]
@@ -58,19 +58,46 @@ proc run_trunk {name input start end} {
     set net $input
     set stage 1
     foreach distance $distances {
-        if {$distance <= $horizontal} {
-            set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
-            set y $y0
-        } else {
-            set x $x1
-            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $horizontal)}]
-        }
+        lassign [point_along $path $distance] x y
         set repeater [clock_buffer ${name}_$stage $::trunk_inverter $x $y $net]
         set net [output_net $repeater]
         lappend ::trunk_nets $net
         incr stage
     }
     return $net
+}
+
+proc point_along {path distance} {
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $leg} {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * min($distance, abs($x1 - $x0))}]
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * max(0, $distance - abs($x1 - $x0))}]
+            return [list $x $y]
+        }
+        set distance [expr {$distance - $leg}]
+    }
+    return [lindex $path end]
+}
+
+# A point west of the SRAM array is reached east-west first. A point in the gap or east of it is reached through
+# the channel nearest to it, so that no trunk crosses an SRAM and the trunks share out among the channels' gap ends
+# instead of all taking the south channel.
+proc trunk_path {start point} {
+    lassign $start x0 y0
+    lassign $point x1 y1
+    if {$x1 < $::array_left} {
+        return [list $start [list $x1 $y0] $point]
+    }
+    set best {}
+    foreach channel_y $::channel_centres {
+        if {$best eq {} || abs($channel_y - $y1) < abs($best - $y1)} {
+            set best $channel_y
+        }
+    }
+    return [list $start [list $x0 $best] [list $x1 $best] $point]
 }
 
 # Centres of the sinks in each square of the given size, for regions without a spine. A square whose point would
@@ -111,10 +138,10 @@ proc move_sinks {iterms net} {
     }
 }
 
-# Each sink joins its nearest point. At a point, local clock gates hang on the point's net themselves, level with
-# the taps, and flops and macros form compact groups, each driven by a tap of its own.
-proc hang_sinks {name inputs sinks points} {
-    set taps {}
+# Each sink joins its nearest point, and only points that some sink chose get a trunk, each from a head of its own
+# beside the driver. At a point, local clock gates hang on the point's net themselves, level with the taps, and
+# flops and macros form compact groups, each driven by a tap of its own.
+proc point_trunks {name driver_net start sinks points} {
     set groups [dict create]
     foreach iterm $sinks {
         lassign [$iterm getAvgXY] ok x y
@@ -130,40 +157,63 @@ proc hang_sinks {name inputs sinks points} {
         }
         dict lappend groups $best $iterm
     }
-    dict for {index iterms} $groups {
-        set input [lindex $inputs $index]
+    set taps {}
+    set head_index 0
+    foreach index [lsort -integer [dict keys $groups]] {
+        set point [lindex $points $index]
+        set head_start [list [expr {[lindex $start 0] + $head_index * $::head_pitch}] [lindex $start 1]]
+        set head [clock_buffer ${name}_${index}_0 $::trunk_buffer {*}$head_start $driver_net]
+        lappend ::trunk_nets [output_net $head]
+        set input [run_trunk ${name}_$index [output_net $head] [trunk_path $head_start $point]]
+        incr head_index
+
+        # The loads at the point, sorted by x: local gates and a tap for each compact group of flops and macros.
+        set loads {}
         set flops {}
-        foreach iterm $iterms {
+        foreach iterm [dict get $groups $index] {
             if {[is_clock_gate [$iterm getInst]]} {
-                move_sinks [list $iterm] $input
+                lassign [$iterm getAvgXY] ok x y
+                lappend loads [list $x gate $iterm]
                 lappend ::local_gates [$iterm getInst]
             } else {
                 lappend flops $iterm
             }
         }
-        set count 0
         foreach group [compact_groups $flops $::group_size $::tap_limit] {
-            set tap [clock_buffer ${name}_tap${index}_$count $::tap_buffer {*}[centre $group] $input]
-            move_sinks $group [output_net $tap]
-            lappend taps $tap
-            incr count
+            lappend loads [list [lindex [centre $group] 0] group $group]
+        }
+        set loads [lsort -integer -index 0 $loads]
+
+        # A point with more than driver_limit loads gets copies of the trunk's last stage beside it, each driving a
+        # share of the loads from west to east: one inverter on 24 loads (0.61 pF) took 0.65 ns and gave the local
+        # gates below it 0.6 ns of slew.
+        set drivers [list $input]
+        set parts [expr {int(ceil(double([llength $loads]) / $::driver_limit))}]
+        set last [[$input getFirstOutput] getInst]
+        lassign [$last getLocation] last_x last_y
+        for {set part 1} {$part < $parts} {incr part} {
+            set copy [clock_buffer [$last getName]_part$part [$last getMaster] $last_x $last_y [[$last findITerm A] getNet]]
+            lappend ::trunk_nets [output_net $copy]
+            lappend drivers [output_net $copy]
+        }
+        set share [expr {int(ceil(double([llength $loads]) / max(1, $parts)))}]
+        set count 0
+        set position 0
+        foreach load $loads {
+            set driver [lindex $drivers [expr {$position / max(1, $share)}]]
+            lassign $load x kind item
+            if {$kind eq "gate"} {
+                move_sinks [list $item] $driver
+            } else {
+                set tap [clock_buffer ${name}_tap${index}_$count $::tap_buffer {*}[centre $item] $driver]
+                move_sinks $item [output_net $tap]
+                lappend taps $tap
+                incr count
+            }
+            incr position
         }
     }
     return $taps
-}
-
-# A trunk to each point, each from a head of its own beside the driver.
-proc point_trunks {name driver_net start sinks points} {
-    set inputs {}
-    set index 0
-    foreach point $points {
-        set head_start [list [expr {[lindex $start 0] + $index * $::head_pitch}] [lindex $start 1]]
-        set head [clock_buffer ${name}_${index}_0 $::trunk_buffer {*}$head_start $driver_net]
-        lappend ::trunk_nets [output_net $head]
-        lappend inputs [run_trunk ${name}_$index [output_net $head] $head_start $point]
-        incr index
-    }
-    return [hang_sinks $name $inputs $sinks $points]
 }
 
 # ROOT
@@ -195,24 +245,43 @@ if {[llength $gates] != 5} {
 }
 puts "regional gates: [llength $gates], ungated clk_line sinks: [llength $ungated]"
 
-# Trunks over head_length get repeaters. Bar 3's farthest point (4.4 mm) then has a head driving 0.5 mm and two
-# inverters of 1.9 mm each: 0.53 + 1.24 ns at the slow corner, against 2.44 ns for three clkbuf_16 stages.
+# Trunks over head_length get repeaters. Bar 3's farthest point (about 4.0 mm) then has a head driving 0.5 mm and two
+# inverters of at most 1.9 mm each: 0.53 + 1.24 ns at the slow corner, against 2.44 ns for three clkbuf_16 stages.
 set repeat_distance [expr {round(1900 * $dbu)}]
 set head_reach [expr {round(500 * $dbu)}]
 set head_length [expr {round(1000 * $dbu)}]
 set head_pitch [expr {round(10 * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set tap_pitch [expr {round(300 * $dbu)}]
+set tap_pitch [expr {round(150 * $dbu)}]
 set cluster_size [expr {round(400 * $dbu)}]
 set group_size [expr {round(120 * $dbu)}]
 set tap_limit 24
 set point_limit 24
-set strip_tap_x [expr {[$core xMax] - round(50 * $dbu)}]
+set driver_limit 12
 set all_taps {}
 set local_gates {}
 
+# SRAM ARRAY
+# The array's west edge and the centre lines of the channels under the four bands.
+set array_left [$core xMax]
+set band_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        set array_left [expr {min($array_left, [$box xMin])}]
+        lappend band_boxes [list [$box yMin] [$box yMax]]
+    }
+}
+set band_boxes [lsort -unique -integer -index 0 $band_boxes]
+set channel_centres {}
+set below [$core yMin]
+foreach band $band_boxes {
+    lappend channel_centres [expr {($below + [lindex $band 0]) / 2}]
+    set below [lindex $band 1]
+}
+
 # Each regional gate drives, through heads beside it, a trunk to each point of its logic, and for a bar a trunk to
-# each point of the spine along its band's channel, which serves the sinks over the SRAM array and in the east strip.
+# each point of the spine along the gap's centre line through its band, which serves both SRAMs and the bar's logic.
 foreach gate $gates {
     set region [[$gate findITerm GCLK] getNet]
     set region_name [regsub -all {[^A-Za-z0-9]+} [$region getName] _]
@@ -229,34 +298,37 @@ foreach gate $gates {
 
     if {[llength $srams]} {
         # SPINE
-        # Points every tap_pitch along the channel, and one in the east strip, each at the end of its own trunk:
-        # repeaters along the spine with taps on them came 1.7 ns later at the strip.
-        set spine_x [lindex [[lindex $srams 0] getLocation] 0]
-        set band_y [lindex [[lindex $srams 0] getLocation] 1]
-        foreach sram $srams {
-            lassign [$sram getLocation] x y
-            set spine_x [expr {min($spine_x, $x)}]
-            set band_y [expr {min($band_y, $y)}]
+        # Points every tap_pitch along the gap's centre line from the band's channel up, each at the end of its own
+        # trunk: repeaters along a spine with taps on them came 1.7 ns later at its far end.
+        set boxes [lmap sram $srams {$sram getBBox}]
+        set gap_left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMax}]]
+        set gap_right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMin}]]
+        set column_left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set band_top [[lindex $boxes 0] yMax]
+        set band_bottom [$core yMin]
+        foreach band $band_boxes {
+            if {[lindex $band 1] < [[lindex $boxes 0] yMin]} {
+                set band_bottom [expr {max($band_bottom, [lindex $band 1])}]
+            }
         }
-        set spine_y [expr {$band_y - round(30 * $dbu)}]
+        set spine_x [expr {($gap_left + $gap_right) / 2}]
         set spine_sinks {}
         set logic_sinks {}
         foreach iterm $sinks {
             lassign [$iterm getAvgXY] ok x y
-            if {$x >= $spine_x - round(50 * $dbu)} {
+            if {$x >= $column_left - round(50 * $dbu)} {
                 lappend spine_sinks $iterm
             } else {
                 lappend logic_sinks $iterm
             }
         }
         set points {}
-        for {set x $spine_x} {$x < $strip_tap_x - $tap_pitch / 2} {incr x $tap_pitch} {
-            lappend points [list $x $spine_y]
+        for {set y [expr {$band_bottom + $tap_pitch / 2}]} {$y < $band_top} {incr y $tap_pitch} {
+            lappend points [list $spine_x $y]
         }
-        lappend points [list $strip_tap_x $spine_y]
         set taps [point_trunks spine_$region_name $region $start $spine_sinks $points]
         lappend all_taps {*}$taps
-        puts "$region_name: [llength $srams] SRAMs, spine at y [expr {$spine_y / double($dbu)}] um, [llength $spine_sinks] sinks on [llength $taps] spine taps"
+        puts "$region_name: [llength $srams] SRAMs, spine at x [expr {$spine_x / double($dbu)}] um, [llength $spine_sinks] sinks on [llength $taps] spine taps"
     }
 
     if {[llength $logic_sinks]} {
@@ -269,7 +341,7 @@ foreach gate $gates {
 }
 
 # UNGATED
-# The ungated flops lie all over the west half. A head beside the root keeps the root's load small.
+# The ungated flops lie all over the west region and, for the register file, encoder and line writer, in the gap. A head beside the root keeps the root's load small.
 set head_x [expr {[$core xMin] + round(20 * $dbu)}]
 set head [clock_buffer trunk_line_head $trunk_buffer $head_x $pin_y $root_net]
 lappend trunk_nets [output_net $head]
@@ -280,9 +352,11 @@ puts "ungated: [llength $ungated] sinks on [llength $points] trunks, [llength $t
 
 # LOCAL GATES
 # A local gate with more sinks than local_limit drives taps of its own, so that its flops see one level below the
-# gate as the flops on a tap do. Where a tap lies farther than gate_reach, the gate drives a clkbuf_16 beside it
-# instead: an sdlclkp_4 on 0.8 mm of wire took 1 ns.
+# gate as the flops on a tap do. Where a tap lies farther than gate_reach, the gate drives clkbuf_16 heads beside it
+# instead, each for at most head_taps taps: an sdlclkp_4 on 0.8 mm of wire took 1 ns, and one head on ten taps
+# spread over an estimator bank took 0.72 ns at 0.48 pF and slowed its taps to 0.61 ns, the latest leaves of the tree.
 set local_limit 8
+set head_taps 4
 set gate_reach [expr {round(150 * $dbu)}]
 foreach gate $local_gates {
     set net [[$gate findITerm GCLK] getNet]
@@ -293,17 +367,20 @@ foreach gate $local_gates {
     set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
     lassign [$gate getLocation] gate_x gate_y
     set groups [compact_groups $sinks $group_size $tap_limit]
-    set tap_net $net
+    set far 0
     foreach group $groups {
         lassign [centre $group] x y
         if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach} {
-            set head [clock_buffer ${name}_head $trunk_buffer $gate_x $gate_y $net]
-            set tap_net [output_net $head]
-            break
+            set far 1
         }
     }
+    set tap_net $net
     set count 0
     foreach group $groups {
+        if {$far && $count % $head_taps == 0} {
+            set head [clock_buffer ${name}_head[expr {$count / $head_taps}] $trunk_buffer $gate_x $gate_y $net]
+            set tap_net [output_net $head]
+        }
         set tap [clock_buffer ${name}_tap$count $tap_buffer {*}[centre $group] $tap_net]
         move_sinks $group [output_net $tap]
         incr count

@@ -8,10 +8,11 @@ import sys
 
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 CHANNEL_UM = 60.0
-GAP_UM = 60.0
+GAP_UM = 475.0
 ROUTER_GRID_UM = 6.9  # SRAM edges move by up to two gcells to clear the router's grid
-EAST_STRIP_UM = 100.0
+EAST_STRIP_UM = 28.0
 MIN_STRIP_UM = 14.0
+PIN_EDGE_OFFSET_UM = {"R0": (5.2, 6.6), "MY": (0.3, 1.7)}  # west edge's offset into its gcell
 UTILIZATION_PCT = (45.0, 47.0)
 RATIO = 1.5
 CHAIN_MAX = 600
@@ -90,16 +91,22 @@ def check_macros(check, report):
     if len(srams) != 8:
         return
     for row, (name, _, orient, status, box) in enumerate(srams):
-        check.expect(orient == "R0", f"SRAM row {row} ({name}) is {orient}, not R0")
+        expected = "MY" if row % 2 == 0 else "R0"
+        check.expect(orient == expected, f"SRAM row {row} ({name}) is {orient}, not {expected}")
         check.expect(status in ("FIRM", "LOCKED"), f"SRAM row {row} ({name}) is {status}, not fixed")
+        low, high = PIN_EDGE_OFFSET_UM.get(orient, (0.0, 0.0))
+        offset = box[0] % ROUTER_GRID_UM
+        check.expect(low - 0.005 <= offset <= high + 0.005,
+                     f"SRAM row {row} ({name}) has its west edge {offset:.2f} um into a gcell, not {low} to {high}")
     west = [srams[row][4] for row in range(0, 8, 2)]
     east = [srams[row][4] for row in range(1, 8, 2)]
     check.expect(len({box[0] for box in west}) == 1, "even rows are not in one west column")
     check.expect(len({box[0] for box in east}) == 1, "odd rows are not in one east column")
     gap = east[0][0] - west[0][2]
-    check.expect(GAP_UM <= gap <= GAP_UM + ROUTER_GRID_UM, f"gap between the columns is {gap:.2f} um, not 60 to 67")
+    check.expect(GAP_UM <= gap <= GAP_UM + ROUTER_GRID_UM, f"gap between the columns is {gap:.2f} um, not 475 to 482")
     strip = right - east[0][2]
-    check.expect(abs(strip - EAST_STRIP_UM) <= 5.0, f"east strip is {strip:.2f} um, not about 100")
+    check.expect(EAST_STRIP_UM <= strip <= EAST_STRIP_UM + ROUTER_GRID_UM + 1.0,
+                 f"east strip is {strip:.2f} um, not 28 to 36")
     for band in range(4):
         low, high = west[band], east[band]
         check.expect(low[1] == high[1], f"band {band}: rows {2 * band} and {2 * band + 1} are not level")
@@ -121,11 +128,14 @@ def side_of(report, x, y):
 
 
 def check_pins(check, report, srams):
-    west_column = srams[0][4][0]
-    bands = []
+    gap_left = srams[0][4][2]
+    gap_right = srams[1][4][0]
+    channels = []
+    below = report.values["core"][1]
     for band in range(4):
         box = srams[2 * band][4]
-        bands.append((box[1] - CHANNEL_UM - report.values["site"][1], box[3]))
+        channels.append((below, box[1]))
+        below = box[3]
     west_pins = []
     named = {}
     for name, layer, x, y in report.pins:
@@ -134,12 +144,12 @@ def check_pins(check, report, srams):
         check.expect(layer in SIGNAL_LAYERS, f"pin {name} is on {layer}")
         head = re.match(r"head([0-9])_", name)
         if head:
-            low, high = bands[int(head.group(1)) // 2]
+            low, high = channels[int(head.group(1)) // 2]
             check.expect(side == "east" and low <= y <= high,
-                         f"pin {name} at {x:.1f} {y:.1f} ({side}) is not on the east edge in band {int(head.group(1)) // 2}")
+                         f"pin {name} at {x:.1f} {y:.1f} ({side}) is not on the east edge in band {int(head.group(1)) // 2}'s channel")
         elif name.startswith(NORTH_PREFIXES):
-            check.expect(side == "north" and x < west_column,
-                         f"pin {name} at {x:.1f} {y:.1f} ({side}) is not on the north edge west of the SRAMs")
+            check.expect(side == "north" and gap_left < x < gap_right,
+                         f"pin {name} at {x:.1f} {y:.1f} ({side}) is not on the north edge above the gap")
         elif name.startswith(WEST_PREFIXES):
             check.expect(side == "west", f"pin {name} at {x:.1f} {y:.1f} is on the {side} edge, not west")
             west_pins.append((y, name))
