@@ -181,6 +181,7 @@ ir-sources:
 
 include tests/cases/Makefile.inc
 include scripts/Makefile.inc
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)

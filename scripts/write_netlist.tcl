@@ -8,3 +8,8 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst 
     }
 }
 write_verilog -remove_cells $physical $::env(NETLIST)
+
+# The netlist with supply pins keeps every cell, as the layout has them.
+if {[info exists ::env(SUPPLY_NETLIST)]} {
+    write_verilog -include_pwr_gnd $::env(SUPPLY_NETLIST)
+}
