@@ -13,7 +13,7 @@ RULES_ss_100C_1v60 := $(RCX_RULES).max.calibre
 RULES_tt_025C_1v80 := $(RCX_RULES).nom.calibre
 RULES_ff_n40C_1v95 := $(RCX_RULES).min.calibre
 
-.PHONY: views views-gds views-lef views-netlist views-check
+.PHONY: views views-gds views-lef views-netlist views-check trunk-table
 .PHONY: $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
 
 views: views-gds views-lef views-netlist $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
@@ -77,3 +77,15 @@ views-check: libs
 	fi; \
 	if [ $$status -ne 0 ]; then echo "views-check: failed, logs in $(VIEW_CHECK_LOGS)"; exit 1; fi; \
 	echo "views-check: passed"
+
+# TRUNK TABLE
+# The hand-off's trunk table, from the final layout with sign-off's parasitics at every corner. TRUNK_SPEF names
+# another set, with CORNER standing for each corner's name. A SPEF from another layout fails the script, since
+# a copied build keeps no file dates to compare.
+TRUNK_SPEF ?= $(SIGNOFF_SPEF_DIR)/CORNER.spef
+TRUNK_TABLE := doc/integration_trunk.rst
+
+trunk-table: final libs
+	@spef=""; \
+	for corner in $(SCRIPT_CORNERS); do spef="$$spef --spef $$corner=$$(echo '$(TRUNK_SPEF)' | sed "s/CORNER/$$corner/")"; done; \
+	python3 scripts/check_clock_tree.py --database $(BUILD)/6_final.odb $$spef --table $(TRUNK_TABLE)
