@@ -242,7 +242,9 @@ pins see about 0.25 ns and the leaves 3.0 to 3.7 ns at ss on the current layout.
 The targets are an insertion delay of 3.8 ns at most from the ``clk_line`` pin to any flop or SRAM clock pin at ss,
 and a skew of 0.7 ns at most across all regions, gated or not. The table below is generated from the final layout
 and gives the latency at each regional gate's clock pin and the spread of each region's leaves and of the 80
-head-port registers. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
+head-port registers. ``make trunk-table`` reads sign-off's extracted parasitics of every corner. The current table
+reads the views' extraction instead, which uses the same rules, because the sign-off parasitics at hand came from
+another layout. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
 
 ``clk_cam`` and ``clk_ring`` enter on the west edge beside their ports and ``clk_img`` on the north edge. Their
 trees are built by the tree builder and stay within their small regions.

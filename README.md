@@ -59,7 +59,8 @@ at the freeze:
 ## Layout
 
 ```
-doc/            specification (interface.rst), plan (plan.rst), review table (design_review.rst)
+doc/            specification (interface.rst), plan (plan.rst), review table (design_review.rst),
+                integration notes and trunk table (integration.rst, integration_trunk.rst)
 rtl/            SystemVerilog, one module per file
 model/          Python reference model and the generator of the bench's cases
 tb/             self-checking testbench
@@ -88,4 +89,8 @@ sign-off.
   stages after the clock tree are global route with antenna diodes, detailed route (up to 30 passes, about an hour
   on 14 threads), an ECO stage that repairs setup and hold with the routed layout's extraction and routes the changed
   nets again, the final database and the GDS. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+- `make views` writes the hand-off views (GDS, LEF, netlists, Liberty and SPEF per corner, SDC and port budgets per
+  mode) from the final database into `build/corvus_rce/views/` and reads each one back with the tool that consumes
+  it. `make trunk-table` writes the trunk table in `doc/integration_trunk.rst` from sign-off's parasitics. Both are
+  described in `doc/integration.rst`.
 - `make cases` writes the bench's cases from the reference model.
