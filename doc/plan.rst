@@ -169,26 +169,50 @@ the core. With 0.43 mm2 of cells and 2.28 mm2 of SRAM (eight macros of 683.1 x 4
 5.9 mm2, about 2,970 x 1,980 um. The first synthesis fixes the cell area and with it the outline, which is then
 frozen with the RTL.
 
-- East: the SRAMs in two columns and four bands, bar 0 in the south band. Band ``b`` holds row ``2b`` in the west
-  column and row ``2b + 1`` in the east column, both R0. Under each SRAM pair runs a channel of at least 60 um that
-  carries the nets of the ``din0``, ``dout0``, address and mask pins on the SRAMs' south edges, a gap of at least
-  60 um between the columns serves the east SRAM's west-edge control pins, and an east strip of about 100 um holds
-  the head-port flops. Each SRAM then moves up or west until its south and west edges lie 5.2 to 6.6 um into a
-  6.9 um cell of the global router's grid, since an edge just past a grid line blocks the pins' own grid cell.
-  This gives channels of 68 to 73 um, a gap of 62 um and a north strip of about 27 um. The array with its gap and
-  strip is about 1,530 um wide.
-- Each bar's logic sits beside its own band: the odd row's line buffer and head port in the east strip, the rest of
-  the bar, with the even row, in a 300 um region just west of the array. The channels then carry only the pins'
-  nets and the bar's nets to its odd row. With the row logic inside the channels, its own word and shift nets
-  overflowed global routing there.
-- Port 1's tied pins lie on three edges, so every SRAM edge faces a channel, the gap, the strip or the north strip
-  with rows for its tie cells. SRAMs sit flush with a core edge where a row would be under 14 um.
-- East edge pins: each row's ``head<r>_*`` pins in its own band.
-- North edge, west of the SRAM array: ``img_*`` and ``clk_img``, with the image intake and line writer below them.
-  The write bus runs south along the array's west side to each band.
-- West edge: ``mark_*`` with ``clk_cam``, ``ring_*`` with ``clk_ring``, ``enc_*``, ``rst_*``, ``scan_*``.
-  Southwest corner: ``clk_line``, the root buffer and gate bank, register file and clock control.
-- Center west at mid height: the estimator, so the correction bus to the four bands is short.
+The first routed layout (run B) had both SRAMs of a band in R0, the bar's logic with its even row west of the
+array and the odd row in a 100 um east strip. An R0 SRAM has its port-0 pins on its south edge (80 to 530 um from
+its west edge) and low on its west edge, so the west SRAM's pin nets, the bar's write data to the odd row and every
+net between the bar and its odd row passed one channel's west mouth. That mouth held 293 of the 835 global-route
+overflow, the router shorted two nets to bar 1's SW SRAM corner, and the odd row's head state missed setup to the
+bar's slot flags across the array. The revised floorplan turns both SRAMs of a band toward one gap that holds the
+whole bar.
+
+- Columns, west to east: the west logic region (about 1,090 um), the west SRAM column mirrored (MY), a gap of
+  480 um, the east SRAM column in R0 and an east strip of 33 um. Mirrored, the west SRAM has its port-0 pins on
+  its east edge and on its south edge 153 to 603 um from its west edge, so both SRAMs' port-0 pins and both
+  ``clk0`` pins face the gap. Four bands of two SRAMs, bar 0 in the south band.
+- Router grid: global routing uses gcells of 6.9 um from the die origin, and a gcell that an SRAM covers has no
+  routing capacity. An SRAM pin is a rectangle 1.06 um deep at the edge. Every south edge and the R0 column's west
+  edge therefore lie 4.8 to 5.84 um into a gcell, so that the macro covers at most 2.1 um of that gcell and every
+  pin lies wholly inside it. The SRAM is exactly 99 gcells wide, so both its vertical edges have the same offset,
+  and the MY column's west edge lies 1.06 to 1.7 um into a gcell for its east pin edge. Run B had its pin edges
+  6.44 um into their gcells, so the pins' inner ends lay in covered gcells; the first trial of this floorplan did the
+  same and held most of its overflow there. The rule gives channels of 71 to 73 um and a north strip of 21 um.
+- The east strip holds the tie cells of the east SRAMs' port 1 and the head ports' output buffers. The met4 straps
+  alternate VPWR and VGND every 13.57 um, so 28 um is the least strip that holds one of each; the power-grid stage
+  fails without both.
+- The gap holds four band regions, each from the top of the band below to its SRAMs' top: the bar's registers, both
+  line buffers, strobe timers and head ports, its slot flags and write register. The units whose buses reach all
+  four bars sit in the gap too: the register file and encoder in band 1's region, and the image intake and line
+  writer in band 3's, under their pins. Every other unit sits in a west region that ends at the SRAM array.
+  Without the west region, global placement put about 700 cells of the estimator, the ring port and their buffers
+  in one channel under the west SRAMs.
+- The gap width comes from the cells that it must hold. After synthesis a bar is about 49,800 um2 (registers
+  19,000, two head ports 10,700, two strobe timers 14,600, two line buffers 5,500), the image FIFO and line writer
+  41,500, the register file and encoder 14,700, 255,600 um2 in all. Band 3, with bar 3 and the image path, is the
+  fullest; placed, with scan flops and the cells traced into it, it holds 110,000 um2 on 243,000 um2 (45%), the
+  other bands 25 to 32%. The estimator's lane buses congested global routing at about 55% local density, so 475 um
+  is about the narrowest gap that keeps band 3 under that. The west region (about 165,000 um2 after synthesis, on
+  2.2 mm2) is about 8% full.
+- Pins: ``head<r>_*`` on the east edge within band ``b``'s channel (the even row in its lower half), so that each
+  output net runs straight east along the channel from its register at the gap's east side, about 700 um. ``img_*``
+  and ``clk_img`` on the north edge above the gap. West edge: ``clk_line`` at the SW corner, then resets and
+  encoder, ring, scan and mark records, as before.
+
+What crosses the west SRAM column is counted from the placed netlist by ``scripts/channel_nets.tcl``. Each channel
+carries the 72 south-edge nets of the SRAM above it, eastward to the gap, and the crossings between the west region
+and the gap: the corrections of each bar (27 nets), the estimator's register port and the ring request and
+acknowledge to the register file (about 110 nets), and a few status and control nets.
 
 The cell density over the free core is low (about 15%), so placement density is set to let logic cluster by unit
 near its pins and macros instead of spreading over the die. At a target of 0.40 the estimator still packed to

@@ -7,8 +7,9 @@ read_verilog $build/1_synth.v
 link_design corvus_rce
 
 # CORE
-# Height over width is 2/3. The margin leaves room for the pins outside the core.
-initialize_floorplan -utilization 46 -aspect_ratio [expr {2.0 / 3.0}] -core_space 10 -site unithd
+# The outline was sized at the first synthesis for 46% utilization, 3:2, with a margin for the pins outside the
+# core, and is frozen: it no longer follows the cell area.
+initialize_floorplan -die_area {0 0 2988.375 1998.915} -core_area {10.12 10.88 2978.04 1988.32} -site unithd
 source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
 set block [ord::get_db_block]
@@ -58,11 +59,12 @@ set gap [expr {round(475.0 * $dbu)}]
 set east_strip [expr {round(28.0 * $dbu)}]
 
 # ROUTER GRID
-# An SRAM edge just past a gcell boundary blocks most of that gcell, so global routing could not reach the pins
-# there (overflow piled up along every band's south edge). Gcells are 6.9 um (15 met2 pitches, from the die origin).
-# A south or west pin edge lies 5.2 to 6.6 um into its gcell, so that the macro covers at most 1.7 um of it. The SRAM
-# is exactly 99 gcells wide, so a mirrored SRAM's east pin edge has its west edge's offset, which lies 0.3 to 1.7 um
-# into a gcell for the same reason.
+# Global routing uses gcells of 6.9 um (15 met2 pitches) from the die origin, and a gcell that an SRAM covers has no
+# capacity. An SRAM pin is a 1.06 um deep rectangle at the edge, so a pin edge lies 4.8 to 5.84 um into its gcell:
+# the macro then covers at most 2.1 um of that gcell and every pin lies wholly inside it. With 6.44 um (run B and
+# the first trial of this floorplan) the pins' inner ends fell into the covered gcell, whose zero capacity held most
+# of the overflow at the SRAM edges. The SRAM is exactly 99 gcells wide, so a mirrored SRAM's east pin edge has its
+# west edge's offset, which lies 1.06 to 1.7 um into a gcell for the same reason.
 set gcell [expr {round(6.9 * $dbu)}]
 proc off_grid {value low high} {
     set offset [expr {$value % $::gcell}]
@@ -70,11 +72,11 @@ proc off_grid {value low high} {
 }
 
 set east_x [expr {$core_left + (($core_right - $east_strip - $sram_width - $core_left) / $site_width) * $site_width}]
-while {[off_grid $east_x 5.2 6.6]} {
+while {[off_grid $east_x 4.8 5.84]} {
     incr east_x -$site_width
 }
 set west_x [expr {$core_left + (($east_x - $gap - $sram_width - $core_left) / $site_width) * $site_width}]
-while {[off_grid $west_x 0.3 1.7]} {
+while {[off_grid $west_x 1.06 1.7]} {
     incr west_x -$site_width
 }
 set gap_left [expr {$west_x + $sram_width}]
@@ -83,7 +85,7 @@ set gap_right $east_x
 proc row_above {y} {
     set offset [expr {$y - $::core_bottom}]
     set y [expr {$::core_bottom + (($offset + $::row_height - 1) / $::row_height) * $::row_height}]
-    while {[off_grid $y 5.2 6.6]} {
+    while {[off_grid $y 4.8 5.84]} {
         incr y $::row_height
     }
     return $y

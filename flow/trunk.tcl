@@ -257,7 +257,7 @@ set cluster_size [expr {round(400 * $dbu)}]
 set group_size [expr {round(120 * $dbu)}]
 set tap_limit 24
 set point_limit 24
-set driver_limit 12
+set driver_limit 6
 set all_taps {}
 set local_gates {}
 

@@ -12,7 +12,7 @@ GAP_UM = 475.0
 ROUTER_GRID_UM = 6.9  # SRAM edges move by up to two gcells to clear the router's grid
 EAST_STRIP_UM = 28.0
 MIN_STRIP_UM = 14.0
-PIN_EDGE_OFFSET_UM = {"R0": (5.2, 6.6), "MY": (0.3, 1.7)}  # west edge's offset into its gcell
+PIN_EDGE_OFFSET_UM = {"R0": (4.8, 5.84), "MY": (1.06, 1.7)}  # west edge's offset into its gcell
 UTILIZATION_PCT = (45.0, 47.0)
 RATIO = 1.5
 CHAIN_MAX = 600
@@ -98,6 +98,10 @@ def check_macros(check, report):
         offset = box[0] % ROUTER_GRID_UM
         check.expect(low - 0.005 <= offset <= high + 0.005,
                      f"SRAM row {row} ({name}) has its west edge {offset:.2f} um into a gcell, not {low} to {high}")
+        low, high = PIN_EDGE_OFFSET_UM["R0"]
+        offset = box[1] % ROUTER_GRID_UM
+        check.expect(low - 0.005 <= offset <= high + 0.005,
+                     f"SRAM row {row} ({name}) has its south edge {offset:.2f} um into a gcell, not {low} to {high}")
     west = [srams[row][4] for row in range(0, 8, 2)]
     east = [srams[row][4] for row in range(1, 8, 2)]
     check.expect(len({box[0] for box in west}) == 1, "even rows are not in one west column")
