@@ -330,7 +330,9 @@ when the bar's ``IMG_EN`` is cleared, and then drops the row's beats.
 
 Stopping a bar never blocks the stream for the others, because a bar with ``IMG_EN`` at 0 drops its beats.
 Setting ``IMG_EN`` (0 to 1) sets both rows' ``q`` to ``START_LINE`` and empties all their slots. A transfer that runs
-at that moment completes, but its end moves neither ``q`` nor a slot, so the next line sent is ``START_LINE``.
+at that moment completes, but its end moves neither ``q`` nor a slot, so the next line sent is ``START_LINE``. The
+restart also wins over a transfer that ends in the cycle of the write. The transfer after it belongs to the new job,
+even a waiting line that starts in that cycle, and its end moves ``q`` as usual.
 
 Head ports
 ~~~~~~~~~~
@@ -604,7 +606,8 @@ outcome depends on crossing delays that this note leaves open, it names every ou
    * - ``IMG_EN`` cleared while the writer is in or stalled on the bar's section
      - a section that has begun is written; a stalled writer resumes and drops the section
    * - ``IMG_EN`` set while a transfer of the bar runs
-     - the transfer completes; ``q`` is ``START_LINE`` afterwards
+     - the transfer completes; ``q`` is ``START_LINE`` afterwards, also when the transfer ends in the cycle of the
+       write. The next transfer moves ``q`` as usual
    * - ``IMG_NEXT_LINE`` written while beats flow
      - the next beat taken after the write is beat 0 of that line
    * - clear of a count and a new event in the same cycle

@@ -552,10 +552,12 @@ class Engine:
             job = bool(data & 1)
             enable = bool(data & 2)
             if enable and not bar.image_enable:
+                # Only a transfer that has taken its slot is stale. One that ended at this edge has moved q already,
+                # and the waiting line or a fire's line that has not started yet takes the new q.
                 for row in bar.rows:
                     row.q = bar.start_line
                     row.complete = [False] * 16
-                    if row.transfer is not None:
+                    if row.transfer is not None and row.transfer["started"]:
                         row.transfer["stale"] = True
             if job and not bar.job:
                 bar.job = job
@@ -903,6 +905,38 @@ def selftest():
     engine.run_to(1900)
     check("restart during a transfer", fire < 1621 < fire + 136, True)
     check("q after the restart", bar.rows[0].q, 40)
+
+    # IMG_EN set at the edge where a transfer ends, or before a line has taken its slot: the restart wins, and the
+    # line is the new job's, so q moves on after it
+    def restart_at(timing, pins, edge, end, over_speed=False):
+        engine = Engine(timing)
+        engine.pins = pins
+        bar = engine.bars[0]
+        bar.origin = 600 if over_speed else 700
+        bar.start_line = 40
+        if over_speed:
+            start_job(bar)
+        else:
+            engine.write(300, 0x1000, 1)
+        if edge is not None:
+            engine.write(edge, 0x1000, 3)
+        engine.run_to(end)
+        lines = [x["line"] for x in engine.transfer_log if x["row"] == 0]
+        return engine, lines, bar.rows[0].q
+
+    line_rate = [(5 + 128 * i, [2, 3, 1, 0][i % 4]) for i in range(60)]
+    engine, _, _ = restart_at(EARLY, line_rate, None, 3000)
+    fires = [cycle for row, cycle in engine.fire_log if row == 0]
+    _, lines, q = restart_at(EARLY, line_rate, fires[1] + 136, fires[2] + 137)
+    check("restart as a transfer ends", (lines[-2:], q), ([2, 40], 41))
+    _, lines, q = restart_at(LATE, line_rate, fires[2] + 2, fires[2] + 140)
+    check("restart before the slot is taken", (lines[-1], q), (40, 41))
+
+    over_speed = [(5 + 2 * i, [2, 3, 1, 0][i % 4]) for i in range(400)]
+    engine, _, _ = restart_at(EARLY, over_speed, None, 900, over_speed=True)
+    origins = [x["start"] - 8 for x in engine.transfer_log if x["row"] == 0]
+    _, lines, q = restart_at(EARLY, over_speed, origins[2], origins[3] + 1, over_speed=True)
+    check("restart as the waiting line starts", (lines[1:], q), ([1, 40, 41], 41))
 
     # a write before phase n of an update
     estimator = Estimator()
