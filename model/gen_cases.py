@@ -1507,7 +1507,8 @@ def estimator_outcomes(estimator, bar, record, access):
 def meetings_case():
     """Requests that meet on one register, state or port, and fires past 16 bits of FIRES at over speed."""
     case = Case("meetings", "accesses against updates, a slot against its transfer, stops against fires, waiting "
-                "lines, IMG_EN against the writer and a transfer, 16,400 fires at over speed")
+                "lines, IMG_EN against the writer and a transfer, 16,400 fires at over speed, IMG_EN set as a "
+                "transfer ends on every bar")
     case.align = True
 
     # ESTIMATOR
@@ -1709,6 +1710,47 @@ def meetings_case():
         case.image(fire + 200 + 500 * index, 0x7A02, 100 + index)
     timed_write(bar_address(0, BAR_CTRL), 0, fire + 512 * 4 + 100)
     if case.ring_free > final_steps:
+        raise CaseError("meetings: the IMG_EN phase runs past the encoder steps")
+
+    # IMG_EN SET AS A TRANSFER ENDS
+    # Every bar prints at the line rate with IMG_EN off, its odd row one cycle behind the even one. Each attempt sets
+    # one bar's IMG_EN during a transfer of its even row, streams two lines into it, reads q after the first line of
+    # the new job and clears IMG_EN again. The first round lands the write in the middle of the transfer. A ring
+    # write lands 33 to 36 cycles after it is due in this testbench, so the next two rounds are due 35 and 33 cycles
+    # before the even row's last cycle. With the odd row one cycle later, each of these delays puts the write on the
+    # last cycle of a row in one of the two rounds. Attempts follow each other about 1150 cycles apart, not a whole
+    # number of ring periods, so each meets the ring clock at another phase.
+    rounds = (95, 35, 33)
+    attempt = 2 * 512 + 129
+    setup = case.ring_free + 50
+    first_fire = setup + 2400
+    line_steps = (first_fire + attempt * 4 * len(rounds) + 1600 - final_steps) // 128
+    end_steps = case.encoder_steps(final_steps, line_steps, 128)
+    planner = Planner(case, end_steps + 500)
+    line = 200
+    case.write(IMG_NEXT_LINE, line, at=setup)
+    origins = []
+    for bar in range(4):
+        origins.append(planner.position[first_fire + attempt * bar - 1])
+        configure_bar(case, bar, origins[bar], row_offsets=(0, 1), start_line=line + 2 * bar)
+        case.write(bar_address(bar, BAR_CTRL), 1)
+    if case.ring_free > first_fire - 300:
+        raise CaseError("meetings: bar setup runs into the first attempt")
+    tag = 0x7A03
+    for index, lead in enumerate(rounds):
+        for bar in range(4):
+            fire = fire_of(origins[bar], 9 * index)
+            last = fire + 135
+            timed_write(bar_address(bar, BAR_CTRL), 3, last - lead)
+            case.image(fire + 220, tag, line)
+            case.image(fire + 340, tag, line + 1)
+            timed(case.read(bar_address(bar, ROW_NEXT_LINE[0]), at=fire + 660), fire + 660)
+            case.read(bar_address(bar, ROW_NEXT_LINE[1]))
+            case.write(bar_address(bar, BAR_CTRL), 1)
+            if index + 1 < len(rounds):
+                case.write(bar_address(bar, START_LINE), line + 8)
+            line += 2
+    if case.ring_free > end_steps:
         raise CaseError("meetings: the last phase runs past the encoder steps")
     case.end = case.ring_free + 200
     return case
