@@ -138,3 +138,65 @@ testbench runs. Rows P come from runs of the layout and changed the plan's floor
        rest west of the array); one tie cell per tied pin; fanout trees that never span the array; SRAM edges set
        5.2 to 6.6 um into a grid cell.
      - global route record (``runs/global_route.rst``); floorplan check in CI
+
+Floorplan revision 2
+--------------------
+
+The facing-pair floorplan (the plan, Floorplan) was reviewed against the plan's budgets before it was built, by
+recomputing its net counts, strip widths, grid offsets and trunk delays. Rows F come from that review, row P2 from
+the first global route of the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With the register file and encoder west of the array, each channel's gap end carries 146 nets from the west
+       region (position, register bus, corrections, status) plus the mirrored SRAM's 66 port-0 nets, 212 nets on
+       202 to 246 tracks, more than the 141 nets that overflowed run K's mouth.
+     - serious
+     - The register file and encoder sit in the gap (band 1's region), so their buses never cross the west SRAM
+       column. Per bar only the corrections cross, and the estimator's register port and the ring handshake cross
+       once.
+     - ``scripts/channel_nets.tcl`` on the placed database and global-route overflow per channel end
+       (``scripts/overflow_by_area.py``), both in ``runs/floorplan_revision.rst``
+   * - F2
+     - A north strip of 70 um for the 93-net write bus does not exist: with channels of at least 60 um and the
+       grid rule the strip is 21 to 27 um.
+     - serious
+     - ``img_*`` and ``clk_img`` on the north edge above the gap, the image intake and line writer in band 3's
+       region under them, so the write bus stays in the gap.
+     - floorplan check in CI (pin sides); global-route overflow in the north strip
+       (``runs/floorplan_revision.rst``)
+   * - F3
+     - The SRAM is 99 gcells wide, so the mirrored column's east pin edge has its west edge's offset and covers most
+       of its gcell.
+     - serious
+     - The MY column's west edge lies 1.06 to 1.7 um into a gcell. The first global route of the revision showed the
+       same fault one step further (row P2), so every pin edge is set to hold the pins wholly in its gcell.
+     - floorplan check in CI (both columns' west-edge and every south-edge offset, seen failing on an R0 west
+       column); global-route overflow at the SRAM edges
+   * - F4
+     - A 14 um east strip gets a VGND met4 strap but no VPWR strap, so its taps and the ``csb1`` ties float.
+     - serious
+     - East strip of at least 28 um (33 um as built), so both straps land in it.
+     - the power-grid stage fails without a met4 strap of each supply in the strip; sign-off ``grid``
+   * - F5
+     - Moving the bars' leaves into the gap saves only about 0.13 ns of insertion delay, not 0.5 ns; the plan still
+       described a ``clkbuf_16`` every 1 mm (about 4.06 ns).
+     - moderate
+     - The plan states the trunk as built (``clkbuf_16`` head, ``clkinv_16`` repeaters at most 1.9 mm apart) with a
+       margin of about 0.1 to 0.2 ns, re-measured on the new floorplan.
+     - trunk table at ss on sign-off's parasitics (``doc/integration_trunk.rst``)
+   * - P2
+     - The first global route of the revision ends with 2,160 overflow after ten iterations, most of it in gcells of
+       zero capacity at the SRAMs' pin edges: with a pin edge 6.44 um into its gcell (as in run B) the 1.06 um deep
+       pins end in the gcell that the macro covers.
+     - serious
+     - South and R0 west pin edges 4.8 to 5.84 um into a gcell, the MY west edge 1.06 to 1.7 um.
+     - ``runs/floorplan_revision.rst``; floorplan check in CI

@@ -177,8 +177,8 @@ overflow, the router shorted two nets to bar 1's SW SRAM corner, and the odd row
 bar's slot flags across the array. The revised floorplan turns both SRAMs of a band toward one gap that holds the
 whole bar.
 
-- Columns, west to east: the west logic region (about 1,090 um), the west SRAM column mirrored (MY), a gap of
-  480 um, the east SRAM column in R0 and an east strip of 33 um. Mirrored, the west SRAM has its port-0 pins on
+- Columns, west to east: the west logic region (about 1,000 um), the west SRAM column mirrored (MY), a gap of
+  563 um, the east SRAM column in R0 and an east strip of 33 um. Mirrored, the west SRAM has its port-0 pins on
   its east edge and on its south edge 153 to 603 um from its west edge, so both SRAMs' port-0 pins and both
   ``clk0`` pins face the gap. Four bands of two SRAMs, bar 0 in the south band.
 - Router grid: global routing uses gcells of 6.9 um from the die origin, and a gcell that an SRAM covers has no
@@ -187,23 +187,27 @@ whole bar.
   pin lies wholly inside it. The SRAM is exactly 99 gcells wide, so both its vertical edges have the same offset,
   and the MY column's west edge lies 1.06 to 1.7 um into a gcell for its east pin edge. Run B had its pin edges
   6.44 um into their gcells, so the pins' inner ends lay in covered gcells; the first trial of this floorplan did the
-  same and held most of its overflow there. The rule gives channels of 71 to 73 um and a north strip of 21 um.
+  same and held most of its overflow there.
+- Channels: at least 60 um under bands 0 and 1, 75 um under band 2 and 55 um under band 3, which with the grid
+  rule gives 70.7, 73.1, 86.7 and 59.5 um and a north strip of 21 um. The estimator sits at mid-height, so most
+  nets between the west region and the gap cross in channel 2.
 - The east strip holds the tie cells of the east SRAMs' port 1 and the head ports' output buffers. The met4 straps
   alternate VPWR and VGND every 13.57 um, so 28 um is the least strip that holds one of each; the power-grid stage
   fails without both.
 - The gap holds four band regions, each from the top of the band below to its SRAMs' top: the bar's registers, both
   line buffers, strobe timers and head ports, its slot flags and write register. The units whose buses reach all
-  four bars sit in the gap too: the register file and encoder in band 1's region, and the image intake and line
-  writer in band 3's, under their pins. Every other unit sits in a west region that ends at the SRAM array.
+  four bars sit in the gap too: the register file and encoder in band 0's region, nearest the ring and encoder
+  pins, and the image intake and line writer in band 3's, under their pins. Every other unit sits in a west region that ends at the SRAM array.
   Without the west region, global placement put about 700 cells of the estimator, the ring port and their buffers
   in one channel under the west SRAMs.
 - The gap width comes from the cells that it must hold. After synthesis a bar is about 49,800 um2 (registers
   19,000, two head ports 10,700, two strobe timers 14,600, two line buffers 5,500), the image FIFO and line writer
   41,500, the register file and encoder 14,700, 255,600 um2 in all. Band 3, with bar 3 and the image path, is the
-  fullest; placed, with scan flops and the cells traced into it, it holds 110,000 um2 on 243,000 um2 (45%), the
-  other bands 25 to 32%. The estimator's lane buses congested global routing at about 55% local density, so 475 um
-  is about the narrowest gap that keeps band 3 under that. The west region (about 165,000 um2 after synthesis, on
-  2.2 mm2) is about 8% full.
+  fullest. Placed, with scan flops, the cells traced into it and the glue logic between its units, it holds
+  113,000 um2, which is 46.5% of a 475 um gap's region and 40% of a 563 um gap's. The estimator's lane buses
+  congested global routing at about 55% local density, and the first trial's gap of 475 um pushed about 400 cells
+  of bar 3 and the line writer out into the channels beside band 3, so the gap was widened to 560 um. The west
+  region (about 165,000 um2 after synthesis, on 2.0 mm2) is about 9% full.
 - Pins: ``head<r>_*`` on the east edge within band ``b``'s channel (the even row in its lower half), so that each
   output net runs straight east along the channel from its register at the gap's east side, about 700 um. ``img_*``
   and ``clk_img`` on the north edge above the gap. West edge: ``clk_line`` at the SW corner, then resets and

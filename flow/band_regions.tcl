@@ -1,7 +1,8 @@
 # REGIONS
 # Each bar's logic is held in the gap between its band's two SRAMs, where both SRAMs' port-0 pins face it. The units
 # whose buses reach all four bars sit in the gap as well: the image intake and line writer at its north end, under
-# their pins, and the register file and encoder beside band 1, near the middle of the bars. Left to the placer, the
+# their pins, and the register file and encoder beside band 0, nearest the ring and encoder pins, so that their
+# crossings to the west region leave channel 2 to the corrections. Left to the placer, the
 # bars sat 500 to 1,000 um west of the array and their nets crossed it. The other units are held west of the array:
 # without that region, about 700 cells of the estimator, the ring port and their buffers sat in one channel under
 # the west SRAMs, whose gap end then carried 484 nets. Placement blockages there cannot serve, since global
@@ -18,7 +19,7 @@ proc band_key {name} {
         return 3
     }
     if {[regexp {^u_(regfile|encoder)\.} $name]} {
-        return 1
+        return 0
     }
     if {[regexp {^u_(estimator|mark_intake|ring_port|clock_control|reset_[a-z]+|gate_[a-z0-9]+)\.} $name]} {
         return west
@@ -97,6 +98,41 @@ while {[llength $pending]} {
     }
     set pending $next
 }
+
+# Cells left out above connect several regions. One that touches no west member joins the band it touches most:
+# such cells, free in the first trial, filled the channels beside band 3 with about 400 cells of bar 3 and the
+# line writer. Cells between the west region and the gap stay free, to sit where the crossing wants them.
+set joined 0
+foreach inst [$block getInsts] {
+    if {[dict exists $member $inst] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set touched [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst && [dict exists $member $neighbour]} {
+                dict incr touched [dict get $member $neighbour]
+            }
+        }
+    }
+    if {![dict size $touched] || [dict exists $touched west]} {
+        continue
+    }
+    set best ""
+    dict for {key count} $touched {
+        if {$best eq "" || $count > [dict get $touched $best]} {
+            set best $key
+        }
+    }
+    dict set member $inst $best
+    incr joined
+}
+puts "cells joined to the band they touch most: $joined"
 
 # A band's region spans the gap from the top of the band below (or the core's edge) to its SRAMs' top, or to the
 # core's top for band 3, so the regions tile the gap and the channels' gap ends lie inside them.

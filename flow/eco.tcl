@@ -121,7 +121,50 @@ set route_args {-verbose 1 -droute_end_iter 29}
 detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
 
 # ANTENNAS
-# A round of diodes here would send the router back over the whole block, so what is left stands in the report.
+# Diodes for the nets still over the ratio, inside an incremental global route, so that only the nets on a new
+# diode lose their wires and the router joins them again. A round of diodes followed by a plain detailed route went
+# back over the whole block (49,603 violations after its first pass): the router then started from new guides for
+# every net.
+check_antennas -report_file $reports/antenna_eco_before.txt
+set cells [dict create]
+foreach inst [$block getInsts] {
+    dict set cells $inst 1
+}
+global_route -start_incremental
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
+set diodes 0
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $cells $inst]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+        continue
+    }
+    incr diodes
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set rerouted $net 1
+        }
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach net [dict keys $rerouted] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "antenna diodes: $diodes, nets rerouted: [dict size $rerouted]"
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_antenna.rpt
+if {$diodes} {
+    detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
+}
 check_antennas -report_file $reports/antenna_eco.txt
 
 # FILL AND DECAP

@@ -46,7 +46,10 @@ set srams [lsort -command {apply {{a b} {
 set sram_master [[lindex $srams 0 1] getMaster]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
-set channel [expr {round(60.0 * $dbu)}]
+# Least height of the channel under each band. The estimator sits at mid-height, so most nets between the west
+# region and the gap cross in channel 2, which held nearly all of a trial's 1,944 overflow at 73 um; channel 3
+# carries the fewest.
+set channels [lmap height {60 60 75 55} {expr {round($height * $dbu)}}]
 set min_strip [expr {round(14.0 * $dbu)}]
 
 # COLUMNS
@@ -55,7 +58,7 @@ set min_strip [expr {round(14.0 * $dbu)}]
 # the east SRAM's port-0 pins face it too, so each band's bar, its line buffers and the register file's bus sit
 # between its two SRAMs and no channel mouth carries them. The gap width comes from the bars, register file,
 # encoder and image intake (doc/plan.rst). The east strip must hold a VPWR and a VGND met4 strap (13.57 um apart).
-set gap [expr {round(475.0 * $dbu)}]
+set gap [expr {round(560.0 * $dbu)}]
 set east_strip [expr {round(28.0 * $dbu)}]
 
 # ROUTER GRID
@@ -91,9 +94,9 @@ proc row_above {y} {
     return $y
 }
 
-set band_y [list [row_above [expr {$core_bottom + $channel}]]]
+set band_y [list [row_above [expr {$core_bottom + [lindex $channels 0]}]]]
 for {set band 1} {$band < 4} {incr band} {
-    lappend band_y [row_above [expr {[lindex $band_y end] + $sram_height + $channel}]]
+    lappend band_y [row_above [expr {[lindex $band_y end] + $sram_height + [lindex $channels $band]}]]
 }
 set north_strip [expr {$core_top - [lindex $band_y 3] - $sram_height}]
 if {$north_strip < 0} {

@@ -194,6 +194,32 @@ foreach term [$block getBTerms] {
 }
 puts "head-port flops moved to the gap's east side: [llength $head_flops]"
 
+# Each SRAM's read data is captured by flops at its dout0 pins, in the channel under the macro, so that the pins
+# drive no more than their Liberty's 27.56 fF; held in the gap, 100 um to 530 um away, each pin's net took a chain
+# of three or four repair buffers along the channel.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set capture 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set below [expr {[[$inst getBBox] yMin] - round(2 * $dbu) - 2 * $row_height}]
+    foreach iterm [$inst getITerms] {
+        if {![string match dout0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        foreach load [[$iterm getNet] getITerms] {
+            set flop [$load getInst]
+            if {[$load isInputSignal] && [regexp {__s?df} [[$flop getMaster] getName]]} {
+                $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $below
+                incr capture
+            }
+        }
+    }
+}
+puts "read capture flops moved under their dout0 pins: $capture"
+
 # Regional gates form a bank beside the clk_line pin, the clock control that drives their enables next to it.
 lassign [pin_centre [$block findBTerm clk_line]] pin_x pin_y
 set bank_x [expr {[$core xMin] + round(30 * $dbu)}]

@@ -1,0 +1,98 @@
+Floorplan revision 2
+====================
+
+Run B placed both SRAMs of a band in R0, with the bar's logic west of the array and the odd row in a 100 um east
+strip. Its routing, LVS and m2.2 faults and its setup miss came from one channel mouth (293 of run K's 835
+overflow). Revision 2 mirrors the west SRAM column (MY), so that both SRAMs of a band face a logic gap that holds
+the whole bar, the register file, the encoder and the image path (the plan, Floorplan). Each trial below was judged
+at global route: ten congestion iterations on the clock-tree database, with the trunk rule taken off so that the
+router's own rule-dropping rounds do not hide the overflow, and the overflow summed by area with
+``scripts/overflow_by_area.py``. Nets per channel end come from ``scripts/channel_nets.tcl`` on the placed
+database. Run K is the reference: 835 overflow after ten iterations, 293 at the bar 0/1 west mouth.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - placed slack (ns)
+     - GR overflow
+     - where
+   * - 1
+     - gap 475 um, band regions only
+     - +0.773 (platform RC)
+     - not judged: with the trunk rule the router dropped it from 8 nets in 20 minutes and was stopped
+     - about 700 cells in channel 1 under the west column; 484 nets at that channel's gap end
+   * - 2
+     - west region for the other units
+     - +0.655 (platform RC)
+     - 2,160
+     - SRAM pin edges: gcells of zero capacity at x 1780.2 and 2263.2
+   * - 3
+     - pin edges 4.8 to 5.84 um into a gcell (MY 1.06 to 1.7); RTL fix (15bb148); maximum-extraction wire RC
+     - +0.220
+     - 2,557
+     - 1,402 in zero-capacity gcells at the east SRAMs' SW corners; about 390 cells of bar 3 and the line
+       writer in the channel beside band 3
+   * - 4
+     - gap 563 um; cells that touch only bands join the band they touch most; read capture flops at the dout0
+       pins
+     - -4.314
+     - 9,087
+     - gap ends clean (0, 0, 72, 1; east column 0); 6,233 in the west region, where the estimator spread over
+       the whole region with 7,941 repair buffers
+   * - 4h
+     - as 4, second placement pass without the routability mode
+     - +1.755
+     - 9,899
+     - 7,467 in the west region, where the estimator packed into dense columns
+   * - 4i
+     - as 4 with the 475 um gap of trial 3
+     - -3.736
+     - not judged
+     - the lanes spread as in trial 4
+   * - 4g
+     - as 4, second pass timing-driven as well as routability-driven
+     - +1.201
+     - 1,944
+     - 2 in the west region; about 1,300 in channel 2 under the west column (y 900 to 1,060 um), gap ends 0 to 94
+
+Diagnosis
+---------
+
+Trial 1 showed that a band region alone is not enough: the placer filled the channels under the west SRAMs with
+estimator and ring-port cells, and their nets, with the SRAM's own, crowded the channel's gap end. A west region for
+every unit outside the gap moved them out. Placement blockages in the channels cannot be used instead, since global
+placement counted every blockage as fixed area inside each band region (``GPL-0301``, 180% utilization of band 0).
+
+Trials 2 and 3 showed the reason for most of the remaining overflow, here and in run B. The router's gcells are
+6.9 um, and an SRAM pin is a rectangle 1.06 um deep at the macro edge. With the pin edge 6.44 um into its gcell the
+pins' inner ends fall into the next gcell, which the macro covers and which has no capacity::
+
+    (13, 2263.2, 1538.7, 'V', capacity 0, usage 13)
+    (10, 2263.2, 565.8, 'V', capacity 0, usage 10)
+
+The floorplan now puts every pin edge so that the pins lie wholly in a gcell that the macro covers by at most
+2.1 um (floorplan check in CI). Trial 3's overflow then sat at the east SRAMs' SW corners, where about 390 cells of
+bar 3 and the line writer (glue logic with loads in two band regions, so in no region) had been placed in the
+channel, and where each dout0 pin's net ran through a chain of three or four repair buffers to capture flops held
+in the gap. Trial 4 joins such cells to the band they touch most and places the capture flops under their pins;
+the channel ends are then clean (table above).
+
+Trial 4's west region holds the estimator on about 2.0 mm2 at 9%. With the routability mode it spread the lanes
+over the whole region (-4.3 ns placed, 9,087 overflow); without it the lanes packed into dense columns (9,899
+overflow, 7,467 of it there). Trial 3, with the same region 83 um wider, had neither.
+
+Trial 4i rules out the narrower region: with the 475 um gap of trial 3 the lanes spread just the same, so trial 3's
+placement was not a property of its gap. Timing-driven placement weights the lanes' critical nets and keeps each lane
+together while the routability mode still spreads the congested buses (trial 4g).
+
+Trial 4g's overflow sat in channel 2, under band 2's west SRAM: horizontal edges with capacity 15 to 19 carried 18
+to 22 nets. The estimator sits at mid-height, so most nets between the west region and the gap cross there: the
+corrections of bars 1 and 2, the estimator's register port and the register file's acknowledge data, besides the
+SRAM's 72 south-edge nets. The register file and encoder move to band 0's region, nearest the ring and encoder pins,
+and channel 2 gets at least 75 um (86.7 um as built) at the expense of channel 3 (59.5 um), which carried none of the
+overflow.
