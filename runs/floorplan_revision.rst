@@ -96,3 +96,13 @@ corrections of bars 1 and 2, the estimator's register port and the register file
 SRAM's 72 south-edge nets. The register file and encoder move to band 0's region, nearest the ring and encoder pins,
 and channel 2 gets at least 75 um (86.7 um as built) at the expense of channel 3 (59.5 um), which carried none of the
 overflow.
+
+Two further changes failed and were taken back:
+
+- Moving each read capture gate to the middle of its flops under the SRAM (so that it drives their taps without a
+  head) put the gate's clock pin 300 to 500 um from its trunk point; placement repair then buffered that clock net
+  and the latest ``clk_line`` leaf went from 3.79 to 4.28 ns at the tree stage.
+- In trial 5 (register file in band 0, wider channel 2) the timing-driven placement kept the buffers of its own
+  repair. They belong to no region, and about 11,600 of them were placed up to 2 mm from their drivers, so that
+  placement repair found 19,092 slew violations (up to 45 ns) and inserted 66,797 buffers. The timing-driven
+  iterations now only reweight nets (``-keep_resize_below_overflow 0``).
