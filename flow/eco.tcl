@@ -13,7 +13,10 @@ set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
 # The timer reads the extraction only through a SPEF; without it the repair saw wire-load delays. Each corner reads
-# its own extraction, so the repair sees the wiring that sign-off times.
+# its own extraction, so the repair sees the wiring that sign-off times. The placement estimate goes first: a net
+# that the repair changes is estimated again from it, where with the SPEF alone it fell back to wire-load models
+# (EST-0027).
+estimate_parasitics -placement
 read_spef -corner slow $build/5_route_max.spef
 read_spef -corner fast $build/5_route_min.spef
 puts "before repair"
@@ -81,10 +84,12 @@ foreach net [$block getNets] {
         dict set touched $net 1
     }
 }
+set changed {}
 foreach inst [$block getInsts] {
     if {[dict exists $before $inst] && [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
         continue
     }
+    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -92,6 +97,46 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# The neighbours' nets go too: their wires can cover a changed cell's pins, and a pin left without an access point
+# stops the router (DRT-1231 on a resized flop's RESET_B in a trial).
+set reach [expr {round(5 * [$block getDbUnitsPerMicron])}]
+set grid [expr {round(50 * [$block getDbUnitsPerMicron])}]
+set near [dict create]
+foreach inst $changed {
+    set box [$inst getBBox]
+    for {set x [expr {([$box xMin] - $reach) / $grid}]} {$x <= ([$box xMax] + $reach) / $grid} {incr x} {
+        for {set y [expr {([$box yMin] - $reach) / $grid}]} {$y <= ([$box yMax] + $reach) / $grid} {incr y} {
+            dict lappend near "$x $y" $box
+        }
+    }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $grid}] [expr {[$box yMin] / $grid}]"
+    if {![dict exists $near $key]} {
+        continue
+    }
+    foreach other [dict get $near $key] {
+        if {[$box xMax] >= [$other xMin] - $reach && [$box xMin] <= [$other xMax] + $reach &&
+            [$box yMax] >= [$other yMin] - $reach && [$box yMin] <= [$other yMax] + $reach} {
+            incr neighbours
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched $net 1
+                }
+            }
+            break
+        }
+    }
+}
+puts "eco: [llength $changed] cells changed, $neighbours neighbours"
 
 # Nets that the routing stage left with a violation are routed again from new guides too.
 set handle [open $reports/route_drc.rpt]

@@ -26,9 +26,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 2 -right 2
 
 global_placement -skip_nesterov_place -density 0.40
 source flow/band_regions.tcl
-# The timing-driven iterations only reweight nets: the buffers that they keep by default belong to no region, and
-# in one trial about 11,600 of them were left up to 2 mm from their drivers (45 ns of slew).
-global_placement -skip_initial_place -density 0.40 -routability_driven -timing_driven -keep_resize_below_overflow 0
+global_placement -skip_initial_place -density 0.40 -routability_driven
 global_connect
 
 estimate_parasitics -placement

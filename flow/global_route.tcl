@@ -17,6 +17,14 @@ set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 
+# The trunk's double-width rule is taken off. With it, every round of iterations that ended with overflow made the
+# router drop the rule from one trunk net and start again: on the revised floorplan it dropped it from 8 nets in 20
+# minutes without converging, as it had in the channels before.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 # A run that ends with overflow goes on, so that detailed routing shows what is left; the overflow stands in the log
 # and in the congestion report.
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
