@@ -1,12 +1,12 @@
 # REGIONS
 # Each bar's logic is held in the gap between its band's two SRAMs, where both SRAMs' port-0 pins face it. The units
 # whose buses reach all four bars sit in the gap as well: the image intake and line writer at its north end, under
-# their pins, and the register file and encoder beside band 0, nearest the ring and encoder pins, so that their
-# crossings to the west leave channel 2 to the corrections. Left to the placer, the bars sat 500 to 1,000 um west of
-# the array and their nets crossed it. The other units are classed as west but get no region: in a region of their
-# own the estimator's lanes either spread over it or packed into dense columns, by the placement mode (runs,
-# floorplan revision 2). Members are the named cells, then every cell whose loads all belong to one class, found
-# backwards to a fixed point.
+# their pins, and the register file and encoder beside band 1, near the middle of the bars. Left to the placer, the
+# bars sat 500 to 1,000 um west of the array and their nets crossed it. The other units are held west of the array:
+# without that region, about 700 cells of the estimator, the ring port and their buffers sat in one channel under
+# the west SRAMs, whose gap end then carried 484 nets. Placement blockages there cannot serve, since global
+# placement counts every blockage as fixed area inside each band region. Members are the named cells, then every
+# cell whose loads all belong to one region, found backwards to a fixed point.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -18,7 +18,7 @@ proc band_key {name} {
         return 3
     }
     if {[regexp {^u_(regfile|encoder)\.} $name]} {
-        return 0
+        return 1
     }
     if {[regexp {^u_(estimator|mark_intake|ring_port|clock_control|reset_[a-z]+|gate_[a-z0-9]+)\.} $name]} {
         return west
@@ -98,9 +98,9 @@ while {[llength $pending]} {
     set pending $next
 }
 
-# Cells left out above connect several classes. One that touches no west member joins the band it touches most:
-# such cells, free in the first trials, filled the channels beside band 3 with about 400 cells of bar 3 and the
-# line writer. Cells between the west units and the gap stay free, to sit where the crossing wants them.
+# Cells left out above connect several regions. One that touches no west member joins the band it touches most:
+# such cells, free in the first trial, filled the channels beside band 3 with about 400 cells of bar 3 and the
+# line writer. Cells between the west region and the gap stay free, to sit where the crossing wants them.
 set joined 0
 foreach inst [$block getInsts] {
     if {[dict exists $member $inst] || [[$inst getMaster] isBlock]} {
@@ -178,3 +178,25 @@ for {set band 0} {$band < 4} {incr band} {
     puts [format "band region %d: %d cells, %.0f um2 in %.0f um2 (%.1f%%)" $band $count $area $region_area \
         [expr {100.0 * $area / $region_area}]]
 }
+
+# The west region runs from the core's west edge to the SRAM array, over the whole height.
+set west_right [expr {$west_column - $halo}]
+set region [odb::dbRegion_create $block west]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] $west_right [$core yMax]
+set group [odb::dbGroup_create $region west]
+set count 0
+dict for {inst key} $member {
+    if {$key ne "west"} {
+        continue
+    }
+    $group addInst $inst
+    incr count
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    if {$x + [$master getWidth] > $west_right} {
+        set x [expr {[$core xMin] + int(rand() * ($west_right - [$core xMin] - [$master getWidth]))}]
+        $inst setLocation $x $y
+    }
+}
+puts "west region: $count cells"

@@ -13,10 +13,9 @@ set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
 # The timer reads the extraction only through a SPEF; without it the repair saw wire-load delays. Each corner reads
-# its own extraction, so the repair sees the wiring that sign-off times. The placement estimate goes first: a net
-# that the repair changes is estimated again from it, where with the SPEF alone it fell back to wire-load models
-# (EST-0027).
-estimate_parasitics -placement
+# its own extraction, so the repair sees the wiring that sign-off times. A net that the repair changes falls back to
+# wire-load models (EST-0027): with an estimate set before the SPEFs, placement or global route, the repair stopped
+# on an inconsistent parasitics state (EST-0104).
 read_spef -corner slow $build/5_route_max.spef
 read_spef -corner fast $build/5_route_min.spef
 puts "before repair"

@@ -46,10 +46,7 @@ set srams [lsort -command {apply {{a b} {
 set sram_master [[lindex $srams 0 1] getMaster]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
-# Least height of the channel under each band. The estimator sits at mid-height, so most nets between the west
-# region and the gap cross in channel 2, which held nearly all of a trial's 1,944 overflow at 73 um; channel 3
-# carries the fewest.
-set channels [lmap height {60 60 75 55} {expr {round($height * $dbu)}}]
+set channel [expr {round(60.0 * $dbu)}]
 set min_strip [expr {round(14.0 * $dbu)}]
 
 # COLUMNS
@@ -94,9 +91,9 @@ proc row_above {y} {
     return $y
 }
 
-set band_y [list [row_above [expr {$core_bottom + [lindex $channels 0]}]]]
+set band_y [list [row_above [expr {$core_bottom + $channel}]]]
 for {set band 1} {$band < 4} {incr band} {
-    lappend band_y [row_above [expr {[lindex $band_y end] + $sram_height + [lindex $channels $band]}]]
+    lappend band_y [row_above [expr {[lindex $band_y end] + $sram_height + $channel}]]
 }
 set north_strip [expr {$core_top - [lindex $band_y 3] - $sram_height}]
 if {$north_strip < 0} {

@@ -354,11 +354,10 @@ puts "ungated: [llength $ungated] sinks on [llength $points] trunks, [llength $t
 # A local gate with more sinks than local_limit drives taps of its own, so that its flops see one level below the
 # gate as the flops on a tap do. Where a tap lies farther than gate_reach, the gate drives clkbuf_16 heads beside it
 # instead, each for at most head_taps taps: an sdlclkp_4 on 0.8 mm of wire took 1 ns, and one head on ten taps
-# spread over an estimator bank took 0.72 ns at 0.48 pF and slowed its taps to 0.61 ns. A head costs about 0.43 ns,
-# and gates with heads held the latest leaves of the tree at 150 um of reach, so the reach is 250 um.
+# spread over an estimator bank took 0.72 ns at 0.48 pF and slowed its taps to 0.61 ns, the latest leaves of the tree.
 set local_limit 8
 set head_taps 4
-set gate_reach [expr {round(250 * $dbu)}]
+set gate_reach [expr {round(150 * $dbu)}]
 foreach gate $local_gates {
     set net [[$gate findITerm GCLK] getNet]
     set sinks [input_iterms $net]

@@ -7,7 +7,7 @@ import re
 import sys
 
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-CHANNEL_UM = (60.0, 60.0, 75.0, 55.0)  # least channel under each band
+CHANNEL_UM = 60.0
 GAP_UM = 560.0
 ROUTER_GRID_UM = 6.9  # SRAM edges move by up to two gcells to clear the router's grid
 EAST_STRIP_UM = 28.0
@@ -117,10 +117,8 @@ def check_macros(check, report):
         below = bottom if band == 0 else west[band - 1][3]
         channel = low[1] - below
         flush = band == 0 and channel == 0.0
-        least = CHANNEL_UM[band]
-        most = least + 2 * ROUTER_GRID_UM + 2 * row_height + 0.01
-        check.expect(flush or least <= channel <= most,
-                     f"channel under band {band} is {channel:.2f} um, not {least:.0f} to {most:.1f}")
+        check.expect(flush or CHANNEL_UM <= channel <= CHANNEL_UM + 2 * ROUTER_GRID_UM + row_height + 0.01,
+                     f"channel under band {band} is {channel:.2f} um, not 60 to 77")
     north = top - west[3][3]
     check.expect(north == 0.0 or north >= MIN_STRIP_UM, f"north strip is {north:.2f} um: rows under 14 um get no tap")
     check.expect(west[0][0] > left + MIN_STRIP_UM, "SRAM array leaves no rows west of it")
