@@ -188,16 +188,15 @@ whole bar.
   and the MY column's west edge lies 1.06 to 1.7 um into a gcell for its east pin edge. Run B had its pin edges
   6.44 um into their gcells, so the pins' inner ends lay in covered gcells; the first trial of this floorplan did the
   same and held most of its overflow there.
-- Channels: at least 60 um under bands 0 and 1, 75 um under band 2 and 55 um under band 3, which with the grid
-  rule gives 70.7, 73.1, 86.7 and 59.5 um and a north strip of 21 um. The estimator sits at mid-height, so most
-  nets between the west region and the gap cross in channel 2.
+- Channels: at least 60 um, which with the grid rule gives 70.7, 73.1, 73.1 and 73.1 um and a north strip of
+  21 um. The estimator sits at mid-height, so most nets between the west region and the gap cross in channel 2.
 - The east strip holds the tie cells of the east SRAMs' port 1 and the head ports' output buffers. The met4 straps
   alternate VPWR and VGND every 13.57 um, so 28 um is the least strip that holds one of each; the power-grid stage
   fails without both.
 - The gap holds four band regions, each from the top of the band below to its SRAMs' top: the bar's registers, both
   line buffers, strobe timers and head ports, its slot flags and write register. The units whose buses reach all
-  four bars sit in the gap too: the register file and encoder in band 0's region, nearest the ring and encoder
-  pins, and the image intake and line writer in band 3's, under their pins. Every other unit sits in a west region that ends at the SRAM array.
+  four bars sit in the gap too: the register file and encoder in band 1's region, and the image intake and line
+  writer in band 3's, under their pins. Every other unit sits in a west region that ends at the SRAM array.
   Without the west region, global placement put about 700 cells of the estimator, the ring port and their buffers
   in one channel under the west SRAMs.
 - The gap width comes from the cells that it must hold. After synthesis a bar is about 49,800 um2 (registers

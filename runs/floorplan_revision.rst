@@ -59,6 +59,17 @@ Trials
      - +1.201
      - 1,944
      - 2 in the west region; about 1,300 in channel 2 under the west column (y 900 to 1,060 um), gap ends 0 to 94
+   * - 5
+     - as 4g, register file and encoder in band 0, channel 2 at 86.7 um
+     - not judged
+     - not judged
+     - placement repair inserted 66,797 buffers (see below); with virtual timing-driven iterations -5.458 ns placed
+   * - 6
+     - as 5 without the west region, routability mode only
+     - -0.320
+     - 5,653
+     - 741 cells back in channel 1 under the west column; 327 and 319 at that channel's two ends, most of the rest
+       along it
 
 Diagnosis
 ---------
@@ -95,7 +106,9 @@ to 22 nets. The estimator sits at mid-height, so most nets between the west regi
 corrections of bars 1 and 2, the estimator's register port and the register file's acknowledge data, besides the
 SRAM's 72 south-edge nets. The register file and encoder move to band 0's region, nearest the ring and encoder pins,
 and channel 2 gets at least 75 um (86.7 um as built) at the expense of channel 3 (59.5 um), which carried none of the
-overflow.
+overflow. That was trial 5, which failed on its placement (below), and trial 6 showed that without the west region
+the channels fill again. The routed run therefore starts from trial 4g's clock tree, with its flow committed
+(ce508b8); its channel 2 overflow is what detailed routing has to absorb.
 
 Two further changes failed and were taken back:
 
