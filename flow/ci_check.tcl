@@ -72,7 +72,8 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend problems "$name is [$inst getPlacementStatus], not fixed"
     }
-    if {[$inst getOrient] ne "R0"} {
+    # The SRAM's LEF allows mirroring (SYMMETRY X Y); the floorplan mirrors the west column about Y.
+    if {[$inst getOrient] ni {R0 MY}} {
         lappend problems "$name is [$inst getOrient]"
     }
     if {$x % $grid || $y % $grid} {

@@ -51,10 +51,20 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
+# Flops keep their size and place. A flop resized and legalized among routed neighbours twice left its RESET_B
+# without an access point, which stops the router (DRT-1231).
+foreach inst [$block getInsts] {
+    if {[regexp {__s?df} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
 
 set resized 0
 set locked {}
@@ -83,12 +93,10 @@ foreach net [$block getNets] {
         dict set touched $net 1
     }
 }
-set changed {}
 foreach inst [$block getInsts] {
     if {[dict exists $before $inst] && [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
         continue
     }
-    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -96,46 +104,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-
-# The neighbours' nets go too: their wires can cover a changed cell's pins, and a pin left without an access point
-# stops the router (DRT-1231 on a resized flop's RESET_B in a trial).
-set reach [expr {round(5 * [$block getDbUnitsPerMicron])}]
-set grid [expr {round(50 * [$block getDbUnitsPerMicron])}]
-set near [dict create]
-foreach inst $changed {
-    set box [$inst getBBox]
-    for {set x [expr {([$box xMin] - $reach) / $grid}]} {$x <= ([$box xMax] + $reach) / $grid} {incr x} {
-        for {set y [expr {([$box yMin] - $reach) / $grid}]} {$y <= ([$box yMax] + $reach) / $grid} {incr y} {
-            dict lappend near "$x $y" $box
-        }
-    }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-        continue
-    }
-    set box [$inst getBBox]
-    set key "[expr {[$box xMin] / $grid}] [expr {[$box yMin] / $grid}]"
-    if {![dict exists $near $key]} {
-        continue
-    }
-    foreach other [dict get $near $key] {
-        if {[$box xMax] >= [$other xMin] - $reach && [$box xMin] <= [$other xMax] + $reach &&
-            [$box yMax] >= [$other yMin] - $reach && [$box yMin] <= [$other yMax] + $reach} {
-            incr neighbours
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched $net 1
-                }
-            }
-            break
-        }
-    }
-}
-puts "eco: [llength $changed] cells changed, $neighbours neighbours"
 
 # Nets that the routing stage left with a violation are routed again from new guides too.
 set handle [open $reports/route_drc.rpt]
