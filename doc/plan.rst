@@ -145,19 +145,22 @@ logic levels, so the setup budget is 13.02 - 0.4 (uncertainty) - 2.6 (launch lat
 setup) = 9.7 ns before derates. No exception is placed on an enable path.
 
 The trunk is a script of its own. A root buffer at the pin feeds the gate bank. Each gate drives one trunk for every
-point of its region: every 300 um of a bar's channel, the east strip, and every 400 um square of logic elsewhere.
-A trunk starts at a ``clkbuf_16`` head beside the gate, which drives the first 500 um; longer trunks then run on
-``clkinv_16`` repeaters at most 1.9 mm apart, always an even number, on met3 and met4. The trunk nets are
-built with a double-width, double-spacing rule, but global routing takes it off: with it, the channels stayed
-over capacity round after round.
-At the slow corner a ``clkbuf_16`` stage over 1 mm took 0.53 to 0.88 ns, not the 0.45 ns first assumed, and a
+point of its region that a sink chooses: every 150 um along the gap's centre line through a bar's band, and every
+400 um square of logic elsewhere. A trunk starts at a ``clkbuf_16`` head beside the gate, which drives the first
+500 um; longer trunks then run on ``clkinv_16`` repeaters at most 1.9 mm apart, always an even number. A trunk to a
+point in or east of the gap runs north in the west region and east through the channel nearest to its point, so
+that no trunk crosses an SRAM and the trunks share out among the channels. The trunk nets are built with a
+double-width, double-spacing rule, but global routing takes it off: with it, the router dropped the rule net by net
+over many rounds without converging. At the slow corner a ``clkbuf_16`` stage over 1 mm took 0.53 to 0.88 ns, and a
 ``clkinv_16`` stage over 1.9 mm about 0.62 ns. At a point each group of at most 24 flops or SRAM clocks within
-120 um gets a ``clkbuf_16`` tap that drives it directly, and local gates hang on the point's net beside the taps, so
-the tree builder runs only for the three small clocks. Groups that arrive early get delay cells until they are
-within 0.25 ns of the latest. The latest path, to bar 3's odd row in the east strip, is the root (0.26 ns), the
-regional gate (0.60), the head (0.53), two inverters over 3.8 mm (1.24), the row's local gate (0.69) and its tap
-(0.39), about 3.7 ns against 3.8 ns. Skew is held to 0.7 ns across all regions, and the 80 head-port registers,
-which sit in four regions, to a 0.45 ns spread.
+120 um gets a ``clkbuf_16`` tap that drives it directly, and local gates hang on the point's net beside the taps; a
+point with more than six loads gets copies of the trunk's last stage, each for a share of them, and a local gate
+whose taps lie farther than 150 um drives ``clkbuf_16`` heads, each for four taps. The tree builder runs only for
+the three small clocks. Groups that arrive early get delay cells until they are within 0.25 ns of the latest. The
+latest leaves are the flops of local gates with heads: the root, the regional gate, the trunk's head and two
+inverters, the local gate, its head and its tap. Bar 3's farthest point is about 4.0 mm of trunk from the gate
+bank. Skew is held to 0.7 ns across all regions, and the 80 head-port registers, which sit in four regions, to a
+0.45 ns spread.
 
 By the unit estimates below about 85% of the ``clk_line`` flops sit behind a regional gate, against 75%.
 

@@ -51,20 +51,25 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
-# Flops keep their size and place. A flop resized and legalized among routed neighbours twice left its RESET_B
-# without an access point, which stops the router (DRT-1231).
-foreach inst [$block getInsts] {
-    if {[regexp {__s?df} [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+
+# Flops keep their size. A flop resized and legalized among routed neighbours twice left its RESET_B without an
+# access point, which stops the router (DRT-1231); as dont-touch cells they stopped the repair instead (RSZ-3006).
+set restored 0
 foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+    if {![dict exists $before $inst]} {
+        continue
+    }
+    set master [lindex [dict get $before $inst] 0]
+    if {[regexp {__s?df} $master] && $master ne [[$inst getMaster] getName]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
 }
+puts "flops restored to their routed size: $restored"
 
 set resized 0
 set locked {}
