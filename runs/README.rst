@@ -104,3 +104,43 @@ figures are estimates. Records of the runs are beside this table.
      - 835
      - 11 after the ECO
      - n/a
+   * - ``floorplan_revision`` 2 (facing pairs, west region)
+     - global route probe, ten iterations, trunk rule off
+     - +0.655 placed (platform RC)
+     - 0
+     - n/a
+     - 2,160
+     - not routed
+     - n/a
+   * - ``floorplan_revision`` 3 (pin edges in a free gcell; RTL at 15bb148)
+     - global route probe
+     - +0.220 placed (maximum-extraction RC, as every later row)
+     - 0
+     - n/a
+     - 2,557
+     - not routed
+     - n/a
+   * - ``floorplan_revision`` 4 (563 um gap, glue cells in the bands, capture flops at the pins)
+     - global route probe
+     - -4.314 placed; -1.237 after the tree
+     - -392 placed
+     - n/a
+     - 9,087
+     - not routed
+     - n/a
+   * - ``floorplan_revision`` 4g (as 4, timing-driven placement)
+     - global route with repair
+     - +0.869 after the tree
+     - 0
+     - n/a
+     - 1,944
+     - see the routed run
+     - n/a
+   * - ``floorplan_revision`` 6 (no west region)
+     - global route, ten iterations
+     - -0.320 placed
+     - -0.388 placed
+     - n/a
+     - 5,653
+     - not routed
+     - n/a
