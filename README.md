@@ -6,20 +6,25 @@ and the web encoder, estimates each color bar's register error with a Kalman fil
 buffer. It is a flat sky130hd block, `corvus_rce`, with four clock domains, regional clock gates for the estimator
 and each bar, and a planned clock trunk from the southwest corner.
 
-![routed layout](runs/full_signoff.png)
+![revised floorplan, clock-tree stage](runs/floorplan_revision.png)
 
 ## Status
 
 The RTL, testbench, constraints and the whole flow to a routed GDS are in place, and `make signoff` runs from a
-clean build to sign-off and the project's own scripts. The RTL has not changed since commit 9e9bd26 and is frozen at
-that commit (see below). The design is not signed off: sign-off's verdict on the full run of the committed flow
-(run B) is OPEN, with every failing check listed in `signoff/pending`. A later run with slew repair in the ECO
-(run C) missed setup by 3.964 ns and was reverted.
+clean build to sign-off and the project's own scripts. The design is not signed off.
 
-In the full run B (`runs/full_signoff.rst`, flow at 9544f2a) 23 of sign-off's checks pass, the clocks check among
-them, and the project's clock, scan and reset scripts pass. Open are: two nets that the router could not take
-through the channel mouth at bar 1's SW corner (routing, LVS and one DRC marker), 132 antenna nets, 812 pins over
-the slew limit at ss, and func setup at ss on the paths from the odd rows' head ports to the bars' slot flags.
+The floorplan is in its second revision (`doc/plan.rst`, Floorplan; `runs/floorplan_revision.rst`): the west SRAM
+column is mirrored so that both SRAMs of a band face a 563 um logic gap that holds the bars, the register file, the
+encoder and the image path, and every SRAM pin edge sits so that its pins lie in a free gcell of the global router.
+On the revised floorplan global routing ends with 1,944 overflow after ten iterations (run B's floorplan: 835, with
+two nets routed through an SRAM corner), most of it along channel 2 under the west SRAMs, where the crossings
+between the estimator and the gap run; the channel ends that failed run B are clean. The figures in the table below
+are still run B's, on the first floorplan; the routed run of the revised floorplan (run D, `runs/full_signoff.rst`)
+is recorded there when it completes.
+
+The RTL changed once after the freeze at 9e9bd26: a bench run written from the specification's table of meetings
+(`test=meetings`) showed that a transfer running when `IMG_EN` is set moved the row's line pointer after the
+restart, so commit 15bb148 marks such a transfer stale.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,9 +39,9 @@ the slew limit at ss, and func setup at ss on the paths from the odd rows' head 
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
 | static IR drop per rail | <= 3% | 0.250% (4.50 mV) at 88.08 mW (`test=workload`, tt), by sign-off | `full_signoff` B |
-| global route | no overflow | 835 after ten iterations (miss) | `global_route` K |
+| global route | no overflow | 835 after ten iterations on the first floorplan, 1,944 on revision 2 (miss) | `global_route` K, `floorplan_revision` 4g |
 | detailed route | no violation | 27 after 30 passes, 34 after the ECO (miss) | `full_signoff` B |
-| coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | CI (`signoff --only coverage`) |
+| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | CI at a0e554c (`signoff --only coverage`) |
 | cells | about 38,000 planned, 76,000 ceiling | 57,439 at LANES = 4 | `trial_netlist` |
 | utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
 
@@ -44,17 +49,17 @@ Open items, each with its figure, are listed in `signoff/pending`.
 
 ### RTL freeze and outline
 
-The RTL is frozen at commit 9e9bd26: the runs of the layout called for no RTL change, and coverage in CI is 99.4% of
-lines and 98.6% of branches. Later RTL changes need a reason from a report, a review or a failing test. The outline
-at the freeze:
+The RTL was frozen at commit 9e9bd26 and changed once since, at 15bb148, for the failing meetings run above. Coverage
+in CI is 99.7% of lines and 98.9% of branches. The outline is fixed by numbers in `flow/floorplan.tcl` and is a
+locked goal of sign-off:
 
 | item | value |
 |---|---|
 | die | 2,988.38 x 1,998.91 um, 5.973 mm2 |
 | core | 2,967.92 x 1,977.44 um (10.12, 10.88 to 2,978.04, 1,988.32), 5.869 mm2 |
 | utilization at the floorplan | 46.04% (standard cells and SRAMs over the core) |
-| SRAM columns (x of the lower left corner) | 1,448.54 and 2,193.74 um |
-| SRAM bands (y of the lower left corner) | 81.60, 571.20, 1,055.36 and 1,544.96 um |
+| SRAM columns (x of the lower left corner) | 1,015.68 (MY) and 2,261.82 um (R0), revision 2 |
+| SRAM bands (y of the lower left corner) | 81.60, 571.20, 1,060.80 and 1,550.40 um, revision 2 |
 
 ## Layout
 
