@@ -119,3 +119,10 @@ Two further changes failed and were taken back:
   repair. They belong to no region, and about 11,600 of them were placed up to 2 mm from their drivers, so that
   placement repair found 19,092 slew violations (up to 45 ns) and inserted 66,797 buffers. The timing-driven
   iterations now only reweight nets (``-keep_resize_below_overflow 0``).
+
+The timing-driven placement that trial 4g depends on is not robust. Trial 7 repeated 4g with only the channel change
+of trial 5 (at least 75 um under band 2, 55 um under band 3) and failed the same way as trial 5: placement repair
+inserted 72,720 buffers. The buffers that the timing-driven iterations keep belong to no region, and whether they
+land near their drivers depends on the run. The routed run therefore keeps trial 4g's exact inputs; a placement that
+does not depend on this (kept buffers joined to the region of their driver, or the routability mode alone with a
+narrower density target in the west region) is the next step.
