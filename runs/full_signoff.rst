@@ -174,3 +174,31 @@ growing by more than 0.30 pF, but it did not cover the nets that the ECO created
 The worst paths in run C run from an odd row's head-port state in the east strip to the bar's slot flags west of
 the array, through buffers that the ECO added (``wire9623`` 356 fF, ``load_slew9600`` 756 fF): their new nets were
 routed round the full channel mouths. The flow went back to run B's ECO, whose results ``make signoff`` reproduces.
+
+Run D (revised floorplan, flow at ce508b8)
+-------------------------------------------
+
+Run D is the first routed run of floorplan revision 2 (``runs/floorplan_revision.rst``). Its stages to the clock
+tree are trial 4g's, built in a separate build folder from the same scripts and copied into ``build/corvus_rce``
+with each stage's checksum; global route onward ran in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - place
+     - setup +1.201 ns after repair (estimate, maximum-extraction wire RC)
+   * - clock tree
+     - ss insertion 3.787 ns, spread 0.672 ns (estimate); clk_line setup +0.869 ns
+   * - global route
+     - overflow 1,944 after ten iterations, most of it along channel 2 under the west SRAMs; trunk rule taken off
+   * - repair at global route
+     - clk_line setup -3.054 ns (TNS -55.7 ns) on the register file's address to the estimator's read data,
+       launched 4.42 ns into the tree from the register file's flops in the gap, and through buffers that the
+       timing-driven placement kept up to 2 mm from their drivers (``place26271``, 0.57 pF, 1.2 ns of slew)
+   * - antennas at global route
+     - 318 violations before, 1,599 diodes in four rounds, 11 left by the router's estimate
+   * - detailed route
+     - 54,605 violations after the first pass, 857 after the eleventh, 444 after the fifteenth; each pass from
+       the eleventh on took about 8 minutes on one or two threads, in the congested channel 2
