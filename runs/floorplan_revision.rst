@@ -126,3 +126,8 @@ inserted 72,720 buffers. The buffers that the timing-driven iterations keep belo
 land near their drivers depends on the run. The routed run therefore keeps trial 4g's exact inputs; a placement that
 does not depend on this (kept buffers joined to the region of their driver, or the routability mode alone with a
 narrower density target in the west region) is the next step.
+
+A first try at that on trial 7's placement moved each kept buffer to the middle of the pins on its nets before
+repair. Repair then inserted 7,346 buffers instead of 72,720, but placed setup fell to -11.4 ns (TNS -803 ns): a
+buffer between the west units and the gap lands in the middle, over the SRAM column, and legalization moves it far
+again. The change was not committed.
