@@ -200,5 +200,22 @@ with each stage's checksum; global route onward ran in place.
    * - antennas at global route
      - 318 violations before, 1,599 diodes in four rounds, 11 left by the router's estimate
    * - detailed route
-     - 54,605 violations after the first pass, 857 after the eleventh, 444 after the fifteenth; each pass from
-       the eleventh on took about 8 minutes on one or two threads, in the congested channel 2
+     - 54,605 violations after the first pass, 857 after the eleventh, 444 after the fifteenth, 441 at half of
+       the sixteenth; from the eleventh on each pass took 8 to 25 minutes on one or two threads, in the congested
+       channel 2, so the run could not reach its thirtieth pass, the ECO and sign-off within the session
+   * - clock at global route
+     - clk_line insertion 4.456 ns at ss and spread 2.319 ns (global-route estimate, maximum-extraction wire RC),
+       latest on the register file's and encoder's ungated flops in band 1 of the gap; head-port registers 3.528 to
+       4.229 ns. The clock-tree stage's placement estimate had read 3.787 ns and 0.672 ns.
+
+Run D is not signed off and has no sign-off verdict: sign-off's figures in the README and in ``signoff/pending``
+are still run B's, on the first floorplan. What it showed, for the next run:
+
+- Channel 2 under the west SRAMs carries the crossings between the estimator and the gap beside the SRAM's own
+  south-edge nets, and its overflow (about 1,300 of 1,944) is what detailed routing cannot clear. It needs a wider
+  channel 2 or crossings shared among the channels, with a placement that does not depend on the timing-driven
+  mode's kept buffers (trials 5 and 7).
+- The ungated register file and encoder in the gap are the latest leaves of the tree at global route. Their
+  cluster trunks from the root need the same treatment as the bars' spines, or the units a place nearer the root.
+- The register file's read path to the estimator (-3.05 ns at global route) crosses the west SRAM column between
+  a late launch in the gap and an early capture in the west region.
