@@ -19,8 +19,11 @@ encoder and the image path, and every SRAM pin edge sits so that its pins lie in
 On the revised floorplan global routing ends with 1,944 overflow after ten iterations (run B's floorplan: 835, with
 two nets routed through an SRAM corner), most of it along channel 2 under the west SRAMs, where the crossings
 between the estimator and the gap run; the channel ends that failed run B are clean. The figures in the table below
-are still run B's, on the first floorplan; the routed run of the revised floorplan (run D, `runs/full_signoff.rst`)
-is recorded there when it completes.
+are still run B's, on the first floorplan. The first routed run of the revised floorplan (run D,
+`runs/full_signoff.rst`) did not finish within the session: detailed routing stood at 441 violations in its
+sixteenth pass, held up in channel 2, and its global-route estimates showed the clock's insertion delay (4.46 ns)
+and setup on the register file's read path (-3.05 ns) over their limits. Those are the next work, with a placement
+that does not rest on the timing-driven placer's kept buffers (`signoff/pending`).
 
 The RTL changed once after the freeze at 9e9bd26: a bench run written from the specification's table of meetings
 (`test=meetings`) showed that a transfer running when `IMG_EN` is set moved the row's line pointer after the
