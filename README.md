@@ -96,8 +96,9 @@ sign-off.
   scripts (`make signoff-scripts`: clock tree and trunk table, scan shift simulation, four-state reset check with
   traffic after the resets together and after each alone). `make signoff-scripts` first brings the final database
   up to date, so a stage whose inputs changed runs again before any script reads it. The stages after the clock
-  tree are global route with antenna diodes, detailed route (up to 30 passes, about an hour on 14 threads), an ECO
-  stage that repairs setup and hold with the routed layout's extraction and routes the changed nets again, the
+  tree are global route with antenna diodes, detailed route (up to 30 passes, an hour or more on 14 threads), an
+  extraction with the kit's maximum and minimum rules, an ECO stage that repairs slew, capacitance, setup and hold
+  on that extraction, adds diodes for the nets still over the antenna ratio and routes the changed nets again, the
   final database and the GDS. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - `make views` writes the hand-off views (GDS, LEF, netlists, Liberty and SPEF per corner, SDC and port budgets per
   mode) from the final database into `build/corvus_rce/views/` and reads each one back with the tool that consumes
