@@ -179,11 +179,17 @@ for {set band 0} {$band < 4} {incr band} {
         [expr {100.0 * $area / $region_area}]]
 }
 
-# The west region runs from the core's west edge to the SRAM array, over the whole height.
+# The west region is 700 um wide against the SRAM array and leaves 250 um free at the core's south and north edges,
+# about 1.0 mm2 for about 300,000 um2 of placed cells. Over the whole 2.0 mm2 west of the array the routability mode
+# spread the estimator's lanes across it (-4.3 ns placed, 9,087 overflow); in this box they stay together without
+# the timing-driven mode, whose kept buffers belong to no region and twice landed up to 2 mm from their nets.
 set west_right [expr {$west_column - $halo}]
+set west_left [expr {$west_right - round(700 * $dbu)}]
+set west_bottom [expr {[$core yMin] + round(250 * $dbu)}]
+set west_top [expr {[$core yMax] - round(250 * $dbu)}]
 set region [odb::dbRegion_create $block west]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] $west_right [$core yMax]
+odb::dbBox_create $region $west_left $west_bottom $west_right $west_top
 set group [odb::dbGroup_create $region west]
 set count 0
 dict for {inst key} $member {
@@ -193,10 +199,8 @@ dict for {inst key} $member {
     $group addInst $inst
     incr count
     set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    if {$x + [$master getWidth] > $west_right} {
-        set x [expr {[$core xMin] + int(rand() * ($west_right - [$core xMin] - [$master getWidth]))}]
-        $inst setLocation $x $y
-    }
+    set x [expr {$west_left + int(rand() * ($west_right - $west_left - [$master getWidth]))}]
+    set y [expr {$west_bottom + int(rand() * ($west_top - $west_bottom))}]
+    $inst setLocation $x $y
 }
 puts "west region: $count cells"
