@@ -144,3 +144,11 @@ figures are estimates. Records of the runs are beside this table.
      - 5,653
      - not routed
      - n/a
+   * - ``floorplan_revision`` 8 (compact west region, routability mode only; flow at ea66565)
+     - global route probe, ten iterations, trunk rule off
+     - +1.136 placed; +0.715 after the tree
+     - 0
+     - n/a
+     - 706
+     - not routed in the probe
+     - n/a

@@ -64,6 +64,13 @@ Trials
      - not judged
      - not judged
      - placement repair inserted 66,797 buffers (see below); with virtual timing-driven iterations -5.458 ns placed
+   * - 8
+     - as 4g with a 700 um west region that leaves 250 um free at the south and north edges, routability mode
+       only (flow at ea66565)
+     - +1.136
+     - 706
+     - 395 along the channels and array, 59 at channel 2's gap end, 7 and 4 at channel 1's ends, 1 in the west
+       region; tree stage +0.715 ns, insertion 3.707 ns and spread 0.554 ns (estimates)
    * - 6
      - as 5 without the west region, routability mode only
      - -0.320
@@ -131,3 +138,9 @@ A first try at that on trial 7's placement moved each kept buffer to the middle 
 repair. Repair then inserted 7,346 buffers instead of 72,720, but placed setup fell to -11.4 ns (TNS -803 ns): a
 buffer between the west units and the gap lands in the middle, over the SRAM column, and legalization moves it far
 again. The change was not committed.
+
+Trial 8 bounds the routability mode instead: the west region shrinks to a box of 700 um by 1,477 um against the
+SRAM array, about 1.0 mm2 for the west units' 300,000 um2 of placed cells, and the second pass is routability-driven
+only. The lanes stay together, placement needs 5,262 repair buffers and meets setup (+1.136 ns), and global routing
+ends with 706 overflow after ten iterations, less than run K's 835 on the first floorplan and a third of trial 4g's.
+It is the committed placement (ea66565); run D, on trial 4g, was stopped in detailed routing for it.
