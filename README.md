@@ -16,14 +16,14 @@ clean build to sign-off and the project's own scripts. The design is not signed 
 The floorplan is in its second revision (`doc/plan.rst`, Floorplan; `runs/floorplan_revision.rst`): the west SRAM
 column is mirrored so that both SRAMs of a band face a 563 um logic gap that holds the bars, the register file, the
 encoder and the image path, and every SRAM pin edge sits so that its pins lie in a free gcell of the global router.
-On the revised floorplan global routing ends with 1,944 overflow after ten iterations (run B's floorplan: 835, with
-two nets routed through an SRAM corner), most of it along channel 2 under the west SRAMs, where the crossings
-between the estimator and the gap run; the channel ends that failed run B are clean. The figures in the table below
-are still run B's, on the first floorplan. The first routed run of the revised floorplan (run D,
-`runs/full_signoff.rst`) did not finish within the session: detailed routing stood at 441 violations in its
-sixteenth pass, held up in channel 2, and its global-route estimates showed the clock's insertion delay (4.46 ns)
-and setup on the register file's read path (-3.05 ns) over their limits. Those are the next work, with a placement
-that does not rest on the timing-driven placer's kept buffers (`signoff/pending`).
+On the revised floorplan, with a 700 um west region that bounds the routability-driven placement of the estimator,
+global routing ends with 706 overflow after ten iterations (run B's floorplan: 835, with two nets then routed
+through an SRAM corner), and placement meets setup by +1.136 ns before the tree (`floorplan_revision` 8, flow at
+ea66565). The figures in the table below are still run B's, on the first floorplan. The first routed run of the
+revision (run D, on trial 4g's placement, `runs/full_signoff.rst`) was stopped in detailed routing at 441
+violations, held up by 1,944 global-route overflow in channel 2; its estimates showed the clock's insertion delay and
+the register file's read path over their limits. The full run on trial 8's placement (run E) was started at the end
+of the session and is not recorded here.
 
 The RTL changed once after the freeze at 9e9bd26: a bench run written from the specification's table of meetings
 (`test=meetings`) showed that a transfer running when `IMG_EN` is set moved the row's line pointer after the
@@ -42,7 +42,7 @@ restart, so commit 15bb148 marks such a transfer stale.
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
 | static IR drop per rail | <= 3% | 0.250% (4.50 mV) at 88.08 mW (`test=workload`, tt), by sign-off | `full_signoff` B |
-| global route | no overflow | 835 after ten iterations on the first floorplan, 1,944 on revision 2 (miss) | `global_route` K, `floorplan_revision` 4g |
+| global route | no overflow | 835 after ten iterations on the first floorplan, 706 on revision 2 (miss) | `global_route` K, `floorplan_revision` 8 |
 | detailed route | no violation | 27 after 30 passes, 34 after the ECO (miss) | `full_signoff` B |
 | coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | CI at a0e554c (`signoff --only coverage`) |
 | cells | about 38,000 planned, 76,000 ceiling | 57,439 at LANES = 4 | `trial_netlist` |
