@@ -199,9 +199,10 @@ whole bar.
 - The gap holds four band regions, each from the top of the band below to its SRAMs' top: the bar's registers, both
   line buffers, strobe timers and head ports, its slot flags and write register. The units whose buses reach all
   four bars sit in the gap too: the register file and encoder in band 1's region, and the image intake and line
-  writer in band 3's, under their pins. Every other unit sits in a west region that ends at the SRAM array.
-  Without the west region, global placement put about 700 cells of the estimator, the ring port and their buffers
-  in one channel under the west SRAMs.
+  writer in band 3's, under their pins. Every other unit sits in a west region, 700 um wide against
+  the SRAM array and 250 um short of the core's south and north edges. Without it, global placement put about 700
+  cells of the estimator, the ring port and their buffers in one channel under the west SRAMs; over the whole west
+  of the array the routability mode spread the estimator's lanes until they missed setup by 4.3 ns.
 - The gap width comes from the cells that it must hold. After synthesis a bar is about 49,800 um2 (registers
   19,000, two head ports 10,700, two strobe timers 14,600, two line buffers 5,500), the image FIFO and line writer
   41,500, the register file and encoder 14,700, 255,600 um2 in all. Band 3, with bar 3 and the image path, is the
