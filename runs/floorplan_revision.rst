@@ -64,6 +64,12 @@ Trials
      - not judged
      - not judged
      - placement repair inserted 66,797 buffers (see below); with virtual timing-driven iterations -5.458 ns placed
+   * - 6
+     - as 5 without the west region, routability mode only
+     - -0.320
+     - 5,653
+     - 741 cells back in channel 1 under the west column; 327 and 319 at that channel's two ends, most of the rest
+       along it
    * - 8
      - as 4g with a 700 um west region that leaves 250 um free at the south and north edges, routability mode
        only (flow at ea66565)
@@ -71,12 +77,6 @@ Trials
      - 706
      - 395 along the channels and array, 59 at channel 2's gap end, 7 and 4 at channel 1's ends, 1 in the west
        region; tree stage +0.715 ns, insertion 3.707 ns and spread 0.554 ns (estimates)
-   * - 6
-     - as 5 without the west region, routability mode only
-     - -0.320
-     - 5,653
-     - 741 cells back in channel 1 under the west column; 327 and 319 at that channel's two ends, most of the rest
-       along it
 
 Diagnosis
 ---------
