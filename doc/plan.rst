@@ -210,7 +210,7 @@ whole bar.
   113,000 um2, which is 46.5% of a 475 um gap's region and 40% of a 563 um gap's. The estimator's lane buses
   congested global routing at about 55% local density, and the first trial's gap of 475 um pushed about 400 cells
   of bar 3 and the line writer out into the channels beside band 3, so the gap was widened to 560 um. The west
-  region (about 165,000 um2 after synthesis, about 300,000 um2 placed with its buffers) holds 1.0 mm2.
+  region holds 214,000 um2 of cells on 1.03 mm2 (20.7%), 355,000 um2 with the routability mode's inflation.
 - Pins: ``head<r>_*`` on the east edge within band ``b``'s channel (the even row in its lower half), so that each
   output net runs straight east along the channel from its register at the gap's east side, about 700 um. ``img_*``
   and ``clk_img`` on the north edge above the gap. West edge: ``clk_line`` at the SW corner, then resets and

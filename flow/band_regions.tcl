@@ -180,7 +180,7 @@ for {set band 0} {$band < 4} {incr band} {
 }
 
 # The west region is 700 um wide against the SRAM array and leaves 250 um free at the core's south and north edges,
-# about 1.0 mm2 for about 300,000 um2 of placed cells. Over the whole 2.0 mm2 west of the array the routability mode
+# 1.03 mm2 for 214,000 um2 of cells (20.7%). Over the whole 2.0 mm2 west of the array the routability mode
 # spread the estimator's lanes across it (-4.3 ns placed, 9,087 overflow); in this box they stay together without
 # the timing-driven mode, whose kept buffers belong to no region and twice landed up to 2 mm from their nets.
 set west_right [expr {$west_column - $halo}]
