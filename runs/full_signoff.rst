@@ -219,3 +219,28 @@ are still run B's, on the first floorplan. What it showed, for the next run:
   cluster trunks from the root need the same treatment as the bars' spines, or the units a place nearer the root.
 - The register file's read path to the estimator (-3.05 ns at global route) crosses the west SRAM column between
   a late launch in the gap and an early capture in the west region.
+
+Run E (revised floorplan, trial 8's placement, flow at ea66565)
+----------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on trial 8's placement. The stages to the clock tree were built in a work
+copy from the same scripts and copied into ``build/corvus_rce``; after two comment-only edits their checksums were
+written again from the committed files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - place
+     - setup +1.136 ns after repair (estimate, maximum-extraction wire RC), 5,262 repair buffers
+   * - clock tree
+     - ss insertion 3.707 ns, spread 0.554 ns (estimate); clk_line setup +0.715 ns
+   * - global route
+     - overflow 706 after ten iterations; trunk rule taken off
+   * - repair at global route
+     - clk_line setup -0.402 ns at ss (TNS -2.46 ns), hold -0.111 ns at ss and +0.119 ns or more at ff
+       (global-route estimate); clk_line insertion 4.437 ns and spread 2.432 ns by the same estimate, latest on
+       bar 1's register read data
+   * - antennas at global route
+     - 1,424 violations before, 4 left by the router's estimate
