@@ -51,6 +51,20 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
+# The nets on the flops' asynchronous reset and set pins stay as routed. Each time the repair rebuffered one, some
+# RESET_B on it had no access point left among the routed neighbours when the net was routed again, which stops the
+# router (DRT-1231), whether or not the flop itself changed.
+set reset_nets 0
+foreach inst [$block getInsts] {
+    foreach name {RESET_B SET_B} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+            [$iterm getNet] setDoNotTouch 1
+            incr reset_nets
+        }
+    }
+}
+puts "reset and set nets kept as routed: $reset_nets"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 0.05
