@@ -124,15 +124,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Nets that the routing stage left with a violation are routed again from new guides too.
-set handle [open $reports/route_drc.rpt]
-foreach name [regexp -all -inline {net:\S+} [read $handle]] {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched $net 1
-    }
-}
-close $handle
+# The nets that the routing stage left with a violation keep their wires, and the router repairs them in place:
+# with their wires gone, a RESET_B on one of them had no access point among the routed neighbours (DRT-1231).
 foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
