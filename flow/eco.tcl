@@ -98,7 +98,18 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# New and resized cells keep a site from their neighbours, whose pins at the cell edge need their access: a buffer
+# that the ECO placed against a routed flop left its RESET_B without an access point (DRT-1231, run E).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set moving {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend moving [$inst getName]
+    }
+}
+if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
