@@ -103,8 +103,12 @@ extract: route
 eco: extract
 	$(call stage,eco,flow/eco.tcl flow/layer_rc.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/5_route.odb $(BUILD)/5_route_max.spef $(BUILD)/5_route_min.spef,$(BUILD)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
 
-final: eco
-	$(call stage,final,flow/final.tcl flow/corners.tcl flow/clock_taps.tcl $(CONSTRAINTS) $(BUILD)/5_eco.odb,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
+# ECO=off takes the routed database to the final stage as it is, for a run whose ECO stage cannot complete.
+ECO ?= on
+export FINAL_INPUT := $(if $(filter off,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco.odb)
+
+final: $(if $(filter off,$(ECO)),route,eco)
+	$(call stage,final,flow/final.tcl flow/corners.tcl flow/clock_taps.tcl $(CONSTRAINTS) $(FINAL_INPUT),$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 
 # KLayout finds the LEFs named in the .lyt relative to the DEF's folder, so they are copied beside it; streamed
 # otherwise, the GDS loses its vias with only a warning. Cells and SRAM come from the kit's GDS.

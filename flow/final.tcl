@@ -1,7 +1,7 @@
 source flow/corners.tcl
 source flow/clock_taps.tcl
 
-read_db $build/5_eco.odb
+read_db $::env(FINAL_INPUT)
 global_connect
 
 # The database and DEF are written before extraction, which drops the router's patches.
