@@ -244,3 +244,37 @@ written again from the committed files.
        bar 1's register read data
    * - antennas at global route
      - 1,424 violations before, 4 left by the router's estimate
+   * - detailed route
+     - 43,460 violations after the first pass, 320 after the seventh, 118 after the thirtieth, in 36 minutes
+   * - ECO
+     - before repair, on the kit's maximum and minimum extraction: setup +0.022 ns, hold -0.066 ns, TNS 0. The
+       stage stopped four times on ``DRT-1231`` (no access point for
+       ``u_estimator.g_bar[2].g_entry[2].stored[4]$_DFF_PN0_/RESET_B``) whatever it routed again: with and without
+       the nets the router had left violating, with the reset nets kept as routed, and with a site of padding round
+       the new cells. The pin's access is lost in the routed database itself, so the run went on with ``make
+       signoff ECO=off``, which takes the routed database to the final stage as it is.
+
+Sign-off of run E (routed database without ECO; ``make signoff ECO=off SIGNOFF_FLAGS=--record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result (run B on the first floorplan in brackets)
+   * - slack
+     - setup met in both modes at every corner (run B: -0.667 ns at ss); hold -0.006 ns at ss (1 endpoint),
+       -0.078 ns at tt (6), -0.066 ns at ff (13), the repair that the ECO would have made
+   * - electrical
+     - 213 pins over the 0.75 ns slew at ss (812), worst an SRAM ``din0`` pin at 2.249 ns; 1 over capacitance
+       (``u_bar0.corr_taken``, 410 fF against 365 fF)
+   * - antenna
+     - 99 nets over the ratio (132), worst 603 against 400
+   * - routing
+     - 118 markers left by the router and 13 shorts, at channel 2's west end (x 1,517 to 1,640 um, y 962 to
+       1,063 um), on the register file's acknowledge data and other crossings
+   * - clocks
+     - fails on 13 ``clk_img`` pins over 150 ps of slew at tt (worst ``u_reset_img.second`` 281 ps); every other
+       measured item passes
+   * - grid, placement, macros, power, ir, parasitics, corners, sdc, constrained, exceptions, and the function
+       checks (lock, design, size, bench, structure, equiv, coverage, crossings, gatesim, mutants, rtl)
+     - pass
