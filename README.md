@@ -17,13 +17,12 @@ The floorplan is in its second revision (`doc/plan.rst`, Floorplan; `runs/floorp
 column is mirrored so that both SRAMs of a band face a 563 um logic gap that holds the bars, the register file, the
 encoder and the image path, and every SRAM pin edge sits so that its pins lie in a free gcell of the global router.
 On the revised floorplan, with a 700 um west region that bounds the routability-driven placement of the estimator,
-global routing ends with 706 overflow after ten iterations (run B's floorplan: 835, with two nets then routed
-through an SRAM corner), and placement meets setup by +1.136 ns before the tree (`floorplan_revision` 8, flow at
-ea66565). The figures in the table below are still run B's, on the first floorplan. The first routed run of the
-revision (run D, on trial 4g's placement, `runs/full_signoff.rst`) was stopped in detailed routing at 441
-violations, held up by 1,944 global-route overflow in channel 2; its estimates showed the clock's insertion delay and
-the register file's read path over their limits. The full run on trial 8's placement (run E) was started at the end
-of the session and is not recorded here.
+global routing ends with 706 overflow after ten iterations (run B's floorplan: 835) and detailed routing with 118
+violations after 30 passes. Sign-off of that routed layout (run E, flow at ea66565, `runs/full_signoff.rst`) finds
+setup met in both modes at every corner (run B missed it by 0.667 ns), 213 slew pins at ss (812), 99 antenna nets
+(132), and misses hold by up to 0.078 ns on 20 endpoints, because its ECO, which repairs hold, slew and antennas,
+stopped on a pin without access (`DRT-1231`) and the run went on without it (`make signoff ECO=off`). Routing, LVS
+and DRC faults sit at channel 2's west end, where the crossings between the estimator and the gap run.
 
 The RTL changed once after the freeze at 9e9bd26: a bench run written from the specification's table of meetings
 (`test=meetings`) showed that a transfer running when `IMG_EN` is set moved the row's line pointer after the
@@ -31,9 +30,9 @@ restart, so commit 15bb148 marks such a transfer stale.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, ss_100C_1v60 with OCV | >= 0 | -0.667 ns, 64 endpoints, TNS -20.68 ns (miss) | `full_signoff` B |
-| hold, func, ss and ff | >= 0 | +0.067 ns at ff, +0.386 ns at ss | `full_signoff` B |
-| setup and hold in shift | clean | setup +5.795 ns (ss), hold +0.067 ns (ff) | `full_signoff` B |
+| setup, func, ss_100C_1v60 with OCV | >= 0 | met at every corner in both modes | `full_signoff` E (without the ECO) |
+| hold, func, ss and ff | >= 0 | -0.066 ns at ff (13 endpoints), -0.006 ns at ss, -0.078 ns at tt (miss) | `full_signoff` E (without the ECO) |
+| setup and hold in shift | clean | setup met; hold as in func (miss) | `full_signoff` E |
 | clk_line insertion delay | <= 3.8 ns | 3.708 ns at ss, 2.055 ns at tt, 1.371 ns at ff | `full_signoff` B, `runs/trunk_table.rst` |
 | clk_line skew, all regions | <= 0.7 ns | 0.663 ns at ss, 0.378 ns at tt, 0.283 ns at ff | `full_signoff` B, `runs/trunk_table.rst` |
 | head-port register spread | <= 0.45 ns | 0.221 ns at ss, 0.109 ns at tt, 0.068 ns at ff; sign-off's port skew 0.167 ns | `full_signoff` B, `runs/trunk_table.rst` |
@@ -43,7 +42,7 @@ restart, so commit 15bb148 marks such a transfer stale.
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
 | static IR drop per rail | <= 3% | 0.250% (4.50 mV) at 88.08 mW (`test=workload`, tt), by sign-off | `full_signoff` B |
 | global route | no overflow | 835 after ten iterations on the first floorplan, 706 on revision 2 (miss) | `global_route` K, `floorplan_revision` 8 |
-| detailed route | no violation | 27 after 30 passes, 34 after the ECO (miss) | `full_signoff` B |
+| detailed route | no violation | 118 after 30 passes (miss) | `full_signoff` E |
 | coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | CI at a0e554c (`signoff --only coverage`) |
 | cells | about 38,000 planned, 76,000 ceiling | 57,439 at LANES = 4 | `trial_netlist` |
 | utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
