@@ -278,3 +278,17 @@ Sign-off of run E (routed database without ECO; ``make signoff ECO=off SIGNOFF_F
    * - grid, placement, macros, power, ir, parasitics, corners, sdc, constrained, exceptions, and the function
        checks (lock, design, size, bench, structure, equiv, coverage, crossings, gatesim, mutants, rtl)
      - pass
+   * - lvs
+     - 2 of 10 items fail: 137 faults where wires touch the SRAMs' inner met1 at their edges, and one short, from
+       the routing row's nets
+   * - drc
+     - m1.2 (9), m2.2 (2) and m3.2 (5) spacing markers at channel 2's west end; no npc.2
+   * - verdict
+     - SIGNOFF FAIL (the clocks row has no pending entry): 22 passed; open: routing, antenna, drc, lvs, slack,
+       electrical. Power 88.94 mW at tt.
+
+``make signoff-scripts`` on run E with sign-off's parasitics: the clock script fails at ss (insertion 4.021 ns at
+``u_bar1.reg_ack``, skew 1.176 ns, head-port register spread 0.749 ns) and passes at tt (2.237, 0.689, 0.426 ns) and
+ff (1.459, 0.449, 0.260 ns); gated share 91.4%. Scan shift passes all 16 chains and the four-state reset check
+passes. The clock misses at ss come from the bars' register and timer flops in the gap, which the tree stage's
+estimate had put at 3.707 ns.

@@ -33,14 +33,14 @@ restart, so commit 15bb148 marks such a transfer stale.
 | setup, func, ss_100C_1v60 with OCV | >= 0 | met at every corner in both modes | `full_signoff` E (without the ECO) |
 | hold, func, ss and ff | >= 0 | -0.066 ns at ff (13 endpoints), -0.006 ns at ss, -0.078 ns at tt (miss) | `full_signoff` E (without the ECO) |
 | setup and hold in shift | clean | setup met; hold as in func (miss) | `full_signoff` E |
-| clk_line insertion delay | <= 3.8 ns | 3.708 ns at ss, 2.055 ns at tt, 1.371 ns at ff | `full_signoff` B, `runs/trunk_table.rst` |
-| clk_line skew, all regions | <= 0.7 ns | 0.663 ns at ss, 0.378 ns at tt, 0.283 ns at ff | `full_signoff` B, `runs/trunk_table.rst` |
-| head-port register spread | <= 0.45 ns | 0.221 ns at ss, 0.109 ns at tt, 0.068 ns at ff; sign-off's port skew 0.167 ns | `full_signoff` B, `runs/trunk_table.rst` |
-| clk_line flops behind a regional gate | >= 75% | 91.4% (6,309 of 6,904) | `full_signoff` B |
+| clk_line insertion delay | <= 3.8 ns | 4.021 ns at ss (miss), 2.237 ns at tt, 1.459 ns at ff | `full_signoff` E, `runs/trunk_table.rst` |
+| clk_line skew, all regions | <= 0.7 ns | 1.176 ns at ss (miss), 0.689 ns at tt, 0.449 ns at ff | `full_signoff` E, `runs/trunk_table.rst` |
+| head-port register spread | <= 0.45 ns | 0.749 ns at ss (miss), 0.426 ns at tt, 0.260 ns at ff | `full_signoff` E, `runs/trunk_table.rst` |
+| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` E |
 | regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` B (`make signoff-scripts`) |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
-| static IR drop per rail | <= 3% | 0.250% (4.50 mV) at 88.08 mW (`test=workload`, tt), by sign-off | `full_signoff` B |
+| static IR drop per rail | <= 3% | passes by sign-off at 88.94 mW (`test=workload`, tt) | `full_signoff` E |
 | global route | no overflow | 835 after ten iterations on the first floorplan, 706 on revision 2 (miss) | `global_route` K, `floorplan_revision` 8 |
 | detailed route | no violation | 118 after 30 passes (miss) | `full_signoff` E |
 | coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | CI at a0e554c (`signoff --only coverage`) |
