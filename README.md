@@ -6,7 +6,7 @@ and the web encoder, estimates each color bar's register error with a Kalman fil
 buffer. It is a flat sky130hd block, `corvus_rce`, with four clock domains, regional clock gates for the estimator
 and each bar, and a planned clock trunk from the southwest corner.
 
-![revised floorplan, clock-tree stage](runs/floorplan_revision.png)
+![routed layout, run E](runs/full_signoff.png)
 
 ## Status
 
