@@ -14,13 +14,16 @@ proc band_key {name} {
     if {[regexp {^u_bar([0-9])\.} $name -> bar]} {
         return $bar
     }
-    if {[regexp {^u_(image_intake|line_writer)\.} $name]} {
+    if {[regexp {^u_(image_intake|line_writer|reset_img)\.} $name]} {
         return 3
     }
-    if {[regexp {^u_(regfile|encoder)\.} $name]} {
+    if {[regexp {^u_(regfile|encoder|ring_port|reset_ring)\.} $name]} {
         return 1
     }
-    if {[regexp {^u_(estimator|mark_intake|ring_port|clock_control|reset_[a-z]+|gate_[a-z0-9]+)\.} $name]} {
+    if {[regexp {^u_(mark_intake|reset_cam)\.} $name]} {
+        return mark
+    }
+    if {[regexp {^u_(estimator|clock_control|reset_[a-z]+|gate_[a-z0-9]+)\.} $name]} {
         return west
     }
     return ""
@@ -204,3 +207,30 @@ dict for {inst key} $member {
     $inst setLocation $x $y
 }
 puts "west region: $count cells"
+
+# The mark intake sits west of the west region, level with its pins. Inside the west region its cells spread over
+# 1 mm of height, and the path from the FIFO's write pointer to mark_ready took eleven wire buffers (-0.38 ns at
+# global route).
+set mark_bottom [expr {[$core yMin] + round(0.38 * ([$core yMax] - [$core yMin]))}]
+set mark_top [expr {[$core yMin] + round(0.62 * ([$core yMax] - [$core yMin]))}]
+set mark_right [expr {$west_left - $halo}]
+set region [odb::dbRegion_create $block mark]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] $mark_bottom $mark_right $mark_top
+set group [odb::dbGroup_create $region mark]
+set count 0
+set area 0.0
+dict for {inst key} $member {
+    if {$key ne "mark"} {
+        continue
+    }
+    $group addInst $inst
+    incr count
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set x [expr {[$core xMin] + int(rand() * ($mark_right - [$core xMin] - [$master getWidth]))}]
+    set y [expr {$mark_bottom + int(rand() * ($mark_top - $mark_bottom - [$master getHeight]))}]
+    $inst setLocation $x $y
+}
+set region_area [expr {($mark_right - [$core xMin]) * double($mark_top - $mark_bottom) / ($dbu * $dbu)}]
+puts [format "mark region: %d cells, %.0f um2 in %.0f um2 (%.1f%%)" $count $area $region_area [expr {100.0 * $area / $region_area}]]

@@ -257,7 +257,8 @@ set cluster_size [expr {round(400 * $dbu)}]
 set group_size [expr {round(120 * $dbu)}]
 set tap_limit 24
 set point_limit 24
-set driver_limit 6
+set driver_limit 4
+set gate_heads 6
 set all_taps {}
 set local_gates {}
 
@@ -334,7 +335,14 @@ foreach gate $gates {
     if {[llength $logic_sinks]} {
         set start_logic [list [lindex $start 0] [expr {[lindex $start 1] + $row_height}]]
         set points [cluster_points $logic_sinks $cluster_size]
-        set taps [point_trunks trunk_$region_name $region $start_logic $logic_sinks $points]
+        # A gate with more heads than gate_heads drives them through a clkbuf_16 beside it: the estimator's gate on
+        # 18 heads took 0.67 ns at the slow corner and gave them 0.48 ns of slew.
+        set driver $region
+        if {[llength $points] > $gate_heads} {
+            set driver [output_net [clock_buffer ${region_name}_heads $trunk_buffer {*}$start $region]]
+            lappend trunk_nets $driver
+        }
+        set taps [point_trunks trunk_$region_name $driver $start_logic $logic_sinks $points]
         lappend all_taps {*}$taps
         puts "$region_name: [llength $logic_sinks] sinks, [llength $points] trunks, [llength $taps] taps"
     }
@@ -356,7 +364,7 @@ puts "ungated: [llength $ungated] sinks on [llength $points] trunks, [llength $t
 # instead, each for at most head_taps taps: an sdlclkp_4 on 0.8 mm of wire took 1 ns, and one head on ten taps
 # spread over an estimator bank took 0.72 ns at 0.48 pF and slowed its taps to 0.61 ns, the latest leaves of the tree.
 set local_limit 8
-set head_taps 4
+set head_taps 2
 set gate_reach [expr {round(150 * $dbu)}]
 foreach gate $local_gates {
     set net [[$gate findITerm GCLK] getNet]
