@@ -101,7 +101,7 @@ extract: route
 	$(call stage,extract,flow/extract.tcl flow/corners.tcl $(BUILD)/5_route.odb,$(BUILD)/5_route_min.spef,$(OPENROAD) flow/extract.tcl)
 
 eco: extract
-	$(call stage,eco,flow/eco.tcl flow/layer_rc.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/5_route.odb $(BUILD)/5_route_max.spef $(BUILD)/5_route_min.spef,$(BUILD)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,flow/eco.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/5_route.odb $(BUILD)/5_route_max.spef $(BUILD)/5_route_min.spef,$(BUILD)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
 
 # ECO=off takes the routed database to the final stage as it is, for a run whose ECO stage cannot complete.
 ECO ?= on

@@ -68,7 +68,9 @@ puts "reset and set nets kept as routed: $reset_nets"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+# The flow times only the slow and fast corners, and sign-off's typical corner missed hold by more than the fast one
+# (run E: -0.078 ns at tt, -0.066 ns at ff), so hold is repaired with 0.12 ns to spare.
+repair_timing -hold -hold_margin 0.12
 
 # Flops keep their size. A flop resized and legalized among routed neighbours twice left its RESET_B without an
 # access point, which stops the router (DRT-1231); as dont-touch cells they stopped the repair instead (RSZ-3006).
@@ -152,61 +154,18 @@ puts "eco: $added cells added, $resized resized, [dict size $touched] nets rerou
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 # DETAILED ROUTE
-set route_args {-verbose 1 -droute_end_iter 29}
-detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
-
-# ANTENNAS
-# Diodes for the nets still over the ratio, inside an incremental global route, so that only the nets on a new
-# diode lose their wires and the router joins them again. A round of diodes followed by a plain detailed route went
-# back over the whole block (49,603 violations after its first pass): the router then started from new guides for
-# every net.
-check_antennas -report_file $reports/antenna_eco_before.txt
-set cells [dict create]
-foreach inst [$block getInsts] {
-    dict set cells $inst 1
-}
-global_route -start_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
-set diodes 0
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $cells $inst]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-        continue
+# The router runs in processes of its own (flow/eco_route.tcl) on the database written here. A run that stops on a
+# pin without an access point (DRT-1231) moves that cell and exits with status 3, and the next run starts from the
+# database it wrote: a second routing run in the same session went on from the first run's state and added about
+# 9,000 violations a pass.
+write_db $build/5_eco_work.odb
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    if {![catch {exec openroad -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr} message options]} {
+        break
     }
-    incr diodes
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted $net 1
-        }
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $attempt == 6} {
+        error "routing the ECO failed: $message"
     }
+    puts "eco: routing again, attempt [expr {$attempt + 1}]"
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-foreach net [dict keys $rerouted] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "antenna diodes: $diodes, nets rerouted: [dict size $rerouted]"
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_antenna.rpt
-if {$diodes} {
-    detailed_route -output_drc $reports/eco_drc.rpt {*}$route_args
-}
-check_antennas -report_file $reports/antenna_eco.txt
-
-# FILL AND DECAP
-# The tie cells' padding is for legalization only; the fill may abut them.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose
-global_connect
-
-write_db $build/5_eco.odb

@@ -1,0 +1,148 @@
+source flow/corners.tcl
+
+set_thread_count 14
+
+read_db $build/5_eco_work.odb
+set block [ord::get_db_block]
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
+
+# Each step that ends is marked on the block, so that a run after a DRT-1231 starts where the last one stopped.
+proc done {step} {
+    set property [odb::dbIntProperty_find $::block eco_$step]
+    return [expr {$property ne "NULL" && [$property getValue]}]
+}
+
+proc mark {step value} {
+    set property [odb::dbIntProperty_find $::block eco_$step]
+    if {$property eq "NULL"} {
+        odb::dbIntProperty_create $::block eco_$step $value
+    } else {
+        $property setValue $value
+    }
+}
+
+# PIN ACCESS
+# The router works out pin access again for every cell, and in each ECO run on run E's database it found none for
+# the RESET_B of one routed flop that nothing near it had changed (DRT-1231), which stops it before it writes
+# anything. That cell moves by a site, where its access is computed afresh, and its nets lose their wires.
+proc free_at {inst x} {
+    set box [$inst getBBox]
+    set x_max [expr {$x + [$box getDX]}]
+    foreach other [$::block getInsts] {
+        if {$other eq $inst} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] && [$other_box xMin] < $x_max && [$other_box xMax] > $x} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc move_by_site {inst} {
+    set site [[[lindex [$::block getRows] 0] getSite] getWidth]
+    lassign [$inst getLocation] x y
+    foreach step {1 -1 2 -2 3 -3} {
+        if {[free_at $inst [expr {$x + $step * $site}]]} {
+            $inst setLocation [expr {$x + $step * $site}] $y
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            return $step
+        }
+    }
+    error "no free site beside [$inst getName]"
+}
+
+proc route {} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1 -droute_end_iter 29} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    if {![regexp {Pin (\S+)/[A-Za-z0-9_]+ does not have access point} $log -> name]} {
+        error $message
+    }
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "DRT-1231 on $name, which is not in the block"
+    }
+    puts "eco: no access point on $name, moved by [move_by_site $inst] sites"
+    write_db $::build/5_eco_work.odb
+    exit 3
+}
+
+# DETAILED ROUTE
+if {![done routed]} {
+    route
+    mark routed 1
+    write_db $build/5_eco_work.odb
+}
+
+# ANTENNAS
+# Diodes for the nets still over the ratio, inside an incremental global route, so that only the nets on a new
+# diode lose their wires and the router joins them again. A round of diodes followed by a plain detailed route went
+# back over the whole block (49,603 violations after its first pass): the router then started from new guides for
+# every net.
+if {![done antennas]} {
+    check_antennas -report_file $reports/antenna_eco_before.txt
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells $inst 1
+    }
+    global_route -start_incremental
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
+    set diodes 0
+    set rerouted [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells $inst]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+            continue
+        }
+        incr diodes
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set rerouted $net 1
+            }
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach net [dict keys $rerouted] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "antenna diodes: $diodes, nets rerouted: [dict size $rerouted]"
+    global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_antenna.rpt
+    mark antennas 1
+    mark diodes_routed [expr {$diodes == 0}]
+    write_db $build/5_eco_work.odb
+}
+if {![done diodes_routed]} {
+    route
+    mark diodes_routed 1
+}
+check_antennas -report_file $reports/antenna_eco.txt
+
+# FILL AND DECAP
+# The tie cells' padding is for legalization only; the fill may abut them.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+
+write_db $build/5_eco.odb
