@@ -161,8 +161,9 @@ the first global route of the revision.
        202 to 246 tracks, more than the 141 nets that overflowed run K's mouth.
      - serious
      - The register file and encoder sit in the gap (band 1's region), so their buses never cross the west SRAM
-       column. Per bar only the corrections cross, and the estimator's register port and the ring handshake cross
-       once.
+       column. Per bar only the corrections cross, and the estimator's register port crosses once. The ring port
+       joined them after run E, whose routing faults all lay on its handshake with the register file at channel
+       2's gap end, so only the ring's 18 nets cross.
      - ``scripts/channel_nets.tcl`` on the placed database and global-route overflow per channel end
        (``scripts/overflow_by_area.py``), both in ``runs/floorplan_revision.rst``
    * - F2

@@ -154,8 +154,9 @@ double-width, double-spacing rule, but global routing takes it off: with it, the
 over many rounds without converging. At the slow corner a ``clkbuf_16`` stage over 1 mm took 0.53 to 0.88 ns, and a
 ``clkinv_16`` stage over 1.9 mm about 0.62 ns. At a point each group of at most 24 flops or SRAM clocks within
 120 um gets a ``clkbuf_16`` tap that drives it directly, and local gates hang on the point's net beside the taps; a
-point with more than six loads gets copies of the trunk's last stage, each for a share of them, and a local gate
-whose taps lie farther than 150 um drives ``clkbuf_16`` heads, each for four taps. The tree builder runs only for
+point with more than four loads gets copies of the trunk's last stage, each for a share of them, and a local gate
+whose taps lie farther than 150 um drives ``clkbuf_16`` heads, each for two taps. A regional gate with more than six
+trunk heads (the estimator's) drives them through a ``clkbuf_16`` beside it. The tree builder runs only for
 the three small clocks. Groups that arrive early get delay cells until they are within 0.25 ns of the latest. The
 latest leaves are the flops of local gates with heads: the root, the regional gate, the trunk's head and two
 inverters, the local gate, its head and its tap. Bar 3's farthest point is about 4.0 mm of trunk from the gate
@@ -198,8 +199,9 @@ whole bar.
   fails without both.
 - The gap holds four band regions, each from the top of the band below to its SRAMs' top: the bar's registers, both
   line buffers, strobe timers and head ports, its slot flags and write register. The units whose buses reach all
-  four bars sit in the gap too: the register file and encoder in band 1's region, and the image intake and line
-  writer in band 3's, under their pins. Every other unit sits in a west region, 700 um wide against
+  four bars sit in the gap too: the register file, encoder and ring port in band 1's region, and the image intake,
+  line writer and image reset synchronizer in band 3's, under their pins. The mark intake has a region of its own
+  west of the west region, level with its pins. Every other unit sits in a west region, 700 um wide against
   the SRAM array and 250 um short of the core's south and north edges. Without it, global placement put about 700
   cells of the estimator, the ring port and their buffers in one channel under the west SRAMs; over the whole west
   of the array the routability mode spread the estimator's lanes until they missed setup by 4.3 ns.
@@ -218,8 +220,11 @@ whole bar.
 
 What crosses the west SRAM column is counted from the placed netlist by ``scripts/channel_nets.tcl``. Each channel
 carries the 72 south-edge nets of the SRAM above it, eastward to the gap, and the crossings between the west region
-and the gap: the corrections of each bar (27 nets), the estimator's register port and the ring request and
-acknowledge to the register file (about 110 nets), and a few status and control nets.
+and the gap: the corrections of each bar (27 nets), the estimator's register port, the ring's 18 nets and a few
+status and control nets. The ring port sits beside the register file because its request and acknowledge buses to
+the register file are about 84 nets against the ring's 18; with the ring port in the west region those buses crossed
+at channel 2's gap end and left all of run E's routing faults there. On trial 10's placement the channels' west
+mouths carry 1, 105, 131 and 64 nets and their gap ends 74, 181, 230 and 143.
 
 The cell density over the free core is low (about 15%), so placement density is set to let logic cluster by unit
 near its pins and macros instead of spreading over the die. At a target of 0.40 the estimator still packed to

@@ -77,6 +77,26 @@ Trials
      - 706
      - 395 along the channels and array, 59 at channel 2's gap end, 7 and 4 at channel 1's ends, 1 in the west
        region; tree stage +0.715 ns, insertion 3.707 ns and spread 0.554 ns (estimates)
+   * - 9
+     - as 8, ring port and ring reset synchronizer in band 1's region beside the register file, image reset
+       synchronizer in band 3's; copies of a trunk point's last stage per four loads instead of six
+     - -0.523 (``mark_ready``)
+     - 624
+     - 57 along the channels and array, 7 at channel 2's gap end, 1 at its west mouth; tree stage 4.031 ns and
+       spread 0.751 ns (estimates)
+   * - 9c
+     - trial 9's placement, heads per two taps under a local gate, a clkbuf_16 beside a regional gate with more
+       than six heads
+     - as 9
+     - not judged
+     - tree stage 3.847 ns and spread 0.668 ns (estimates)
+   * - 10
+     - 9 and 9c, with the mark intake and its reset synchronizer in a region of their own beside their pins
+       (0aecdc5)
+     - +0.244
+     - 710
+     - 77 along the channels and array, 19 at channel 2's gap end, 1 at channel 3's; tree stage 3.801 ns and
+       spread 0.562 ns (estimates)
 
 Diagnosis
 ---------
@@ -144,3 +164,36 @@ SRAM array, about 1.0 mm2 for the west units' 300,000 um2 of placed cells, and t
 only. The lanes stay together, placement needs 5,262 repair buffers and meets setup (+1.136 ns), and global routing
 ends with 706 overflow after ten iterations, less than run K's 835 on the first floorplan and a third of trial 4g's.
 It is the committed placement (ea66565); run D, on trial 4g, was stopped in detailed routing for it.
+
+Trials 9 and 10 take up channel 2 again. Run E (trial 8's placement) left all its routing, DRC and LVS faults at
+channel 2's gap end, on six nets: the register file's acknowledge data to the ring port and three of their repair
+buffers' nets, which global routing had taken through the two west SRAMs beside the channel (met1 and met2 guides
+inside the macros, whose obstructions cover both layers). Its congestion report, summed by gcell, had 186 overflow in
+channel 2 under the west column and 300 in gcells over those two SRAMs, of 529 in all. Of the 258 nets named in that
+area's overflow, 70 were driven from the register file and 65 from the estimator. The request and acknowledge buses
+between the ring port and the register file are about 84 nets, while the ring itself is 18, so the ring port and its
+reset synchronizer move next to the register file and only the ring crosses the column::
+
+    channel   west mouth   gap end        channel   west mouth   gap end
+                (trial 8)                             (trial 10)
+    0                  1        73        0                  1        74
+    1                143       206        1                105       181
+    2                178       247        2                131       230
+    3                 66       145        3                 64       143
+
+Trial 9's congestion report sums to 65 and trial 10's to 97 (trial 8: 466, run E: 529). The router's own total over
+the layers hardly moves (624 and 710 against 706), but it now lies on met3 and met4 (307 and 353 in trial 10, against
+204 and 170 with 201 and 131 on met1 and met2 in trial 8), where the report shows no gcell over capacity. The image
+reset synchronizer goes with the image intake: in run E it sat in the west region, 570 um from its ``clk_img`` leaf
+buffer, and its clock pins were 13 of sign-off's 150 ps slew misses.
+
+Trial 9's placement missed setup on ``mark_ready`` (-0.523 ns): the mark FIFO's full logic, free glue between the
+mark intake's flops, had spread over 1 mm of the west region's height and the path took eleven wire buffers. Trial 10
+gives the mark intake a region of its own west of the west region, level with its pins (10.2% full); ``clk_cam``
+then has +5.03 ns at global route.
+
+The tree's latest leaves in trial 9 were an estimator entry's flops behind a local gate, whose head drove four taps
+spread over 0.35 pF, and the estimator's regional gate drove 18 trunk heads (0.67 ns, 0.48 ns of slew at ss). Heads
+per two taps and a clkbuf_16 beside a gate with more than six heads took the estimate from 4.031 to 3.847 ns on the
+same placement (trial 9c). Trial 10 is committed (0aecdc5) and goes on to run F.
+
