@@ -89,52 +89,64 @@ if {![done routed]} {
 # Diodes for the nets still over the ratio, inside an incremental global route, so that only the nets on a new
 # diode lose their wires and the router joins them again. A round of diodes followed by a plain detailed route went
 # back over the whole block (49,603 violations after its first pass): the router then started from new guides for
-# every net.
-if {![done antennas]} {
-    check_antennas -report_file $reports/antenna_eco_before.txt
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells $inst 1
-    }
-    global_route -start_incremental
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
-    set diodes 0
-    set rerouted [dict create]
-    foreach inst [$block getInsts] {
-        if {[dict exists $cells $inst]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-            }
-            continue
-        }
-        incr diodes
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set rerouted $net 1
-            }
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    foreach net [dict keys $rerouted] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "antenna diodes: $diodes, nets rerouted: [dict size $rerouted]"
-    global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_antenna.rpt
-    mark antennas 1
-    mark diodes_routed [expr {$diodes == 0}]
-    write_db $build/5_eco_work.odb
+# every net. Run F's one round left 6 of 95 nets over the ratio, so rounds go on while a round adds diodes.
+proc value {step} {
+    set property [odb::dbIntProperty_find $::block eco_$step]
+    return [expr {$property eq "NULL" ? 0 : [$property getValue]}]
 }
-if {![done diodes_routed]} {
-    route
-    mark diodes_routed 1
+
+for {set round 1} {$round <= 3} {incr round} {
+    if {![done antennas_$round]} {
+        check_antennas -report_file $reports/antenna_eco_before_$round.txt
+        set cells [dict create]
+        foreach inst [$block getInsts] {
+            dict set cells $inst 1
+        }
+        global_route -start_incremental
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
+        set diodes 0
+        set rerouted [dict create]
+        foreach inst [$block getInsts] {
+            if {[dict exists $cells $inst]} {
+                if {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                }
+                continue
+            }
+            incr diodes
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set rerouted $net 1
+                }
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        foreach net [dict keys $rerouted] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "antenna round $round: $diodes diodes, nets rerouted: [dict size $rerouted]"
+        global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_antenna.rpt
+        mark antennas_$round 1
+        mark diodes_$round $diodes
+        mark diodes_routed_$round [expr {$diodes == 0}]
+        write_db $build/5_eco_work.odb
+    }
+    if {![done diodes_routed_$round]} {
+        route
+        mark diodes_routed_$round 1
+        write_db $build/5_eco_work.odb
+    }
+    if {[value diodes_$round] == 0} {
+        break
+    }
 }
 check_antennas -report_file $reports/antenna_eco.txt
 
