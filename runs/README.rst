@@ -152,3 +152,43 @@ figures are estimates. Records of the runs are beside this table.
      - 706
      - not routed in the probe
      - n/a
+   * - ``full_signoff`` D (trial 4g's placement, flow at ce508b8)
+     - detailed route, stopped at half of the sixteenth pass
+     - -3.054 (``clk_line``, global-route estimate)
+     - n/a
+     - n/a
+     - 1,944
+     - 441 at the sixteenth pass
+     - n/a
+   * - ``full_signoff`` E (trial 8's placement, flow at ea66565)
+     - make signoff ECO=off (the ECO stopped on ``DRT-1231``)
+     - +0.022 (``clk_line``, sign-off)
+     - 0
+     - -0.078 (tt)
+     - 706
+     - 118 after detailed route; 16 DRC markers, 137 LVS faults
+     - 668,007 um2 of cells (sign-off)
+   * - ``floorplan_revision`` 9 (ring port beside the register file)
+     - global route with repair
+     - -0.523 placed (``clk_cam``); -0.266 (``clk_line``) at global route
+     - n/a
+     - n/a
+     - 624 (65 in the report)
+     - not routed
+     - n/a
+   * - ``floorplan_revision`` 10 (mark intake region, lighter tree stages; 0aecdc5)
+     - global route with repair
+     - +0.244 placed; -0.288 at global route (estimate)
+     - n/a
+     - n/a
+     - 710 (97 in the report)
+     - see run F
+     - n/a
+   * - ``full_signoff`` F (trial 10's placement, flow at 27b0396)
+     - make signoff
+     - +0.148 (``clk_line``, sign-off)
+     - 0
+     - +0.089 (ff)
+     - 710
+     - none after detailed route or the ECO; DRC and LVS clean; 6 antenna nets, 98 slew pins at ss
+     - 668,650 um2 of cells (sign-off)

@@ -292,3 +292,88 @@ Sign-off of run E (routed database without ECO; ``make signoff ECO=off SIGNOFF_F
 ff (1.459, 0.449, 0.260 ns); gated share 91.4%. Scan shift passes all 16 chains and the four-state reset check
 passes. The clock misses at ss come from the bars' register and timer flops in the gap, which the tree stage's
 estimate had put at 3.707 ns.
+
+Run F (trial 10's placement, flow at 27b0396)
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on trial 10's placement (``runs/floorplan_revision.rst``): the ring port
+beside the register file, the image reset synchronizer beside the image intake, the mark intake in a region of its
+own, and lighter trunk and local-gate stages. The stages to global route were built in a work copy from the same
+scripts and copied into ``build/corvus_rce`` with their checksums; detailed routing and everything after ran in
+``build/corvus_rce``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - place
+     - setup +0.244 ns after repair (estimate), worst on the register file's address to the estimator's read
+       register
+   * - clock tree
+     - ss insertion 3.801 ns, spread 0.562 ns (estimate)
+   * - global route
+     - overflow 710 over the layers after ten iterations (307 on met3, 353 on met4); the congestion report sums to
+       97 (run E: 529)
+   * - repair at global route
+     - clk_line setup -0.288 ns at ss on the estimator's register enables (estimate, maximum-extraction wire RC),
+       ``clk_cam`` +5.03 ns
+   * - antennas at global route
+     - 1,298 violations before, 2,293 diodes in three rounds
+   * - detailed route
+     - 37,044 violations after the first pass and none after the sixth, in 16 minutes (run E: 118 left after 30
+       passes)
+   * - ECO
+     - before repair, on the kit's maximum and minimum extraction: setup +0.168 ns, hold +0.013 ns. Hold repair with
+       0.12 ns to spare added 169 buffers at 341 endpoints; repair_design resized 47 cells for 70 slew violations of
+       its own estimate. The first routing process stopped on ``DRT-1231`` at
+       ``u_estimator.g_bar[3].g_entry[7].stored[11]$_DFF_PN0_/RESET_B``; that flop moved by a site and the second
+       process routed from 1,460 violations to none in five passes. One round of 162 diodes left 6 nets over the
+       antenna ratio.
+
+Sign-off of run F:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result (run E in brackets)
+   * - slack
+     - met in both modes at every corner: setup +0.148 ns at ss, hold +0.089 ns at ff, +0.191 ns at tt, +0.458 ns
+       at ss (hold -0.078 ns at tt)
+   * - electrical
+     - 98 pins over the 0.75 ns slew at ss (213), 2 at tt (34), none at ff; worst
+       ``u_bar0.walk_estimate[16]$_DFF_PN0_/D`` at 1.394 ns, a correction net with 0.39 pF of wire between pins
+       450 um apart; no capacitance miss (1)
+   * - antenna
+     - 6 nets over the ratio (99), worst 1,767 against 400 (side area on met1)
+   * - clocks
+     - every item passes; the image reset synchronizer's clock pins are within 150 ps at tt (281 ps)
+   * - routing, lvs, drc
+     - every item passes (118 markers and 13 shorts; 137 LVS faults; 16 spacing markers)
+   * - the other checks
+     - pass; power 89.18 mW at tt
+   * - verdict
+     - SIGNOFF FAIL: 22 passed; open: antenna, electrical. Slack, clocks, routing, LVS and DRC are listed as failed
+       only because their pending rows, written for run E, no longer had a miss under them; the rows were removed.
+
+``make signoff-scripts`` on run F with sign-off's parasitics: the clock script fails at ss on insertion (3.800 ns
+against 3.8, at an estimator entry flop behind a local gate with heads) and skew (0.830 ns, from bar 3's taps at
+2.971 ns), and passes the head-port register spread (0.269 ns; run E 0.749 ns) and the gated share (91.4%). At tt
+(2.130, 0.496, 0.148 ns) and ff (1.411, 0.326, 0.094 ns) every limit is met. Scan shift passes all 16 chains and the
+four-state reset check passes.
+
+Three causes were left, each on the routed database's extraction, where the flow's estimates could not see them:
+
+- The tap groups spread from 2.97 to 3.80 ns at ss, while the tree stage had padded them to within 0.25 ns of the
+  latest on placement estimates.
+- The resizer checks slew on its own wire estimate. The correction nets that missed had been routed round the
+  congested channel ends (0.39 pF for 450 um between pins), and repair_design resized their drivers and found nothing
+  more to do. Two trunk stages gave their taps' delay cells 0.83 and 0.93 ns.
+- The ECO's one round of diodes rested on global routes; six nets, routed differently, stayed over the ratio.
+
+The ECO now repairs each of them on the extraction before its other repairs (ba5428c): early groups get delay cells
+at their input, each signal net over the slew limit a buffer half way to its loads, each trunk stage over the limit a
+copy for half its loads, and rounds of diodes go on while a round adds diodes. On run F's routed database it added
+390 delay cells, split 23 nets and copied two trunk stages; its diode rounds, tried before the delay cells, added
+160, 12 and then no diodes and left no net over the ratio.
