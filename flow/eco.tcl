@@ -68,6 +68,11 @@ foreach inst [$block getInsts] {
 puts "reset and set nets kept as routed: $reset_nets"
 global_route -start_incremental
 
+# CLOCK NETS
+# The clock network stays as routed. Run G padded early tap groups with delay cells and copied two overloaded trunk
+# stages here; each change put a trunk net back to the router, which took them round the channel ends: 1.26 ns of
+# slew on bar 2's spine, its leaves up to 0.19 ns later against their hold at tt and ff, and a head-port register
+# 0.51 ns from the ports' mean.
 proc clock_nets {net} {
     if {$net eq "NULL"} {
         return {}
@@ -87,51 +92,11 @@ proc clock_nets {net} {
     return $nets
 }
 set clock_network [dict create]
-set line_network [dict create]
 foreach port {clk_line clk_cam clk_img clk_ring} {
     foreach net [clock_nets [[$block findBTerm $port] getNet]] {
         dict set clock_network $net 1
-        if {$port eq "clk_line"} {
-            dict set line_network $net 1
-        }
     }
 }
-
-# CLOCK SKEW ON THE EXTRACTION
-# The tree stage pads each group (a trunk tap, or a local gate with its flops) to within 0.25 ns of the latest on
-# placement estimates. On run F's extraction the groups spread from 2.97 to 3.80 ns at ss, a skew of 0.83 ns, so
-# each group more than pad_window below the latest gets clkbuf_2 delay cells at its input, one per stage_delay of
-# the shortfall.
-set pad_window 0.25
-set stage_delay 0.2
-set delay_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
-set root_gates {}
-foreach iterm [[clock_root_net] getITerms] {
-    if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
-        lappend root_gates [$iterm getInst]
-    }
-}
-set groups {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(spine|trunk)_.*_tap[0-9]+_[0-9]+$} [$inst getName]]} {
-        lappend groups [list [$inst findITerm A] [clock_sinks [output_net $inst]]]
-    } elseif {[is_clock_gate $inst] && [lsearch -exact $root_gates $inst] < 0 && [dict exists $line_network [[$inst findITerm CLK] getNet]]} {
-        lappend groups [list [$inst findITerm CLK] [clock_sinks [[$inst findITerm GCLK] getNet]]]
-    }
-}
-set means {}
-foreach group $groups {
-    lappend means [mean_latency [lindex $group 1]]
-}
-set target [expr {[tcl::mathfunc::max {*}$means] - $pad_window}]
-set padded 0
-foreach group $groups mean $means {
-    for {set stage 1} {$stage * $stage_delay <= $target - $mean} {incr stage} {
-        delay_input [lindex $group 0] $delay_buffer
-        incr padded
-    }
-}
-puts [format "clock groups padded to %.3f ns at ss: %d delay cells" $target $padded]
 
 # SLEW ON ROUTED DETOURS
 # The resizer checks slew on its own wire estimate, which knows nothing of a route that the router took round a
@@ -143,7 +108,6 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
 set split_nets [dict create]
-set clock_drivers [dict create]
 foreach line [split $violators \n] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
         continue
@@ -160,11 +124,7 @@ foreach line [split $violators \n] {
     if {$driver eq "NULL"} {
         continue
     }
-    if {[dict exists $clock_network $net]} {
-        if {[regexp {__clk(buf|inv)_16$} [[[$driver getInst] getMaster] getName]]} {
-            dict set clock_drivers [$driver getInst] 1
-        }
-    } else {
+    if {![dict exists $clock_network $net]} {
         dict set split_nets $net $driver
     }
 }
@@ -205,29 +165,6 @@ dict for {net driver} $split_nets {
 }
 puts "nets split for slew in the extraction: $split_count"
 
-# A trunk stage over the limit gets a copy beside it for the eastern half of its loads, as the trunk stage makes
-# them: in run F one copy of the ungated trunk's last stage gave its four tap delay cells 0.93 ns.
-set copies 0
-dict for {inst ok} $clock_drivers {
-    set loads {}
-    foreach iterm [[output_net $inst] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    set loads [lsort -command compare_x $loads]
-    if {[llength $loads] < 2} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set copy [clock_buffer [$inst getName]_eco [$inst getMaster] $x $y [[$inst findITerm A] getNet]]
-    foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
-        $iterm disconnect
-        $iterm connect [output_net $copy]
-    }
-    incr copies
-}
-puts "clock stages copied for slew in the extraction: $copies"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 0.05
 # The flow times only the slow and fast corners, and sign-off's typical corner missed hold by more than the fast one
