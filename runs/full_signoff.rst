@@ -377,3 +377,35 @@ at their input, each signal net over the slew limit a buffer half way to its loa
 copy for half its loads, and rounds of diodes go on while a round adds diodes. On run F's routed database it added
 390 delay cells, split 23 nets and copied two trunk stages; its diode rounds, tried before the delay cells, added
 160, 12 and then no diodes and left no net over the ratio.
+
+Run G (run F's routed database, ECO at ba5428c), stopped
+--------------------------------------------------------
+
+The ECO of ba5428c on run F's routed database, then the final stage and sign-off. The ECO padded 390 clock groups
+with delay cells to 3.558 ns (the latest group's mean less 0.25 ns), split 23 signal nets, copied two trunk stages,
+inserted 184 hold buffers at 358 endpoints (603 cells added, 1,223 nets routed again), moved the same flop as run F
+for ``DRT-1231``, routed to no violation, and its diode rounds added 206, then 14, then no diodes, with no net left
+over the antenna ratio.
+
+Sign-off was stopped after its timing, antenna and routing checks, before LVS and DRC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result (run F in brackets)
+   * - antenna, routing
+     - pass (6 antenna nets)
+   * - electrical
+     - 91 pins over the slew limit at ss (98), now led by bar 2's spine: ``spine_clk_bar2_1_2_part4/A`` at
+       1.26 ns, 8 at tt (2)
+   * - slack
+     - hold -0.190 ns at tt on 62 endpoints and -0.179 ns at ff on 129, in bar 2 (met); setup met
+   * - clocks
+     - a head-port register of bar 2 0.515 ns from the ports' mean at ss, against 0.5 (pass)
+
+Each clock change put a trunk net back to the router. A delay cell at a tap's input joins the point's net, and a
+copy of a trunk stage joins the net before it, so bar 2's spine point nets were routed again, round the channel end
+beside band 2, and slowed every leaf below them. The hold repair had seen those nets without wire. The clock network
+therefore stays as routed in the ECO (93c3d7b), which keeps the splits of signal nets and the antenna rounds; the
+clock's skew and the two trunk stages' slew are left to the tree stage.
