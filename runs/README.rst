@@ -192,3 +192,11 @@ figures are estimates. Records of the runs are beside this table.
      - 710
      - none after detailed route or the ECO; DRC and LVS clean; 6 antenna nets, 98 slew pins at ss
      - 668,650 um2 of cells (sign-off)
+   * - ``full_signoff`` G (run F's route, ECO at ba5428c), stopped before LVS and DRC
+     - ECO with clock padding and copies, final database, sign-off's timing checks
+     - setup met; bar 2's spine slowed by its rerouted nets
+     - 0
+     - -0.190 (tt), -0.179 (ff)
+     - 710
+     - none after the ECO; no antenna net; 91 slew pins at ss
+     - n/a
