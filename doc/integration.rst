@@ -7,9 +7,8 @@ detector and the register ring to the west, the image DMA to the north and the h
 east. These notes are for the chip team that places it. The ports and registers are specified in the interface note,
 the floorplan and clocking in the plan.
 
-The design is not signed off. The open items are listed at the end, and every figure taken from the current layout
-(run B) is marked as such. These figures will be regenerated from the final run, on the revised floorplan described
-under Pins.
+The design is not signed off. The open items are listed at the end. The figures come from the final layout of run H
+(``runs/full_signoff.rst``) and its views.
 
 Views
 -----
@@ -59,8 +58,8 @@ committed.
 Notes on the views:
 
 - The extraction uses the same rules as sign-off and the kit's nominal via resistances at every corner, so the
-  SPEFs give sign-off's timing on the same layout (setup -0.667 ns at ss in func, +5.795 ns in shift, hold
-  +0.067 ns at ff on the current layout).
+  SPEFs give sign-off's timing on the same layout (setup +0.143 ns at ss in func, +4.457 ns in shift, hold
+  +0.090 ns at ff on run H's layout).
 - The Liberty models the functional mode only. Its arcs leave out the block's 5% derate, since the chip applies its
   own. Each file's ``comment`` attribute says what rests on the SRAM's typical view. The supply pins appear as plain
   pins without arcs.
@@ -83,7 +82,7 @@ south edge has no pins.
 - On the east edge, ``head<r>_*`` lie in band ``r / 2`` (bar 0 in the south), the even row in the lower half of its
   band and the odd row in the upper half.
 
-The positions on the current layout, from the LEF view (to be regenerated):
+The positions on the final layout, from the LEF view:
 
 .. list-table::
    :header-rows: 1
@@ -122,17 +121,16 @@ The positions on the current layout, from the LEF view (to be regenerated):
      - north
      - met2
      - 68
-     - x 1,253.3 to 1,407.4
+     - x 1,740.9 to 1,895.0
    * - ``head0_*`` to ``head7_*``
      - east
      - met3
      - 10 each
-     - y 241.1 to 259.4 (row 0) up to 1,724.1 to 1,742.5 (row 7)
+     - y 26.9 to 45.2 (row 0) up to 1,514.0 to 1,532.4 (row 7)
 
-The floorplan is being revised so that each band's two SRAMs face a logic gap of about 475 um. The west SRAM column
-is mirrored (MY), and the gap holds the bars, the register file, the encoder and the image intake. The ``img_*`` pins
-and ``clk_img`` then sit on the north edge above the gap, the head pins stay on the east edge within their bands,
-and the west edge keeps its order. The outline does not change.
+The west SRAM column is mirrored (MY), so that both SRAMs of a band face a 563 um logic gap. The gap holds the bars,
+the register file, the encoder, the ring port and the image intake, with ``img_*`` and ``clk_img`` on the north edge
+above it. Each row's head pins lie in its band's channel on the east edge.
 
 Port budgets
 ------------
@@ -221,9 +219,9 @@ The scan budgets are 40% of the chain clock's period, in func as in shift. The c
 (``clk_line``), 16.0 ns (``clk_cam``), 12.0 ns (``clk_img``) and 40.0 ns (``clk_ring``) in func, and 40 ns for every
 clock in shift. Setup uncertainty is 3% of the period and hold uncertainty 50 ps.
 
-The mean arrivals behind the budgets, at ss on the current layout (to be regenerated), are 3.160 ns for
-``clk_line``, 2.275 ns for ``clk_img``, 1.594 ns for ``clk_cam`` and 1.467 ns for ``clk_ring``. The budget tables in
-the views carry them per mode.
+The mean arrivals behind the budgets, at ss on the final layout, are 3.127 ns for ``clk_line``, 2.029 ns for
+``clk_img``, 1.684 ns for ``clk_cam`` and 2.339 ns for ``clk_ring``. The budget tables in the views carry them per
+mode.
 
 The four clocks are asynchronous to each other. Every crossing inside the block is a listed scheme bounded by a
 12 ns maximum delay without clock latency and without a hold check, so the chip needs no exception between these
@@ -237,17 +235,18 @@ regional gates (``u_gate_est.u_cell`` for the estimator, ``u_gate_bar0.u_cell`` 
 bars, each an ``rce_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp_4``) and the trunk of the ungated logic. Each gate
 drives a trunk that starts with a ``clkbuf_16`` head and continues on ``clkinv_16`` repeaters on met3 and met4 to
 spines along its region, where ``clkbuf_16`` taps drive groups of at most 24 flops or SRAM clocks. The gates' clock
-pins see about 0.25 ns and the leaves 3.0 to 3.7 ns at ss on the current layout.
+pins see 0.25 ns and the leaves 2.97 to 3.80 ns at ss on the final layout.
 
 The targets are an insertion delay of 3.8 ns at most from the ``clk_line`` pin to any flop or SRAM clock pin at ss,
 and a skew of 0.7 ns at most across all regions, gated or not. The table below is generated from the final layout
 and gives the latency at each regional gate's clock pin and the spread of each region's leaves and of the 80
-head-port registers. ``make trunk-table`` reads sign-off's extracted parasitics of every corner. The current table
-reads the views' extraction instead, which uses the same rules, because the sign-off parasitics at hand came from
-another layout. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
+head-port registers. ``make trunk-table`` reads sign-off's extracted parasitics of every corner, here those of
+run H. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
 
-``clk_cam`` and ``clk_ring`` enter on the west edge beside their ports and ``clk_img`` on the north edge. Their
-trees are built by the tree builder and stay within their small regions.
+``clk_cam`` enters on the west edge beside the mark ports, and its tree stays within the mark intake's region.
+``clk_ring`` enters on the west edge beside the ring ports, and its tree runs to the ring port beside the register
+file in the gap, about 1.7 mm east, so its registers see about 2.3 ns at ss. ``clk_img`` enters on the north edge
+above the image intake. The tree builder builds these three trees.
 
 .. include:: integration_trunk.rst
 
@@ -261,10 +260,10 @@ Power
   chip may route on met5 over the block between them.
 - The chip's straps join the met5 pins at the block's west and east edges.
 
-The IR analysis feeds every met5 strap at both ends (x 10.92 and 2,977.24 um on the current layout, 144 points on
+The IR analysis feeds every met5 strap at both ends (x 10.92 and 2,977.24 um on the final layout, 144 points on
 VPWR and 146 on VGND). ``make ir-sources`` compares these points in the sign-off configuration with the final
 database. The power comes from the testbench's sustained workload in func at tt, with 6 mW for each active SRAM, the
-specification's figure. On the current layout sign-off found 88.08 mW and a static drop of 0.250% (4.50 mV) against
+specification's figure. On the final layout sign-off found 89.16 mW and a static drop of 0.245% (4.40 mV) against
 3% (54 mV) per rail. That 3% is the block's share measured at its own pins. The chip's drop to those pins adds to it,
 so the chip's budget must keep room for the block's share.
 
@@ -308,7 +307,7 @@ Scan
 In shift, ``scan_en`` and ``scan_mode`` are held at 1 and every clock runs at 40 ns. ``scan_en`` selects scan data
 and forces every clock gate open. Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` on one clock, and no chain
 mixes clocks. Synchronizer flops are not in any chain. The chains are stitched by location after placement, so
-their lengths follow the layout (current layout, to be regenerated):
+their lengths follow the layout (final layout):
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +318,8 @@ their lengths follow the layout (current layout, to be regenerated):
      - flops
    * - 0 to 11
      - ``clk_line``
-     - 572 (573 in chains 5 and 11)
-     - 6,866
+     - 573 (572 in chains 0 and 6)
+     - 6,874
    * - 12, 13
      - ``clk_img``
      - 524, 525
@@ -334,7 +333,7 @@ their lengths follow the layout (current layout, to be regenerated):
      - 337
      - 337
 
-Every chain stays under the limit of 600 flops, 8,515 scan flops in all.
+Every chain stays under the limit of 600 flops, 8,523 scan flops in all.
 
 What rests on the SRAM's typical view
 -------------------------------------
@@ -345,7 +344,7 @@ figures are estimates:
 - the read paths (``dout0`` after the SRAM clock's falling edge into the capture flops) and the setup and hold of
   address, data and control at the SRAM pins, at ss and ff;
 - the SRAM clock pins' load on the clock tree, which enters the latencies of the trunk table and the Liberty views;
-- the three ``dout0`` pins over their 27.56 fF limit at tt;
+- the ``dout0`` pins' 27.56 fF load limit at tt, which every pin meets on the final layout;
 - the SRAM address and mask pins' 0.04 ns transition limit, which no cell meets and which the flow replaces with the
   SDC's 0.75 ns.
 
@@ -355,32 +354,23 @@ model of its current.
 Open items
 ----------
 
-Sign-off's verdict on the current layout is OPEN. Each item below stands in the pending list with its figure and is
-the next work.
+Sign-off's verdict on the final layout (run H) is OPEN, with every check but one passing. Each item below stands in
+the pending list with its figure.
 
-- Routing: two nets could not pass the channel mouth at the southwest corner of bar 1's west SRAM. They leave 38
-  routing markers and 4 shorts to the SRAM's supply ring, fail 2 of the 10 LVS items and give the m2.2 DRC marker.
-- Global routing ends with 835 overflow after ten iterations, 293 of it at the mouth between bar 0 and bar 1.
-  Detailed routing ends with 27 violations after 30 passes, 34 after the ECO. The floorplan revision targets these.
-- Setup in func at ss misses by 0.667 ns on 64 endpoints (-20.68 ns in total), on paths from an odd row's head-port
-  state to its bar's slot flags across the SRAM array. Hold and shift mode meet.
-- 132 nets exceed the antenna ratio (worst 463 against 400). Diodes go in at global routing, and detailed routing
-  adds violations on the nets it detours.
-- 812 pins exceed the 0.75 ns slew limit at ss (worst 2.894 ns on a long net with a diode), 9 exceed their
-  capacitance limit at ss, and 3 SRAM ``dout0`` pins exceed 27.56 fF at tt.
-- One npc.2 DRC marker remains where an ``o21ai_0`` abuts an ``and2_0``. The flow pads only the tie cells.
-- The netlist has 57,439 cells at four estimator lanes against the planned 38,000, under the 76,000 ceiling.
-- Three mutants survive the testbench. A stuck bit 14 of a row's fire count needs 16,384 fires, far beyond the
-  bench's length. A repeated bar register access after its acknowledge writes the same value again, and every bar
-  register write is idempotent. The mark credit flop without its asynchronous reset is cleared by the write side's
-  clear, which holds ``mark_ready`` low through every camera reset.
-- The four-state reset check applies one combined reset with idle inputs, so an unreset flop whose unknown never
-  reaches an output then is missed, and resets are not applied one at a time there.
-- The gate-enable check sees an exception only when it moves the capture edge or removes the path. A hold-only
-  exception that keeps the default edge would pass.
-- The trunk stage builds trunks to 12 spine points that no sink uses. The ECO removes those 36 cells, so the routed
-  tree has none, but the estimates of the tree stage include them.
+- Slew: 39 pins exceed the 0.75 ns limit at ss (tt and ff meet). Two clock nets carry most of them: a stage of the
+  ungated trunk gives its four tap delay cells 0.936 ns, and a stage of bar 2's spine gives a local gate's delay cell
+  0.832 ns, each with the antenna diodes on its net. Three signal nets routed round the channel ends give 0.83 to
+  0.89 ns. The clock network stays as routed in the ECO, so the two trunk stages wait for the tree stage.
+- Clock skew at ss is 0.827 ns against 0.7 ns, between bar 3's earliest taps (2.970 ns) and an estimator entry behind
+  a local gate (3.796 ns, 4 ps inside the 3.8 ns insertion limit). The tree stage balances on placement estimates,
+  and the routed layout spreads its groups further. The head-port registers are within 0.283 ns.
+- Global routing ends with 710 overflow over the layers, on met3 and met4; detailed routing ends with none.
 - The trunk nets' double-width, double-spacing rule is taken off before global routing, so the trunk is routed at
   minimum width.
-- ``make signoff-scripts`` takes the latest stage database without checking that it is newer than the earlier
-  stages.
+- The netlist has 57,439 cells at four estimator lanes against the planned 38,000, under the 76,000 ceiling.
+- Two mutants survive the testbench: a repeated bar register access after its acknowledge writes the same value
+  again, and the mark credit flop without its asynchronous reset is cleared by the write side's clear.
+- The four-state reset check starts every flop unknown only once, so single resets after traffic find only the
+  unknowns that crossings and synchronous clears create.
+- The gate-enable check sees an exception only when it moves the capture edge or removes the path. A hold-only
+  exception that keeps the default edge would pass.

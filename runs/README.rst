@@ -200,3 +200,11 @@ figures are estimates. Records of the runs are beside this table.
      - 710
      - none after the ECO; no antenna net; 91 slew pins at ss
      - n/a
+   * - ``full_signoff`` H (run F's route, ECO at 93c3d7b)
+     - make signoff: ECO, final database, GDS, sign-off, own scripts; make views
+     - +0.143 (``clk_line``, sign-off)
+     - 0
+     - +0.090 (ff)
+     - 710
+     - none after detailed route or the ECO; DRC and LVS clean; no antenna net; 39 slew pins at ss
+     - 668,997 um2 of cells (sign-off)

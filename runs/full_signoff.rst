@@ -409,3 +409,43 @@ copy of a trunk stage joins the net before it, so bar 2's spine point nets were 
 beside band 2, and slowed every leaf below them. The hold repair had seen those nets without wire. The clock network
 therefore stays as routed in the ECO (93c3d7b), which keeps the splits of signal nets and the antenna rounds; the
 clock's skew and the two trunk stages' slew are left to the tree stage.
+
+Run H (run F's route, ECO at 93c3d7b)
+-------------------------------------
+
+The ECO without the clock changes, then the final stage, sign-off and the project's scripts, in ``build/corvus_rce``
+on run F's routed database. The ECO split 23 signal nets over the slew limit, added 169 hold buffers at 341
+endpoints and resized 42 cells (196 cells added, 495 nets routed again), moved the same flop as run F for
+``DRT-1231``, routed from 2,025 violations to none in five passes, and its diode rounds added 154, then 11, then no
+diodes, with no net left over the antenna ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result (run F in brackets)
+   * - slack
+     - met in both modes at every corner: setup +0.143 ns at ss, hold +0.090 ns at ff
+   * - electrical
+     - 39 pins over the 0.75 ns slew at ss (98), none at tt (2) or ff. The ungated trunk's point-0 stage gives its
+       four tap delay cells and two diodes 0.936 ns, a stage of bar 2's spine gives a local gate's delay cell and 30
+       diodes 0.832 ns, and three signal nets routed round the channel ends give 0.83 to 0.89 ns (``wire3916``,
+       ``wire9306`` and the first half of a split net)
+   * - antenna
+     - pass (6 nets)
+   * - clocks, routing, lvs, drc
+     - pass; no router violation, no DRC marker
+   * - the other checks
+     - pass; power 89.16 mW at tt, static IR drop 0.245% (4.40 mV)
+   * - verdict
+     - SIGNOFF OPEN (not signed off): 28 passed; open: electrical
+
+``make signoff-scripts``: the clock script fails at ss on skew (0.827 ns, from bar 3's taps at 2.970 ns to an
+estimator entry at 3.796 ns) and passes insertion (3.796 ns, 4 ps inside the limit), the head-port register spread
+(0.283 ns) and the gated share (91.4%); tt (2.130, 0.496, 0.148 ns) and ff meet every limit. Scan shift passes all
+16 chains and the four-state reset check passes. ``make views`` built and read back every view from this layout, and
+``make trunk-table`` wrote ``doc/integration_trunk.rst`` from sign-off's parasitics.
+
+The two clock stages over the slew limit and the skew are the tree stage's to fix: a lighter last stage where a trunk
+point's loads spread (the ungated point 0 and bar 2's second spine point), and padding that allows for the routed
+spread of the groups. A post-route change to either put trunk nets back to the router (run G).
