@@ -6,23 +6,23 @@ and the web encoder, estimates each color bar's register error with a Kalman fil
 buffer. It is a flat sky130hd block, `corvus_rce`, with four clock domains, regional clock gates for the estimator
 and each bar, and a planned clock trunk from the southwest corner.
 
-![routed layout, run E](runs/full_signoff.png)
+![routed layout, run H](runs/full_signoff.png)
 
 ## Status
 
-The RTL, testbench, constraints and the whole flow to a routed GDS are in place, and `make signoff` runs from a
-clean build to sign-off and the project's own scripts. The design is not signed off.
+The design is not signed off. On the final layout (run H, `runs/full_signoff.rst`) sign-off's verdict is OPEN:
+28 checks pass, among them setup and hold in both modes at every corner, routing with no violation, DRC, LVS,
+antennas, clocks, the power grid and IR drop, and every function check. One check is open: 39 pins exceed the
+0.75 ns slew limit at ss. The project's clock script fails on one limit, a `clk_line` skew of 0.827 ns at ss against
+0.7 ns. Both are listed in `signoff/pending` with their causes.
 
 The floorplan is in its second revision (`doc/plan.rst`, Floorplan; `runs/floorplan_revision.rst`): the west SRAM
-column is mirrored so that both SRAMs of a band face a 563 um logic gap that holds the bars, the register file, the
-encoder and the image path, and every SRAM pin edge sits so that its pins lie in a free gcell of the global router.
-On the revised floorplan, with a 700 um west region that bounds the routability-driven placement of the estimator,
-global routing ends with 706 overflow after ten iterations (run B's floorplan: 835) and detailed routing with 118
-violations after 30 passes. Sign-off of that routed layout (run E, flow at ea66565, `runs/full_signoff.rst`) finds
-setup met in both modes at every corner (run B missed it by 0.667 ns), 213 slew pins at ss (812), 99 antenna nets
-(132), and misses hold by up to 0.078 ns on 20 endpoints, because its ECO, which repairs hold, slew and antennas,
-stopped on a pin without access (`DRT-1231`) and the run went on without it (`make signoff ECO=off`). Routing, LVS
-and DRC faults sit at channel 2's west end, where the crossings between the estimator and the gap run.
+column is mirrored so that both SRAMs of a band face a 563 um logic gap, which holds the bars, the register file,
+the encoder, the ring port and the image path. The ring port joined the register file after run E, whose routing,
+DRC and LVS faults all lay on their handshake at one channel end. Detailed routing now ends with no violation in
+16 minutes (run E: 118 after 30 passes). The ECO repairs hold and slew on the routed database's extraction and adds
+antenna diodes in rounds until none is needed. It leaves the clock network as routed, because changing it after
+routing sent trunk nets round the channel ends (run G).
 
 The RTL changed once after the freeze at 9e9bd26: a bench run written from the specification's table of meetings
 (`test=meetings`) showed that a transfer running when `IMG_EN` is set moved the row's line pointer after the
@@ -30,30 +30,38 @@ restart, so commit 15bb148 marks such a transfer stale.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, ss_100C_1v60 with OCV | >= 0 | met at every corner in both modes | `full_signoff` E (without the ECO) |
-| hold, func, ss and ff | >= 0 | -0.066 ns at ff (13 endpoints), -0.006 ns at ss, -0.078 ns at tt (miss) | `full_signoff` E (without the ECO) |
-| setup and hold in shift | clean | setup met; hold as in func (miss) | `full_signoff` E |
-| clk_line insertion delay | <= 3.8 ns | 4.021 ns at ss (miss), 2.237 ns at tt, 1.459 ns at ff | `full_signoff` E, `runs/trunk_table.rst` |
-| clk_line skew, all regions | <= 0.7 ns | 1.176 ns at ss (miss), 0.689 ns at tt, 0.449 ns at ff | `full_signoff` E, `runs/trunk_table.rst` |
-| head-port register spread | <= 0.45 ns | 0.749 ns at ss (miss), 0.426 ns at tt, 0.260 ns at ff | `full_signoff` E, `runs/trunk_table.rst` |
-| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` E |
-| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` B (`make signoff-scripts`) |
+| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.143 ns; met at every corner in both modes | `full_signoff` H (93c3d7b) |
+| hold, func, ss and ff | >= 0 | +0.090 ns at ff, met at every corner in both modes | `full_signoff` H |
+| setup and hold in shift | clean | met | `full_signoff` H |
+| clk_line insertion delay | <= 3.8 ns | 3.796 ns at ss, 2.130 ns at tt, 1.411 ns at ff | `full_signoff` H, `runs/trunk_table.rst` |
+| clk_line skew, all regions | <= 0.7 ns | 0.827 ns at ss (miss), 0.496 ns at tt, 0.326 ns at ff | `full_signoff` H, `runs/trunk_table.rst` |
+| head-port register spread | <= 0.45 ns | 0.283 ns at ss | `full_signoff` H |
+| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` H |
+| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` H (`make signoff-scripts`) |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
-| static IR drop per rail | <= 3% | passes by sign-off at 88.94 mW (`test=workload`, tt) | `full_signoff` E |
-| global route | no overflow | 835 after ten iterations on the first floorplan, 706 on revision 2 (miss) | `global_route` K, `floorplan_revision` 8 |
-| detailed route | no violation | 118 after 30 passes (miss) | `full_signoff` E |
-| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | CI at a0e554c (`signoff --only coverage`) |
-| cells | about 38,000 planned, 76,000 ceiling | 57,439 at LANES = 4 | `trial_netlist` |
+| static IR drop per rail | <= 3% | 0.245% (4.40 mV) at 89.16 mW (`test=workload`, tt) | `full_signoff` H |
+| slew | <= 0.75 ns | 39 pins over at ss (miss), none at tt or ff | `full_signoff` H |
+| detailed route, DRC, LVS, antennas | clean | no violation, no marker, no fault, no net over the ratio | `full_signoff` H |
+| global route | no overflow | 710 over the layers after ten iterations (miss), 97 in the congestion report | `full_signoff` F |
+| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | CI (`signoff --only coverage`) |
+| cells | about 38,000 planned, 76,000 ceiling | 57,411 at LANES = 4 | `full_signoff` H |
 | utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
 
-Open items, each with its figure, are listed in `signoff/pending`.
+Open items, each with its figure, are listed in `signoff/pending` and, for the chip team, at the end of
+`doc/integration.rst`.
+
+## Release 1.0
+
+Release 1.0 is commit 93c3d7b. Its layout is run H's: the stages to detailed routing as in run F (placement of
+commit 0aecdc5) and the ECO of 93c3d7b. The design is not signed off (sign-off OPEN on slew, clock script failing
+on skew), so the release is the best routed database, as the hand-off allows. The views (`make views`), the trunk
+table (`doc/integration_trunk.rst`) and the integration notes (`doc/integration.rst`) come from that layout.
 
 ### RTL freeze and outline
 
-The RTL was frozen at commit 9e9bd26 and changed once since, at 15bb148, for the failing meetings run above. Coverage
-in CI is 99.7% of lines and 98.9% of branches. The outline is fixed by numbers in `flow/floorplan.tcl` and is a
-locked goal of sign-off:
+The RTL was frozen at commit 9e9bd26 and changed once since, at 15bb148, for the failing meetings run above. The
+outline is fixed by numbers in `flow/floorplan.tcl` and is a locked goal of sign-off:
 
 | item | value |
 |---|---|
@@ -95,10 +103,14 @@ sign-off.
   scripts (`make signoff-scripts`: clock tree and trunk table, scan shift simulation, four-state reset check with
   traffic after the resets together and after each alone). `make signoff-scripts` first brings the final database
   up to date, so a stage whose inputs changed runs again before any script reads it. The stages after the clock
-  tree are global route with antenna diodes, detailed route (up to 30 passes, an hour or more on 14 threads), an
-  extraction with the kit's maximum and minimum rules, an ECO stage that repairs slew, capacitance, setup and hold
-  on that extraction, adds diodes for the nets still over the antenna ratio and routes the changed nets again, the
-  final database and the GDS. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+  tree are global route with antenna diodes, detailed route (up to 30 passes, about 16 minutes on 14 threads), an
+  extraction with the kit's maximum and minimum rules, the ECO stage, the final database and the GDS.
+  `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+- The ECO stage reads the extraction of the routed database. It splits each signal net over the slew limit with a
+  buffer, repairs slew, setup and hold (hold with 0.12 ns to spare), routes the changed nets in OpenROAD processes
+  of its own (`flow/eco_route.tcl`), which move a cell whose pin the router finds no access point for and start
+  again, and adds antenna diodes in rounds. The global router leaves a copy of its congestion report under a garbled
+  name in the working directory when it runs incrementally more than once in a session; the file can be deleted.
 - `make views` writes the hand-off views (GDS, LEF, netlists, Liberty and SPEF per corner, SDC and port budgets per
   mode) from the final database into `build/corvus_rce/views/` and reads each one back with the tool that consumes
   it. `make trunk-table` writes the trunk table in `doc/integration_trunk.rst` from sign-off's parasitics. Both are
