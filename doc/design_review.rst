@@ -193,9 +193,9 @@ the first global route of the revision.
      - moderate
      - The plan states the trunk as built (``clkbuf_16`` head, ``clkinv_16`` repeaters at most 1.9 mm apart) with a
        margin of about 0.1 to 0.2 ns, re-measured on the new floorplan.
-     - trunk table at ss on sign-off's parasitics (``make trunk-table``), not yet run on the revision, whose
-       routed run did not finish; its estimates (3.79 ns at the tree stage, 4.46 ns at global route) are in
-       ``runs/full_signoff.rst``, run D, and the row stays open
+     - trunk table at ss on sign-off's parasitics (``make trunk-table``, ``doc/integration_trunk.rst``): run E
+       reached 4.021 ns; run H, with lighter trunk and local-gate stages, 3.796 ns, 4 ps inside the limit, with a
+       skew of 0.827 ns against 0.7 ns. The margin is not there and the row stays open
    * - P2
      - The first global route of the revision ends with 2,160 overflow after ten iterations, most of it in gcells of
        zero capacity at the SRAMs' pin edges: with a pin edge 6.44 um into its gcell (as in run B) the 1.06 um deep
