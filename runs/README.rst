@@ -208,3 +208,11 @@ figures are estimates. Records of the runs are beside this table.
      - 710
      - none after detailed route or the ECO; DRC and LVS clean; no antenna net; 39 slew pins at ss
      - 668,997 um2 of cells (sign-off)
+   * - ``release`` 1.0 (clean checkout of 93c3d7b)
+     - make signoff, make views
+     - +0.143 (``clk_line``, sign-off)
+     - 0
+     - +0.090 (ff)
+     - 710
+     - as run H, whose final DEF it matches byte for byte
+     - 668,997 um2 of cells (sign-off)

@@ -53,10 +53,11 @@ Open items, each with its figure, are listed in `signoff/pending` and, for the c
 
 ## Release 1.0
 
-Release 1.0 is commit 93c3d7b. Its layout is run H's: the stages to detailed routing as in run F (placement of
-commit 0aecdc5) and the ECO of 93c3d7b. The design is not signed off (sign-off OPEN on slew, clock script failing
-on skew), so the release is the best routed database, as the hand-off allows. The views (`make views`), the trunk
-table (`doc/integration_trunk.rst`) and the integration notes (`doc/integration.rst`) come from that layout.
+Release 1.0 is commit 93c3d7b. A clean checkout of it ran `make signoff SIGNOFF_FLAGS=--record` and `make views`
+once, in 2 hours 9 minutes (`runs/release.rst`): sign-off OPEN on slew alone, the clock script failing on skew,
+every view written and read back. Its final DEF is run H's byte for byte, so run H's figures stand for the release.
+The design is not signed off, so the release is the best routed database. The trunk table
+(`doc/integration_trunk.rst`) and the integration notes (`doc/integration.rst`) come from that layout.
 
 ### RTL freeze and outline
 
