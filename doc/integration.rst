@@ -60,9 +60,12 @@ Notes on the views:
 - The extraction uses the same rules as sign-off and the kit's nominal via resistances at every corner, so the
   SPEFs give sign-off's timing on the same layout (setup +0.143 ns at ss in func, +4.457 ns in shift, hold
   +0.090 ns at ff on run H's layout).
-- The Liberty models the functional mode only. Its arcs leave out the block's 5% derate, since the chip applies its
-  own. Each file's ``comment`` attribute says what rests on the SRAM's typical view. The supply pins appear as plain
-  pins without arcs.
+- The Liberty models the functional mode only. Its arcs leave out the block's 5% derate and the input driving cells
+  of ``constraints/func.sdc``, since the chip applies its own: with a ``clkbuf_8`` on ``clk_cam``, every arc of that
+  clock carried 0.17 ns of driver delay at ss. The arcs count from an ideal edge at each input pin, so the first
+  clock buffer inside the block is timed at that edge; with a slow edge from the chip, its delay grows (up to about
+  0.1 ns at ss on ``clk_cam`` for the 0.22 ns edge that the ``clkbuf_8`` gave). Each file's ``comment`` attribute
+  says what rests on the SRAM's typical view. The supply pins appear as plain pins without arcs.
 - The written SDC resolves each port budget's reference register (the register nearest the mean clock arrival) to a
   pin name, so it needs none of the helpers that ``constraints/func.sdc`` and ``constraints/shift.sdc`` source.
   Those two files remain the source of the constraints.

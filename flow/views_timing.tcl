@@ -7,8 +7,28 @@ read_db $::env(BUILD)/6_final.odb
 # The SDC's port budgets count from the mean clock arrival at the port registers, so the parasitics come first.
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+
+# CONSTRAINTS
+# The chip drives the pins with its own cells, so the model reads a copy of the SDC without the driving cells.
+# OpenSTA has no command to remove them after read_sdc.
+set liberty $::env(LIBERTY)
+set handle [open constraints/func.sdc]
+set text [read $handle]
+close $handle
+regsub -all -line {^\s*set_driving_cell\s.*$} $text "" text
+set handle [open $liberty.sdc w]
+puts -nonewline $handle $text
+close $handle
+read_sdc $liberty.sdc
+file delete $liberty.sdc
 set_propagated_clock [all_clocks]
+
+# An input pin without a driver has no slew.
+foreach port [all_inputs] {
+    if {[get_property $port slew_max_rise] != 0 || [get_property $port slew_max_fall] != 0} {
+        error "input [get_full_name $port] still has a driving cell"
+    }
+}
 
 # DERATES
 # The chip applies its own derates to the model's arcs, so the block's 5% is taken off. The SRAM keeps its 10%,
@@ -26,7 +46,6 @@ set sram_paths [concat \
 puts "SRAMs [llength $srams], port paths to or from an SRAM [llength $sram_paths]"
 
 # MODEL
-set liberty $::env(LIBERTY)
 write_timing_model -library_name corvus_rce_$::env(CORNER) -cell_name corvus_rce $liberty.new
 
 set sram_lib [file tail $::env(SRAM_LIB)]
@@ -38,7 +57,8 @@ if {[llength $sram_paths]} {
 }
 set note "Estimate at $::env(CORNER), functional mode, from the final layout and $::env(SPEF).\
     The SRAMs have only a typical Liberty ($sram_lib), read here with a 10% derate. $sram_share\
-    The block's 5% derate is not in the arcs."
+    The block's 5% derate and its input driving cells are not in the arcs, which count from an ideal edge at\
+    each input pin."
 set handle [open $liberty.new]
 set text [read $handle]
 close $handle
