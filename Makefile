@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: signoff ir-sources all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: signoff ir-sources all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -85,10 +85,10 @@ place: scan-stitch
 	$(call stage,place,flow/place.tcl flow/layer_rc.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_stitch.odb,$(BUILD)/3_place.odb,$(OPENROAD) flow/place.tcl)
 
 trunk: place
-	$(call stage,trunk,flow/trunk.tcl flow/layer_rc.tcl flow/clock_taps.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_place.odb,$(BUILD)/4_trunk.odb,$(OPENROAD) flow/trunk.tcl)
+	$(call stage,trunk,flow/trunk.tcl flow/layer_rc.tcl flow/clock_rc.tcl flow/clock_taps.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_place.odb,$(BUILD)/4_trunk.odb,$(OPENROAD) flow/trunk.tcl)
 
 cts: trunk
-	$(call stage,cts,flow/cts.tcl flow/layer_rc.tcl flow/clock_taps.tcl flow/corners.tcl $(CONSTRAINTS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(BUILD)/4_trunk.odb,$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/cts.tcl flow/layer_rc.tcl flow/clock_rc.tcl flow/clock_taps.tcl flow/corners.tcl $(CONSTRAINTS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(BUILD)/4_trunk.odb,$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 global-route: cts
 	$(call stage,global-route,flow/global_route.tcl flow/layer_rc.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/4_cts.odb,$(BUILD)/5_global.odb,$(OPENROAD) flow/global_route.tcl)
@@ -96,18 +96,27 @@ global-route: cts
 route: global-route
 	$(call stage,route,flow/detail_route.tcl flow/corners.tcl $(BUILD)/5_global.odb,$(BUILD)/5_route.odb,$(OPENROAD) flow/detail_route.tcl)
 
-# Repair with extracted parasitics, then the router again over the nets that changed.
+# Repair with extracted parasitics, then the router again over the nets that changed. A second round repairs, on a
+# new extraction, what the first round's own buffers and routes left.
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl flow/clock_taps.tcl $(CONSTRAINTS)
+
 extract: route
 	$(call stage,extract,flow/extract.tcl flow/corners.tcl $(BUILD)/5_route.odb,$(BUILD)/5_route_min.spef,$(OPENROAD) flow/extract.tcl)
 
 eco: extract
-	$(call stage,eco,flow/eco.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/5_route.odb $(BUILD)/5_route_max.spef $(BUILD)/5_route_min.spef,$(BUILD)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(ECO_INPUTS) $(BUILD)/5_route.odb $(BUILD)/5_route_max.spef $(BUILD)/5_route_min.spef,$(BUILD)/5_eco.odb,ECO_INPUT=$(BUILD)/5_route.odb ECO_SPEF=$(BUILD)/5_route ECO_OUTPUT=5_eco $(OPENROAD) flow/eco.tcl)
+
+extract-eco: eco
+	$(call stage,extract-eco,flow/extract.tcl flow/corners.tcl $(BUILD)/5_eco.odb,$(BUILD)/5_eco_min.spef,EXTRACT_INPUT=$(BUILD)/5_eco.odb EXTRACT_OUTPUT=$(BUILD)/5_eco $(OPENROAD) flow/extract.tcl)
+
+eco2: extract-eco
+	$(call stage,eco2,$(ECO_INPUTS) $(BUILD)/5_eco.odb $(BUILD)/5_eco_max.spef $(BUILD)/5_eco_min.spef,$(BUILD)/5_eco2.odb,ECO_INPUT=$(BUILD)/5_eco.odb ECO_SPEF=$(BUILD)/5_eco ECO_OUTPUT=5_eco2 $(OPENROAD) flow/eco.tcl)
 
 # ECO=off takes the routed database to the final stage as it is, for a run whose ECO stage cannot complete.
 ECO ?= on
-export FINAL_INPUT := $(if $(filter off,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco.odb)
+export FINAL_INPUT := $(if $(filter off,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco2.odb)
 
-final: $(if $(filter off,$(ECO)),route,eco)
+final: $(if $(filter off,$(ECO)),route,eco2)
 	$(call stage,final,flow/final.tcl flow/corners.tcl flow/clock_taps.tcl $(CONSTRAINTS) $(FINAL_INPUT),$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 
 # KLayout finds the LEFs named in the .lyt relative to the DEF's folder, so they are copied beside it; streamed

@@ -43,7 +43,8 @@ proc is_clock_gate {inst} {
     return [string match *sdlclkp* [[$inst getMaster] getName]]
 }
 
-# Register and macro clock pins below a net, through buffers, inverters and clock gates.
+# Register and macro clock pins below a net, through buffers, inverters and clock gates. Antenna diodes on clock
+# nets are no sinks: run H's ECO read one on a trunk net as a sink at 1.918 ns.
 proc clock_sinks {net} {
     set sinks {}
     if {$net eq "NULL"} {
@@ -63,7 +64,7 @@ proc clock_sinks {net} {
                 set output [$inst findITerm Y]
             }
             lappend sinks {*}[clock_sinks [$output getNet]]
-        } else {
+        } elseif {![string match *__diode_* $master]} {
             lappend sinks $iterm
         }
     }

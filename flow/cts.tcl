@@ -4,6 +4,7 @@ source flow/clock_taps.tcl
 read_db $build/4_trunk.odb
 read_flow_constraints
 source flow/layer_rc.tcl
+source flow/clock_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
 

@@ -3,7 +3,16 @@ source flow/clock_taps.tcl
 
 set_thread_count 14
 
-read_db $build/5_route.odb
+# The ECO runs twice: on the routed database with its extraction, then on the first ECO's result with a new
+# extraction, for what the first round's own changes left.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/5_route.odb"}]
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build/5_route"}]
+if {![info exists ::env(ECO_OUTPUT)]} {
+    set ::env(ECO_OUTPUT) 5_eco
+}
+set eco_name $::env(ECO_OUTPUT)
+
+read_db $input
 set ::clock_tree_built 1
 read_flow_constraints
 source flow/layer_rc.tcl
@@ -17,8 +26,8 @@ set block [ord::get_db_block]
 # its own extraction, so the repair sees the wiring that sign-off times. A net that the repair changes falls back to
 # wire-load models (EST-0027): with an estimate set before the SPEFs, placement or global route, the repair stopped
 # on an inconsistent parasitics state (EST-0104).
-read_spef -corner slow $build/5_route_max.spef
-read_spef -corner fast $build/5_route_min.spef
+read_spef -corner slow ${spef}_max.spef
+read_spef -corner fast ${spef}_min.spef
 puts "before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -42,9 +51,11 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
+# Cells are known by name: the database gives a new cell the handle of one destroyed before it, and the clock
+# balance destroys delay cells. A new delay cell taken for that old one stayed locked, over a tap cell.
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -97,6 +108,222 @@ foreach port {clk_line clk_cam clk_img clk_ring} {
         dict set clock_network $net 1
     }
 }
+
+# CLOCK BALANCE
+# The tree stage pads on placement estimates, and the routed tree differs by region: in run H bar 3's taps came
+# 0.3 ns earlier than estimated and the skew at ss was 0.827 ns. Here the extraction sets the pads, on nets that
+# stay local: a trunk head's input net joins it to its gate or to the heads beside it, a group's delay cells stand
+# beside the group, and a leaf's net spans only its flops. A late point or group loses delay cells, an early point
+# gains them at its trunk head and an early leaf gets a buffer; a trunk net itself is never changed, since that
+# puts it back to the router.
+set balance_limit 3.70
+set balance_window 0.55
+set balance_stage 0.18
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set regional_gates {}
+foreach iterm [[clock_root_net] getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+        lappend regional_gates [$iterm getInst]
+    }
+}
+
+proc clock_input {inst} {
+    set input [$inst findITerm A]
+    return [expr {$input eq "NULL" ? [$inst findITerm CLK] : $input}]
+}
+
+# The trunk head above a clock input, or NULL outside the clk_line trunks.
+proc point_head {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && ![regexp {^(spine|trunk)_.*_[0-9]+_0(_part[0-9]+)?$} [[$driver getInst] getName]]} {
+        set input [clock_input [$driver getInst]]
+        if {$input eq "NULL"} {
+            return NULL
+        }
+        set driver [[$input getNet] getFirstOutput]
+    }
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+# Delay cells ahead of a clock input, the nearest first.
+proc delay_chain {input} {
+    set cells {}
+    while {1} {
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {_delay[0-9]+$} [[$driver getInst] getName]]} {
+            return $cells
+        }
+        lappend cells [$driver getInst]
+        set input [[$driver getInst] findITerm A]
+    }
+}
+
+proc remove_delay {delay} {
+    set input_net [[$delay findITerm A] getNet]
+    set output_net [[$delay findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    # A cell added later under this name is a new cell.
+    dict unset ::before [$delay getName]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output_net
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spine|trunk)_.*_tap[0-9]+_[0-9]+$} [$inst getName]]} {
+        set sinks [clock_sinks [output_net $inst]]
+    } elseif {[is_clock_gate $inst] && [lsearch -exact $regional_gates $inst] < 0} {
+        set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+        continue
+    }
+    set input [clock_input $inst]
+    set head [point_head $input]
+    if {$head ne "NULL" && [llength $sinks]} {
+        lappend groups [list $input $head $sinks]
+    }
+}
+set all_sinks [clock_sinks [clock_root_net]]
+
+proc sink_range {sinks} {
+    set values [lmap iterm $sinks {latency $iterm}]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Ranges of each group and of each point, after the last change.
+proc measure {} {
+    global groups group_range point_range
+    set group_range {}
+    set point_range [dict create]
+    foreach group $groups {
+        lassign $group input head sinks
+        set range [sink_range $sinks]
+        lappend group_range $range
+        if {[dict exists $point_range $head]} {
+            lassign [dict get $point_range $head] low high
+            set range [list [expr {min($low, [lindex $range 0])}] [expr {max($high, [lindex $range 1])}]]
+        }
+        dict set point_range $head $range
+    }
+}
+
+set pads_added 0
+set pads_removed 0
+lassign [sink_range $all_sinks] early late
+puts [format "clock balance: clk_line sinks %.3f to %.3f ns at ss before" $early $late]
+
+# Late points and groups first, down to the limit.
+measure
+dict for {head range} $point_range {
+    set over [expr {[lindex $range 1] - $balance_limit}]
+    set chain [delay_chain [$head findITerm A]]
+    for {set count 0} {$count < [llength $chain] && $count * $balance_stage < $over} {incr count} {
+        remove_delay [lindex $chain $count]
+        incr pads_removed
+    }
+}
+measure
+foreach group $groups range $group_range {
+    set over [expr {[lindex $range 1] - $balance_limit}]
+    set chain [delay_chain [lindex $group 0]]
+    for {set count 0} {$count < [llength $chain] - 1 && $count * $balance_stage < $over} {incr count} {
+        remove_delay [lindex $chain $count]
+        incr pads_removed
+    }
+}
+
+# A leaf buffer of the first round whose sinks came out over the limit goes again.
+foreach inst [$block getInsts] {
+    if {![regexp {_pad[0-9]+$} [$inst getName]]} {
+        continue
+    }
+    set sinks [clock_sinks [output_net $inst]]
+    if {[llength $sinks] && [lindex [sink_range $sinks] 1] > $balance_limit} {
+        remove_delay $inst
+        incr pads_removed
+    }
+}
+
+# Then early points up to the window below the latest sink, none past it, by delay cells at their heads.
+for {set round 0} {$round < 2} {incr round} {
+    lassign [sink_range $all_sinks] early late
+    set floor [expr {$late - $balance_window}]
+    measure
+    dict for {head range} $point_range {
+        lassign $range low high
+        set count [expr {min(int(ceil(($floor - $low) / $balance_stage)), int(floor(($late - $high) / $balance_stage)))}]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            delay_input [$head findITerm A] $delay_master
+            incr pads_added
+        }
+    }
+}
+
+# Then early leaves, one cell a round: a clkbuf_4 between a leaf driver and its sinks, so that only the leaf's own
+# net changes. A leaf driver is a tap, a local gate or a head whose net holds only register and macro clock pins.
+# In run H the estimator entries behind local gates with heads spread over 0.48 ns within one gate, with neither
+# the gate nor its taps on a delay cell.
+set leaf_pad [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+proc leaf_nets {} {
+    set leaves {}
+    foreach net [clock_nets [clock_root_net]] {
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[is_clock_gate [$iterm getInst]] || [regexp {__(clk)?(buf|inv)_[0-9]+$} $master]} {
+                set leaf 0
+                break
+            }
+            lappend sinks $iterm
+        }
+        if {$leaf && [llength $sinks] && [$net getFirstOutput] ne "NULL"} {
+            lappend leaves [list $net $sinks]
+        }
+    }
+    return $leaves
+}
+set leaf_count 0
+for {set round 0} {$round < 4} {incr round} {
+    lassign [sink_range $all_sinks] early late
+    set floor [expr {$late - $balance_window}]
+    set added 0
+    foreach leaf [leaf_nets] {
+        lassign $leaf net sinks
+        lassign [sink_range $sinks] low high
+        if {$low >= $floor || $high + $balance_stage > $late} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        set count 0
+        while {[$block findInst "[$driver getName]_pad$count"] ne "NULL"} {
+            incr count
+        }
+        set pad [clock_buffer "[$driver getName]_pad$count" $leaf_pad $x $y $net]
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect [output_net $pad]
+        }
+        incr added
+    }
+    incr leaf_count $added
+    if {!$added} {
+        break
+    }
+}
+set pads_added [expr {$pads_added + $leaf_count}]
+lassign [sink_range $all_sinks] early late
+puts [format "clock balance: %d delay cells added, %d removed, clk_line sinks %.3f to %.3f ns at ss after" \
+    $pads_added $pads_removed $early $late]
 
 # SLEW ON ROUTED DETOURS
 # The resizer checks slew on its own wire estimate, which knows nothing of a route that the router took round a
@@ -165,8 +392,14 @@ dict for {net driver} $split_nets {
 }
 puts "nets split for slew in the extraction: $split_count"
 
+# The nets that the repair changes have no parasitics (EST-0027), so it sized new buffers for no wire: run H's ECO
+# drove 222 um with a clkbuf_1 (wire9306), 0.89 ns of slew at ss. Its new buffers therefore start at buf_4; hold
+# buffers stand beside their loads and keep the small sizes.
+set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+set_dont_use $small_buffers
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 0.05
+unset_dont_use $small_buffers
 # The flow times only the slow and fast corners, and sign-off's typical corner missed hold by more than the fast one
 # (run E: -0.078 ns at tt, -0.066 ns at ff), so hold is repaired with 0.12 ns to spare.
 repair_timing -hold -hold_margin 0.12
@@ -175,10 +408,10 @@ repair_timing -hold -hold_margin 0.12
 # access point, which stops the router (DRT-1231); as dont-touch cells they stopped the repair instead (RSZ-3006).
 set restored 0
 foreach inst [$block getInsts] {
-    if {![dict exists $before $inst]} {
+    if {![dict exists $before [$inst getName]]} {
         continue
     }
-    set master [lindex [dict get $before $inst] 0]
+    set master [lindex [dict get $before [$inst getName]] 0]
     if {[regexp {__s?df} $master] && $master ne [[$inst getMaster] getName]} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         incr restored
@@ -189,10 +422,10 @@ puts "flops restored to their routed size: $restored"
 set resized 0
 set locked {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before $inst]} {
+    if {![dict exists $before [$inst getName]]} {
         continue
     }
-    if {[lindex [dict get $before $inst] 0] ne [[$inst getMaster] getName]} {
+    if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
         incr resized
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -212,6 +445,7 @@ if {[llength $moving]} {
     set_placement_padding -instances [get_cells $moving] -left 1 -right 1
 }
 detailed_placement
+check_placement -verbose
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -225,7 +459,7 @@ foreach net [$block getNets] {
     }
 }
 foreach inst [$block getInsts] {
-    if {[dict exists $before $inst] && [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -245,19 +479,19 @@ foreach net [dict keys $touched] {
 }
 set added 0
 foreach inst [$block getInsts] {
-    if {![dict exists $before $inst]} {
+    if {![dict exists $before [$inst getName]]} {
         incr added
     }
 }
 puts "eco: $added cells added, $resized resized, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_$eco_name.rpt
 
 # DETAILED ROUTE
 # The router runs in processes of its own (flow/eco_route.tcl) on the database written here. A run that stops on a
 # pin without an access point (DRT-1231) moves that cell and exits with status 3, and the next run starts from the
 # database it wrote: a second routing run in the same session went on from the first run's state and added about
 # 9,000 violations a pass.
-write_db $build/5_eco_work.odb
+write_db $build/${eco_name}_work.odb
 for {set attempt 1} {$attempt <= 6} {incr attempt} {
     if {![catch {exec openroad -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr} message options]} {
         break

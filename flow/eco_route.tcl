@@ -2,7 +2,8 @@ source flow/corners.tcl
 
 set_thread_count 14
 
-read_db $build/5_eco_work.odb
+set eco_name $::env(ECO_OUTPUT)
+read_db $build/${eco_name}_work.odb
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
@@ -61,7 +62,7 @@ proc move_by_site {inst} {
 
 proc route {} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1 -droute_end_iter 29} message]
+    set failed [catch {detailed_route -output_drc $::reports/${::eco_name}_drc.rpt -verbose 1 -droute_end_iter 29} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
         return
@@ -74,7 +75,7 @@ proc route {} {
         error "DRT-1231 on $name, which is not in the block"
     }
     puts "eco: no access point on $name, moved by [move_by_site $inst] sites"
-    write_db $::build/5_eco_work.odb
+    write_db $::build/${::eco_name}_work.odb
     exit 3
 }
 
@@ -82,7 +83,7 @@ proc route {} {
 if {![done routed]} {
     route
     mark routed 1
-    write_db $build/5_eco_work.odb
+    write_db $build/${eco_name}_work.odb
 }
 
 # ANTENNAS
@@ -97,7 +98,7 @@ proc value {step} {
 
 for {set round 1} {$round <= 3} {incr round} {
     if {![done antennas_$round]} {
-        check_antennas -report_file $reports/antenna_eco_before_$round.txt
+        check_antennas -report_file $reports/antenna_${eco_name}_before_$round.txt
         set cells [dict create]
         foreach inst [$block getInsts] {
             dict set cells $inst 1
@@ -133,22 +134,22 @@ for {set round 1} {$round <= 3} {incr round} {
             }
         }
         puts "antenna round $round: $diodes diodes, nets rerouted: [dict size $rerouted]"
-        global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_antenna.rpt
+        global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion_${eco_name}_antenna.rpt
         mark antennas_$round 1
         mark diodes_$round $diodes
         mark diodes_routed_$round [expr {$diodes == 0}]
-        write_db $build/5_eco_work.odb
+        write_db $build/${eco_name}_work.odb
     }
     if {![done diodes_routed_$round]} {
         route
         mark diodes_routed_$round 1
-        write_db $build/5_eco_work.odb
+        write_db $build/${eco_name}_work.odb
     }
     if {[value diodes_$round] == 0} {
         break
     }
 }
-check_antennas -report_file $reports/antenna_eco.txt
+check_antennas -report_file $reports/antenna_$eco_name.txt
 
 # FILL AND DECAP
 # The tie cells' padding is for legalization only; the fill may abut them.
@@ -157,4 +158,4 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 check_placement -verbose
 global_connect
 
-write_db $build/5_eco.odb
+write_db $build/$eco_name.odb

@@ -4,6 +4,7 @@ source flow/clock_taps.tcl
 read_db $build/3_place.odb
 read_flow_constraints
 source flow/layer_rc.tcl
+source flow/clock_rc.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
 
@@ -40,7 +41,11 @@ proc centre {iterms} {
 # Repeaters along a path of corner points; returns the net that reaches its end, whose loads hang there. The
 # repeaters are clkinv_16, which drives 400 fF in 0.4 ns at the slow corner against 0.7 ns for the head's
 # clkbuf_16, so the head drives only head_reach of wire and the inverters split the rest, at most repeat_distance
-# each. Every trunk has an even number of inverters, so every point sees the gate's rising edge.
+# each. The last repeater stands at the point, so that it and its copies drive only the point's own wiring: in run
+# H the copies stood with the last inverter up to 1.3 mm short of the point, each copy drove its own wire through
+# the channel, and the router took one of them 3.2 mm round (0.67 pF, 0.94 ns of slew at ss). Where the count is
+# odd, the last repeater is a clkbuf_16, so that every point sees the gate's rising edge; its copies also load the
+# stage before with 7 fF each against 38 fF for an inverter.
 proc run_trunk {name input path} {
     set length 0
     foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
@@ -49,17 +54,20 @@ proc run_trunk {name input path} {
     set distances {}
     if {$length > $::head_length} {
         set rest [expr {$length - $::head_reach}]
-        set count [expr {int(ceil(double($rest) / $::repeat_distance))}]
-        set count [expr {$count + $count % 2}]
+        set count [expr {int(ceil(double($rest) / $::repeat_distance)) + 1}]
         for {set stage 0} {$stage < $count} {incr stage} {
-            lappend distances [expr {$::head_reach + $rest * $stage / $count}]
+            lappend distances [expr {$::head_reach + $rest * $stage / ($count - 1)}]
         }
     }
     set net $input
     set stage 1
     foreach distance $distances {
         lassign [point_along $path $distance] x y
-        set repeater [clock_buffer ${name}_$stage $::trunk_inverter $x $y $net]
+        set master $::trunk_inverter
+        if {$stage == [llength $distances] && $stage % 2} {
+            set master $::trunk_buffer
+        }
+        set repeater [clock_buffer ${name}_$stage $master $x $y $net]
         set net [output_net $repeater]
         lappend ::trunk_nets $net
         incr stage
@@ -184,19 +192,39 @@ proc point_trunks {name driver_net start sinks points} {
         }
         set loads [lsort -integer -index 0 $loads]
 
-        # A point with more than driver_limit loads gets copies of the trunk's last stage beside it, each driving a
-        # share of the loads from west to east: one inverter on 24 loads (0.61 pF) took 0.65 ns and gave the local
-        # gates below it 0.6 ns of slew.
+        # A point with more than driver_limit loads gets copies of the trunk's last stage, each driving a share of
+        # the loads from west to east: one inverter on 24 loads (0.61 pF) took 0.65 ns and gave the local gates
+        # below it 0.6 ns of slew. Where the last stage is a repeater at the point, it and each copy stand at the
+        # middle of their share. A head beside its gate keeps its copies there.
         set drivers [list $input]
         set parts [expr {int(ceil(double([llength $loads]) / $::driver_limit))}]
+        set share [expr {int(ceil(double([llength $loads]) / max(1, $parts)))}]
         set last [[$input getFirstOutput] getInst]
+        set at_point [expr {![regexp {_0$} [$last getName]]}]
         lassign [$last getLocation] last_x last_y
-        for {set part 1} {$part < $parts} {incr part} {
-            set copy [clock_buffer [$last getName]_part$part [$last getMaster] $last_x $last_y [[$last findITerm A] getNet]]
+        for {set part 0} {$part < $parts} {incr part} {
+            set x $last_x
+            set y $last_y
+            if {$at_point} {
+                set pins {}
+                foreach load [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+                    lassign $load load_x kind item
+                    if {$kind eq "gate"} {
+                        lappend pins $item
+                    } else {
+                        lappend pins {*}$item
+                    }
+                }
+                lassign [centre $pins] x y
+            }
+            if {$part == 0} {
+                $last setLocation $x $y
+                continue
+            }
+            set copy [clock_buffer [$last getName]_part$part [$last getMaster] $x $y [[$last findITerm A] getNet]]
             lappend ::trunk_nets [output_net $copy]
             lappend drivers [output_net $copy]
         }
-        set share [expr {int(ceil(double([llength $loads]) / max(1, $parts)))}]
         set count 0
         set position 0
         foreach load $loads {
@@ -245,8 +273,9 @@ if {[llength $gates] != 5} {
 }
 puts "regional gates: [llength $gates], ungated clk_line sinks: [llength $ungated]"
 
-# Trunks over head_length get repeaters. Bar 3's farthest point (about 4.0 mm) then has a head driving 0.5 mm and two
-# inverters of at most 1.9 mm each: 0.53 + 1.24 ns at the slow corner, against 2.44 ns for three clkbuf_16 stages.
+# Trunks over head_length get repeaters. Bar 3's farthest point (about 4.0 mm) then has a head driving 0.5 mm, two
+# inverters and a clkbuf_16 at the point, about 1.75 mm apart. With two inverters of at most 1.9 mm each, the last
+# short of the point, the estimate was 0.53 + 1.24 ns at the slow corner, against 2.44 ns for three clkbuf_16 stages.
 set repeat_distance [expr {round(1900 * $dbu)}]
 set head_reach [expr {round(500 * $dbu)}]
 set head_length [expr {round(1000 * $dbu)}]
@@ -257,7 +286,7 @@ set cluster_size [expr {round(400 * $dbu)}]
 set group_size [expr {round(120 * $dbu)}]
 set tap_limit 24
 set point_limit 24
-set driver_limit 4
+set driver_limit 6
 set gate_heads 6
 set all_taps {}
 set local_gates {}
@@ -363,8 +392,17 @@ puts "ungated: [llength $ungated] sinks on [llength $points] trunks, [llength $t
 # gate as the flops on a tap do. Where a tap lies farther than gate_reach, the gate drives clkbuf_16 heads beside it
 # instead, each for at most head_taps taps: an sdlclkp_4 on 0.8 mm of wire took 1 ns, and one head on ten taps
 # spread over an estimator bank took 0.72 ns at 0.48 pF and slowed its taps to 0.61 ns, the latest leaves of the tree.
+# The taps share heads in order of y, then x: taken in the order of their squares, an estimator entry's head in
+# run H drove taps 650 um apart, and that gate's flops spread over 0.48 ns at ss, the latest sink of the tree among
+# them. One head a tap loaded bar 2's buffer gate with nine heads, 0.61 ns at ss in the tree estimate.
 set local_limit 8
 set head_taps 2
+
+proc compare_centre {a b} {
+    lassign [centre $a] xa ya
+    lassign [centre $b] xb yb
+    return [expr {$ya != $yb ? ($ya < $yb ? -1 : 1) : ($xa < $xb ? -1 : ($xa > $xb ? 1 : 0))}]
+}
 set gate_reach [expr {round(150 * $dbu)}]
 foreach gate $local_gates {
     set net [[$gate findITerm GCLK] getNet]
@@ -374,7 +412,7 @@ foreach gate $local_gates {
     }
     set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
     lassign [$gate getLocation] gate_x gate_y
-    set groups [compact_groups $sinks $group_size $tap_limit]
+    set groups [lsort -command compare_centre [compact_groups $sinks $group_size $tap_limit]]
     set far 0
     foreach group $groups {
         lassign [centre $group] x y
