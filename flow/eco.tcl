@@ -377,7 +377,12 @@ dict for {net driver} $split_nets {
     }
     set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
     set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
-    set name slew_split_$split_count
+    # The second round counts on from the first round's names.
+    set index $split_count
+    while {[$block findInst slew_split_$index] ne "NULL"} {
+        incr index
+    }
+    set name slew_split_$index
     set buffer [odb::dbInst_create $block $split_buffer $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -403,6 +408,13 @@ unset_dont_use $small_buffers
 # The flow times only the slow and fast corners, and sign-off's typical corner missed hold by more than the fast one
 # (run E: -0.078 ns at tt, -0.066 ns at ff), so hold is repaired with 0.12 ns to spare.
 repair_timing -hold -hold_margin 0.12
+
+# The reset nets were kept from the repair only; the antenna repair may put a diode on them.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
 
 # Flops keep their size. A flop resized and legalized among routed neighbours twice left its RESET_B without an
 # access point, which stops the router (DRT-1231); as dont-touch cells they stopped the repair instead (RSZ-3006).

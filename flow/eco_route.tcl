@@ -8,16 +8,17 @@ set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
 
-# Each step that ends is marked on the block, so that a run after a DRT-1231 starts where the last one stopped.
+# Each step that ends is marked on the block under the round's name, so that a run after a DRT-1231 starts where the
+# last one stopped, and the second round does not take the first round's marks for its own.
 proc done {step} {
-    set property [odb::dbIntProperty_find $::block eco_$step]
+    set property [odb::dbIntProperty_find $::block ${::eco_name}_$step]
     return [expr {$property ne "NULL" && [$property getValue]}]
 }
 
 proc mark {step value} {
-    set property [odb::dbIntProperty_find $::block eco_$step]
+    set property [odb::dbIntProperty_find $::block ${::eco_name}_$step]
     if {$property eq "NULL"} {
-        odb::dbIntProperty_create $::block eco_$step $value
+        odb::dbIntProperty_create $::block ${::eco_name}_$step $value
     } else {
         $property setValue $value
     }
@@ -92,7 +93,7 @@ if {![done routed]} {
 # back over the whole block (49,603 violations after its first pass): the router then started from new guides for
 # every net. Run F's one round left 6 of 95 nets over the ratio, so rounds go on while a round adds diodes.
 proc value {step} {
-    set property [odb::dbIntProperty_find $::block eco_$step]
+    set property [odb::dbIntProperty_find $::block ${::eco_name}_$step]
     return [expr {$property eq "NULL" ? 0 : [$property getValue]}]
 }
 
