@@ -264,11 +264,12 @@ for {set round 0} {$round < 2} {incr round} {
     }
 }
 
-# Then early leaves, one cell a round: a clkbuf_4 between a leaf driver and its sinks, so that only the leaf's own
-# net changes. A leaf driver is a tap, a local gate or a head whose net holds only register and macro clock pins.
+# Then early leaves, one cell a round: a clkbuf_16 between a leaf driver and its sinks, so that only the leaf's own
+# net changes. It drives the leaf's flops as a tap does: clkbuf_4 there gave 451 clock pins over sign-off's 150 ps
+# at tt, up to 353 ps (run I). A leaf driver is a tap, a local gate or a head whose net holds only register and macro clock pins.
 # In run H the estimator entries behind local gates with heads spread over 0.48 ns within one gate, with neither
 # the gate nor its taps on a delay cell.
-set leaf_pad [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set leaf_pad [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 proc leaf_nets {} {
     set leaves {}
     foreach net [clock_nets [clock_root_net]] {
