@@ -192,36 +192,18 @@ proc point_trunks {name driver_net start sinks points} {
         }
         set loads [lsort -integer -index 0 $loads]
 
-        # A point with more than driver_limit loads gets copies of the trunk's last stage, each driving a share of
-        # the loads from west to east: one inverter on 24 loads (0.61 pF) took 0.65 ns and gave the local gates
-        # below it 0.6 ns of slew. Where the last stage is a repeater at the point, it and each copy stand at the
-        # middle of their share. A head beside its gate keeps its copies there.
+        # A point with more than driver_limit loads gets copies of the trunk's last stage beside it, each driving a
+        # share of the loads from west to east: one inverter on 24 loads (0.61 pF) took 0.65 ns and gave the local
+        # gates below it 0.6 ns of slew. Where the last stage is a repeater, it stands at the point. Copies spread
+        # to the middle of their shares (run K) lengthened the stage before by their branches: 0.59 pF and 0.79 ns
+        # of slew at ss on bar 2's first spine point.
         set drivers [list $input]
         set parts [expr {int(ceil(double([llength $loads]) / $::driver_limit))}]
         set share [expr {int(ceil(double([llength $loads]) / max(1, $parts)))}]
         set last [[$input getFirstOutput] getInst]
-        set at_point [expr {![regexp {_0$} [$last getName]]}]
         lassign [$last getLocation] last_x last_y
-        for {set part 0} {$part < $parts} {incr part} {
-            set x $last_x
-            set y $last_y
-            if {$at_point} {
-                set pins {}
-                foreach load [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
-                    lassign $load load_x kind item
-                    if {$kind eq "gate"} {
-                        lappend pins $item
-                    } else {
-                        lappend pins {*}$item
-                    }
-                }
-                lassign [centre $pins] x y
-            }
-            if {$part == 0} {
-                $last setLocation $x $y
-                continue
-            }
-            set copy [clock_buffer [$last getName]_part$part [$last getMaster] $x $y [[$last findITerm A] getNet]]
+        for {set part 1} {$part < $parts} {incr part} {
+            set copy [clock_buffer [$last getName]_part$part [$last getMaster] $last_x $last_y [[$last findITerm A] getNet]]
             lappend ::trunk_nets [output_net $copy]
             lappend drivers [output_net $copy]
         }
@@ -272,6 +254,24 @@ if {[llength $gates] != 5} {
     error "expected 5 regional gates on clk_line, found [llength $gates]"
 }
 puts "regional gates: [llength $gates], ungated clk_line sinks: [llength $ungated]"
+
+# LOCAL GATES AT THEIR SINKS
+# Each local gate on a region net moves to the middle of its clock sinks from where the placer left it, beside its
+# enable logic: bar 2's buffer gate stood 110 to 580 um from its taps and drove them through heads, and its flops
+# were the latest sinks of run J's tree at ss (3.96 ns in the flow's extraction).
+set moved_gates 0
+foreach gate $gates {
+    foreach iterm [input_iterms [[$gate findITerm GCLK] getNet]] {
+        set inst [$iterm getInst]
+        set sinks [expr {[is_clock_gate $inst] ? [input_iterms [[$inst findITerm GCLK] getNet]] : {}}]
+        if {[llength $sinks]} {
+            lassign [centre $sinks] x y
+            $inst setLocation $x $y
+            incr moved_gates
+        }
+    }
+}
+puts "local gates moved to their sinks: $moved_gates"
 
 # Trunks over head_length get repeaters. Bar 3's farthest point (about 4.0 mm) then has a head driving 0.5 mm, two
 # inverters and a clkbuf_16 at the point, about 1.75 mm apart. With two inverters of at most 1.9 mm each, the last
