@@ -195,7 +195,9 @@ the first global route of the revision.
        margin of about 0.1 to 0.2 ns, re-measured on the new floorplan.
      - trunk table at ss on sign-off's parasitics (``make trunk-table``, ``doc/integration_trunk.rst``): run E
        reached 4.021 ns; run H, with lighter trunk and local-gate stages, 3.796 ns, 4 ps inside the limit, with a
-       skew of 0.827 ns against 0.7 ns. The margin is not there and the row stays open
+       skew of 0.827 ns against 0.7 ns; run L, with the last trunk stage at its point and the ECO's balance,
+       3.895 ns with a skew of 0.549 ns, late on one spine point whose trunk stage was routed long. The margin is
+       not there and the row stays open
    * - P2
      - The first global route of the revision ends with 2,160 overflow after ten iterations, most of it in gcells of
        zero capacity at the SRAMs' pin edges: with a pin edge 6.44 um into its gcell (as in run B) the 1.06 um deep

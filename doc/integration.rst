@@ -357,8 +357,10 @@ model of its current.
 Open items
 ----------
 
-Sign-off's verdict on the final layout (run H) is OPEN, with every check but one passing. Each item below stands in
-the pending list with its figure.
+Sign-off's verdict on the release's layout (run H) is OPEN, with every check but one passing. The items below are
+that layout's. The newer run L (ee0716b), whose views are not yet written, passes sign-off with no pin over the slew
+limit and a clock skew of 0.549 ns at ss, but its insertion delay is 3.895 ns at ss against 3.8 ns; the pending list
+holds that figure.
 
 - Slew: 39 pins exceed the 0.75 ns limit at ss (tt and ff meet). Two clock nets carry most of them: a stage of the
   ungated trunk gives its four tap delay cells 0.936 ns, and a stage of bar 2's spine gives a local gate's delay cell

@@ -147,21 +147,25 @@ setup) = 9.7 ns before derates. No exception is placed on an enable path.
 The trunk is a script of its own. A root buffer at the pin feeds the gate bank. Each gate drives one trunk for every
 point of its region that a sink chooses: every 150 um along the gap's centre line through a bar's band, and every
 400 um square of logic elsewhere. A trunk starts at a ``clkbuf_16`` head beside the gate, which drives the first
-500 um; longer trunks then run on ``clkinv_16`` repeaters at most 1.9 mm apart, always an even number. A trunk to a
-point in or east of the gap runs north in the west region and east through the channel nearest to its point, so
-that no trunk crosses an SRAM and the trunks share out among the channels. The trunk nets are built with a
-double-width, double-spacing rule, but global routing takes it off: with it, the router dropped the rule net by net
-over many rounds without converging. At the slow corner a ``clkbuf_16`` stage over 1 mm took 0.53 to 0.88 ns, and a
-``clkinv_16`` stage over 1.9 mm about 0.62 ns. At a point each group of at most 24 flops or SRAM clocks within
-120 um gets a ``clkbuf_16`` tap that drives it directly, and local gates hang on the point's net beside the taps; a
-point with more than four loads gets copies of the trunk's last stage, each for a share of them, and a local gate
-whose taps lie farther than 150 um drives ``clkbuf_16`` heads, each for two taps. A regional gate with more than six
-trunk heads (the estimator's) drives them through a ``clkbuf_16`` beside it. The tree builder runs only for
-the three small clocks. Groups that arrive early get delay cells until they are within 0.25 ns of the latest. The
-latest leaves are the flops of local gates with heads: the root, the regional gate, the trunk's head and two
-inverters, the local gate, its head and its tap. Bar 3's farthest point is about 4.0 mm of trunk from the gate
-bank. Skew is held to 0.7 ns across all regions, and the 80 head-port registers, which sit in four regions, to a
-0.45 ns spread.
+500 um; a longer trunk then runs on repeaters at most 1.9 mm apart, the last at the point itself: ``clkinv_16``
+inverters, and where their count would be odd, a ``clkbuf_16`` as the last, so that every point sees the gate's
+rising edge. A trunk to a point in or east of the gap runs north in the west region and east through the channel
+nearest to its point, so that no trunk crosses an SRAM and the trunks share out among the channels. The trunk nets
+are built with a double-width, double-spacing rule, but global routing takes it off: with it, the router dropped
+the rule net by net over many rounds without converging. At the slow corner a ``clkbuf_16`` stage over 1 mm took
+0.53 to 0.88 ns, and a ``clkinv_16`` stage over 1.9 mm about 0.62 ns. Each local gate first moves to the middle of
+its clock sinks. At a point each group of at most 24 flops or SRAM clocks within 120 um gets a ``clkbuf_16`` tap
+that drives it directly, and local gates hang on the point's net beside the taps; a point with more than six loads
+gets copies of the trunk's last stage beside it, each for a share of them, and a local gate whose taps lie farther
+than 150 um drives ``clkbuf_16`` heads, each for two taps taken in order of y. A regional gate with more than six
+trunk heads (the estimator's) drives them through a ``clkbuf_16`` beside it. The tree builder runs only for the
+three small clocks. Groups that arrive early get delay cells until they are within 0.25 ns of the latest, on
+estimates whose clock wires take the routed trunks' capacitance and resistance. After routing, the ECO balances
+the groups again on the extraction, with delay cells at trunk heads, buffers after leaf drivers and the removal of
+delay cells from late chains, none of which changes a trunk net. The latest leaves are the flops of local gates
+with heads: the root, the regional gate, the trunk's head and repeaters, the local gate, its head and its tap.
+Bar 3's farthest point is about 4.0 mm of trunk from the gate bank. Skew is held to 0.7 ns across all regions, and
+the 80 head-port registers, which sit in four regions, to a 0.45 ns spread.
 
 By the unit estimates below about 85% of the ``clk_line`` flops sit behind a regional gate, against 75%.
 

@@ -216,3 +216,43 @@ figures are estimates. Records of the runs are beside this table.
      - 710
      - as run H, whose final DEF it matches byte for byte
      - 668,997 um2 of cells (sign-off)
+   * - ``full_signoff`` I (run H's route, two-round ECO with clock balance, 2cc8705), timing groups only
+     - ECO in two rounds, final database, sign-off ``--only timing``, own scripts
+     - +0.363 (``clk_line``, sign-off)
+     - 0
+     - +0.114
+     - 710
+     - none after the ECO; 36 slew pins at ss; 451 clock pins over 150 ps at tt behind ``clkbuf_4`` leaf buffers
+     - n/a
+   * - ``full_signoff`` J (last trunk stage at its point, 4c5de2f), stopped in the ECO
+     - detailed route, ECO
+     - -0.181 at global route (estimate)
+     - -0.221 (estimate)
+     - n/a
+     - 318
+     - none after detailed route; ECO stopped on ODB-0373
+     - n/a
+   * - ``full_signoff`` K (run J with local gates at their sinks), stopped in the ECO
+     - detailed route, ECO
+     - n/a
+     - 0 after the tree (estimate)
+     - n/a
+     - 275
+     - none after detailed route; a spine stage at 0.79 ns in the extraction
+     - n/a
+   * - ``full_signoff`` M (run H's route, ECO at c80f11f), stopped in DRC
+     - ECO in two rounds, final database, sign-off up to DRC
+     - met (sign-off)
+     - 0
+     - met
+     - 710
+     - second ECO round left 4 violations, a short to ``VGND`` at bar 1's west SRAM; 37 slew pins at ss
+     - n/a
+   * - ``full_signoff`` L (local gates at their sinks, copies at the point, ee0716b)
+     - make signoff in a copy of the project: tree, routing, ECO in two rounds, GDS, sign-off, own scripts
+     - +0.044 (``clk_line``, sign-off)
+     - 0
+     - +0.115 (ff)
+     - 310
+     - none after detailed route or either ECO round; DRC and LVS clean; no antenna net; no slew pin
+     - 667,185 um2 of cells (sign-off)

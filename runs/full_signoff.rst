@@ -449,3 +449,159 @@ estimator entry at 3.796 ns) and passes insertion (3.796 ns, 4 ps inside the lim
 The two clock stages over the slew limit and the skew are the tree stage's to fix: a lighter last stage where a trunk
 point's loads spread (the ungated point 0 and bar 2's second spine point), and padding that allows for the routed
 spread of the groups. A post-route change to either put trunk nets back to the router (run G).
+
+Run I (run H's route, two-round ECO with clock balance, flow at 2cc8705)
+------------------------------------------------------------------------
+
+Run H's two open items come from two causes found in its sign-off parasitics:
+
+- Each copy of a trunk's last stage stood with the last inverter, up to 1.3 mm short of its point, and drove its own
+  wire through the channel. The router took the copy ``trunk_line_0_2_part1`` 3.2 mm round (0.67 pF against
+  0.3 pF for its straight path), which gave its four tap delay cells 0.936 ns. Bar 2's spine had seven copies side
+  by side through one channel end.
+- The tree stage's estimate put bar 3's long spine trunks 0.32 ns later than they routed (the clock wires were
+  estimated with met3's median over all nets, 0.230 fF a um, where the routed trunks have 0.196), and the copies'
+  detours made others later. The groups then spread over 0.827 ns.
+
+The ECO now balances the clock on the extraction with changes that keep every trunk net as routed: a late point or
+group loses delay cells from its chain, an early point gains delay cells at its trunk head (whose input net joins it
+only to the gate and the heads beside it), and an early leaf gets a buffer between its driver and its flops. A
+second ECO round (``eco2``) then repairs on a new extraction what the first round's own cells and routes left.
+
+The ECO on run H's routed database, then the final stage and sign-off's timing groups only (``--only timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - first round
+     - ``clk_line`` sinks 2.982 to 3.831 ns at ss in the flow's extraction before the balance, 3.273 to 3.823 ns
+       after (145 delay cells and leaf buffers added, 1 removed); 23 nets split; 383 cells added, 33 resized, 852
+       nets routed again; the same flop moved for ``DRT-1231``; diode rounds of 155, 12 and 0
+   * - second round
+     - 3.265 to 3.826 ns before, 3.277 to 3.826 ns after (8 added, 5 removed); 1 net split; 62 cells added, 133
+       nets routed again; diode rounds of 2 and 1
+   * - slack
+     - setup +0.363 ns at ss (run H +0.143), hold +0.114 ns (+0.090), both modes at every corner
+   * - electrical
+     - open: 36 pins over 0.75 ns at ss, the same two trunk stages (0.936 ns)
+   * - clocks
+     - fail: 451 of 8,602 clock pins over 150 ps at tt, up to 353 ps, all behind the ``clkbuf_4`` leaf buffers
+   * - clock script
+     - passes at every corner: at ss insertion 3.794 ns, skew 0.549 ns (run H 0.827), head-port spread 0.194 ns
+
+Three faults of the new ECO showed on the way and were fixed (2cc8705, c80f11f):
+
+- A new delay cell got the handle of a cell destroyed before it, was taken for that cell and stayed locked over a
+  tap cell (DPL-0033 after routing). Cells are now known by name.
+- The routing process's step marks carried no round name, so the second round found the first round's marks and
+  left its 133 changed nets without wires. The final stage's check found them before sign-off did.
+- The leaf buffers were ``clkbuf_4``; they are ``clkbuf_16`` now, as the taps are.
+
+Run J (tree with the last stage at its point, flow at 4c5de2f)
+--------------------------------------------------------------
+
+The tree stage places the last repeater of each trunk at its point, so that it and its copies drive only the
+point's wiring. The repeaters run from the head's 500 um to the point at most 1.9 mm apart, and an odd count ends on
+a ``clkbuf_16`` so that every point sees the gate's rising edge. Copies take 6 loads each and stand at the middle of
+their share; a local gate's taps share heads in order of y; the tree's clock wires are estimated at run H's routed
+trunk medians (``flow/clock_rc.tcl``). Tree-stage estimates of the variants tried on the way, all at ss and, but for
+run H's, with that clock wire RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - latest sink (estimate)
+     - spread
+   * - run H's tree (met3 clock RC)
+     - 3.800 ns
+     - 0.557 ns
+   * - last stage at the point, four inverters where three stages would do
+     - 3.843 ns
+     - 0.588 ns
+   * - the same with one head a tap
+     - 4.029 ns (bar 2's buffer gate on nine heads, 0.61 ns)
+     - 0.685 ns
+   * - an odd count ending on a ``clkbuf_16``, two taps a head in order of y (run J)
+     - 3.789 ns
+     - 0.632 ns
+
+Global route overflow fell from 710 (runs F and H) to 318, and detailed routing ended with no violation in 18
+minutes. In the flow's extraction the sinks spread from 3.041 to 3.960 ns at ss, the latest behind bar 2's buffer
+gate, which stood 110 to 580 um from its taps and drove them through heads (gate 0.49 ns, heads 0.45 ns).
+The ECO stopped when the antenna repair tried a diode on a reset net that the ECO had kept dont-touch (ODB-0373).
+
+Run K (run J's tree with the local gates at their sinks), stopped
+-----------------------------------------------------------------
+
+Each local gate moves to the middle of its clock sinks before the trunks are built. The tree estimate gave 3.759 ns
+and a 0.503 ns spread, setup TNS 0 after the tree's repair, and global routing ended with 275 overflow. In the
+extraction the sinks spread from 3.058 to 4.018 ns, all of the latest on bar 2's first spine point: the copies
+spread to the middle of their shares (1,747 to 2,260 um) lengthened the stage before them by their branches, to
+0.59 pF and 0.79 ns of slew at ss. The run was stopped in the ECO.
+
+Run M (run H's route, ECO at c80f11f), stopped in DRC
+-----------------------------------------------------
+
+Run I again with ``clkbuf_16`` leaf buffers and the fixed second round. First round: 2.982 to 3.831 ns before the
+balance, 3.273 to 3.823 ns after (145 cells added, 1 removed); 23 nets split; 374 cells added, 33 resized, 832
+nets routed again; diode rounds of 154 and 13. Second round: 3.260 to 3.829 ns before, 3.288 to 3.829 ns after;
+26 cells added, 59 nets routed again. Its detailed route ended with 4 violations, a short of ``net8058`` to
+``VGND`` and to the west SRAM of bar 1 on met3 along the SRAM's top edge at (1675, 986) um, which 29 passes did not
+clear. Sign-off, stopped during DRC: clocks now pass (no clock pin over 150 ps at tt), slack passes, electrical is
+open on the same two trunk stages (37 pins, 0.937 ns), and routing and LVS fail on the short. The clock script was
+not run.
+
+The ECO's balance holds skew on run H's tree, but the tree's two trunk stages stay over the slew limit, and a
+routing fault that a round leaves is not caught by the ECO itself.
+
+Run L (local gates at their sinks, copies at the point, flow at ee0716b)
+------------------------------------------------------------------------
+
+Run K's tree with the copies of a trunk's last stage beside it at the point, then the two-round ECO and sign-off, in
+a copy of the project with its own build. The stages before the tree are those of runs F and H.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result (run H in brackets)
+   * - tree stage
+     - latest sink 3.737 ns, spread 0.529 ns (estimates); setup TNS 0 after the tree's repair
+   * - global route
+     - 310 overflow after ten iterations (710), 15.7 minutes
+   * - detailed route
+     - no violation, 23 minutes
+   * - ECO, first round
+     - ``clk_line`` sinks 3.031 to 3.924 ns at ss in the flow's extraction before the balance, 3.376 to 3.924 ns
+       after (51 cells added, 8 removed); 22 nets split; 235 cells added, 29 resized, 534 nets routed again, to no
+       violation; diode rounds of 150, 2 and 1
+   * - ECO, second round
+     - 3.378 to 3.927 ns before and after (11 added, 14 removed); 1 net split; 30 cells added, 72 nets routed
+       again, to no violation; one diode
+   * - sign-off, first run
+     - FAIL only because ``signoff/pending`` still held run H's slew row with nothing left under it (27 passed).
+       Setup +0.044 ns at ss (+0.143), hold +0.115 ns at ff (+0.090), both modes at every corner; no pin over the
+       slew limit at any corner (39 at ss); clocks, routing, antenna, LVS and DRC pass; power 86.34 mW at tt,
+       static IR drop 0.238% (4.28 mV)
+   * - sign-off, with that row removed
+     - SIGNOFF PASS: 29 passed, among them the lock check (the limits compared with the locked ones); not
+       applicable: frozen, rebuilt, levels, faults, record. Run with ``--record``, which wrote ``runs/signoff.csv``;
+       ``make ir-sources`` passes on the final database
+   * - clock script
+     - fails at ss on insertion, 3.895 ns at ``u_bar2.g_row[0].u_buffer.read_data[31]`` (3.796); passes skew
+       0.549 ns (0.827), head-port spread 0.103 ns (0.283), gated share 91.4% and every gate enable; tt 2.156 /
+       0.335 ns and ff 1.413 / 0.223 ns meet every limit. Scan shift passes all 16 chains and the four-state reset
+       check passes
+
+The two trunk stages over the slew limit in run H are gone: each copy of a last stage now drives only its share of
+the point, and no trunk wire runs beside another through a channel. The setup margin is small (+0.044 ns at ss);
+the ECO repairs setup to 0.05 ns on the flow's extraction.
+
+The latest sinks are on bar 2's first spine point. Its second inverter stands in the channel between bands 1 and 2
+at x = 799 um and drives 1.2 mm east to the spine, where the last stage and its copies stand; in the extraction its
+net gives the last stage 0.59 ns of slew, and the last stage reaches its taps' delay cells at 2.78 ns at ss. The ECO can remove delay cells only where a chain exists, and this
+point's late groups have none, so insertion stays 0.095 ns over the limit. A shorter repeater spacing for trunks
+that run along a channel is the next change.

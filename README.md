@@ -6,23 +6,30 @@ and the web encoder, estimates each color bar's register error with a Kalman fil
 buffer. It is a flat sky130hd block, `corvus_rce`, with four clock domains, regional clock gates for the estimator
 and each bar, and a planned clock trunk from the southwest corner.
 
-![routed layout, run H](runs/full_signoff.png)
+![routed layout, run L](runs/full_signoff.png)
 
 ## Status
 
-The design is not signed off. On the final layout (run H, `runs/full_signoff.rst`) sign-off's verdict is OPEN:
-28 checks pass, among them setup and hold in both modes at every corner, routing with no violation, DRC, LVS,
-antennas, clocks, the power grid and IR drop, and every function check. One check is open: 39 pins exceed the
-0.75 ns slew limit at ss. The project's clock script fails on one limit, a `clk_line` skew of 0.827 ns at ss against
-0.7 ns. Both are listed in `signoff/pending` with their causes.
+Sign-off passes on the final layout (run L, `runs/full_signoff.rst`): `signoff run` gives SIGNOFF PASS with every
+check passing, among them setup and hold in both modes at every corner, slew, routing with no violation, DRC, LVS,
+antennas, clocks, the power grid and IR drop, and every function check. The project's clock script fails on one
+limit: the `clk_line` insertion delay is 3.895 ns at ss against 3.8 ns, on bar 2's first spine point, whose trunk
+stage through the channel beside band 1 was routed long. Skew (0.549 ns), the head-port register spread and the
+other corners meet their limits. So the design does not yet meet all of its requirements; the miss is listed in
+`signoff/pending` with its cause.
+
+Run L is the first run of this flow, made in a copy of the project whose stages before the clock tree are those of
+release 1.0 (identical inputs, so identical databases); a `make signoff` from a clean build of the final commit has
+not been run.
 
 The floorplan is in its second revision (`doc/plan.rst`, Floorplan; `runs/floorplan_revision.rst`): the west SRAM
 column is mirrored so that both SRAMs of a band face a 563 um logic gap, which holds the bars, the register file,
-the encoder, the ring port and the image path. The ring port joined the register file after run E, whose routing,
-DRC and LVS faults all lay on their handshake at one channel end. Detailed routing now ends with no violation in
-16 minutes (run E: 118 after 30 passes). The ECO repairs hold and slew on the routed database's extraction and adds
-antenna diodes in rounds until none is needed. It leaves the clock network as routed, because changing it after
-routing sent trunk nets round the channel ends (run G).
+the encoder, the ring port and the image path. The clock trunk places the last repeater of each trunk, and the
+copies of it that a heavy point needs, at the point itself, and each local clock gate at the middle of its flops;
+copies that stood short of their point had run side by side through the channels, and the router took one 3.2 mm
+round (run H, 0.94 ns of slew). Global route overflow fell from 710 to 310. The ECO runs in two rounds on the
+routed database's extraction: it balances the clock with delay cells at trunk heads and buffers after leaf drivers,
+none of which changes a trunk net, and repairs setup, hold, slew and antennas.
 
 The RTL changed once after the freeze at 9e9bd26: a bench run written from the specification's table of meetings
 (`test=meetings`) showed that a transfer running when `IMG_EN` is set moved the row's line pointer after the
@@ -30,22 +37,22 @@ restart, so commit 15bb148 marks such a transfer stale.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.143 ns; met at every corner in both modes | `full_signoff` H (93c3d7b) |
-| hold, func, ss and ff | >= 0 | +0.090 ns at ff, met at every corner in both modes | `full_signoff` H |
-| setup and hold in shift | clean | met | `full_signoff` H |
-| clk_line insertion delay | <= 3.8 ns | 3.796 ns at ss, 2.130 ns at tt, 1.411 ns at ff | `full_signoff` H, `runs/trunk_table.rst` |
-| clk_line skew, all regions | <= 0.7 ns | 0.827 ns at ss (miss), 0.496 ns at tt, 0.326 ns at ff | `full_signoff` H, `runs/trunk_table.rst` |
-| head-port register spread | <= 0.45 ns | 0.283 ns at ss | `full_signoff` H |
-| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` H |
-| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` H (`make signoff-scripts`) |
+| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.044 ns; met at every corner in both modes | `full_signoff` L (ee0716b) |
+| hold, func, ss and ff | >= 0 | +0.115 ns at ff, met at every corner in both modes | `full_signoff` L |
+| setup and hold in shift | clean | met | `full_signoff` L |
+| clk_line insertion delay | <= 3.8 ns | 3.895 ns at ss (miss), 2.156 ns at tt, 1.413 ns at ff | `full_signoff` L, `runs/trunk_table.rst` |
+| clk_line skew, all regions | <= 0.7 ns | 0.549 ns at ss, 0.335 ns at tt, 0.223 ns at ff | `full_signoff` L, `runs/trunk_table.rst` |
+| head-port register spread | <= 0.45 ns | 0.103 ns at ss | `full_signoff` L |
+| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` L |
+| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` L (`make signoff-scripts`) |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
-| static IR drop per rail | <= 3% | 0.245% (4.40 mV) at 89.16 mW (`test=workload`, tt) | `full_signoff` H |
-| slew | <= 0.75 ns | 39 pins over at ss (miss), none at tt or ff | `full_signoff` H |
-| detailed route, DRC, LVS, antennas | clean | no violation, no marker, no fault, no net over the ratio | `full_signoff` H |
-| global route | no overflow | 710 over the layers after ten iterations (miss), 97 in the congestion report | `full_signoff` F |
+| static IR drop per rail | <= 3% | 0.238% (4.28 mV) at 86.34 mW (`test=workload`, tt) | `full_signoff` L |
+| slew | <= 0.75 ns | no pin over at any corner | `full_signoff` L |
+| detailed route, DRC, LVS, antennas | clean | no violation, no marker, no fault, no net over the ratio | `full_signoff` L |
+| global route | no overflow | 310 over the layers after ten iterations (miss) | `full_signoff` L |
 | coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | CI (`signoff --only coverage`) |
-| cells | about 38,000 planned, 76,000 ceiling | 57,411 at LANES = 4 | `full_signoff` H |
+| cells | about 38,000 planned, 76,000 ceiling | 57,411 at LANES = 4 | `full_signoff` L |
 | utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
 
 Open items, each with its figure, are listed in `signoff/pending` and, for the chip team, at the end of
@@ -56,8 +63,9 @@ Open items, each with its figure, are listed in `signoff/pending` and, for the c
 Release 1.0 is commit 93c3d7b. A clean checkout of it ran `make signoff SIGNOFF_FLAGS=--record` and `make views`
 once, in 2 hours 9 minutes (`runs/release.rst`): sign-off OPEN on slew alone, the clock script failing on skew,
 every view written and read back. Its final DEF is run H's byte for byte, so run H's figures stand for the release.
-The design is not signed off, so the release is the best routed database. The trunk table
-(`doc/integration_trunk.rst`) and the integration notes (`doc/integration.rst`) come from that layout.
+The integration notes (`doc/integration.rst`) come from that layout. Run L, at ee0716b, is newer and passes
+sign-off; its views have not been written, and the trunk table (`doc/integration_trunk.rst`) is the only hand-off
+document regenerated from it.
 
 ### RTL freeze and outline
 
