@@ -112,13 +112,15 @@ sign-off.
   scripts (`make signoff-scripts`: clock tree and trunk table, scan shift simulation, four-state reset check with
   traffic after the resets together and after each alone). `make signoff-scripts` first brings the final database
   up to date, so a stage whose inputs changed runs again before any script reads it. The stages after the clock
-  tree are global route with antenna diodes, detailed route (up to 30 passes, about 16 minutes on 14 threads), an
-  extraction with the kit's maximum and minimum rules, the ECO stage, the final database and the GDS.
+  tree are global route with antenna diodes, detailed route (up to 30 passes, about 23 minutes on 14 threads), an
+  extraction with the kit's maximum and minimum rules, the ECO stage, a second extraction and ECO round
+  (`extract-eco`, `eco2`), the final database and the GDS.
   `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
-- The ECO stage reads the extraction of the routed database. It splits each signal net over the slew limit with a
-  buffer, repairs slew, setup and hold (hold with 0.12 ns to spare), routes the changed nets in OpenROAD processes
-  of its own (`flow/eco_route.tcl`), which move a cell whose pin the router finds no access point for and start
-  again, and adds antenna diodes in rounds. The global router leaves a copy of its congestion report under a garbled
+- The ECO stage reads the extraction of the routed database. It balances `clk_line` without changing a trunk net
+  (delay cells at trunk heads, buffers after leaf drivers, delay cells taken out of late chains), splits each
+  signal net over the slew limit with a buffer, repairs slew, setup and hold (hold with 0.12 ns to spare), routes
+  the changed nets in OpenROAD processes of its own (`flow/eco_route.tcl`), which move a cell whose pin the router
+  finds no access point for and start again, and adds antenna diodes in rounds. The global router leaves a copy of its congestion report under a garbled
   name in the working directory when it runs incrementally more than once in a session; the file can be deleted.
 - `make views` writes the hand-off views (GDS, LEF, netlists, Liberty and SPEF per corner, SDC and port budgets per
   mode) from the final database into `build/corvus_rce/views/` and reads each one back with the tool that consumes
