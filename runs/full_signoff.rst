@@ -605,3 +605,8 @@ at x = 799 um and drives 1.2 mm east to the spine, where the last stage and its 
 net gives the last stage 0.59 ns of slew, and the last stage reaches its taps' delay cells at 2.78 ns at ss. The ECO can remove delay cells only where a chain exists, and this
 point's late groups have none, so insertion stays 0.095 ns over the limit. A shorter repeater spacing for trunks
 that run along a channel is the next change.
+
+A clean clone of 5c86d0c, with an empty ``build/`` and ``HOME``, ran ``make signoff SIGNOFF_FLAGS=--record``. Its
+stages from synthesis to GDS took 86 minutes (global route 15, detailed route 18, ECO rounds 23 and 14), its
+routed database's extraction equals run L's but for the date line, and its final DEF is run L's byte for byte. Its
+own sign-off run had not ended when this record was written.

@@ -19,8 +19,9 @@ other corners meet their limits. So the design does not yet meet all of its requ
 `signoff/pending` with its cause.
 
 Run L is the first run of this flow, made in a copy of the project whose stages before the clock tree are those of
-release 1.0 (identical inputs, so identical databases); a `make signoff` from a clean build of the final commit has
-not been run.
+release 1.0. A clean clone of 5c86d0c (empty `build/` and `HOME`) then built every stage to GDS with `make signoff`
+in 86 minutes, and its final DEF is run L's byte for byte, so run L's sign-off stands for a clean build. That
+clone's own sign-off run had not ended when these records were written.
 
 The floorplan is in its second revision (`doc/plan.rst`, Floorplan; `runs/floorplan_revision.rst`): the west SRAM
 column is mirrored so that both SRAMs of a band face a 563 um logic gap, which holds the bars, the register file,
