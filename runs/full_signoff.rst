@@ -607,6 +607,6 @@ point's late groups have none, so insertion stays 0.095 ns over the limit. A sho
 that run along a channel is the next change.
 
 A clean clone of 5c86d0c, with an empty ``build/`` and ``HOME``, ran ``make signoff SIGNOFF_FLAGS=--record``. Its
-stages from synthesis to GDS took 86 minutes (global route 15, detailed route 18, ECO rounds 23 and 14), its
+stages from synthesis to GDS took 89 minutes (global route 15, detailed route 18, ECO rounds 23 and 14), its
 routed database's extraction equals run L's but for the date line, and its final DEF is run L's byte for byte. Its
 own sign-off run had not ended when this record was written.
