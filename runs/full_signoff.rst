@@ -609,4 +609,4 @@ that run along a channel is the next change.
 A clean clone of 5c86d0c, with an empty ``build/`` and ``HOME``, ran ``make signoff SIGNOFF_FLAGS=--record``. Its
 stages from synthesis to GDS took 89 minutes (global route 15, detailed route 18, ECO rounds 23 and 14), its
 routed database's extraction equals run L's but for the date line, and its final DEF is run L's byte for byte. Its
-own sign-off run had not ended when this record was written.
+own sign-off run gave SIGNOFF PASS (29 passed, the lock compared), and its clock script the same 3.895 ns insertion at ss.

@@ -21,7 +21,7 @@ other corners meet their limits. So the design does not yet meet all of its requ
 Run L is the first run of this flow, made in a copy of the project whose stages before the clock tree are those of
 release 1.0. A clean clone of 5c86d0c (empty `build/` and `HOME`) then built every stage to GDS with `make signoff`
 in 89 minutes, and its final DEF is run L's byte for byte, so run L's sign-off stands for a clean build. That
-clone's own sign-off run had not ended when these records were written.
+clone's own sign-off run gave SIGNOFF PASS (29 passed, the lock compared), and its clock script the same 3.895 ns insertion at ss.
 
 The floorplan is in its second revision (`doc/plan.rst`, Floorplan; `runs/floorplan_revision.rst`): the west SRAM
 column is mirrored so that both SRAMs of a band face a 563 um logic gap, which holds the bars, the register file,
