@@ -152,6 +152,45 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_antennas -report_file $reports/antenna_$eco_name.txt
 
+# RESIDUAL VIOLATIONS
+# Nets that the last route left in a violation lose their wires and are routed once more from their guides: run M's
+# second round ended with a signal net shorted to VGND along bar 1's west SRAM. A violation left after that stops
+# the stage, with the report named.
+proc violations {} {
+    set handle [open $::reports/${::eco_name}_drc.rpt]
+    set text [read $handle]
+    close $handle
+    set nets [dict create]
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets $net 1
+        }
+    }
+    return [list [regexp -all {violation type:} $text] [dict keys $nets]]
+}
+
+lassign [violations] count nets
+if {$count && ![done residual]} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: $count violations after routing, [llength $nets] nets routed again"
+    mark residual 1
+    write_db $build/${eco_name}_work.odb
+}
+if {[done residual] && ![done residual_routed]} {
+    route
+    mark residual_routed 1
+    write_db $build/${eco_name}_work.odb
+}
+lassign [violations] count nets
+if {$count} {
+    error "eco: detailed routing ends with $count violations, see $reports/${eco_name}_drc.rpt"
+}
+
 # FILL AND DECAP
 # The tie cells' padding is for legalization only; the fill may abut them.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
