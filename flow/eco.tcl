@@ -331,10 +331,13 @@ puts [format "clock balance: %d delay cells added, %d removed, clk_line sinks %.
 # congested channel end. In run F, net7481 had 0.39 pF of wire for 450 um between its pins and gave its flop 1.39 ns
 # of slew at ss in the extraction, and repair_design found nothing to do. Each signal net with a pin over the limit
 # in the extraction therefore gets a buffer half way between its driver and the middle of its loads, which then
-# hang on the buffer, and both halves are routed again.
+# hang on the buffer, and both halves are routed again. The limit here is 5% under the SDC's, since sign-off
+# extracts again: in run P a net under the limit in the flow's extraction came to 0.753 ns in sign-off's.
+set_max_transition 0.71 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
+set_max_transition 0.75 [current_design]
 set split_nets [dict create]
 foreach line [split $violators \n] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
@@ -406,6 +409,45 @@ set_dont_use $small_buffers
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5 -setup_margin 0.05
 unset_dont_use $small_buffers
+
+# USEFUL SKEW
+# A setup path that the repair leaves failing gets delay cells in front of its capturing flop's clock pin, as far as
+# the paths from that flop allow and never past balance_limit. In run Q the register read from the register file to
+# the estimator kept -0.227 ns after both rounds: its launch and capture clocks part at the root, so the 5% derates
+# take about 0.3 ns from it, and its capture clock came 0.10 ns before its launch clock at ss.
+set useful_added 0
+set useful_flops 0
+# The paths are read first: a later query frees them.
+set failing {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend failing [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach item $failing {
+    lassign $item end slack
+    if {![regexp {/D$} $end]} {
+        continue
+    }
+    set cell [get_cells -of_objects [get_pins $end]]
+    set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+    set output_slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set value [get_property $pin slack_max]
+        if {[string is double -strict $value]} {
+            set output_slack [expr {min($output_slack, $value)}]
+        }
+    }
+    set count [expr {min(int(ceil((0.05 - $slack) / $balance_stage)), \
+        int(floor(($balance_limit - [latency $clock_pin]) / $balance_stage)), \
+        int(floor(($output_slack - 0.05) / $balance_stage)))}]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        delay_input $clock_pin $delay_master
+        incr useful_added
+    }
+    if {$count > 0} {
+        incr useful_flops
+    }
+}
+puts "useful skew: $useful_added delay cells at $useful_flops capturing flops"
 # The flow times only the slow and fast corners, and sign-off's typical corner missed hold by more than the fast one
 # (run E: -0.078 ns at tt, -0.066 ns at ff), so hold is repaired with 0.12 ns to spare.
 repair_timing -hold -hold_margin 0.12

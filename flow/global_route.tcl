@@ -26,8 +26,14 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 # A run that ends with overflow goes on, so that detailed routing shows what is left; the overflow stands in the log
-# and in the congestion report.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+# and in the congestion report. The nets of the worst paths on the placement estimate are routed with resistance in
+# the cost, so that they keep to met3 and met4: a buffer net of the register read path from the register file to the
+# estimator ran 2.3 mm round the south strip on met1 and met2 in run P (3.7 kohm, about 1.1 ns), and the path
+# missed setup by 1.45 ns.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose \
+    -critical_nets_percentage 5 -resistance_aware
 
 # TIMING
 # Repair with global-route parasitics; legalization and routing then redo only what the repair changed. The

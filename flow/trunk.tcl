@@ -45,8 +45,10 @@ proc centre {iterms} {
 # H the copies stood with the last inverter up to 1.3 mm short of the point, each copy drove its own wire through
 # the channel, and the router took one of them 3.2 mm round (0.67 pF, 0.94 ns of slew at ss). Where the count is
 # odd, the last repeater is a clkbuf_16, so that every point sees the gate's rising edge; its copies also load the
-# stage before with 7 fF each against 38 fF for an inverter.
-proc run_trunk {name input path} {
+# stage before with 7 fF each against 38 fF for an inverter. A heavy point, one that needs more than two drivers,
+# gets one repeater more where that makes the last a clkbuf_16: an estimator point's last inverter and its five
+# copies gave the stage before them 0.80 ns of slew at ss in run P.
+proc run_trunk {name input path heavy} {
     set length 0
     foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
         incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
@@ -55,6 +57,9 @@ proc run_trunk {name input path} {
     if {$length > $::head_length} {
         set rest [expr {$length - $::head_reach}]
         set count [expr {int(ceil(double($rest) / $::repeat_distance)) + 1}]
+        if {$heavy && $count % 2 == 0} {
+            incr count
+        }
         for {set stage 0} {$stage < $count} {incr stage} {
             lappend distances [expr {$::head_reach + $rest * $stage / ($count - 1)}]
         }
@@ -170,10 +175,6 @@ proc point_trunks {name driver_net start sinks points} {
     foreach index [lsort -integer [dict keys $groups]] {
         set point [lindex $points $index]
         set head_start [list [expr {[lindex $start 0] + $head_index * $::head_pitch}] [lindex $start 1]]
-        set head [clock_buffer ${name}_${index}_0 $::trunk_buffer {*}$head_start $driver_net]
-        lappend ::trunk_nets [output_net $head]
-        set input [run_trunk ${name}_$index [output_net $head] [trunk_path $head_start $point]]
-        incr head_index
 
         # The loads at the point, sorted by x: local gates and a tap for each compact group of flops and macros.
         set loads {}
@@ -182,7 +183,6 @@ proc point_trunks {name driver_net start sinks points} {
             if {[is_clock_gate [$iterm getInst]]} {
                 lassign [$iterm getAvgXY] ok x y
                 lappend loads [list $x gate $iterm]
-                lappend ::local_gates [$iterm getInst]
             } else {
                 lappend flops $iterm
             }
@@ -191,6 +191,12 @@ proc point_trunks {name driver_net start sinks points} {
             lappend loads [list [lindex [centre $group] 0] group $group]
         }
         set loads [lsort -integer -index 0 $loads]
+        set parts [expr {int(ceil(double([llength $loads]) / $::driver_limit))}]
+
+        set head [clock_buffer ${name}_${index}_0 $::trunk_buffer {*}$head_start $driver_net]
+        lappend ::trunk_nets [output_net $head]
+        set input [run_trunk ${name}_$index [output_net $head] [trunk_path $head_start $point] [expr {$parts > 2}]]
+        incr head_index
 
         # A point with more than driver_limit loads gets copies of the trunk's last stage beside it, each driving a
         # share of the loads from west to east: one inverter on 24 loads (0.61 pF) took 0.65 ns and gave the local
@@ -198,7 +204,6 @@ proc point_trunks {name driver_net start sinks points} {
         # to the middle of their shares (run K) lengthened the stage before by their branches: 0.59 pF and 0.79 ns
         # of slew at ss on bar 2's first spine point.
         set drivers [list $input]
-        set parts [expr {int(ceil(double([llength $loads]) / $::driver_limit))}]
         set share [expr {int(ceil(double([llength $loads]) / max(1, $parts)))}]
         set last [[$input getFirstOutput] getInst]
         lassign [$last getLocation] last_x last_y
@@ -255,24 +260,6 @@ if {[llength $gates] != 5} {
 }
 puts "regional gates: [llength $gates], ungated clk_line sinks: [llength $ungated]"
 
-# LOCAL GATES AT THEIR SINKS
-# Each local gate on a region net moves to the middle of its clock sinks from where the placer left it, beside its
-# enable logic: bar 2's buffer gate stood 110 to 580 um from its taps and drove them through heads, and its flops
-# were the latest sinks of run J's tree at ss (3.96 ns in the flow's extraction).
-set moved_gates 0
-foreach gate $gates {
-    foreach iterm [input_iterms [[$gate findITerm GCLK] getNet]] {
-        set inst [$iterm getInst]
-        set sinks [expr {[is_clock_gate $inst] ? [input_iterms [[$inst findITerm GCLK] getNet]] : {}}]
-        if {[llength $sinks]} {
-            lassign [centre $sinks] x y
-            $inst setLocation $x $y
-            incr moved_gates
-        }
-    }
-}
-puts "local gates moved to their sinks: $moved_gates"
-
 # Trunks over head_length get repeaters. Bar 3's farthest point (about 4.0 mm) then has a head driving 0.5 mm, two
 # inverters and a clkbuf_16 at the point, about 1.75 mm apart. With two inverters of at most 1.9 mm each, the last
 # short of the point, the estimate was 0.53 + 1.24 ns at the slow corner, against 2.44 ns for three clkbuf_16 stages.
@@ -289,7 +276,51 @@ set point_limit 24
 set driver_limit 6
 set gate_heads 6
 set all_taps {}
-set local_gates {}
+set local_limit 8
+set gate_group_size [expr {round(60 * $dbu)}]
+
+# LOCAL GATES AT THEIR SINKS
+# A local gate on a region net drives at most local_limit flops itself, in a square of gate_group_size, with a copy
+# of the gate for each further group; every copy shares the gate's clock, enable and test pins and stands in the
+# middle of its flops. Its flops are then one stage below the point, as a tap's flops are. In run L a gate drove taps
+# through clkbuf_16 heads, three stages below the point, and such gates held every one of the tree's latest sinks at
+# ss. An sdlclkp_4 on 8 flops within 60 um gives about 0.13 ns of slew at the typical corner against sign-off's
+# 0.15 ns for clock pins.
+set moved_gates 0
+set gate_copies 0
+foreach gate $gates {
+    foreach iterm [input_iterms [[$gate findITerm GCLK] getNet]] {
+        set inst [$iterm getInst]
+        if {![is_clock_gate $inst]} {
+            continue
+        }
+        set sinks [input_iterms [[$inst findITerm GCLK] getNet]]
+        if {![llength $sinks]} {
+            continue
+        }
+        incr moved_gates
+        set groups [compact_groups $sinks $gate_group_size $local_limit]
+        $inst setLocation {*}[centre [lindex $groups 0]]
+        set part 1
+        foreach group [lrange $groups 1 end] {
+            set name "[$inst getName]_part$part"
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            $copy setPlacementStatus PLACED
+            $copy setLocation {*}[centre $group]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set output [odb::dbNet_create $block ${name}_out]
+            $output setSigType CLOCK
+            [$copy findITerm GCLK] connect $output
+            move_sinks $group $output
+            incr gate_copies
+            incr part
+        }
+    }
+}
+puts "local gates moved to their sinks: $moved_gates, copies added: $gate_copies"
+
 
 # SRAM ARRAY
 # The array's west edge and the centre lines of the channels under the four bands.
@@ -333,7 +364,6 @@ foreach gate $gates {
         set boxes [lmap sram $srams {$sram getBBox}]
         set gap_left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMax}]]
         set gap_right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMin}]]
-        set column_left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
         set band_top [[lindex $boxes 0] yMax]
         set band_bottom [$core yMin]
         foreach band $band_boxes {
@@ -341,12 +371,15 @@ foreach gate $gates {
                 set band_bottom [expr {max($band_bottom, [lindex $band 1])}]
             }
         }
+        # Sinks under an SRAM column, such as the read capture gates below the dout0 pins, get points of their
+        # own. Served from the spine, bar 2's west capture gate stood 626 um back from its point at the end of a
+        # trunk that had run past it, and its flops were the latest sinks of run L at ss (3.895 ns).
         set spine_x [expr {($gap_left + $gap_right) / 2}]
         set spine_sinks {}
         set logic_sinks {}
         foreach iterm $sinks {
             lassign [$iterm getAvgXY] ok x y
-            if {$x >= $column_left - round(50 * $dbu)} {
+            if {$x >= $gap_left - round(50 * $dbu) && $x <= $gap_right + round(50 * $dbu)} {
                 lappend spine_sinks $iterm
             } else {
                 lappend logic_sinks $iterm
@@ -386,53 +419,6 @@ set points [cluster_points $ungated $cluster_size]
 set taps [point_trunks trunk_line [output_net $head] [list $head_x [expr {$pin_y + $row_height}]] $ungated $points]
 lappend all_taps {*}$taps
 puts "ungated: [llength $ungated] sinks on [llength $points] trunks, [llength $taps] taps"
-
-# LOCAL GATES
-# A local gate with more sinks than local_limit drives taps of its own, so that its flops see one level below the
-# gate as the flops on a tap do. Where a tap lies farther than gate_reach, the gate drives clkbuf_16 heads beside it
-# instead, each for at most head_taps taps: an sdlclkp_4 on 0.8 mm of wire took 1 ns, and one head on ten taps
-# spread over an estimator bank took 0.72 ns at 0.48 pF and slowed its taps to 0.61 ns, the latest leaves of the tree.
-# The taps share heads in order of y, then x: taken in the order of their squares, an estimator entry's head in
-# run H drove taps 650 um apart, and that gate's flops spread over 0.48 ns at ss, the latest sink of the tree among
-# them. One head a tap loaded bar 2's buffer gate with nine heads, 0.61 ns at ss in the tree estimate.
-set local_limit 8
-set head_taps 2
-
-proc compare_centre {a b} {
-    lassign [centre $a] xa ya
-    lassign [centre $b] xb yb
-    return [expr {$ya != $yb ? ($ya < $yb ? -1 : 1) : ($xa < $xb ? -1 : ($xa > $xb ? 1 : 0))}]
-}
-set gate_reach [expr {round(150 * $dbu)}]
-foreach gate $local_gates {
-    set net [[$gate findITerm GCLK] getNet]
-    set sinks [input_iterms $net]
-    if {[llength $sinks] <= $local_limit} {
-        continue
-    }
-    set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
-    lassign [$gate getLocation] gate_x gate_y
-    set groups [lsort -command compare_centre [compact_groups $sinks $group_size $tap_limit]]
-    set far 0
-    foreach group $groups {
-        lassign [centre $group] x y
-        if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach} {
-            set far 1
-        }
-    }
-    set tap_net $net
-    set count 0
-    foreach group $groups {
-        if {$far && $count % $head_taps == 0} {
-            set head [clock_buffer ${name}_head[expr {$count / $head_taps}] $trunk_buffer $gate_x $gate_y $net]
-            set tap_net [output_net $head]
-        }
-        set tap [clock_buffer ${name}_tap$count $tap_buffer {*}[centre $group] $tap_net]
-        move_sinks $group [output_net $tap]
-        incr count
-    }
-}
-puts "local gates on points: [llength $local_gates]"
 
 # NON-DEFAULT RULE
 # Trunks and spines take double width and spacing on met3 and met4.
