@@ -153,17 +153,20 @@ rising edge. A trunk to a point in or east of the gap runs north in the west reg
 nearest to its point, so that no trunk crosses an SRAM and the trunks share out among the channels. The trunk nets
 are built with a double-width, double-spacing rule, but global routing takes it off: with it, the router dropped
 the rule net by net over many rounds without converging. At the slow corner a ``clkbuf_16`` stage over 1 mm took
-0.53 to 0.88 ns, and a ``clkinv_16`` stage over 1.9 mm about 0.62 ns. Each local gate first moves to the middle of
-its clock sinks. At a point each group of at most 24 flops or SRAM clocks within 120 um gets a ``clkbuf_16`` tap
-that drives it directly, and local gates hang on the point's net beside the taps; a point with more than six loads
-gets copies of the trunk's last stage beside it, each for a share of them, and a local gate whose taps lie farther
-than 150 um drives ``clkbuf_16`` heads, each for two taps taken in order of y. A regional gate with more than six
-trunk heads (the estimator's) drives them through a ``clkbuf_16`` beside it. The tree builder runs only for the
-three small clocks. Groups that arrive early get delay cells until they are within 0.25 ns of the latest, on
-estimates whose clock wires take the routed trunks' capacitance and resistance. After routing, the ECO balances
-the groups again on the extraction, with delay cells at trunk heads, buffers after leaf drivers and the removal of
-delay cells from late chains, none of which changes a trunk net. The latest leaves are the flops of local gates
-with heads: the root, the regional gate, the trunk's head and repeaters, the local gate, its head and its tap.
+0.53 to 0.88 ns, and a ``clkinv_16`` stage over 1.9 mm about 0.62 ns. A local gate drives at most eight flops
+within 60 um itself, and a gate with more flops gets a copy for each further group. The copies share the gate's
+clock, enable and test pins and stand in the middle of their flops, so a gated flop is one stage below its point,
+as a flop on a tap is. At a point each group of at most 24 flops or SRAM clocks within 120 um gets a
+``clkbuf_16`` tap, and the local gates and their copies hang on the point's net beside the taps; a point with more
+than six loads gets copies of the trunk's last stage beside it, each for a share of them. A bar's spine serves the
+sinks in the gap, and sinks under an SRAM column (the read capture gates below the ``dout0`` pins) get points of
+their own. A regional gate with more than six trunk heads (the estimator's) drives them through a ``clkbuf_16``
+beside it. The tree builder runs only for the three small clocks. Groups that arrive early get delay cells until
+they are within 0.25 ns of the latest, on estimates whose clock wires take the routed trunks' capacitance and
+resistance. After routing, the ECO balances the groups again on the extraction, with delay cells at trunk heads,
+buffers after leaf drivers and the removal of delay cells from late chains, none of which changes a trunk net. The
+latest leaves are on bar 3's farthest points: the root, the regional gate, the trunk's head and repeaters, and a
+tap or a local gate.
 Bar 3's farthest point is about 4.0 mm of trunk from the gate bank. Skew is held to 0.7 ns across all regions, and
 the 80 head-port registers, which sit in four regions, to a 0.45 ns spread.
 

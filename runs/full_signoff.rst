@@ -610,3 +610,86 @@ A clean clone of 5c86d0c, with an empty ``build/`` and ``HOME``, ran ``make sign
 stages from synthesis to GDS took 89 minutes (global route 15, detailed route 18, ECO rounds 23 and 14), its
 routed database's extraction equals run L's but for the date line, and its final DEF is run L's byte for byte. Its
 own sign-off run gave SIGNOFF PASS (29 passed, the lock compared), and its clock script the same 3.895 ns insertion at ss.
+
+Runs N to Q: the tree's late leaves
+-----------------------------------
+
+Run L's latest sinks at ss were the read capture flops of bar 2's west SRAM (3.895 ns on sign-off's parasitics).
+Their capture gate stood at the middle of its flops under the SRAM, 626 um west of the spine point that served it,
+so its clock ran east along the channel to the point and came back 626 um:
+
+.. code-block:: text
+
+   spine_clk_bar2_0_3/A                 clkbuf_16   in 2.104 slew 0.588 at 1980.3 1063.5
+   u_bar2.g_row[0].u_buffer.u_capture_gate.u_cell/CLK
+                                        sdlclkp_4   in 2.791 slew 0.315 at 1354.2 1055.4
+   ..._capture_gate_u_cell_head0/A      clkbuf_16   in 3.277 slew 0.155
+   ..._capture_gate_u_cell_tap1/A       clkbuf_16   in 3.655 slew 0.180
+   u_bar2.g_row[0].u_buffer.read_data[31]/CLK       in 3.927
+
+The trunk stage before that point had been routed over band 2 through the next channel (2,136 um of wire for
+1,232 um between its pins), since the gap end of the channel below the band was full. Every one of run L's latest
+groups at the tree stage was a local gate, and a gate whose taps lay beyond 150 um drove them through ``clkbuf_16``
+heads: root, regional gate, trunk head, repeaters, the point's last stage, the local gate, its head and its tap.
+Each of runs N to R was made in a copy of the project, from release 1.0's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - tree estimate at ss (latest, spread)
+     - global route
+     - outcome
+   * - L
+     - (as above)
+     - 3.727 ns, 0.529 ns
+     - 310 overflow, setup -0.325 ns (estimate)
+     - SIGNOFF PASS, insertion 3.895 ns
+   * - N
+     - sinks under an SRAM column (the capture gates) get points of their own; the spine serves the gap
+     - 3.741 ns, 0.547 ns; the capture groups 0.1 to 0.3 ns earlier, bar 3's buffer gate with heads now latest
+       (3.785 ns)
+     - 478, -0.408 ns
+     - stopped at global route
+   * - O
+     - N, and a copy of each local gate for every two tap groups, at their middle (157 copies)
+     - 3.651 ns, 0.527 ns; bar 3's buffer gate still drove far taps through a head (3.685 ns)
+     - not run
+     - stopped at the tree
+   * - P
+     - N, and each local gate drives at most 8 flops within 60 um itself, with a copy for each further group (928
+       copies); taps and heads below local gates are gone
+     - 3.271 ns, 0.461 ns; 383 tap delay cells (run L 950)
+     - 558, -1.607 ns on one endpoint
+     - routed, ECO, partial sign-off: setup FAIL, slew FAIL
+   * - Q
+     - P, with the first global route resistance-aware on the worst 5% of nets
+     - as P
+     - 317, -0.580 ns
+     - routed, ECO, GDS; setup -0.227 ns left
+   * - R
+     - Q, heavy points end on a ``clkbuf_16``, the ECO's slew split at 0.71 ns and useful skew on what the repair
+       leaves
+     - 3.292 ns, 0.461 ns
+     - 322, +0.005 ns
+     - see below
+
+Run P routed with no violation (nine passes). In the flow's extraction its ``clk_line`` sinks came to 2.673 to
+3.404 ns at ss (run L 3.031 to 3.924 ns), 2.855 to 3.404 ns after the ECO's balance. Sign-off was run for equiv,
+gatesim, structure, crossings, clocks, slack and electrical only:
+
+- equiv, gatesim, structure and crossings pass with the 928 gate copies (the equivalence check proves clock gates
+  as enables); clocks pass, the worst clock pin at tt below 150 ps;
+- slack fails on one endpoint, -1.038 ns at ss, from ``u_regfile.reg_addr[0]`` to ``u_estimator.reg_rdata[13]``.
+  One buffer net of that register read (``net9298``, 660 um between its pins) ran south along the gap, west along
+  the south strip and north again on met1 and met2: 2,301 um, 3.7 kohm, 0.40 pF, 1.43 ns for its stage. The
+  resizer could not repair it (RSZ-0062, ``makeBufferedNet failed``);
+- electrical fails on 10 pins at ss: six on one estimator point, whose last inverter and five copies (38 fF of input
+  each) gave the stage before them 0.80 ns of slew, and four signal pins at 0.753 ns that the flow's extraction had
+  under 0.75 ns.
+
+Run Q routed the worst 5% of nets on the placement estimate with resistance in the router's cost. Global route
+ended with 317 overflow and the register read at -0.580 ns, routed setup was -0.312 ns, and both ECO rounds left
+-0.227 ns on the same path: its clocks part at the root, so the 5% derates take about 0.3 ns from it, and the
+capture clock came 0.10 ns before the launch clock (3.267 and 3.17 ns late at ss). The run was stopped after GDS.
