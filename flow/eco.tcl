@@ -332,7 +332,10 @@ puts [format "clock balance: %d delay cells added, %d removed, clk_line sinks %.
 # of slew at ss in the extraction, and repair_design found nothing to do. Each signal net with a pin over the limit
 # in the extraction therefore gets a buffer half way between its driver and the middle of its loads, which then
 # hang on the buffer, and both halves are routed again. The limit here is 5% under the SDC's, since sign-off
-# extracts again: in run P a net under the limit in the flow's extraction came to 0.753 ns in sign-off's.
+# extracts again: in run P a net under the limit in the flow's extraction came to 0.753 ns in sign-off's. A trunk
+# stage is split the same way, by a clkbuf_16: in run R the stage from bar 2's row 1 capture point's second inverter
+# ran 3,020 um over band 2 and back for 1,516 um between its pins (0.67 pF, 0.93 ns of slew at ss). Other clock nets
+# stay as routed.
 set_max_transition 0.71 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -355,13 +358,15 @@ foreach line [split $violators \n] {
     if {$driver eq "NULL"} {
         continue
     }
-    if {![dict exists $clock_network $net]} {
+    if {![dict exists $clock_network $net] || [regexp {^(spine|trunk)_.*_[0-9]+(_part[0-9]+)?$} [[$driver getInst] getName]]} {
         dict set split_nets $net $driver
     }
 }
 set split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set trunk_split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set split_count 0
 dict for {net driver} $split_nets {
+    set trunk [dict exists $clock_network $net]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -381,18 +386,27 @@ dict for {net driver} $split_nets {
     }
     set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
     set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
-    # The second round counts on from the first round's names.
-    set index $split_count
-    while {[$block findInst slew_split_$index] ne "NULL"} {
-        incr index
+    if {$trunk} {
+        set name "[[$driver getInst] getName]_split"
+        while {[$block findInst $name] ne "NULL"} {
+            append name _split
+        }
+        set buffer [clock_buffer $name $trunk_split_buffer $x $y $net]
+        set output [output_net $buffer]
+    } else {
+        # The second round counts on from the first round's names.
+        set index $split_count
+        while {[$block findInst slew_split_$index] ne "NULL"} {
+            incr index
+        }
+        set name slew_split_$index
+        set buffer [odb::dbInst_create $block $split_buffer $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
     }
-    set name slew_split_$index
-    set buffer [odb::dbInst_create $block $split_buffer $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_out]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
