@@ -7,7 +7,7 @@ detector and the register ring to the west, the image DMA to the north and the h
 east. These notes are for the chip team that places it. The ports and registers are specified in the interface note,
 the floorplan and clocking in the plan.
 
-The design is not signed off. The open items are listed at the end. The figures come from the final layout of run H
+The design is not signed off. The open items are listed at the end. The figures come from the final layout of run S
 (``runs/full_signoff.rst``) and its views.
 
 Views
@@ -58,8 +58,8 @@ committed.
 Notes on the views:
 
 - The extraction uses the same rules as sign-off and the kit's nominal via resistances at every corner, so the
-  SPEFs give sign-off's timing on the same layout (setup +0.143 ns at ss in func, +4.457 ns in shift, hold
-  +0.090 ns at ff on run H's layout).
+  SPEFs give sign-off's timing on the same layout (setup +0.291 ns at ss in func, +5.187 ns in shift, hold
+  +0.116 ns at ff on run S's layout).
 - The Liberty models the functional mode only. Its arcs leave out the block's 5% derate and the input driving cells
   of ``constraints/func.sdc``, since the chip applies its own: with a ``clkbuf_8`` on ``clk_cam``, every arc of that
   clock carried 0.17 ns of driver delay at ss. The arcs count from an ideal edge at each input pin, so the first
@@ -222,8 +222,8 @@ The scan budgets are 40% of the chain clock's period, in func as in shift. The c
 (``clk_line``), 16.0 ns (``clk_cam``), 12.0 ns (``clk_img``) and 40.0 ns (``clk_ring``) in func, and 40 ns for every
 clock in shift. Setup uncertainty is 3% of the period and hold uncertainty 50 ps.
 
-The mean arrivals behind the budgets, at ss on the final layout, are 3.127 ns for ``clk_line``, 2.029 ns for
-``clk_img``, 1.684 ns for ``clk_cam`` and 2.339 ns for ``clk_ring``. The budget tables in the views carry them per
+The mean arrivals behind the budgets, at ss on the final layout, are 2.986 ns for ``clk_line``, 2.029 ns for
+``clk_img``, 1.685 ns for ``clk_cam`` and 2.364 ns for ``clk_ring``. The budget tables in the views carry them per
 mode.
 
 The four clocks are asynchronous to each other. Every crossing inside the block is a listed scheme bounded by a
@@ -237,14 +237,15 @@ Clock entry and trunk
 regional gates (``u_gate_est.u_cell`` for the estimator, ``u_gate_bar0.u_cell`` to ``u_gate_bar3.u_cell`` for the
 bars, each an ``rce_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp_4``) and the trunk of the ungated logic. Each gate
 drives a trunk that starts with a ``clkbuf_16`` head and continues on ``clkinv_16`` repeaters on met3 and met4 to
-spines along its region, where ``clkbuf_16`` taps drive groups of at most 24 flops or SRAM clocks. The gates' clock
-pins see 0.25 ns and the leaves 2.97 to 3.80 ns at ss on the final layout.
+points along its region. At a point ``clkbuf_16`` taps drive groups of at most 24 flops or SRAM clocks, and the
+local clock gates, each copied once for every further group of eight flops, drive their flops themselves. The
+gates' clock pins see 0.25 ns and the leaves 2.89 to 3.38 ns at ss on the final layout.
 
 The targets are an insertion delay of 3.8 ns at most from the ``clk_line`` pin to any flop or SRAM clock pin at ss,
 and a skew of 0.7 ns at most across all regions, gated or not. The table below is generated from the final layout
 and gives the latency at each regional gate's clock pin and the spread of each region's leaves and of the 80
 head-port registers. ``make trunk-table`` reads sign-off's extracted parasitics of every corner, here those of
-run H. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
+run S. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
 
 ``clk_cam`` enters on the west edge beside the mark ports, and its tree stays within the mark intake's region.
 ``clk_ring`` enters on the west edge beside the ring ports, and its tree runs to the ring port beside the register
@@ -266,7 +267,7 @@ Power
 The IR analysis feeds every met5 strap at both ends (x 10.92 and 2,977.24 um on the final layout, 144 points on
 VPWR and 146 on VGND). ``make ir-sources`` compares these points in the sign-off configuration with the final
 database. The power comes from the testbench's sustained workload in func at tt, with 6 mW for each active SRAM, the
-specification's figure. On the final layout sign-off found 89.16 mW and a static drop of 0.245% (4.40 mV) against
+specification's figure. On the final layout sign-off found 90.81 mW and a static drop of 0.244% (4.39 mV) against
 3% (54 mV) per rail. That 3% is the block's share measured at its own pins. The chip's drop to those pins adds to it,
 so the chip's budget must keep room for the block's share.
 
@@ -357,22 +358,16 @@ model of its current.
 Open items
 ----------
 
-Sign-off's verdict on the release's layout (run H) is OPEN, with every check but one passing. The items below are
-that layout's. The newer run L (ee0716b), whose views are not yet written, passes sign-off with no pin over the slew
-limit and a clock skew of 0.549 ns at ss, but its insertion delay is 3.895 ns at ss against 3.8 ns; the pending list
-holds that figure.
+Sign-off's verdict on the final layout (run S) is OPEN, with every check but one passing, and the project's own
+scripts pass: ``clk_line`` insertion delay 3.378 ns and skew 0.485 ns at ss, head-port registers within 0.139 ns.
 
-- Slew: 39 pins exceed the 0.75 ns limit at ss (tt and ff meet). Two clock nets carry most of them: a stage of the
-  ungated trunk gives its four tap delay cells 0.936 ns, and a stage of bar 2's spine gives a local gate's delay cell
-  0.832 ns, each with the antenna diodes on its net. Three signal nets routed round the channel ends give 0.83 to
-  0.89 ns. The clock network stays as routed in the ECO, so the two trunk stages wait for the tree stage.
-- Clock skew at ss is 0.827 ns against 0.7 ns, between bar 3's earliest taps (2.970 ns) and an estimator entry behind
-  a local gate (3.796 ns, 4 ps inside the 3.8 ns insertion limit). The tree stage balances on placement estimates,
-  and the routed layout spreads its groups further. The head-port registers are within 0.283 ns.
-- Global routing ends with 710 overflow over the layers, on met3 and met4; detailed routing ends with none.
+- Slew: 2 pins exceed the 0.75 ns limit at ss (tt and ff meet), 0.764 ns at the input of a ``clkinv_1`` west of the
+  SRAM array and at an antenna diode beside it. They are on the far half of a net from the gap that the ECO's last
+  round split, with the split buffer near the gap, beside the net's other gate and its diodes.
+- Global routing ends with 322 overflow over the layers, most of it on met4; detailed routing ends with none.
 - The trunk nets' double-width, double-spacing rule is taken off before global routing, so the trunk is routed at
   minimum width.
-- The netlist has 57,439 cells at four estimator lanes against the planned 38,000, under the 76,000 ceiling.
+- The netlist has 57,411 cells at four estimator lanes against the planned 38,000, under the 76,000 ceiling.
 - Two mutants survive the testbench: a repeated bar register access after its acknowledge writes the same value
   again, and the mark credit flop without its asynchronous reset is cleared by the write side's clear.
 - The four-state reset check starts every flop unknown only once, so single resets after traffic find only the

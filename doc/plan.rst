@@ -164,9 +164,12 @@ their own. A regional gate with more than six trunk heads (the estimator's) driv
 beside it. The tree builder runs only for the three small clocks. Groups that arrive early get delay cells until
 they are within 0.25 ns of the latest, on estimates whose clock wires take the routed trunks' capacitance and
 resistance. After routing, the ECO balances the groups again on the extraction, with delay cells at trunk heads,
-buffers after leaf drivers and the removal of delay cells from late chains, none of which changes a trunk net. The
-latest leaves are on bar 3's farthest points: the root, the regional gate, the trunk's head and repeaters, and a
-tap or a local gate.
+buffers after leaf drivers and the removal of delay cells from late chains. None of these changes a trunk net; only
+a trunk stage that the router took round a full channel end, and so over the slew limit, is split by a
+``clkbuf_16``. A flop's clock then passes the root, the regional gate, the trunk's head and repeaters, the point's
+last stage (or one of its copies) and one tap or local gate. A point that needs more than two drivers ends on a
+``clkbuf_16``, whose copies load the stage before with 7 fF each against 38 fF for an inverter. In the final layout
+the latest flops are bar 2's row 1 read capture flops, behind such a split stage, at 3.378 ns at ss (run S).
 Bar 3's farthest point is about 4.0 mm of trunk from the gate bank. Skew is held to 0.7 ns across all regions, and
 the 80 head-port registers, which sit in four regions, to a 0.45 ns spread.
 

@@ -256,3 +256,51 @@ figures are estimates. Records of the runs are beside this table.
      - 310
      - none after detailed route or either ECO round; DRC and LVS clean; no antenna net; no slew pin
      - 667,185 um2 of cells (sign-off)
+   * - ``full_signoff`` N (capture gates on points of their own), stopped at global route
+     - tree, global route
+     - -0.408 at global route (estimate)
+     - -0.585 (estimate)
+     - +0.052 (estimate)
+     - 478
+     - not routed
+     - n/a
+   * - ``full_signoff`` O (a local gate copy for every two tap groups), stopped at the tree
+     - tree
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not routed
+     - n/a
+   * - ``full_signoff`` P (local gates drive their flops, 928 copies)
+     - tree, routing, ECO in two rounds, GDS, sign-off for seven checks
+     - -1.038 (``clk_line``, sign-off)
+     - -1.038
+     - +0.117
+     - 558
+     - none after detailed route or either ECO round; 10 slew pins at ss
+     - n/a
+   * - ``full_signoff`` Q (P with a resistance-aware global route), stopped after GDS
+     - tree, routing, ECO in two rounds, GDS
+     - -0.227 after the first ECO round (flow's extraction)
+     - -0.227
+     - +0.104
+     - 317
+     - none after detailed route or either ECO round
+     - n/a
+   * - ``full_signoff`` R (heavy points on a ``clkbuf_16``, ECO slew split at 0.71 ns, 21f86c4)
+     - tree, routing, ECO in two rounds, GDS, sign-off
+     - +0.282 (``clk_line``, sign-off)
+     - 0
+     - +0.116 (ff)
+     - 322
+     - none after detailed route or either ECO round; DRC and LVS clean; 6 slew pins at ss on one trunk stage
+     - 686,681 um2 of cells (sign-off)
+   * - ``full_signoff`` S (run R's route, trunk stages split by the ECO, e19dfce), final layout
+     - ECO in two rounds, GDS, sign-off, own scripts
+     - +0.291 (``clk_line``, sign-off)
+     - 0
+     - +0.116 (ff)
+     - 322 (run R)
+     - none after either ECO round; DRC and LVS clean; no antenna net; 2 slew pins at ss on one signal net
+     - 686,675 um2 of cells (sign-off)

@@ -693,3 +693,84 @@ Run Q routed the worst 5% of nets on the placement estimate with resistance in t
 ended with 317 overflow and the register read at -0.580 ns, routed setup was -0.312 ns, and both ECO rounds left
 -0.227 ns on the same path: its clocks part at the root, so the 5% derates take about 0.3 ns from it, and the
 capture clock came 0.10 ns before the launch clock (3.267 and 3.17 ns late at ss). The run was stopped after GDS.
+
+Run R (tree at 21f86c4, first ECO round with a draft of the useful-skew step)
+-----------------------------------------------------------------------------
+
+Run Q's flow with three further changes: a point that needs more than two drivers gets one repeater more where
+that makes its last stage a ``clkbuf_16`` (7 fF of input a copy against 38 fF), the ECO splits nets at 0.71 ns so
+that sign-off's own extraction finds them under 0.75 ns, and the ECO's useful-skew step (delay cells at the
+capture clock pin of a path that the repair leaves failing). Sign-off ran in the project itself on run R's
+database, with the lock compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result (run L in brackets)
+   * - tree stage
+     - latest sink 3.292 ns, spread 0.461 ns (3.727, 0.529), estimates; 176 point and 334 tap delay cells (102 and
+       950); 928 gate copies
+   * - global route
+     - 322 overflow after ten iterations (310); setup +0.005 ns, hold -0.065 ns on global-route parasitics
+       (-0.325 ns), 18.7 minutes
+   * - detailed route
+     - no violation after ten passes, 27 minutes
+   * - ECO, first round
+     - routed setup +0.079 ns; ``clk_line`` sinks 2.658 to 3.702 ns at ss in the flow's extraction before the
+       balance, 2.918 to 3.468 ns after (516 cells added, 1 removed); 36 nets split; no path left for useful skew;
+       686 cells added, 22 resized, 1,366 nets routed again, to no violation; a DRT-1231 on a gate copy, moved by a
+       site; diode rounds of 141, 12 and 5
+   * - ECO, second round
+     - setup +0.278 ns before; 2.925 to 3.497 ns before the balance, 2.957 to 3.497 ns after; 5 nets split; 40
+       cells added, 5 resized, 98 nets routed again, to no violation; 3 diodes
+   * - sign-off
+     - SIGNOFF FAIL, 28 passed, electrical failed: 6 pins at ss over 0.75 ns, the worst 0.934 ns on
+       ``trunk_clk_bar2_2_3_part1/A``. Setup +0.282 ns at ss (+0.044), hold +0.116 ns at ff (+0.115), both modes
+       at every corner; clock pins at most 135 ps at tt; equiv, gatesim, crossings, routing, antenna, DRC and LVS
+       pass; power 90.87 mW at tt (86.34), of which 18.03 mW in the clock network; static IR drop 0.244% (4.40 mV)
+   * - clock script
+     - not run: the flow was changed while sign-off ran, and the target began to rebuild the ECO, so it was stopped
+
+The failing stage is the trunk to bar 2's row 1 capture point, under the east SRAM of band 2. Its second inverter
+stands in the channel below band 2 west of the array, and its wire was routed west, over band 2 on met4, east
+through the channel above band 2, down the gap and east again: 3,020 um for 1,516 um between its pins, 0.67 pF.
+Run L's bar 2 spine trunk had taken the same way round: the channel below band 2 is full at its gap end.
+
+The ECO's first round was run with an earlier draft of ``eco.tcl`` whose useful-skew step took the path's launch
+clock as a bound; like the committed step, it found no failing path. The script was edited while the stage ran,
+and the session stopped at its end on a Tcl error (``invalid command name "dex"``) after its routing process had
+written ``5_eco.odb``. The stage was stamped by hand and the flow went on from that database.
+
+Run S (run R's route, ECO at e19dfce)
+-------------------------------------
+
+The ECO splits a trunk stage over the slew limit with a ``clkbuf_16``, as it splits signal nets. It ran from run
+R's routed database in a copy of the project, and sign-off ran in the project itself with the lock compared.
+
+- First round: as run R's, with 37 nets split, one of them the trunk stage; 687 cells added, 22 resized, 1,368
+  nets routed again, to no violation; diode rounds of 142, 10 and 3.
+- Second round: setup +0.291 ns before; ``clk_line`` sinks 2.925 to 3.410 ns, no balance change; 5 nets split,
+  among them a signal net of the first round with 22 antenna diodes at 0.86 ns; 37 cells added, 3 resized, 86 nets
+  routed again, to no violation.
+- Sign-off: SIGNOFF FAIL, 28 passed, electrical failed. The trunk stage is gone from the slew report; 2 pins at ss
+  are over the limit, 0.764 ns on ``_69368_/A`` and a diode beside it, on the far half of the net that the second
+  round split, whose route no round extracted again. Setup +0.291 ns at ss, hold +0.116 ns at ff, both modes at
+  every corner; clock pins at most 135 ps at tt; equiv, gatesim, crossings, routing, antenna, DRC and LVS pass;
+  power 90.81 mW at tt, of which 17.98 mW in the clock network (run L 86.34 mW); static IR drop 0.244% (4.39 mV).
+- Clock script on sign-off's parasitics: insertion 3.378 ns at ss at ``u_bar2.g_row[1].u_buffer.read_data[4]``
+  (limit 3.8), skew 0.485 ns, head-port spread 0.139 ns, gated share 91.4% and every gate enable pass; tt 1.887 /
+  0.298 ns, ff 1.239 / 0.189 ns. Scan shift passes all 16 chains and the four-state reset check passes.
+
+The half of the net that misses drives a gate in the gap, beside 12 antenna diodes, and a ``clkinv_1`` west of the
+array, 783 um from its buffer. The split buffer stands half way between the driver and the middle of all the input
+pins, which the diodes pull to the gap, so it did not shorten the wire to the far gate. The electrical miss is
+listed in ``signoff/pending``; with it the verdict is OPEN.
+
+Run T (run S with a third ECO round)
+------------------------------------
+
+A third round, on an extraction of the second round's database (``extract-eco2``, ``eco3``), saw the same net at
+0.76 ns, split 2 nets, added 3 cells and routed 6 nets again. By the same rule its buffer again stood near the gap,
+and sign-off read 0.785 ns on ``_69368_/A``. A third round is therefore not in the flow; the next change is to
+split such a net between its load groups, with the diodes left out of the middle.

@@ -6,31 +6,36 @@ and the web encoder, estimates each color bar's register error with a Kalman fil
 buffer. It is a flat sky130hd block, `corvus_rce`, with four clock domains, regional clock gates for the estimator
 and each bar, and a planned clock trunk from the southwest corner.
 
-![routed layout, run L](runs/full_signoff.png)
+![routed layout, run S](runs/full_signoff.png)
 
 ## Status
 
-Sign-off passes on the final layout (run L, `runs/full_signoff.rst`): `signoff run` gives SIGNOFF PASS with every
-check passing, among them setup and hold in both modes at every corner, slew, routing with no violation, DRC, LVS,
-antennas, clocks, the power grid and IR drop, and every function check. The project's clock script fails on one
-limit: the `clk_line` insertion delay is 3.895 ns at ss against 3.8 ns, on bar 2's first spine point, whose trunk
-stage through the channel beside band 1 was routed long. Skew (0.549 ns), the head-port register spread and the
-other corners meet their limits. So the design does not yet meet all of its requirements; the miss is listed in
-`signoff/pending` with its cause.
+The design is not signed off. The final layout is run S (flow at e19dfce, `runs/full_signoff.rst`). Its sign-off
+run gave SIGNOFF FAIL with 28 checks passing and one failing, electrical: two pins at ss exceed the 0.75 ns slew
+limit (0.764 ns), on the far half of one signal net that the ECO's last round split. That miss is listed in
+`signoff/pending` with its cause, which makes the verdict OPEN. Every other check passes, among them setup and hold
+in both modes at every corner, clocks, routing, DRC, LVS, antennas, power, IR drop and every function check. The
+project's own scripts all pass, and the clock meets its targets at ss with margin: insertion 3.378 ns against
+3.8 ns and skew 0.485 ns against 0.7 ns.
 
-Run L is the first run of this flow, made in a copy of the project whose stages before the clock tree are those of
-release 1.0. A clean clone of 5c86d0c (empty `build/` and `HOME`) then built every stage to GDS with `make signoff`
-in 89 minutes, and its final DEF is run L's byte for byte, so run L's sign-off stands for a clean build. That
-clone's own sign-off run gave SIGNOFF PASS (29 passed, the lock compared), and its clock script the same 3.895 ns insertion at ss.
+Run S was made in a copy of the project whose stages before the clock tree are those of release 1.0, as run L
+was, and its sign-off ran in the project itself with the lock compared. No clean build of its flow has been run:
+one was started from e19dfce and stopped at global route, to leave the machine to the sign-off runs.
+
+Run L (ee0716b), the previous final layout, passed sign-off (SIGNOFF PASS, repeated by a clean build) but missed
+the insertion target at 3.895 ns. Its latest flops sat three stages below their spine point (local gate, head,
+tap), and their capture gate stood 626 um back along a trunk that had run past it. The tree now gives every local
+gate a copy for each group of at most eight flops, so that a gated flop is one stage below its point as a tap's
+flop is, and the capture gates under the SRAMs get points of their own. The tree estimate at ss fell from 3.727 to
+3.292 ns. Global routing weighs resistance for the worst 5% of nets, after a register read net ran 2.3 mm round
+the south strip on met1 and met2 (run P, -1.45 ns). The ECO adds useful skew for a setup path that its repair
+leaves, and splits a trunk stage that the router took round a full channel end as it splits signal nets.
 
 The floorplan is in its second revision (`doc/plan.rst`, Floorplan; `runs/floorplan_revision.rst`): the west SRAM
 column is mirrored so that both SRAMs of a band face a 563 um logic gap, which holds the bars, the register file,
-the encoder, the ring port and the image path. The clock trunk places the last repeater of each trunk, and the
-copies of it that a heavy point needs, at the point itself, and each local clock gate at the middle of its flops;
-copies that stood short of their point had run side by side through the channels, and the router took one 3.2 mm
-round (run H, 0.94 ns of slew). Global route overflow fell from 710 to 310. The ECO runs in two rounds on the
-routed database's extraction: it balances the clock with delay cells at trunk heads and buffers after leaf drivers,
-none of which changes a trunk net, and repairs setup, hold, slew and antennas.
+the encoder, the ring port and the image path. The ECO runs in two rounds on the routed database's extraction: it
+balances the clock with delay cells at trunk heads and buffers after leaf drivers, and repairs setup, hold, slew
+and antennas.
 
 The RTL changed once after the freeze at 9e9bd26: a bench run written from the specification's table of meetings
 (`test=meetings`) showed that a transfer running when `IMG_EN` is set moved the row's line pointer after the
@@ -38,22 +43,22 @@ restart, so commit 15bb148 marks such a transfer stale.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.044 ns; met at every corner in both modes | `full_signoff` L (ee0716b) |
-| hold, func, ss and ff | >= 0 | +0.115 ns at ff, met at every corner in both modes | `full_signoff` L |
-| setup and hold in shift | clean | met | `full_signoff` L |
-| clk_line insertion delay | <= 3.8 ns | 3.895 ns at ss (miss), 2.156 ns at tt, 1.413 ns at ff | `full_signoff` L, `runs/trunk_table.rst` |
-| clk_line skew, all regions | <= 0.7 ns | 0.549 ns at ss, 0.335 ns at tt, 0.223 ns at ff | `full_signoff` L, `runs/trunk_table.rst` |
-| head-port register spread | <= 0.45 ns | 0.103 ns at ss | `full_signoff` L |
-| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` L |
-| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` L (`make signoff-scripts`) |
+| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.291 ns; met at every corner in both modes | `full_signoff` S (e19dfce) |
+| hold, func, ss and ff | >= 0 | +0.116 ns at ff, met at every corner in both modes | `full_signoff` S |
+| setup and hold in shift | clean | met | `full_signoff` S |
+| clk_line insertion delay | <= 3.8 ns | 3.378 ns at ss, 1.887 ns at tt, 1.239 ns at ff | `full_signoff` S, `runs/trunk_table.rst` |
+| clk_line skew, all regions | <= 0.7 ns | 0.485 ns at ss, 0.298 ns at tt, 0.189 ns at ff | `full_signoff` S, `runs/trunk_table.rst` |
+| head-port register spread | <= 0.45 ns | 0.139 ns at ss | `full_signoff` S |
+| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` S |
+| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` S (`make signoff-scripts`) |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
-| static IR drop per rail | <= 3% | 0.238% (4.28 mV) at 86.34 mW (`test=workload`, tt) | `full_signoff` L |
-| slew | <= 0.75 ns | no pin over at any corner | `full_signoff` L |
-| detailed route, DRC, LVS, antennas | clean | no violation, no marker, no fault, no net over the ratio | `full_signoff` L |
-| global route | no overflow | 310 over the layers after ten iterations (miss) | `full_signoff` L |
+| static IR drop per rail | <= 3% | 0.244% (4.39 mV) at 90.81 mW (`test=workload`, tt) | `full_signoff` S |
+| slew | <= 0.75 ns | 2 pins at 0.764 ns at ss (miss); none at tt or ff | `full_signoff` S |
+| detailed route, DRC, LVS, antennas | clean | no violation, no marker, no fault, no net over the ratio | `full_signoff` S |
+| global route | no overflow | 322 over the layers after ten iterations (miss) | `full_signoff` R (route of run S) |
 | coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | CI (`signoff --only coverage`) |
-| cells | about 38,000 planned, 76,000 ceiling | 57,411 at LANES = 4 | `full_signoff` L |
+| cells | about 38,000 planned, 76,000 ceiling | 57,411 at LANES = 4 | `full_signoff` S |
 | utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
 
 Open items, each with its figure, are listed in `signoff/pending` and, for the chip team, at the end of
@@ -64,9 +69,9 @@ Open items, each with its figure, are listed in `signoff/pending` and, for the c
 Release 1.0 is commit 93c3d7b. A clean checkout of it ran `make signoff SIGNOFF_FLAGS=--record` and `make views`
 once, in 2 hours 9 minutes (`runs/release.rst`): sign-off OPEN on slew alone, the clock script failing on skew,
 every view written and read back. Its final DEF is run H's byte for byte, so run H's figures stand for the release.
-The integration notes (`doc/integration.rst`) come from that layout. Run L, at ee0716b, is newer and passes
-sign-off; its views have not been written, and the trunk table (`doc/integration_trunk.rst`) is the only hand-off
-document regenerated from it.
+Run S, at e19dfce, is newer. Its views were written with `make views` in the project and read back, and the
+integration notes (`doc/integration.rst`) and the trunk table (`doc/integration_trunk.rst`) come from it. It is
+not a release, since it is not signed off and no clean build of its flow has been run.
 
 ### RTL freeze and outline
 
@@ -119,9 +124,11 @@ sign-off.
   `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - The ECO stage reads the extraction of the routed database. It balances `clk_line` without changing a trunk net
   (delay cells at trunk heads, buffers after leaf drivers, delay cells taken out of late chains), splits each
-  signal net over the slew limit with a buffer, repairs slew, setup and hold (hold with 0.12 ns to spare), routes
-  the changed nets in OpenROAD processes of its own (`flow/eco_route.tcl`), which move a cell whose pin the router
-  finds no access point for and start again, and adds antenna diodes in rounds. The global router leaves a copy of its congestion report under a garbled
+  signal net and trunk stage over 0.71 ns of slew with a buffer, repairs slew, setup and hold (hold with 0.12 ns
+  to spare), adds delay cells at the capture clock pin of a setup path that the repair leaves, routes the changed
+  nets in OpenROAD processes of its own (`flow/eco_route.tcl`), which move a cell whose pin the router finds no
+  access point for and start again, adds antenna diodes in rounds, and routes the nets of a violation once more,
+  stopping if any violation is left. The global router leaves a copy of its congestion report under a garbled
   name in the working directory when it runs incrementally more than once in a session; the file can be deleted.
 - `make views` writes the hand-off views (GDS, LEF, netlists, Liberty and SPEF per corner, SDC and port budgets per
   mode) from the final database into `build/corvus_rce/views/` and reads each one back with the tool that consumes
