@@ -304,3 +304,11 @@ figures are estimates. Records of the runs are beside this table.
      - 322 (run R)
      - none after either ECO round; DRC and LVS clean; no antenna net; 2 slew pins at ss on one signal net
      - 686,675 um2 of cells (sign-off)
+   * - ``full_signoff`` T (run S with a third ECO round), not kept
+     - third ECO round, GDS, sign-off, own scripts
+     - +0.290 (``clk_line``, sign-off)
+     - 0
+     - +0.116 (ff)
+     - 322 (run R)
+     - none; DRC and LVS clean; 2 slew pins at ss, 0.785 ns on the same net
+     - 686,720 um2 of cells (sign-off)

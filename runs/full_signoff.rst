@@ -765,12 +765,17 @@ R's routed database in a copy of the project, and sign-off ran in the project it
 The half of the net that misses drives a gate in the gap, beside 12 antenna diodes, and a ``clkinv_1`` west of the
 array, 783 um from its buffer. The split buffer stands half way between the driver and the middle of all the input
 pins, which the diodes pull to the gap, so it did not shorten the wire to the far gate. The electrical miss is
-listed in ``signoff/pending``; with it the verdict is OPEN.
+listed in ``signoff/pending``. A second sign-off run with that row gave SIGNOFF OPEN (28 passed, open: electrical)
+and recorded the same figures in ``runs/signoff.csv``; ``make trunk-table`` then wrote ``doc/integration_trunk.rst``
+from its parasitics.
 
 Run T (run S with a third ECO round)
 ------------------------------------
 
 A third round, on an extraction of the second round's database (``extract-eco2``, ``eco3``), saw the same net at
 0.76 ns, split 2 nets, added 3 cells and routed 6 nets again. By the same rule its buffer again stood near the gap,
-and sign-off read 0.785 ns on ``_69368_/A``. A third round is therefore not in the flow; the next change is to
-split such a net between its load groups, with the diodes left out of the middle.
+and sign-off (in a copy of the project, lock compared) read 0.785 ns on ``_69368_/A``: SIGNOFF FAIL, 28 passed,
+electrical failed; setup +0.290 ns, hold +0.116 ns, DRC and LVS clean, and the clock script's figures are run S's
+(3.378 ns, 0.485 ns). Its scan shift script could not run, since the copy's build lacked the stitch stage's chain
+report, and failed. A third round is therefore not in the flow; the next change is to split such a net between its
+load groups, with the diodes left out of the middle.
