@@ -362,14 +362,43 @@ foreach line [split $violators \n] {
         dict set split_nets $net $driver
     }
 }
+# A trunk stage gets one clkbuf_16 half way between its driver and the middle of its input pins, which then hang on
+# it. A chain of them along a trunk, one every split_span, took bar 2's row 1 capture point from 3.47 to 4.27 ns at ss.
+# On a signal net, loads within split_reach of the driver stay on it, and the others hang on a chain of buffers at
+# most split_span apart along the line to their middle. Antenna diodes count for neither and go with the load nearest
+# to them. In run S, net8427 drove a clkinv_1 65 um from its driver and another 852 um west along channel 1. Its 12
+# diodes stood beside the near one, so both rounds' split buffers, placed half way to the middle of every input pin,
+# stood within 75 um of the driver, and the far half still ran 783 um to 0.764 ns at ss in sign-off's extraction.
+# The diodes are kept: with the split nets' 72 diodes removed, the antenna repair after routing stopped on signal 11
+# in setDiodeLoc, with 2,361 diodes left in the block and names up to ANTENNA_2433.
 set split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set trunk_split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set split_reach 150000
+set split_span 300000
 set split_count 0
+set split_buffers 0
+proc middle {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
 dict for {net driver} $split_nets {
-    set trunk [dict exists $clock_network $net]
+    set inputs {}
     set loads {}
+    set diodes {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend inputs $iterm
+        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend diodes $iterm
+        } else {
             lappend loads $iterm
         }
     }
@@ -377,43 +406,81 @@ dict for {net driver} $split_nets {
         continue
     }
     lassign [$driver getAvgXY] ok driver_x driver_y
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] ok x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
-    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
-    if {$trunk} {
+
+    if {[dict exists $clock_network $net]} {
+        lassign [middle $inputs] x y
         set name "[[$driver getInst] getName]_split"
         while {[$block findInst $name] ne "NULL"} {
             append name _split
         }
-        set buffer [clock_buffer $name $trunk_split_buffer $x $y $net]
-        set output [output_net $buffer]
-    } else {
+        set buffer [clock_buffer $name $trunk_split_buffer [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}] $net]
+        foreach iterm $inputs {
+            $iterm disconnect
+            $iterm connect [output_net $buffer]
+        }
+        incr split_buffers
+        incr split_count
+        continue
+    }
+
+    set near {}
+    set far {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $split_reach} {
+            lappend near $iterm
+        } else {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        set far $near
+    }
+    lassign [middle $far] far_x far_y
+    set length [expr {abs($far_x - $driver_x) + abs($far_y - $driver_y)}]
+    set stages [expr {max(1, int(ceil(double($length) / $split_span)) - 1)}]
+    set input $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
         # The second round counts on from the first round's names.
-        set index $split_count
+        set index $split_buffers
         while {[$block findInst slew_split_$index] ne "NULL"} {
             incr index
         }
         set name slew_split_$index
         set buffer [odb::dbInst_create $block $split_buffer $name]
-        $buffer setLocation $x $y
+        $buffer setLocation [expr {$driver_x + ($far_x - $driver_x) * $stage / ($stages + 1)}] \
+            [expr {$driver_y + ($far_y - $driver_y) * $stage / ($stages + 1)}]
         $buffer setPlacementStatus PLACED
         set output [odb::dbNet_create $block ${name}_out]
-        [$buffer findITerm A] connect $net
+        [$buffer findITerm A] connect $input
         [$buffer findITerm X] connect $output
+        incr split_buffers
+        set input $output
     }
-    foreach iterm $loads {
+    foreach iterm $far {
         $iterm disconnect
-        $iterm connect $output
+        $iterm connect $input
+    }
+    foreach diode $diodes {
+        lassign [$diode getAvgXY] ok diode_x diode_y
+        set nearest ""
+        set best 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] ok x y
+            set distance [expr {abs($x - $diode_x) + abs($y - $diode_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $iterm
+                set best $distance
+            }
+        }
+        if {[$nearest getNet] ne [$diode getNet]} {
+            $diode disconnect
+            $diode connect [$nearest getNet]
+        }
     }
     incr split_count
 }
-puts "nets split for slew in the extraction: $split_count"
+puts "nets split for slew in the extraction: $split_count, with $split_buffers buffers"
 
 # The nets that the repair changes have no parasitics (EST-0027), so it sized new buffers for no wire: run H's ECO
 # drove 222 um with a clkbuf_1 (wire9306), 0.89 ns of slew at ss. Its new buffers therefore start at buf_4; hold
