@@ -88,7 +88,7 @@ trunk: place
 	$(call stage,trunk,flow/trunk.tcl flow/layer_rc.tcl flow/clock_rc.tcl flow/clock_taps.tcl flow/setup.tcl $(CONSTRAINTS) $(BUILD)/3_place.odb,$(BUILD)/4_trunk.odb,$(OPENROAD) flow/trunk.tcl)
 
 cts: trunk
-	$(call stage,cts,flow/cts.tcl flow/layer_rc.tcl flow/clock_rc.tcl flow/clock_taps.tcl flow/corners.tcl $(CONSTRAINTS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(BUILD)/4_trunk.odb,$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/cts.tcl flow/cts_mirror.tcl flow/layer_rc.tcl flow/clock_rc.tcl flow/clock_taps.tcl flow/corners.tcl $(CONSTRAINTS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(BUILD)/4_trunk.odb,$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 global-route: cts
 	$(call stage,global-route,flow/global_route.tcl flow/layer_rc.tcl flow/corners.tcl $(CONSTRAINTS) $(BUILD)/4_cts.odb,$(BUILD)/5_global.odb,$(OPENROAD) flow/global_route.tcl)

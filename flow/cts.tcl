@@ -151,39 +151,10 @@ repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
 
-write_db $build/4_cts.odb
-
-# REPORTS
-# Functional timing as signed off, with scan_en and scan_mode held at 0 again.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
-estimate_parasitics -placement
-clock_report $reports/cts_clock.txt
-set timing $reports/cts_timing.txt
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $timing
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $timing
-foreach corner {slow fast} {
-    puts "worst slack at the $corner corner"
-    report_checks -path_delay max -scenes $corner -format slack_only -digits 3
-    report_checks -path_delay min -scenes $corner -format slack_only -digits 3
-}
-report_tns -digits 3
-report_worst_slack -max -digits 3 >> $timing
-report_worst_slack -min -digits 3 >> $timing
-report_tns -digits 3 >> $timing
-
-# Each regional gate's enable, at the gate's own clock pin
-set enables {}
-foreach gate $regional_gates {
-    lappend enables [get_pins [$gate getName]/GATE]
-}
-set gates $reports/cts_gate_enables.txt
-report_checks -path_delay max -to $enables -group_path_count 5 -endpoint_path_count 1 -digits 3 > $gates
-report_checks -path_delay min -to $enables -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $gates
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
-report_design_area
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/cts.png
+# Mirroring runs in a process of its own, on the database read back. In the stage's own process its result did not
+# repeat: two runs on one input mirrored 26,117 and 26,118 cells (wire6368 FS or S), and every later stage followed
+# the difference (setup at global route -0.189 against +0.005 ns). On the database read back it mirrored 26,118
+# cells in each of six runs, at 1 and at 8 threads.
+write_db $build/4_cts_placed.odb
+exec openroad -no_init -exit flow/cts_mirror.tcl >@ stdout 2>@ stderr
