@@ -779,3 +779,50 @@ electrical failed; setup +0.290 ns, hold +0.116 ns, DRC and LVS clean, and the c
 (3.378 ns, 0.485 ns). Its scan shift script could not run, since the copy's build lacked the stitch stage's chain
 report, and failed. A third round is therefore not in the flow; the next change is to split such a net between its
 load groups, with the diodes left out of the middle.
+
+Run U (run R's route, ECO at 37596f3)
+-------------------------------------
+
+Run S's last miss was the far half of a net that both ECO rounds had split. Its driver, a ``buf_16`` at
+(1861, 789), drove a ``clkinv_1`` 65 um away in the gap and another, ``_69368_``, 852 um west along channel 1. The
+first round placed its buffer half way to the middle of all 14 input pins, and 12 of them were antenna diodes
+beside the near inverter, so the buffer stood 60 um from the driver; the second round split the far half again by
+the same rule and left 783 um of wire behind its buffer. The ECO now leaves the loads within 150 um of a signal
+net's driver on it and drives the others through a chain of ``buf_8`` cells at most 300 um apart along the line to
+their middle. Diodes go with the load nearest to them. A trunk stage is split as before, by one ``clkbuf_16``.
+
+Two drafts failed on the way, each in the first round:
+
+- The first draft removed the split nets' diodes (72), to let the antenna rounds place what the new wires need.
+  The antenna repair after routing then stopped on a null cell (``Signal 11``, ``grt::RepairAntennas::setDiodeLoc``
+  from ``insertDiode``). The block held 2,361 diodes with names up to ``ANTENNA_2433``, so a new diode named from
+  the count took an existing name. The diodes are now kept.
+- With the chain rule for trunk stages too, run R's stage from bar 2's row 1 capture point got five ``clkbuf_16``
+  stages over its 1,486 um, 0.33 ns each, and its capture flops came to 4.271 ns at ss in the second round's
+  extraction. The round was stopped. Trunk stages keep one buffer.
+
+The committed rule ran from run R's routed database in a copy of the project, and sign-off ran there with the lock
+compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run U (run S)
+   * - ECO, first round
+     - 37 nets split with 45 buffers (37 buffers); 695 cells added, 23 resized, 1,377 nets routed again, to no
+       violation; two DRT-1231 stops, each cell moved by a site; diode rounds of 139, 14 and 7 (142, 10, 3)
+   * - ECO, second round
+     - ``clk_line`` sinks 2.925 to 3.405 ns at ss, no balance change (3.410 ns); 4 nets split with 5 buffers (5
+       nets); 39 cells added, 8 resized, 103 nets routed again, to no violation; diode rounds of 2 and 0
+   * - sign-off
+     - 29 checks pass, electrical among them; the worst slew at ss is 0.676 ns on an SRAM ``addr0`` pin (0.764 ns
+       on ``_69368_/A``). Setup +0.254 ns at ss (+0.291), hold +0.116 ns at ff (+0.116), both modes at every corner;
+       power 90.81 mW (90.81), IR drop 0.244%. The verdict was FAIL on ``record`` alone: 8,048 excepted endpoints
+       against 8,050 in run S's ``runs/signoff.csv``
+   * - clock script
+     - insertion 3.373 ns at ss (3.378), skew 0.479 ns (0.485), head-port spread 0.140 ns (0.139); tt 1.881 /
+       0.292 ns, ff 1.239 / 0.190 ns
+   * - scan shift and reset check
+     - both pass, all 16 chains; the chain report was copied into the copy's build from the project's, whose stitch
+       stage is the same
