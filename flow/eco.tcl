@@ -533,6 +533,33 @@ puts "useful skew: $useful_added delay cells at $useful_flops capturing flops"
 # (run E: -0.078 ns at tt, -0.066 ns at ff), so hold is repaired with 0.12 ns to spare.
 repair_timing -hold -hold_margin 0.12
 
+# A new hold cell stands beside its loads, so that the long wire stays with the stronger driver before it. The
+# repair times a new net without wire (EST-0027) and placed one of the second round's delay cells 227 um from its
+# load, which came to 0.905 ns of slew at ss in sign-off's extraction (clean build at 3c16d4f).
+set hold_reach 100000
+set hold_moved 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![regexp {^hold[0-9]+$} [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set loads {}
+    set farthest 0
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            lassign [$iterm getAvgXY] ok load_x load_y
+            set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+        }
+    }
+    if {$farthest > $hold_reach} {
+        lassign [middle $loads] load_x load_y
+        $inst setLocation $load_x $load_y
+        incr hold_moved
+    }
+}
+puts "hold cells moved beside their loads: $hold_moved"
+
 # The reset nets were kept from the repair only; the antenna repair may put a diode on them.
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {

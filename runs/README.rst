@@ -296,7 +296,7 @@ figures are estimates. Records of the runs are beside this table.
      - 322
      - none after detailed route or either ECO round; DRC and LVS clean; 6 slew pins at ss on one trunk stage
      - 686,681 um2 of cells (sign-off)
-   * - ``full_signoff`` S (run R's route, trunk stages split by the ECO, e19dfce), final layout
+   * - ``full_signoff`` S (run R's route, trunk stages split by the ECO, e19dfce)
      - ECO in two rounds, GDS, sign-off, own scripts
      - +0.291 (``clk_line``, sign-off)
      - 0
@@ -312,3 +312,20 @@ figures are estimates. Records of the runs are beside this table.
      - 322 (run R)
      - none; DRC and LVS clean; 2 slew pins at ss, 0.785 ns on the same net
      - 686,720 um2 of cells (sign-off)
+   * - ``full_signoff`` U (run R's route, signal nets split by load group, 37596f3)
+     - ECO in two rounds, GDS, sign-off, own scripts
+     - +0.254 (``clk_line``, sign-off)
+     - 0
+     - +0.116 (ff)
+     - 322 (run R)
+     - none after either ECO round; DRC and LVS clean; no antenna net; no slew pin (worst 0.676 ns at ss)
+     - 686,846 um2 of cells (sign-off)
+   * - ``full_signoff`` clean build of 3c16d4f (other mirroring outcome in the tree stage)
+     - every stage from synthesis, sign-off with ``--record``, own scripts
+     - +0.164 (``clk_line``, sign-off)
+     - 0
+     - +0.106 (ff)
+     - 318
+     - none after detailed route or either ECO round; DRC and LVS clean; 4 slew pins at ss, 0.905 ns behind a
+       hold delay cell of the second round
+     - 680,381 um2 of cells (sign-off)

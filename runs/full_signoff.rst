@@ -826,3 +826,38 @@ compared.
    * - scan shift and reset check
      - both pass, all 16 chains; the chain report was copied into the copy's build from the project's, whose stitch
        stage is the same
+
+Clean build of 3c16d4f
+----------------------
+
+A clean clone of 3c16d4f (run U's ECO, the electrical row taken out of ``signoff/pending``), with an empty
+``build/`` and ``HOME``, ran ``make signoff SIGNOFF_FLAGS=--record``. Its stages up to the tree repeated run R's
+databases byte for byte, but its tree stage did not: ``optimize_mirroring`` turned one buffer (``wire6368``) to FS
+where run R's had S (``Mirrored 26117 instances`` against 26118). Two more runs of the stage on the same input gave
+one of each, and six runs of the mirroring alone on the database read back from disk all gave 26,118 at 1 and 8
+threads. From there the build went its own way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clean build of 3c16d4f (run R, run U)
+   * - global route
+     - 318 overflow (322); setup -0.189 ns, hold +0.049 ns on global-route parasitics (+0.005, -0.065)
+   * - ECO, first round
+     - routed setup +0.005 ns; ``clk_line`` 2.665 to 3.535 ns before the balance, 2.939 to 3.488 ns after; 44 nets
+       split with 53 buffers
+   * - ECO, second round
+     - 2.966 to 3.608 ns, 13 delay cells; 4 nets split; 56 cells added, 2 resized, 116 nets routed again
+   * - sign-off
+     - SIGNOFF FAIL, 28 passed, electrical failed: 4 pins at ss over 0.75 ns, 0.905 ns on ``hold9610/X`` and its
+       load ``_62508_/A``. Setup +0.164 ns at ss, hold +0.106 ns at ff, DRC and LVS clean, power 90.78 mW, IR drop
+       0.244%
+   * - own scripts
+     - all pass: insertion 3.580 ns at ss, skew 0.553 ns; scan shift and reset check pass
+
+``hold9610`` is a ``dlygate4sd3_1`` that the second round's hold repair put 227 um from its load, a ``clkinv_1``;
+the repair times a new net without wire, and no round extracts the second round's routes again. The flow now
+mirrors in a process of its own on the database read back (ea0b724), which wrote run R's tree database byte for
+byte in two runs, and the ECO moves a new hold cell whose farthest load lies more than 100 um away to the middle of
+its loads.
