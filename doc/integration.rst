@@ -7,8 +7,8 @@ detector and the register ring to the west, the image DMA to the north and the h
 east. These notes are for the chip team that places it. The ports and registers are specified in the interface note,
 the floorplan and clocking in the plan.
 
-The design is not signed off. The open items are listed at the end. The figures come from the final layout of run S
-(``runs/full_signoff.rst``) and its views.
+The design is signed off: a clean build gave SIGNOFF PASS, and the project's own scripts pass. The figures come from
+that build's final layout, run V (``runs/full_signoff.rst``), and its views. The open items are listed at the end.
 
 Views
 -----
@@ -58,8 +58,8 @@ committed.
 Notes on the views:
 
 - The extraction uses the same rules as sign-off and the kit's nominal via resistances at every corner, so the
-  SPEFs give sign-off's timing on the same layout (setup +0.291 ns at ss in func, +5.187 ns in shift, hold
-  +0.116 ns at ff on run S's layout).
+  SPEFs give sign-off's timing on the same layout (setup +0.254 ns at ss in func, +5.188 ns in shift, hold
+  +0.116 ns at ff on run V's layout).
 - The Liberty models the functional mode only. Its arcs leave out the block's 5% derate and the input driving cells
   of ``constraints/func.sdc``, since the chip applies its own: with a ``clkbuf_8`` on ``clk_cam``, every arc of that
   clock carried 0.17 ns of driver delay at ss. The arcs count from an ideal edge at each input pin, so the first
@@ -239,13 +239,13 @@ bars, each an ``rce_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp_4``) and the trun
 drives a trunk that starts with a ``clkbuf_16`` head and continues on ``clkinv_16`` repeaters on met3 and met4 to
 points along its region. At a point ``clkbuf_16`` taps drive groups of at most 24 flops or SRAM clocks, and the
 local clock gates, each copied once for every further group of eight flops, drive their flops themselves. The
-gates' clock pins see 0.25 ns and the leaves 2.89 to 3.38 ns at ss on the final layout.
+gates' clock pins see 0.25 ns and the leaves 2.89 to 3.37 ns at ss on the final layout.
 
 The targets are an insertion delay of 3.8 ns at most from the ``clk_line`` pin to any flop or SRAM clock pin at ss,
 and a skew of 0.7 ns at most across all regions, gated or not. The table below is generated from the final layout
 and gives the latency at each regional gate's clock pin and the spread of each region's leaves and of the 80
 head-port registers. ``make trunk-table`` reads sign-off's extracted parasitics of every corner, here those of
-run S. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
+run V. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
 
 ``clk_cam`` enters on the west edge beside the mark ports, and its tree stays within the mark intake's region.
 ``clk_ring`` enters on the west edge beside the ring ports, and its tree runs to the ring port beside the register
@@ -358,12 +358,9 @@ model of its current.
 Open items
 ----------
 
-Sign-off's verdict on the final layout (run S) is OPEN, with every check but one passing, and the project's own
-scripts pass: ``clk_line`` insertion delay 3.378 ns and skew 0.485 ns at ss, head-port registers within 0.139 ns.
+Sign-off's verdict on the final layout (run V) is PASS, and the project's own scripts pass: ``clk_line`` insertion
+delay 3.373 ns and skew 0.479 ns at ss, head-port registers within 0.140 ns. The items below stay open.
 
-- Slew: 2 pins exceed the 0.75 ns limit at ss (tt and ff meet), 0.764 ns at the input of a ``clkinv_1`` west of the
-  SRAM array and at an antenna diode beside it. They are on the far half of a net from the gap that the ECO's last
-  round split, with the split buffer near the gap, beside the net's other gate and its diodes.
 - Global routing ends with 322 overflow over the layers, most of it on met4; detailed routing ends with none.
 - The trunk nets' double-width, double-spacing rule is taken off before global routing, so the trunk is routed at
   minimum width.

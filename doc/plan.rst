@@ -169,7 +169,8 @@ a trunk stage that the router took round a full channel end, and so over the sle
 ``clkbuf_16``. A flop's clock then passes the root, the regional gate, the trunk's head and repeaters, the point's
 last stage (or one of its copies) and one tap or local gate. A point that needs more than two drivers ends on a
 ``clkbuf_16``, whose copies load the stage before with 7 fF each against 38 fF for an inverter. In the final layout
-the latest flops are bar 2's row 1 read capture flops, behind such a split stage, at 3.378 ns at ss (run S).
+the latest flop comes at 3.373 ns at ss (run V), and bar 2's row 1 read capture flops, behind such a split
+stage, are the latest at tt.
 Bar 3's farthest point is about 4.0 mm of trunk from the gate bank. Skew is held to 0.7 ns across all regions, and
 the 80 head-port registers, which sit in four regions, to a 0.45 ns spread.
 

@@ -329,3 +329,20 @@ figures are estimates. Records of the runs are beside this table.
      - none after detailed route or either ECO round; DRC and LVS clean; 4 slew pins at ss, 0.905 ns behind a
        hold delay cell of the second round
      - 680,381 um2 of cells (sign-off)
+   * - ``full_signoff`` X (the clean build's route at 3c16d4f, hold cells moved to their loads, a02f231)
+     - ECO in two rounds, GDS, sign-off, own scripts
+     - +0.174 (``clk_line``, sign-off)
+     - 0
+     - +0.106 (ff)
+     - 318
+     - none after either ECO round; DRC and LVS clean; no antenna net; no slew pin (worst 0.699 ns at ss)
+     - 680,379 um2 of cells (sign-off)
+   * - ``full_signoff`` V (clean build of ea0b724), final layout
+     - every stage from synthesis, sign-off with ``--record``, own scripts: SIGNOFF PASS
+     - +0.254 (``clk_line``, sign-off)
+     - 0
+     - +0.116 (ff)
+     - 322
+     - none after detailed route or either ECO round; DRC and LVS clean; no antenna net; no slew pin; final DEF
+       run U's byte for byte
+     - 686,846 um2 of cells (sign-off)

@@ -6,36 +6,35 @@ and the web encoder, estimates each color bar's register error with a Kalman fil
 buffer. It is a flat sky130hd block, `corvus_rce`, with four clock domains, regional clock gates for the estimator
 and each bar, and a planned clock trunk from the southwest corner.
 
-![routed layout, run S](runs/full_signoff.png)
+![routed layout, run V](runs/full_signoff.png)
 
 ## Status
 
-The design is not signed off. The final layout is run S (flow at e19dfce, `runs/full_signoff.rst`). Its sign-off
-run gave SIGNOFF FAIL with 28 checks passing and one failing, electrical: two pins at ss exceed the 0.75 ns slew
-limit (0.764 ns), on the far half of one signal net that the ECO's last round split. That miss is listed in
-`signoff/pending` with its cause, which makes the verdict OPEN. Every other check passes, among them setup and hold
-in both modes at every corner, clocks, routing, DRC, LVS, antennas, power, IR drop and every function check. The
-project's own scripts all pass, and the clock meets its targets at ss with margin: insertion 3.378 ns against
-3.8 ns and skew 0.485 ns against 0.7 ns.
+The design is signed off. A clean clone of ea0b724, with an empty `build/` and `HOME`, ran
+`make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS with 29 checks passing and the lock compared, and the
+project's own scripts all pass (`runs/full_signoff.rst`, run V). Its final DEF is run U's byte for byte, so run U's
+figures are the block's. The clock meets its targets at ss with margin, insertion 3.373 ns against 3.8 ns and skew
+0.479 ns against 0.7 ns. Setup has +0.254 ns at ss and hold +0.116 ns at ff, and the worst slew at ss is 0.676 ns.
 
-Run S was made in a copy of the project whose stages before the clock tree are those of release 1.0, as run L
-was, and its sign-off ran in the project itself with the lock compared. No clean build of its flow has been run:
-one was started from e19dfce and stopped at global route, to leave the machine to the sign-off runs.
+The last flow change, a02f231, comes after that build. It moves a new hold cell whose farthest load is more than
+100 um away to the middle of its loads. On run R's routed database it moves no cell in either ECO round, and the
+second round's database is run U's byte for byte.
 
-Run L (ee0716b), the previous final layout, passed sign-off (SIGNOFF PASS, repeated by a clean build) but missed
-the insertion target at 3.895 ns. Its latest flops sat three stages below their spine point (local gate, head,
-tap), and their capture gate stood 626 um back along a trunk that had run past it. The tree now gives every local
-gate a copy for each group of at most eight flops, so that a gated flop is one stage below its point as a tap's
-flop is, and the capture gates under the SRAMs get points of their own. The tree estimate at ss fell from 3.727 to
-3.292 ns. Global routing weighs resistance for the worst 5% of nets, after a register read net ran 2.3 mm round
-the south strip on met1 and met2 (run P, -1.45 ns). The ECO adds useful skew for a setup path that its repair
-leaves, and splits a trunk stage that the router took round a full channel end as it splits signal nets.
+Run S, the layout before, missed the slew limit on one net (0.764 ns), whose split buffers both ECO rounds had
+placed beside the driver, pulled there by antenna diodes. The ECO now keeps a signal net's loads within 150 um of
+its driver and drives the others through a chain of buffers at most 300 um apart, with each diode beside its
+nearest load (run U). A first clean build of that flow (3c16d4f) took the other of two outcomes of the tree stage's
+mirroring, which did not repeat in one process, and failed on 4 pins at 0.905 ns behind a hold delay cell that the
+second ECO round had placed 227 um from its load. The tree stage now mirrors in a process of its own on the
+database read back, which repeats run R's tree database byte for byte, and the hold step above passes that other
+layout too (run X: every check passes but the comparison with the recorded figures; clock insertion 3.574 ns).
 
 The floorplan is in its second revision (`doc/plan.rst`, Floorplan; `runs/floorplan_revision.rst`): the west SRAM
 column is mirrored so that both SRAMs of a band face a 563 um logic gap, which holds the bars, the register file,
-the encoder, the ring port and the image path. The ECO runs in two rounds on the routed database's extraction: it
-balances the clock with delay cells at trunk heads and buffers after leaf drivers, and repairs setup, hold, slew
-and antennas.
+the encoder, the ring port and the image path. Each local gate drives at most eight flops, with a copy for each
+further group, so a gated flop is one stage below its spine point, and the read capture gates under the SRAMs get
+points of their own. The ECO runs in two rounds on the routed database's extraction: it balances the clock with
+delay cells at trunk heads and buffers after leaf drivers, and repairs setup, hold, slew and antennas.
 
 The RTL changed once after the freeze at 9e9bd26: a bench run written from the specification's table of meetings
 (`test=meetings`) showed that a transfer running when `IMG_EN` is set moved the row's line pointer after the
@@ -43,22 +42,23 @@ restart, so commit 15bb148 marks such a transfer stale.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.291 ns; met at every corner in both modes | `full_signoff` S (e19dfce) |
-| hold, func, ss and ff | >= 0 | +0.116 ns at ff, met at every corner in both modes | `full_signoff` S |
-| setup and hold in shift | clean | met | `full_signoff` S |
-| clk_line insertion delay | <= 3.8 ns | 3.378 ns at ss, 1.887 ns at tt, 1.239 ns at ff | `full_signoff` S, `runs/trunk_table.rst` |
-| clk_line skew, all regions | <= 0.7 ns | 0.485 ns at ss, 0.298 ns at tt, 0.189 ns at ff | `full_signoff` S, `runs/trunk_table.rst` |
-| head-port register spread | <= 0.45 ns | 0.139 ns at ss | `full_signoff` S |
-| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` S |
-| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` S (`make signoff-scripts`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, lock compared | clean build V (ea0b724) |
+| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.254 ns; met at every corner in both modes | `full_signoff` U, V |
+| hold, func, ss and ff | >= 0 | +0.116 ns at ff, met at every corner in both modes | `full_signoff` U, V |
+| setup and hold in shift | clean | met | `full_signoff` U, V |
+| clk_line insertion delay | <= 3.8 ns | 3.373 ns at ss, 1.881 ns at tt, 1.239 ns at ff | `full_signoff` U, V, `runs/trunk_table.rst` |
+| clk_line skew, all regions | <= 0.7 ns | 0.479 ns at ss, 0.292 ns at tt, 0.190 ns at ff | `full_signoff` U, V, `runs/trunk_table.rst` |
+| head-port register spread | <= 0.45 ns | 0.140 ns at ss | `full_signoff` U, V |
+| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` U, V |
+| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` U, V (`make signoff-scripts`) |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
-| static IR drop per rail | <= 3% | 0.244% (4.39 mV) at 90.81 mW (`test=workload`, tt) | `full_signoff` S |
-| slew | <= 0.75 ns | 2 pins at 0.764 ns at ss (miss); none at tt or ff | `full_signoff` S |
-| detailed route, DRC, LVS, antennas | clean | no violation, no marker, no fault, no net over the ratio | `full_signoff` S |
-| global route | no overflow | 322 over the layers after ten iterations (miss) | `full_signoff` R (route of run S) |
+| static IR drop per rail | <= 3% | 0.244% (4.39 mV) at 90.81 mW (`test=workload`, tt) | `full_signoff` U, V |
+| slew | <= 0.75 ns | no pin over; worst 0.676 ns at ss | `full_signoff` U, V |
+| detailed route, DRC, LVS, antennas | clean | no violation, no marker, no fault, no net over the ratio | `full_signoff` U, V |
+| global route | no overflow | 322 over the layers after ten iterations (miss) | `full_signoff` R (route of runs U and V) |
 | coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | CI (`signoff --only coverage`) |
-| cells | about 38,000 planned, 76,000 ceiling | 57,411 at LANES = 4 | `full_signoff` S |
+| cells | about 38,000 planned, 76,000 ceiling | 57,411 at LANES = 4 | `full_signoff` U, V |
 | utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
 
 Open items, each with its figure, are listed in `signoff/pending` and, for the chip team, at the end of
@@ -69,9 +69,9 @@ Open items, each with its figure, are listed in `signoff/pending` and, for the c
 Release 1.0 is commit 93c3d7b. A clean checkout of it ran `make signoff SIGNOFF_FLAGS=--record` and `make views`
 once, in 2 hours 9 minutes (`runs/release.rst`): sign-off OPEN on slew alone, the clock script failing on skew,
 every view written and read back. Its final DEF is run H's byte for byte, so run H's figures stand for the release.
-Run S, at e19dfce, is newer. Its views were written with `make views` in the project and read back, and the
-integration notes (`doc/integration.rst`) and the trunk table (`doc/integration_trunk.rst`) come from it. It is
-not a release, since it is not signed off and no clean build of its flow has been run.
+Run V, the signed-off clean build of ea0b724, is newer. Its views were written with `make views` in the project
+from that build's databases and read back, and the integration notes (`doc/integration.rst`) and the trunk table
+(`doc/integration_trunk.rst`) come from it.
 
 ### RTL freeze and outline
 
