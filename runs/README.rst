@@ -337,7 +337,7 @@ figures are estimates. Records of the runs are beside this table.
      - 318
      - none after either ECO round; DRC and LVS clean; no antenna net; no slew pin (worst 0.699 ns at ss)
      - 680,379 um2 of cells (sign-off)
-   * - ``full_signoff`` V (clean build of ea0b724), final layout
+   * - ``full_signoff`` V (clean build of ea0b724)
      - every stage from synthesis, sign-off with ``--record``, own scripts: SIGNOFF PASS
      - +0.254 (``clk_line``, sign-off)
      - 0
@@ -345,4 +345,13 @@ figures are estimates. Records of the runs are beside this table.
      - 322
      - none after detailed route or either ECO round; DRC and LVS clean; no antenna net; no slew pin; final DEF
        run U's byte for byte
+     - 686,846 um2 of cells (sign-off)
+   * - ``full_signoff`` W (clean build of a02f231, the final flow), final layout
+     - every stage from synthesis, sign-off with ``--record``, own scripts: SIGNOFF PASS
+     - +0.254 (``clk_line``, sign-off)
+     - 0
+     - +0.116 (ff)
+     - 322
+     - none after detailed route or either ECO round; DRC and LVS clean; no antenna net; no slew pin; final DEF
+       run V's byte for byte
      - 686,846 um2 of cells (sign-off)

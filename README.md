@@ -6,19 +6,16 @@ and the web encoder, estimates each color bar's register error with a Kalman fil
 buffer. It is a flat sky130hd block, `corvus_rce`, with four clock domains, regional clock gates for the estimator
 and each bar, and a planned clock trunk from the southwest corner.
 
-![routed layout, run V](runs/full_signoff.png)
+![routed layout, runs V and W](runs/full_signoff.png)
 
 ## Status
 
-The design is signed off. A clean clone of ea0b724, with an empty `build/` and `HOME`, ran
+The design is signed off. A clean clone of a02f231, the final flow, with an empty `build/` and `HOME`, ran
 `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS with 29 checks passing and the lock compared, and the
-project's own scripts all pass (`runs/full_signoff.rst`, run V). Its final DEF is run U's byte for byte, so run U's
-figures are the block's. The clock meets its targets at ss with margin, insertion 3.373 ns against 3.8 ns and skew
-0.479 ns against 0.7 ns. Setup has +0.254 ns at ss and hold +0.116 ns at ff, and the worst slew at ss is 0.676 ns.
-
-The last flow change, a02f231, comes after that build. It moves a new hold cell whose farthest load is more than
-100 um away to the middle of its loads. On run R's routed database it moves no cell in either ECO round, and the
-second round's database is run U's byte for byte.
+project's own scripts all pass (`runs/full_signoff.rst`, run W). A clean build of ea0b724 (run V), which lacks only
+the ECO's hold step, gave the same verdict, and both final DEFs are run U's byte for byte, so run U's figures are
+the block's. The clock meets its targets at ss with margin, insertion 3.373 ns against 3.8 ns and skew 0.479 ns
+against 0.7 ns. Setup has +0.254 ns at ss and hold +0.116 ns at ff, and the worst slew at ss is 0.676 ns.
 
 Run S, the layout before, missed the slew limit on one net (0.764 ns), whose split buffers both ECO rounds had
 placed beside the driver, pulled there by antenna diodes. The ECO now keeps a signal net's loads within 150 um of
@@ -26,8 +23,10 @@ its driver and drives the others through a chain of buffers at most 300 um apart
 nearest load (run U). A first clean build of that flow (3c16d4f) took the other of two outcomes of the tree stage's
 mirroring, which did not repeat in one process, and failed on 4 pins at 0.905 ns behind a hold delay cell that the
 second ECO round had placed 227 um from its load. The tree stage now mirrors in a process of its own on the
-database read back, which repeats run R's tree database byte for byte, and the hold step above passes that other
-layout too (run X: every check passes but the comparison with the recorded figures; clock insertion 3.574 ns).
+database read back, which repeats run R's tree database byte for byte. The ECO now moves a new hold cell whose
+farthest load is more than 100 um away to the middle of its loads, which moves none in runs U, V and W and passes
+the other layout too (run X: every check passes but the comparison with the recorded figures; clock insertion 3.574
+ns).
 
 The floorplan is in its second revision (`doc/plan.rst`, Floorplan; `runs/floorplan_revision.rst`): the west SRAM
 column is mirrored so that both SRAMs of a band face a 563 um logic gap, which holds the bars, the register file,
@@ -42,23 +41,23 @@ restart, so commit 15bb148 marks such a transfer stale.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, lock compared | clean build V (ea0b724) |
-| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.254 ns; met at every corner in both modes | `full_signoff` U, V |
-| hold, func, ss and ff | >= 0 | +0.116 ns at ff, met at every corner in both modes | `full_signoff` U, V |
-| setup and hold in shift | clean | met | `full_signoff` U, V |
-| clk_line insertion delay | <= 3.8 ns | 3.373 ns at ss, 1.881 ns at tt, 1.239 ns at ff | `full_signoff` U, V, `runs/trunk_table.rst` |
-| clk_line skew, all regions | <= 0.7 ns | 0.479 ns at ss, 0.292 ns at tt, 0.190 ns at ff | `full_signoff` U, V, `runs/trunk_table.rst` |
-| head-port register spread | <= 0.45 ns | 0.140 ns at ss | `full_signoff` U, V |
-| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` U, V |
-| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` U, V (`make signoff-scripts`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, lock compared | clean builds W (a02f231) and V (ea0b724) |
+| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.254 ns; met at every corner in both modes | `full_signoff` U, V, W |
+| hold, func, ss and ff | >= 0 | +0.116 ns at ff, met at every corner in both modes | `full_signoff` U, V, W |
+| setup and hold in shift | clean | met | `full_signoff` U, V, W |
+| clk_line insertion delay | <= 3.8 ns | 3.373 ns at ss, 1.881 ns at tt, 1.239 ns at ff | `full_signoff` U, V, W, `runs/trunk_table.rst` |
+| clk_line skew, all regions | <= 0.7 ns | 0.479 ns at ss, 0.292 ns at tt, 0.190 ns at ff | `full_signoff` U, V, W, `runs/trunk_table.rst` |
+| head-port register spread | <= 0.45 ns | 0.140 ns at ss | `full_signoff` U, V, W |
+| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` U, V, W |
+| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` U, V, W (`make signoff-scripts`) |
 | mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
 | line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
-| static IR drop per rail | <= 3% | 0.244% (4.39 mV) at 90.81 mW (`test=workload`, tt) | `full_signoff` U, V |
-| slew | <= 0.75 ns | no pin over; worst 0.676 ns at ss | `full_signoff` U, V |
-| detailed route, DRC, LVS, antennas | clean | no violation, no marker, no fault, no net over the ratio | `full_signoff` U, V |
-| global route | no overflow | 322 over the layers after ten iterations (miss) | `full_signoff` R (route of runs U and V) |
+| static IR drop per rail | <= 3% | 0.244% (4.39 mV) at 90.81 mW (`test=workload`, tt) | `full_signoff` U, V, W |
+| slew | <= 0.75 ns | no pin over; worst 0.676 ns at ss | `full_signoff` U, V, W |
+| detailed route, DRC, LVS, antennas | clean | no violation, no marker, no fault, no net over the ratio | `full_signoff` U, V, W |
+| global route | no overflow | 322 over the layers after ten iterations (miss) | `full_signoff` R (route of runs U, V and W) |
 | coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | CI (`signoff --only coverage`) |
-| cells | about 38,000 planned, 76,000 ceiling | 57,411 at LANES = 4 | `full_signoff` U, V |
+| cells | about 38,000 planned, 76,000 ceiling | 57,411 at LANES = 4 | `full_signoff` U, V, W |
 | utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
 
 Open items, each with its figure, are listed in `signoff/pending` and, for the chip team, at the end of
@@ -69,8 +68,8 @@ Open items, each with its figure, are listed in `signoff/pending` and, for the c
 Release 1.0 is commit 93c3d7b. A clean checkout of it ran `make signoff SIGNOFF_FLAGS=--record` and `make views`
 once, in 2 hours 9 minutes (`runs/release.rst`): sign-off OPEN on slew alone, the clock script failing on skew,
 every view written and read back. Its final DEF is run H's byte for byte, so run H's figures stand for the release.
-Run V, the signed-off clean build of ea0b724, is newer. Its views were written with `make views` in the project
-from that build's databases and read back, and the integration notes (`doc/integration.rst`) and the trunk table
+Runs V and W, the signed-off clean builds, are newer. Their final layout's views were written with `make views` in
+the project from run V's databases and read back, and the integration notes (`doc/integration.rst`) and the trunk table
 (`doc/integration_trunk.rst`) come from it.
 
 ### RTL freeze and outline
