@@ -24,8 +24,8 @@ nearest load (run U). A first clean build of that flow (3c16d4f) took the other 
 mirroring, which did not repeat in one process, and failed on 4 pins at 0.905 ns behind a hold delay cell that the
 second ECO round had placed 227 um from its load. The tree stage now mirrors in a process of its own on the
 database read back, which repeats run R's tree database byte for byte. The ECO now moves a new hold cell whose
-farthest load is more than 100 um away to the middle of its loads, which moves none in runs U, V and W and passes
-the other layout too (run X: every check passes but the comparison with the recorded figures; clock insertion 3.574
+farthest load is more than 100 um away to the middle of its loads, which moves none in run W and passes the
+other layout too (run X: every check passes but the comparison with the recorded figures; clock insertion 3.574
 ns).
 
 The floorplan is in its second revision (`doc/plan.rst`, Floorplan; `runs/floorplan_revision.rst`): the west SRAM
