@@ -122,13 +122,14 @@ sign-off.
   (`extract-eco`, `eco2`), the final database and the GDS.
   `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - The ECO stage reads the extraction of the routed database. It balances `clk_line` without changing a trunk net
-  (delay cells at trunk heads, buffers after leaf drivers, delay cells taken out of late chains), splits each
-  signal net and trunk stage over 0.71 ns of slew with a buffer, repairs slew, setup and hold (hold with 0.12 ns
-  to spare), adds delay cells at the capture clock pin of a setup path that the repair leaves, routes the changed
-  nets in OpenROAD processes of its own (`flow/eco_route.tcl`), which move a cell whose pin the router finds no
-  access point for and start again, adds antenna diodes in rounds, and routes the nets of a violation once more,
-  stopping if any violation is left. The global router leaves a copy of its congestion report under a garbled
-  name in the working directory when it runs incrementally more than once in a session; the file can be deleted.
+  (delay cells at trunk heads, buffers after leaf drivers, delay cells taken out of late chains), splits each trunk
+  stage over 0.71 ns of slew with a buffer and drives a signal net's far loads through a chain of buffers, repairs
+  slew, setup and hold (hold with 0.12 ns to spare, new hold cells beside their loads), adds delay cells at the
+  capture clock pin of a setup path that the repair leaves, routes the changed nets in OpenROAD processes of its
+  own (`flow/eco_route.tcl`), which move a cell whose pin the router finds no access point for and start again,
+  adds antenna diodes in rounds, and routes the nets of a violation once more, stopping if any violation is left.
+  The global router leaves a copy of its congestion report under a garbled name in the working directory when it
+  runs incrementally more than once in a session; the file can be deleted.
 - `make views` writes the hand-off views (GDS, LEF, netlists, Liberty and SPEF per corner, SDC and port budgets per
   mode) from the final database into `build/corvus_rce/views/` and reads each one back with the tool that consumes
   it. `make trunk-table` writes the trunk table in `doc/integration_trunk.rst` from sign-off's parasitics. Both are
