@@ -28,23 +28,23 @@ LIBRARIES := $(CELL_LIB_SLOW) $(SRAM_LIB) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 # STAGES
 # A stage runs again only when the checksum of its inputs (files and settings) differs from the one stored after its
 # last good run, so a restored build folder is reused whatever the file dates.
-# $(call stage,name,input files,output,command)
+# $(call stage,name,input files,output,command[,build folder for stamps, logs and reports])
 define stage
-	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
+	@mkdir -p $(or $(5),$(BUILD))/stamps $(or $(5),$(BUILD))/logs $(or $(5),$(BUILD))/reports
 	@sum=$$({ sha256sum $(2); echo "$(CLOCK_PERIOD_NS)"; } | sha256sum | cut -c1-64); \
-	if [ -f $(3) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	if [ -f $(3) ] && [ "$$sum" = "$$(cat $(or $(5),$(BUILD))/stamps/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged, keeping $(3)"; \
 	else \
-		rm -f $(STAMPS)/$(1); \
-		echo "$(1): running, log in $(LOGS)/$(1).log"; \
+		rm -f $(or $(5),$(BUILD))/stamps/$(1); \
+		echo "$(1): running, log in $(or $(5),$(BUILD))/logs/$(1).log"; \
 		start=$$(date +%s); \
-		if ! $(4) > $(LOGS)/$(1).log 2>&1; then tail -20 $(LOGS)/$(1).log; echo "$(1): failed"; exit 1; fi; \
+		if ! $(4) > $(or $(5),$(BUILD))/logs/$(1).log 2>&1; then tail -20 $(or $(5),$(BUILD))/logs/$(1).log; echo "$(1): failed"; exit 1; fi; \
 		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
-		echo $$sum > $(STAMPS)/$(1); \
+		echo $$sum > $(or $(5),$(BUILD))/stamps/$(1); \
 	fi
 endef
 
-.PHONY: signoff ir-sources all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: signoff signoff-base ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -155,7 +155,7 @@ check-floorplan: scan-stitch
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-function model-check ci-flow ci-early
+CI_STEPS := ci-function model-check ci-flow ci-early ci-eco1
 
 ci:
 	@passed=0; failed=0; \
@@ -173,11 +173,16 @@ ci-early: scan-stitch
 
 # SIGN-OFF
 # The whole run: every stage to GDS, sign-off in both modes at every corner, then the project's own scripts, which
-# read sign-off's extracted parasitics. Both verdicts are printed; either failure fails the target.
+# read sign-off's extracted parasitics. ECO 1 is built on that final database while the frozen design is signed off,
+# and is then signed off the same way. Each level's output is printed when it ends, and either failure fails the
+# target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+signoff:
+	@$(MAKE) --no-print-directory -j2 -k -Otarget signoff-base signoff-eco1
+
+signoff-base: gds
 	@status=0; \
 	$(MAKE) --no-print-directory ir-sources || status=1; \
 	signoff run signoff/corvus_rce.toml --out $(SIGNOFF_OUT)/corvus_rce $(SIGNOFF_FLAGS) || status=1; \
@@ -188,13 +193,19 @@ signoff: gds
 ir-sources:
 	@test -f $(BUILD)/6_final.odb || { echo "FAIL ir-sources: $(BUILD)/6_final.odb is missing"; exit 1; }
 	@DATABASE=$(BUILD)/6_final.odb $(OPENROAD) scripts/ir_sources.tcl 2>&1 | sed -n '/^sources.VPWR/,$$p' > $(REPORTS)/ir_sources.txt
-	@sed -n '/^sources.VPWR/,$$p' signoff/corvus_rce.toml | diff -q - $(REPORTS)/ir_sources.txt > /dev/null || \
-		{ echo "FAIL ir-sources: power.sources in signoff/corvus_rce.toml differ from $(REPORTS)/ir_sources.txt"; exit 1; }
+	@sed -n '/^sources.VPWR/,$$p' signoff/corvus_rce.common.toml | diff -q - $(REPORTS)/ir_sources.txt > /dev/null || \
+		{ echo "FAIL ir-sources: power.sources in signoff/corvus_rce.common.toml differ from $(REPORTS)/ir_sources.txt"; exit 1; }
 	@echo "ir-sources: passed"
+
+# The README's layout picture, from the final database, without the supply nets.
+picture: final
+	@DATABASE=$(BUILD)/6_final.odb PICTURE=runs/full_signoff.png $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
+	@echo "picture: runs/full_signoff.png, $$(stat -c %s runs/full_signoff.png) bytes"
 
 include tests/cases/Makefile.inc
 include scripts/Makefile.inc
 include flow/views.mk
+include eco/eco1.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -350,6 +350,10 @@ start, or when the web moves faster than 384 units in 136 cycles. A row holds on
 already waits strobes as usual and counts in ``FIRES``, but sends no line of its own, and ``q`` does not move for
 it.
 
+Software can see a waiting line in ``BAR_STATUS`` [5:4] (bit 4 for row ``2b``, bit 5 for row ``2b + 1``). The bit is
+set in the cycle of the fire's ``head<r>_fire`` and clears in the cycle after the running transfer's last beat, unless
+a ``head<r>_fire`` in that cycle makes the next line wait.
+
 Beat ``i`` carries output nozzles ``4 i`` to ``4 i + 3``, nozzle ``4 i + j`` in bits ``[2j+1:2j]``. With the row's
 lateral shift ``s = L + ROW<i>_LAT_TRIM``, clamped to -511..511 and taken at the start of the transfer, output
 nozzle ``n`` shows stored nozzle ``n - s``, and 0 where ``n - s`` is outside 0..511.
@@ -498,7 +502,7 @@ Bar ``b`` has its registers at 0x1000 + 0x100 * b. ``<i>`` is 0 for row ``2b`` a
      - ``BAR_STATUS``
      - R
      - 0x2
-     - [0] job running, [1] idle, [3:2] transfer active per row
+     - [0] job running, [1] idle, [3:2] transfer active per row, [5:4] line waiting per row (ECO 1)
    * - 0x24, 0x28
      - ``ROW<i>_LATE``
      - R, write clears

@@ -3,6 +3,8 @@
 # keeps its stamp like the flow's stages, so a second make views only reads the views back.
 
 VIEWS := $(BUILD)/views
+VIEW_SOURCE ?= final
+VIEW_GDS ?= gds
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 KIT_TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
@@ -13,19 +15,23 @@ RULES_ss_100C_1v60 := $(RCX_RULES).max.calibre
 RULES_tt_025C_1v80 := $(RCX_RULES).nom.calibre
 RULES_ff_n40C_1v95 := $(RCX_RULES).min.calibre
 
-.PHONY: views views-gds views-lef views-netlist views-check trunk-table
+.PHONY: views level-views views-gds views-lef views-netlist views-check trunk-table
 .PHONY: $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
 
-views: views-gds views-lef views-netlist $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
+# Both levels side by side: the frozen design's views, and ECO 1's from its own final database (eco/eco1.mk).
+views:
+	@$(MAKE) --no-print-directory -j2 -k -Otarget level-views eco1-views
+
+level-views: views-gds views-lef views-netlist $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
 	@$(MAKE) --no-print-directory views-check
 
 # LAYOUT
-views-gds: gds
+views-gds: $(VIEW_GDS)
 	@mkdir -p $(VIEWS)
 	@cmp -s $(BUILD)/6_final.gds $(VIEWS)/corvus_rce.gds || cp $(BUILD)/6_final.gds $(VIEWS)/corvus_rce.gds
 
 # PARASITICS
-$(VIEW_CORNERS:%=views-spef-%): views-spef-%: final
+$(VIEW_CORNERS:%=views-spef-%): views-spef-%: $(VIEW_SOURCE)
 	@mkdir -p $(VIEWS)
 	$(call stage,views-spef-$*,flow/views_extract.tcl $(BUILD)/6_final.odb $(RULES_$*) $(KIT_TECH_LEF),$(VIEWS)/corvus_rce_$*.spef,RULES=$(RULES_$*) KIT_TECH_LEF=$(KIT_TECH_LEF) SPEF=$(VIEWS)/corvus_rce_$*.spef $(OPENROAD) flow/views_extract.tcl)
 
@@ -40,12 +46,12 @@ $(VIEW_MODES:%=views-sdc-%): views-sdc-%: views-spef-ss_100C_1v60 libs
 	$(call stage,views-sdc-$*,flow/views_constraints.tcl constraints/$*.sdc $(CELL_LIB_SLOW) $(SRAM_LIB) $(BUILD)/6_final.odb $(VIEWS)/corvus_rce_ss_100C_1v60.spef,$(VIEWS)/corvus_rce_$*.sdc,MODE=$* SPEF=$(VIEWS)/corvus_rce_ss_100C_1v60.spef VIEW_SDC=$(VIEWS)/corvus_rce_$*.sdc BUDGET=$(VIEWS)/corvus_rce_$*_budget.csv $(OPENROAD) flow/views_constraints.tcl)
 
 # ABSTRACT AND NETLISTS
-views-lef: final
+views-lef: $(VIEW_SOURCE)
 	@mkdir -p $(VIEWS)
 	$(call stage,views-lef,flow/views_abstract.tcl $(BUILD)/6_final.odb,$(VIEWS)/corvus_rce.lef,LEF=$(VIEWS)/corvus_rce.lef $(OPENROAD) flow/views_abstract.tcl)
 
 # Without supply pins, as simulation and timing read it, and with them, as LVS reads it.
-views-netlist: final
+views-netlist: $(VIEW_SOURCE)
 	@mkdir -p $(VIEWS)
 	$(call stage,views-netlist,scripts/write_netlist.tcl $(BUILD)/6_final.odb,$(VIEWS)/corvus_rce_supply.v,DATABASE=$(BUILD)/6_final.odb NETLIST=$(VIEWS)/corvus_rce.v SUPPLY_NETLIST=$(VIEWS)/corvus_rce_supply.v $(OPENROAD) scripts/write_netlist.tcl)
 

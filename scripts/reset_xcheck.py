@@ -11,6 +11,7 @@ from sram_model import write_sram_model
 
 parser = argparse.ArgumentParser(description="Four-state reset simulation of the RTL in Icarus Verilog, the resets together and each alone.")
 parser.add_argument("--root", default=".", help="checkout whose design.json and RTL are simulated")
+parser.add_argument("--design", help="design description whose RTL is simulated, with paths from the current folder")
 parser.add_argument("--work", default="build/signoff_scripts/reset_xcheck", help="folder for the simulation")
 arguments = parser.parse_args()
 
@@ -34,9 +35,14 @@ def finish():
 
 # SOURCES
 try:
-    with open(os.path.join(arguments.root, "design.json")) as handle:
-        design = json.load(handle)
-    sources = [os.path.join(arguments.root, name) for name in design["files"]]
+    if arguments.design:
+        with open(arguments.design) as handle:
+            design = json.load(handle)
+        sources = list(design["files"])
+    else:
+        with open(os.path.join(arguments.root, "design.json")) as handle:
+            design = json.load(handle)
+        sources = [os.path.join(arguments.root, name) for name in design["files"]]
     sram = write_sram_model(arguments.work)
 except (OSError, KeyError, ValueError, RuntimeError) as error:
     fail(f"cannot collect the sources: {error}")
