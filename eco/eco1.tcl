@@ -11,7 +11,9 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # BAR_STATUS [5:4] take the queued flops of the bar's two head ports. Each bar's read data flop for bit 4 + row gets
 # an a31o: its old D keeps the other addresses, and the new term adds the queued flop at the BAR_STATUS address.
 # The address 0x20 is decoded from the shared register address by a nor4b (bits 7, 6, 5 and 4) and a nor4 (bits 3
-# to 0) in each bar.
+# to 0) in each bar. Both are of drive 4: at drive 1 their four-high pull-up gave 0.89 to 1.43 ns of slew at ss.
+# The queued flops stand 380 to 520 um from the read data flops, so a buf_4 beside each drives that way; from the
+# flop's own sdfrtp_1 it came to 1.57 ns at ss.
 set by_name [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -154,6 +156,7 @@ proc add_cell {master_name name point} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend ::added $inst
+    puts "eco1: $name ($master_name) at [expr {$x / 1000.0}] [expr {$y / 1000.0}], [expr {[distance [center $inst] $point] / 1000.0}] um from where it is wanted"
     return $inst
 }
 
@@ -179,8 +182,8 @@ foreach bar {0 1 2 3} {
     lassign [center [lindex $rdata 1]] x1 y1
     set middle [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 
-    set upper [add_cell sky130_fd_sc_hd__nor4b_1 eco1_bar${bar}_status_upper $middle]
-    set lower [add_cell sky130_fd_sc_hd__nor4_1 eco1_bar${bar}_status_lower $middle]
+    set upper [add_cell sky130_fd_sc_hd__nor4b_4 eco1_bar${bar}_status_upper $middle]
+    set lower [add_cell sky130_fd_sc_hd__nor4_4 eco1_bar${bar}_status_lower $middle]
     set upper_net [odb::dbNet_create $block eco1_bar${bar}_status_upper_y]
     set lower_net [odb::dbNet_create $block eco1_bar${bar}_status_lower_y]
     join_pin $upper Y $upper_net
@@ -204,7 +207,12 @@ foreach bar {0 1 2 3} {
         join_pin $term B1 $old
         join_pin $term A1 $upper_net
         join_pin $term A2 $lower_net
-        join_pin $term A3 [[[lindex $queued $row] findITerm Q] getNet]
+        set source [lindex $queued $row]
+        set repeater [add_cell sky130_fd_sc_hd__buf_4 eco1_bar${bar}_queued$row [center $source]]
+        set repeater_net [odb::dbNet_create $block eco1_bar${bar}_queued${row}_x]
+        join_pin $repeater A [[$source findITerm Q] getNet]
+        join_pin $repeater X $repeater_net
+        join_pin $term A3 $repeater_net
         join_pin $term X $term_net
         $data connect $term_net
         puts "eco1: [$flop getName] D from [$term getName], was [$old getName]"
@@ -293,7 +301,7 @@ for {set round 1} {$round <= 3} {incr round} {
         [$diode findITerm DIODE] connect $net
         dict set touched $net 1
         dict set nets $net 1
-        puts "eco1: diode [$diode getName] for $inst_name on $net_name, [expr {[distance [center $diode] [center $gate]] / 1000.0}] um away"
+        puts "eco1: [$diode getName] for $inst_name on $net_name"
     }
     global_connect
     foreach net [dict keys $nets] {

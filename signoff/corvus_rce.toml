@@ -11,3 +11,6 @@ synth = "build/corvus_rce/1_synth.v"
 odb = "build/corvus_rce/$stage.odb"
 gds = "build/corvus_rce/6_final.gds"
 
+# The bench's sustained run
+[power]
+workload = "test=workload"

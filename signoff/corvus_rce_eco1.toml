@@ -9,28 +9,31 @@ synth = "build/corvus_rce_eco1/1_synth.v"
 odb = "build/corvus_rce_eco1/6_final.odb"
 gds = "build/corvus_rce_eco1/6_final.gds"
 
+# The bench's sustained run, from the patched cases
+[power]
+workload = "+test=workload +cases=build/corvus_rce_eco1/src/tests/cases"
+
 # FROZEN
 # placement: every existing cell keeps its place, so the ECO cannot shift timing elsewhere
 # clock_tree: the tree's cells, places and sinks stay as built and balanced
 # ports, pins, pin_order, outline: the block's abstract at chip level does not change
-# The new cells take the places of fill and decap cells, which are removed.
 [frozen]
 start = "build/corvus_rce/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "a functional ECO without spare cells: new cells go into sites that held fill or decap, and nothing else may move"
+reason = "a functional ECO without spare cells: the new cells take sites that held fill or decap, and no other cell may move"
 
 # GOALS OF THE ECO
-# Four cells a bar: a nor4b and a nor4 that decode the BAR_STATUS address, and an a31o for each of bits 4 and 5.
-# The rerouted nets left 7 gate pins over the antenna ratio, and each got a diode.
+# Six cells a bar: a nor4b and a nor4 that decode the BAR_STATUS address, an a31o for each of bits 4 and 5, and a
+# buffer beside each queued flop. The rerouted nets left 3 gate pins over the antenna ratio, each with a diode.
 [[goal]]
 figure = "cells_added"
-max = 23
+max = 27
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# The nets that existed and changed their pins: 8 old read data inputs, 8 queued outputs and 18 address nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 34
