@@ -7,16 +7,18 @@ detector and the register ring to the west, the image DMA to the north and the h
 east. These notes are for the chip team that places it. The ports and registers are specified in the interface note,
 the floorplan and clocking in the plan.
 
-The design is signed off: a clean build gave SIGNOFF PASS, and the project's own scripts pass. The figures come from
-that build's final layout, run V (``runs/full_signoff.rst``), and its views. The open items are listed at the end.
+The design is signed off. Release 1.1, a clean build of commit 682b71e, gave SIGNOFF PASS and passed sign-off's
+release bars, and the project's own scripts pass. The figures come from that run's final layout
+(``runs/release.rst``, Release 1.1) and its views. ECO 1 on that layout is described below, and the open items are
+listed at the end.
 
 Views
 -----
 
-``make views`` writes the views from the final database into ``build/corvus_rce/views/``. It builds the earlier
-stages first where their inputs changed, and reads every view back with the tool that consumes it
-(``make views-check`` alone repeats the read-back). A missing or unreadable view fails the target. The views are not
-committed.
+``make views`` writes the views from the final database into ``build/corvus_rce/views/``, and ECO 1's from its own
+final database into ``build/corvus_rce_eco1/views/``. It builds the earlier stages first where their inputs changed,
+and reads every view back with the tool that consumes it (``make views-check`` alone repeats the read-back for the
+frozen design). A missing or unreadable view fails the target. The views are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -355,11 +357,22 @@ figures are estimates:
 No port arc of the Liberty views starts or ends at an SRAM. The IR analysis takes 6 mW per active SRAM instead of a
 model of its current.
 
+ECO 1
+-----
+
+ECO 1 adds ``BAR_STATUS`` [5:4], each row's waiting line, as a change to release 1.1's final database
+(``runs/eco1.rst``). Each bar gets a decoder of the ``BAR_STATUS`` address, an AND-OR cell in front of each of its
+two read data flops and a buffer beside each ``queued`` flop, with three antenna diodes, 27 cells in all in sites
+that held fill. Sign-off's frozen check holds the placement of every other cell, the clock tree, the ports, the pins
+and their order, and the outline to release 1.1's, so the LEF abstract, the pins and the clock entry are those
+above. The timing views differ only through the rerouted nets, and a chip that takes ECO 1 takes all of its views
+from ``build/corvus_rce_eco1/views/``.
+
 Open items
 ----------
 
-Sign-off's verdict on the final layout (run V) is PASS, and the project's own scripts pass: ``clk_line`` insertion
-delay 3.373 ns and skew 0.479 ns at ss, head-port registers within 0.140 ns. The items below stay open.
+Sign-off's verdict on the final layout (release 1.1) is PASS, and the project's own scripts pass: ``clk_line``
+insertion delay 3.373 ns and skew 0.479 ns at ss, head-port registers within 0.140 ns. The items below stay open.
 
 - Global routing ends with 322 overflow over the layers, most of it on met4; detailed routing ends with none.
 - The trunk nets' double-width, double-spacing rule is taken off before global routing, so the trunk is routed at
@@ -371,3 +384,7 @@ delay 3.373 ns and skew 0.479 ns at ss, head-port registers within 0.140 ns. The
   unknowns that crossings and synchronous clears create.
 - The gate-enable check sees an exception only when it moves the capture edge or removes the path. A hold-only
   exception that keeps the default edge would pass.
+- The flow does not extract the second ECO round's result again, so only sign-off judges that round's own changes.
+- The tree stage's mirroring took one of two outcomes on one input when it ran in the stage's own process. It now
+  runs on the database read back and repeats, but the tool's cause is not known. The other outcome also passes.
+- ECO 1's bench reads cover bars 1 and 2, and their ring read window rests on a figure measured on the testbench.

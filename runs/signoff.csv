@@ -15,3 +15,19 @@ corvus_rce,setup_slack_ns,0.253531
 corvus_rce,synth_cells,57411
 corvus_rce,timed_endpoints,44391
 corvus_rce,wire_length_um,4.73642e+06
+corvus_rce_eco1,bench_cycles,42096
+corvus_rce_eco1,bench_line_cycles,128
+corvus_rce_eco1,bench_mark_latency_cycles,85
+corvus_rce_eco1,cell_area_um2,687164
+corvus_rce_eco1,core_area_um2,5.86888e+06
+corvus_rce_eco1,die_area_um2,5.97351e+06
+corvus_rce_eco1,excepted_endpoints,8048
+corvus_rce_eco1,exceptions,12
+corvus_rce_eco1,hold_slack_ns,0.116465
+corvus_rce_eco1,max_delays_ns,12
+corvus_rce_eco1,period_ns,13.02
+corvus_rce_eco1,power_mw,90.8131
+corvus_rce_eco1,setup_slack_ns,0.255334
+corvus_rce_eco1,synth_cells,57346
+corvus_rce_eco1,timed_endpoints,44391
+corvus_rce_eco1,wire_length_um,4.74222e+06
