@@ -61,7 +61,7 @@ Notes on the views:
 
 - The extraction uses the same rules as sign-off and the kit's nominal via resistances at every corner, so the
   SPEFs give sign-off's timing on the same layout (setup +0.254 ns at ss in func, +5.188 ns in shift, hold
-  +0.116 ns at ff on run V's layout).
+  +0.117 ns at ff on release 1.1's views).
 - The Liberty models the functional mode only. Its arcs leave out the block's 5% derate and the input driving cells
   of ``constraints/func.sdc``, since the chip applies its own: with a ``clkbuf_8`` on ``clk_cam``, every arc of that
   clock carried 0.17 ns of driver delay at ss. The arcs count from an ideal edge at each input pin, so the first
@@ -247,7 +247,7 @@ The targets are an insertion delay of 3.8 ns at most from the ``clk_line`` pin t
 and a skew of 0.7 ns at most across all regions, gated or not. The table below is generated from the final layout
 and gives the latency at each regional gate's clock pin and the spread of each region's leaves and of the 80
 head-port registers. ``make trunk-table`` reads sign-off's extracted parasitics of every corner, here those of
-run V. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
+release 1.1's run. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
 
 ``clk_cam`` enters on the west edge beside the mark ports, and its tree stays within the mark intake's region.
 ``clk_ring`` enters on the west edge beside the ring ports, and its tree runs to the ring port beside the register

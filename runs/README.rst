@@ -355,3 +355,30 @@ figures are estimates. Records of the runs are beside this table.
      - none after detailed route or either ECO round; DRC and LVS clean; no antenna net; no slew pin; final DEF
        run V's byte for byte
      - 686,846 um2 of cells (sign-off)
+   * - release 1.1 (clean build of 682b71e, ``runs/release.rst``)
+     - every stage from synthesis, sign-off with ``--record``, own scripts, views, sign-off with ``--release``:
+       SIGNOFF PASS in both sign-off runs
+     - +0.254 (``clk_line``, sign-off)
+     - 0
+     - +0.116 (ff)
+     - 322
+     - none after detailed route or either ECO round; DRC and LVS clean; no antenna net; no slew pin; final DEF
+       runs V's and W's byte for byte
+     - 686,846 um2 of cells (sign-off)
+   * - ``eco1`` A (first draft of ``eco/eco1.tcl`` on release 1.1's database)
+     - ECO route, extraction, final, GDS, sign-off without the function checks, then stopped
+     - met (sign-off's slack check passed)
+     - 0
+     - met
+     - incremental
+     - none after routing; 56 pins over the slew limit at ss (worst 1.57 ns), one output over its capacitance
+     - 16 gates and 7 diodes added
+   * - ``eco1`` B (``eco/eco1.tcl`` at 01ff452, project's build)
+     - ECO route, extraction, final, GDS, sign-off with ``--record``, own scripts: SIGNOFF FAIL on the goal on
+       rerouted nets (130 against 34), every other check passes
+     - +0.255 (``clk_line``, sign-off)
+     - 0
+     - +0.116 (ff)
+     - incremental
+     - none after routing and the diodes; DRC and LVS clean; no antenna net; no slew pin
+     - 687,164 um2 of cells (sign-off); 24 gates and buffers and 3 diodes added, none moved

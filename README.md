@@ -6,16 +6,24 @@ and the web encoder, estimates each color bar's register error with a Kalman fil
 buffer. It is a flat sky130hd block, `corvus_rce`, with four clock domains, regional clock gates for the estimator
 and each bar, and a planned clock trunk from the southwest corner.
 
-![routed layout, runs V and W](runs/full_signoff.png)
+![routed layout, release 1.1](runs/full_signoff.png)
 
 ## Status
 
-The design is signed off. A clean clone of a02f231, the final flow, with an empty `build/` and `HOME`, ran
-`make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS with 29 checks passing and the lock compared, and the
-project's own scripts all pass (`runs/full_signoff.rst`, run W). A clean build of ea0b724 (run V), which lacks only
-the ECO's hold step, gave the same verdict, and both final DEFs are run U's byte for byte, so run U's figures are
-the block's. The clock meets its targets at ss with margin, insertion 3.373 ns against 3.8 ns and skew 0.479 ns
-against 0.7 ns. Setup has +0.254 ns at ss and hold +0.116 ns at ff, and the worst slew at ss is 0.676 ns.
+The design is signed off, and release 1.1 (commit 682b71e) is the design that chip integration takes. A clean clone
+of that commit, with an empty `build/` and `HOME`, ran `make signoff SIGNOFF_FLAGS=--record`, `make views` and
+`signoff run signoff/corvus_rce.toml --release` (`runs/release.rst`, Release 1.1). Sign-off gave SIGNOFF PASS with
+29 checks passing and the lock compared, the project's own scripts pass, every view was written and read back, and
+the release bars passed. Its final DEF is that of runs V and W byte for byte. The clock meets its targets at ss with
+margin, insertion 3.373 ns against 3.8 ns and skew 0.479 ns against 0.7 ns. Setup has +0.254 ns at ss and hold
++0.116 ns at ff, and the worst slew at ss is 0.676 ns.
+
+ECO 1 adds `BAR_STATUS` [5:4], each row's waiting line, to release 1.1's final database (`runs/eco1.rst`). Its RTL,
+model and bench changes are a patch, `eco/eco1.patch`, that make applies to a copy of the frozen sources, and
+`eco/eco1.tcl` adds 27 cells in sites that held fill, routes the nets of the change and repairs their antennas,
+with no other cell moved. Its own configuration, `signoff/corvus_rce_eco1.toml`, holds the same locked limits and
+freezes placement, clock tree, ports, pins and outline against release 1.1.On the project's build, ECO 1's sign-off passed every check but
+a goal that had undercounted the nets the router moves, which now states its count (`runs/eco1.rst`).
 
 Run S, the layout before, missed the slew limit on one net (0.764 ns), whose split buffers both ECO rounds had
 placed beside the driver, pulled there by antenna diodes. The ECO now keeps a signal net's loads within 150 um of
@@ -41,40 +49,48 @@ restart, so commit 15bb148 marks such a transfer stale.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, lock compared | clean builds W (a02f231) and V (ea0b724) |
-| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.254 ns; met at every corner in both modes | `full_signoff` U, V, W |
-| hold, func, ss and ff | >= 0 | +0.116 ns at ff, met at every corner in both modes | `full_signoff` U, V, W |
-| setup and hold in shift | clean | met | `full_signoff` U, V, W |
-| clk_line insertion delay | <= 3.8 ns | 3.373 ns at ss, 1.881 ns at tt, 1.239 ns at ff | `full_signoff` U, V, W, `runs/trunk_table.rst` |
-| clk_line skew, all regions | <= 0.7 ns | 0.479 ns at ss, 0.292 ns at tt, 0.190 ns at ff | `full_signoff` U, V, W, `runs/trunk_table.rst` |
-| head-port register spread | <= 0.45 ns | 0.140 ns at ss | `full_signoff` U, V, W |
-| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | `full_signoff` U, V, W |
-| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | `full_signoff` U, V, W (`make signoff-scripts`) |
-| mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | bench `test=workload` |
-| line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | bench `test=workload` |
-| static IR drop per rail | <= 3% | 0.244% (4.39 mV) at 90.81 mW (`test=workload`, tt) | `full_signoff` U, V, W |
-| slew | <= 0.75 ns | no pin over; worst 0.676 ns at ss | `full_signoff` U, V, W |
-| detailed route, DRC, LVS, antennas | clean | no violation, no marker, no fault, no net over the ratio | `full_signoff` U, V, W |
-| global route | no overflow | 322 over the layers after ten iterations (miss) | `full_signoff` R (route of runs U, V and W) |
-| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | CI (`signoff --only coverage`) |
-| cells | about 38,000 planned, 76,000 ceiling | 57,411 at LANES = 4 | `full_signoff` U, V, W |
-| utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core | `trial_netlist` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, lock compared; release bars passed | release 1.1 (682b71e) |
+| setup, func, ss_100C_1v60 with OCV | >= 0 | +0.254 ns; met at every corner in both modes | release 1.1 (682b71e) |
+| hold, func, ss and ff | >= 0 | +0.116 ns at ff, met at every corner in both modes | release 1.1 (682b71e) |
+| setup and hold in shift | clean | met | release 1.1 (682b71e) |
+| clk_line insertion delay | <= 3.8 ns | 3.373 ns at ss, 1.881 ns at tt, 1.239 ns at ff | release 1.1 (682b71e), `runs/trunk_table.rst` |
+| clk_line skew, all regions | <= 0.7 ns | 0.479 ns at ss, 0.292 ns at tt, 0.190 ns at ff | release 1.1 (682b71e), `runs/trunk_table.rst` |
+| head-port register spread | <= 0.45 ns | 0.140 ns at ss | release 1.1 (682b71e) |
+| clk_line flops behind a regional gate | >= 75% | 91.4% (6,317 of 6,912) | release 1.1 (682b71e) |
+| regional gate enables at their own clock pins | setup and hold >= 0, no exception | all five met at every corner | release 1.1 (682b71e), `make signoff-scripts` |
+| mark record to strobe target reloaded | <= 128 cycles | 85 cycles (`FIGURE mark_latency_cycles`) | release 1.1 (682b71e), bench `test=workload` |
+| line transfer per row | <= 128 cycles | 128 cycles (`FIGURE line_cycles`) | release 1.1 (682b71e), bench `test=workload` |
+| static IR drop per rail | <= 3% | 0.244% (4.39 mV) at 90.81 mW (`test=workload`, tt) | release 1.1 (682b71e) |
+| slew | <= 0.75 ns | no pin over; worst 0.676 ns at ss | release 1.1 (682b71e) |
+| detailed route, DRC, LVS, antennas | clean | no violation, no marker, no fault, no net over the ratio | release 1.1 (682b71e) |
+| global route | no overflow | 322 over the layers after ten iterations (miss) | release 1.1 (682b71e) |
+| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | release 1.1 (682b71e) |
+| cells | about 38,000 planned, 76,000 ceiling | 57,411 at LANES = 4 | release 1.1 (682b71e) |
+| utilization at floorplan, outline | 46%, 3:2 | 46.04%, 2,967.9 x 1,977.4 um core; outline a locked goal of sign-off | `trial_netlist`; release 1.1 (682b71e) |
 
 Open items, each with its figure, are listed in `signoff/pending` and, for the chip team, at the end of
 `doc/integration.rst`.
 
-## Release 1.0
+## Release 1.2 (ECO 1)
 
-Release 1.0 is commit 93c3d7b. A clean checkout of it ran `make signoff SIGNOFF_FLAGS=--record` and `make views`
-once, in 2 hours 9 minutes (`runs/release.rst`): sign-off OPEN on slew alone, the clock script failing on skew,
-every view written and read back. Its final DEF is run H's byte for byte, so run H's figures stand for the release.
-Runs V and W, the signed-off clean builds, are newer. Their final layout's views were written with `make views` in
-the project from run V's databases and read back, and the integration notes (`doc/integration.rst`) and the trunk table
-(`doc/integration_trunk.rst`) come from it.
+Release 1.2 is ECO 1 on release 1.1, built from one checkout: `make signoff` builds and signs off both levels,
+release 1.1 first. Its clean-checkout run of commit 73d14f5 is not recorded yet, so release 1.2 is not yet
+released; release 1.1 is the signed-off design.
+
+## Release 1.1
+
+Release 1.1 is commit 682b71e, the signed-off design. A clean clone of it ran `make signoff SIGNOFF_FLAGS=--record`,
+`make views` and `signoff run signoff/corvus_rce.toml --release` once, as a new user would (`runs/release.rst`,
+Release 1.1). Sign-off passed with 29 checks and the lock compared, the clock, scan shift and reset scripts pass,
+every view was written and read back, and the release bars passed. Its final DEF is that of runs V and W byte for
+byte, and its recorded figures and trunk table are theirs. The integration notes (`doc/integration.rst`) and the
+trunk table (`doc/integration_trunk.rst`) come from this run. Release 1.0 (commit 93c3d7b) is the earlier release,
+cut before closure and not signed off.
 
 ### RTL freeze and outline
 
-The RTL was frozen at commit 9e9bd26 and changed once since, at 15bb148, for the failing meetings run above. The
+The RTL was frozen at commit 9e9bd26 and changed once since, at 15bb148, for the failing meetings run above. ECO 1
+leaves the frozen sources as they are and changes a patched copy. The
 outline is fixed by numbers in `flow/floorplan.tcl` and is a locked goal of sign-off:
 
 | item | value |
@@ -96,8 +112,9 @@ tb/             self-checking testbench
 tests/cases/    generated bench inputs and expected results
 constraints/    SDC per mode
 flow/           Yosys and OpenROAD scripts, one per stage
+eco/            ECO 1: the patch to the frozen sources, the database script and its make rules
 scripts/        the project's own checks
-signoff/        sign-off configuration, locked limits, pending list
+signoff/        sign-off configurations of both levels and their shared settings, locked limits, pending list
 runs/           run table and records
 ```
 
@@ -111,7 +128,8 @@ sign-off.
 
 - `make ci` is the test command. It runs sign-off's lock, design, bench, coverage and mutants checks, the reference
   model's self-test, the flow through global placement and scan stitching with its constraint, macro and supply
-  checks, the floorplan and scan check, and the early sign-off run on the stitched database.
+  checks, the floorplan and scan check, the early sign-off run on the stitched database, and ECO 1's lock, design
+  and bench checks on the patched copy.
 - `make place` builds through detailed placement into `build/corvus_rce/`, `make cts` through the clock tree.
 - `make signoff` builds every stage to GDS, runs `signoff` in both modes at every corner and then the project's own
   scripts (`make signoff-scripts`: clock tree and trunk table, scan shift simulation, four-state reset check with
@@ -130,8 +148,14 @@ sign-off.
   adds antenna diodes in rounds, and routes the nets of a violation once more, stopping if any violation is left.
   The global router leaves a copy of its congestion report under a garbled name in the working directory when it
   runs incrementally more than once in a session; the file can be deleted.
+- ECO 1 builds on the final database: `make eco1-sources` applies `eco/eco1.patch` to a copy of the frozen sources
+  in `build/corvus_rce_eco1/src` and fails if it does not apply exactly, `make eco1-synth` synthesizes the patched
+  RTL, and `make eco1-gds` runs `eco/eco1.tcl` (stage `eco1-route`), the extraction, the final stage and the GDS
+  into `build/corvus_rce_eco1/`. `make signoff` signs off both levels, the ECO as it is built beside the frozen
+  design's sign-off (`make signoff-base`, `make signoff-eco1`), and runs the project's scripts on each.
+- `make picture` writes the README's layout picture from the final database.
 - `make views` writes the hand-off views (GDS, LEF, netlists, Liberty and SPEF per corner, SDC and port budgets per
-  mode) from the final database into `build/corvus_rce/views/` and reads each one back with the tool that consumes
-  it. `make trunk-table` writes the trunk table in `doc/integration_trunk.rst` from sign-off's parasitics. Both are
+  mode) from the final database into `build/corvus_rce/views/`, and ECO 1's into `build/corvus_rce_eco1/views/`,
+  and reads each one back with the tool that consumes it. `make trunk-table` writes the trunk table in `doc/integration_trunk.rst` from sign-off's parasitics. Both are
   described in `doc/integration.rst`.
 - `make cases` writes the bench's cases from the reference model.
