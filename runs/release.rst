@@ -1,12 +1,60 @@
+Releases
+========
+
+Each release is built once from a clean checkout, as a new user would build it: a fresh clone with an empty
+``build/``, an empty ``HOME`` and only the installed tools on the path.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 682b71e, the signed-off design that chip integration takes. It changes no RTL, constraint or
+flow against runs V and W. Its clone ran ``make signoff SIGNOFF_FLAGS=--record``, then ``make views`` and
+``make views-check``, then ``signoff run signoff/corvus_rce.toml --release``, in 3 hours 17 minutes (11,836 s) on a
+machine shared with ECO 1's runs and a second clean build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - synthesis to GDS
+     - 107 minutes (global route 993 s, detailed route 1,367 s, ECO rounds 2,243 s and 771 s)
+     - detailed route and both ECO rounds end with no violation; the tree stage mirrored 26,118 cells and wrote run
+       R's tree database byte for byte; global route ends with 322 overflow, as in run R
+   * - ``signoff run`` (``--record``)
+     - about 42 minutes (DRC 2,480 s)
+     - ``SIGNOFF PASS corvus_rce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, with the
+       lock compared
+   * - ``make signoff-scripts``
+     - (in the 9,083 s of ``make signoff``)
+     - ``signoff-scripts: 0 of 3 scripts failed``: insertion 3.373 ns and skew 0.479 ns at ss, head-port spread
+       0.140 ns, all five gate enables met at every corner; scan shift through all 16 chains; the four-state reset
+       check with 0 unknown values after the resets together and after each alone
+   * - ``make views``, ``make views-check``
+     - 741 s
+     - ``views-check: passed``: GDS, LEF and both netlists read back, Liberty and SPEF of every corner with the
+       SDCs (setup +0.254 ns at ss, +5.188 ns in shift, hold +0.117 ns at ff on the views)
+   * - ``signoff run --release``
+     - 2,012 s
+     - ``SIGNOFF PASS corvus_rce: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with
+       ``PASS record 18 of 18 items passed``
+
+The final DEF is that of runs V and W byte for byte, and the run left ``runs/signoff.csv`` and
+``runs/trunk_table.rst`` as they were committed. ``make trunk-table`` on its sign-off parasitics wrote
+``doc/integration_trunk.rst`` unchanged, and ``make picture`` on its final database wrote the README's picture
+unchanged. The release bars found nothing open: every row of ``signoff/pending`` is one of the project's own, with
+no sign-off key. Those rows now carry this run's figures.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 93c3d7b. It was built once from a clean checkout, as a new user would build it: a fresh
 clone with an empty ``build/``, an empty ``HOME`` and only the installed tools on the path, running ``make signoff
 SIGNOFF_FLAGS=--record`` and then ``make views``. The whole run took 2 hours 9 minutes (7,748 s).
 
-Run
----
+Release 1.0's run
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
