@@ -382,3 +382,13 @@ figures are estimates. Records of the runs are beside this table.
      - incremental
      - none after routing and the diodes; DRC and LVS clean; no antenna net; no slew pin
      - 687,164 um2 of cells (sign-off); 24 gates and buffers and 3 diodes added, none moved
+   * - release 1.2 (clean build of 73d14f5, both levels, ``runs/release.rst``)
+     - every stage of both levels, one ``make signoff`` with ``--record``, own scripts, views, ``--release`` on
+       both configurations: SIGNOFF PASS at each level in each run
+     - +0.254 (release 1.1 level), +0.255 (ECO 1 level)
+     - 0
+     - +0.116 (ff) at each level
+     - 322 (release 1.1 level); incremental at the ECO
+     - none; DRC and LVS clean at both levels; no antenna net; no slew pin; both final DEFs those of release 1.1 and
+       of ECO run B byte for byte
+     - 686,846 and 687,164 um2 of cells (sign-off)

@@ -193,3 +193,12 @@ What failed or went unchecked
   meetings run.
 - The clock leaf nets that the router moved keep their cells and sinks, and the clock script and sign-off's clock
   checks pass on them, but their wiring is not release 1.1's.
+
+Release 1.2
+-----------
+
+A clean clone of 73d14f5 built both levels and signed them off in one ``make signoff SIGNOFF_FLAGS=--record``:
+SIGNOFF PASS for ``corvus_rce`` (29 passed) and for ``corvus_rce_eco1`` (30 passed, frozen and goals among them),
+and both sets of the project's scripts pass. Its ECO DEF is the project build's byte for byte. ``make views`` wrote
+and read back both levels' views, and ``signoff run --release`` passed on both configurations (30 and 31 passed)
+(``runs/release.rst``, Release 1.2).

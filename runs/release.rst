@@ -4,6 +4,46 @@ Releases
 Each release is built once from a clean checkout, as a new user would build it: a fresh clone with an empty
 ``build/``, an empty ``HOME`` and only the installed tools on the path.
 
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 is commit 73d14f5: ECO 1 (``runs/eco1.rst``) on release 1.1, whose RTL, constraints and flow it leaves
+as they are. Its clone ran ``make signoff SIGNOFF_FLAGS=--record``, which builds and signs off both levels, then
+``make views``, then ``signoff run --release`` on both configurations side by side, in 2 hours 58 minutes (10,674 s)
+on a machine shared with the end of release 1.1's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - release 1.1's stages, synthesis to GDS
+     - 76 minutes (global route 935 s, detailed route 897 s, ECO rounds 1,361 s and 550 s)
+     - final DEF that of release 1.1 byte for byte
+   * - ECO 1's stages (``eco1-sources`` to ``eco1-gds``)
+     - 16 minutes (patched synthesis 78 s, ``eco1-route`` 736 s), beside release 1.1's sign-off
+     - 27 cells added, 51 fill cells removed, 58 nets routed, 3 antenna diodes; final DEF that of the project's
+       build byte for byte
+   * - ``make signoff`` in all
+     - 7,582 s
+     - ``SIGNOFF PASS corvus_rce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` and
+       ``SIGNOFF PASS corvus_rce_eco1: 30 passed; not applicable: rebuilt, levels, faults, record``;
+       ``signoff-scripts: 0 of 3 scripts failed`` and ``signoff-scripts-eco1: 0 of 3 scripts failed``
+   * - ``make views``
+     - 716 s, both levels side by side
+     - ``views-check: passed`` at each level; the two LEF abstracts are the same file byte for byte; on ECO 1's
+       views setup +0.255 ns at ss, +5.188 ns in shift, hold +0.117 ns at ff
+   * - ``signoff run --release``, both
+     - 2,376 s
+     - ``SIGNOFF PASS corvus_rce: 30 passed; not applicable: frozen, rebuilt, levels, faults`` and
+       ``SIGNOFF PASS corvus_rce_eco1: 31 passed; not applicable: rebuilt, levels, faults``, each with its record
+       compared (18 of 18 items)
+
+``make signoff`` left ``runs/signoff.csv`` as committed, so both levels' recorded figures stand. ECO 1's goals
+passed as sign-off counts them: 24 cells added (27 with the diodes, at most 27), none moved, and 130 nets rerouted
+(at most 130).
+
 Release 1.1
 -----------
 

@@ -10,20 +10,22 @@ and each bar, and a planned clock trunk from the southwest corner.
 
 ## Status
 
-The design is signed off, and release 1.1 (commit 682b71e) is the design that chip integration takes. A clean clone
-of that commit, with an empty `build/` and `HOME`, ran `make signoff SIGNOFF_FLAGS=--record`, `make views` and
-`signoff run signoff/corvus_rce.toml --release` (`runs/release.rst`, Release 1.1). Sign-off gave SIGNOFF PASS with
-29 checks passing and the lock compared, the project's own scripts pass, every view was written and read back, and
-the release bars passed. Its final DEF is that of runs V and W byte for byte. The clock meets its targets at ss with
-margin, insertion 3.373 ns against 3.8 ns and skew 0.479 ns against 0.7 ns. Setup has +0.254 ns at ss and hold
-+0.116 ns at ff, and the worst slew at ss is 0.676 ns.
+The design is signed off. Release 1.1 (commit 682b71e) is the signed-off base that chip integration takes, and
+release 1.2 adds ECO 1 to it. A clean clone of release 1.1's commit, with an empty `build/` and `HOME`, ran `make
+signoff SIGNOFF_FLAGS=--record`, `make views` and `signoff run signoff/corvus_rce.toml --release`
+(`runs/release.rst`, Release 1.1). Sign-off gave SIGNOFF PASS with 29 checks passing and the lock compared, the
+project's own scripts pass, every view was written and read back, and the release bars passed. Its final DEF is that
+of runs V and W byte for byte. The clock meets its targets at ss with margin, insertion 3.373 ns against 3.8 ns and
+skew 0.479 ns against 0.7 ns. Setup has +0.254 ns at ss and hold +0.116 ns at ff, and the worst slew at ss is 0.676
+ns.
 
 ECO 1 adds `BAR_STATUS` [5:4], each row's waiting line, to release 1.1's final database (`runs/eco1.rst`). Its RTL,
 model and bench changes are a patch, `eco/eco1.patch`, that make applies to a copy of the frozen sources, and
-`eco/eco1.tcl` adds 27 cells in sites that held fill, routes the nets of the change and repairs their antennas,
-with no other cell moved. Its own configuration, `signoff/corvus_rce_eco1.toml`, holds the same locked limits and
-freezes placement, clock tree, ports, pins and outline against release 1.1.On the project's build, ECO 1's sign-off passed every check but
-a goal that had undercounted the nets the router moves, which now states its count (`runs/eco1.rst`).
+`eco/eco1.tcl` adds 27 cells in sites that held fill, routes the nets of the change and repairs their antennas, with
+no other cell moved. Its own configuration, `signoff/corvus_rce_eco1.toml`, holds the same locked limits and freezes
+placement, clock tree, ports, pins and outline against release 1.1. Release 1.2 (commit 73d14f5) is ECO 1 on release
+1.1: a clean clone built and signed off both levels in one `make signoff`, SIGNOFF PASS at each, and `--release`
+passed on both configurations.
 
 Run S, the layout before, missed the slew limit on one net (0.764 ns), whose split buffers both ECO rounds had
 placed beside the driver, pulled there by antenna diodes. The ECO now keeps a signal net's loads within 150 um of
@@ -73,9 +75,19 @@ Open items, each with its figure, are listed in `signoff/pending` and, for the c
 
 ## Release 1.2 (ECO 1)
 
-Release 1.2 is ECO 1 on release 1.1, built from one checkout: `make signoff` builds and signs off both levels,
-release 1.1 first. Its clean-checkout run of commit 73d14f5 is not recorded yet, so release 1.2 is not yet
-released; release 1.1 is the signed-off design.
+Release 1.2 is commit 73d14f5: ECO 1, `BAR_STATUS` [5:4] showing each row's waiting line, on release 1.1's final
+database (`runs/eco1.rst`). Release 1.1 stays the base and is rebuilt from the same checkout. A clean clone ran
+`make signoff SIGNOFF_FLAGS=--record`, `make views` and `signoff run --release` on both configurations
+(`runs/release.rst`, Release 1.2):
+
+| level | `make signoff` | `--release` | layout |
+|---|---|---|---|
+| release 1.1, `signoff/corvus_rce.toml` | SIGNOFF PASS, 29 passed; scripts pass | SIGNOFF PASS, 30 passed | final DEF that of release 1.1 byte for byte |
+| ECO 1, `signoff/corvus_rce_eco1.toml` | SIGNOFF PASS, 30 passed, frozen and goals among them; scripts pass | SIGNOFF PASS, 31 passed | 27 cells added in fill sites, none moved; 130 nets rerouted by sign-off's count |
+
+ECO 1's setup slack is +0.255 ns at ss and its hold slack +0.116 ns at ff. An OpenSTA read of its sign-off
+parasitics without the OCV derate gives the new paths at least +4.54 ns of setup at ss and +0.31 ns of hold at ff.
+Its LEF abstract is release 1.1's byte for byte.
 
 ## Release 1.1
 
