@@ -155,7 +155,7 @@ check-floorplan: scan-stitch
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-function model-check ci-flow ci-early ci-eco1
+CI_STEPS := ci-function model-check ci-flow ci-early ci-eco1 ci-eco2
 
 ci:
 	@passed=0; failed=0; \
@@ -174,13 +174,13 @@ ci-early: scan-stitch
 # SIGN-OFF
 # The whole run: every stage to GDS, sign-off in both modes at every corner, then the project's own scripts, which
 # read sign-off's extracted parasitics. ECO 1 is built on that final database while the frozen design is signed off,
-# and is then signed off the same way. Each level's output is printed when it ends, and either failure fails the
-# target.
+# ECO 2 on ECO 1's, and each is then signed off the same way. Each level's output is printed when it ends, and any
+# failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	@$(MAKE) --no-print-directory -j2 -k -Otarget signoff-base signoff-eco1
+	@$(MAKE) --no-print-directory -j3 -k -Otarget signoff-base signoff-eco1 signoff-eco2
 
 signoff-base: gds
 	@status=0; \
@@ -206,6 +206,7 @@ include tests/cases/Makefile.inc
 include scripts/Makefile.inc
 include flow/views.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 clean:
 	rm -rf $(BUILD)

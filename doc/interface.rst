@@ -83,7 +83,8 @@ Ports
    * - ``scan_en``
      - in
      - each chain's clock
-     - scan shift enable; also forces every clock gate open. 0 in functional mode
+     - scan shift enable; also forces every clock gate open, the SRAMs' own gates (ECO 2) among them. 0 in
+       functional mode
    * - ``scan_mode``
      - in
      - static
@@ -327,6 +328,11 @@ transfer may go either way, but it is never sent in part.
 
 A stalled writer checks the row again every cycle. It resumes when the row's transfer of line ``k - 16`` ends, or
 when the bar's ``IMG_EN`` is cleared, and then drops the row's beats.
+
+From ECO 2 each row's SRAM is clocked only in the cycles in which its row reads or writes it, through a clock gate
+of its own whose enable is the SRAM's select, and in scan shift, when ``scan_en`` holds every gate open. A read
+word is taken in the cycle after the read as before, with the SRAM's clock stopped in that cycle unless the row
+accesses it again. Nothing at the ports or in the registers changes.
 
 Stopping a bar never blocks the stream for the others, because a bar with ``IMG_EN`` at 0 drops its beats.
 Setting ``IMG_EN`` (0 to 1) sets both rows' ``q`` to ``START_LINE`` and empties all their slots. A transfer that runs

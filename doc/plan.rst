@@ -139,6 +139,15 @@ region's enable, so a gate never closes on a half-finished transfer. Local gates
 banks, bar registers, line-buffer word registers) are ``rce_clock_gate`` instances too, with ``SCE`` on ``scan_en``.
 Yosys's ``clockgate`` pass is not used, since it would tie that pin low.
 
+From ECO 2 each SRAM's ``clk0`` also comes through an ``rce_clock_gate`` of its own (``u_sram_gate`` in the line
+buffer), whose enable is the SRAM's select (the inverse of ``csb0``), so the macro is clocked only in the 64 or so
+cycles of a line that read or write it. The macro's Liberty gives its clock pin the same energy on every edge,
+selected or not, and this was its only internal power. In the layout each gate is an ``sdlclkp_4`` beside the
+``clk0`` pin on the SRAM's former tap, so the SRAM's clock arrives one gate later than before (about 0.31 ns at
+ss). The SRAM pins arrived by 3.19 ns at ss, and the earliest sink at 2.89 ns, so the gated pins stay within the
+0.7 ns skew, and five of the eight taps drive their SRAM alone, so a gate fed from further up would have left them
+without a load.
+
 The gate bank sits within 100 um of the clock pin, so the gates' clock pins see about 0.5 ns of latency while the
 leaves see about 3 ns. Enables are launched by flops in ``rce_clock_control`` and reach the gates through at most two
 logic levels, so the setup budget is 13.02 - 0.4 (uncertainty) - 2.6 (launch latency above the gate's) - 0.3 (gate

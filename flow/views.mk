@@ -18,9 +18,10 @@ RULES_ff_n40C_1v95 := $(RCX_RULES).min.calibre
 .PHONY: views level-views views-gds views-lef views-netlist views-check trunk-table
 .PHONY: $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
 
-# Both levels side by side: the frozen design's views, and ECO 1's from its own final database (eco/eco1.mk).
+# Every level side by side: the frozen design's views, and each ECO's from its own final database (eco/eco1.mk,
+# eco/eco2.mk).
 views:
-	@$(MAKE) --no-print-directory -j2 -k -Otarget level-views eco1-views
+	@$(MAKE) --no-print-directory -j3 -k -Otarget level-views eco1-views eco2-views
 
 level-views: views-gds views-lef views-netlist $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
 	@$(MAKE) --no-print-directory views-check

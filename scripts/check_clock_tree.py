@@ -34,6 +34,9 @@ parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE"
 parser.add_argument("--sdc", default="constraints/func.sdc", help="functional constraints")
 parser.add_argument("--work", default="build/signoff_scripts/clock_tree", help="folder for the corner reports")
 parser.add_argument("--table", default="runs/trunk_table.rst", help="trunk table to write")
+parser.add_argument("--enable-gates", default="", metavar="PATTERN",
+                    help="local gates (instance name pattern) whose enables are checked as the regional gates' are")
+parser.add_argument("--enable-gate-count", type=int, default=0, help="local gates that the pattern must find")
 arguments = parser.parse_args()
 
 failures = []
@@ -90,7 +93,7 @@ for corner in CORNERS:
         os.remove(report)
     environment = dict(os.environ, DATABASE=arguments.database, CORNER=corner, CELL_LIB=cell_libs[corner],
                        SRAM_LIB=sram_lib, FLOW_HOME=flow_home, SPEF=spef.get(corner, ""), SDC=arguments.sdc,
-                       REPORT=report)
+                       REPORT=report, ENABLE_GATES=arguments.enable_gates)
     log = open(os.path.join(arguments.work, f"{corner}.log"), "w")
     command = ["openroad", "-no_init", "-exit", os.path.join(here, "clock_tree_report.tcl")]
     sessions[corner] = (subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT), report, log)
@@ -114,7 +117,7 @@ for corner, (process, report, log) in sessions.items():
 
 
 def parse(corner, path):
-    data = {"sinks": [], "gates": {}, "local_gates": 0, "enables": {}, "head_ports": {}, "other_loads": [],
+    data = {"sinks": [], "gates": {}, "local_gates": 0, "enables": {}, "local_enables": {}, "head_ports": {}, "other_loads": [],
             "unannotated": [], "end": False}
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -147,14 +150,15 @@ def parse(corner, path):
             elif key == "TREE":
                 data["buffers"] = int(fields[2])
                 data["largest_fanout"] = int(fields[4])
-            elif key == "ENABLE":
+            elif key in ("ENABLE", "LOCALENABLE"):
                 region, check = fields[1], fields[2]
+                table = data["enables"] if key == "ENABLE" else data["local_enables"]
                 if len(fields) == 4:
-                    data["enables"][(region, check)] = {"missing": fields[3]}
+                    table[(region, check)] = {"missing": fields[3]}
                 else:
                     values = dict(zip(fields[4::2], fields[5::2]))
                     values["slack"] = float(fields[3])
-                    data["enables"][(region, check)] = values
+                    table[(region, check)] = values
             elif key == "END":
                 data["end"] = True
             else:
@@ -167,6 +171,29 @@ def parse(corner, path):
     if not data["end"]:
         fail(f"{corner}: {path} ends before END")
     return data
+
+
+def check_enable(prefix, gate, values, check, edge):
+    if values is None or "missing" in values:
+        reason = values["missing"] if values else "no line in the report"
+        fail(f"{prefix} {gate}/GATE {check}: no timed path ({reason})")
+        return
+    problems = []
+    if values.get("start_clock") != "clk_line" or values.get("capture_clock") != "clk_line":
+        problems.append(f"clocks {values.get('start_clock')} to {values.get('capture_clock')}")
+    if abs(float(values.get("capture_edge", "nan")) - edge) > 0.001:
+        problems.append(f"capture edge at {values.get('capture_edge')} ns")
+    if values.get("clock_pin") != f"{gate}/CLK":
+        problems.append(f"checked at {values.get('clock_pin')}")
+    if values.get("exception") != "no":
+        problems.append("under an exception")
+    if values["slack"] < 0:
+        problems.append("negative slack")
+    message = f"{prefix} {gate}/GATE {check} slack {values['slack']:.3f} ns at {gate}/CLK"
+    if problems:
+        fail(f"{message}: {', '.join(problems)}")
+    else:
+        passed(message)
 
 
 figures = {}
@@ -243,27 +270,15 @@ for corner in CORNERS:
     period = float(data["period"])
     for region, gate in GATE_NAMES.items():
         for check, edge in (("setup", period), ("hold", 0.0)):
-            values = data["enables"].get((region, check))
-            if values is None or "missing" in values:
-                reason = values["missing"] if values else "no line in the report"
-                fail(f"{prefix} {gate}/GATE {check}: no timed path ({reason})")
-                continue
-            problems = []
-            if values.get("start_clock") != "clk_line" or values.get("capture_clock") != "clk_line":
-                problems.append(f"clocks {values.get('start_clock')} to {values.get('capture_clock')}")
-            if abs(float(values.get("capture_edge", "nan")) - edge) > 0.001:
-                problems.append(f"capture edge at {values.get('capture_edge')} ns")
-            if values.get("clock_pin") != f"{gate}/CLK":
-                problems.append(f"checked at {values.get('clock_pin')}")
-            if values.get("exception") != "no":
-                problems.append("under an exception")
-            if values["slack"] < 0:
-                problems.append("negative slack")
-            message = f"{prefix} {gate}/GATE {check} slack {values['slack']:.3f} ns at {gate}/CLK"
-            if problems:
-                fail(f"{message}: {', '.join(problems)}")
-            else:
-                passed(message)
+            check_enable(prefix, gate, data["enables"].get((region, check)), check, edge)
+    if arguments.enable_gates:
+        local_gates = sorted({gate for gate, _ in data["local_enables"]})
+        message = (f"{prefix} {len(local_gates)} local gates match {arguments.enable_gates} "
+                   f"(expected {arguments.enable_gate_count})")
+        (passed if len(local_gates) == arguments.enable_gate_count else fail)(message)
+        for gate in local_gates:
+            for check, edge in (("setup", period), ("hold", 0.0)):
+                check_enable(prefix, gate, data["local_enables"].get((gate, check)), check, edge)
 
     # FIGURES FOR THE TABLE
     rows = []

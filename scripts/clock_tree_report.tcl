@@ -94,11 +94,14 @@ foreach bterm [$block getBTerms] {
 with_output_to_variable text {
     report_checks -from [get_clocks clk_line] -path_delay max -format full_clock_expanded -digits 4
 }
-if {![regexp -line {^\s*[-0-9.]+\s+([-0-9.]+) \^ clk_line \(in\)} $text -> port_arrival]} {
+if {![regexp -line {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock clk_line \(rise edge\)} $text -> launch_edge]
+    || ![regexp -line {^\s*[-0-9.]+\s+([-0-9.]+) \^ clk_line \(in\)} $text -> port_arrival]} {
     puts $report "PORT clk_line unknown"
     close $report
     exit 1
 }
+# The worst path can start on a later edge than the first, as in shift.
+set port_arrival [expr {$port_arrival - $launch_edge}]
 puts $report "PORT clk_line [format %.4f $port_arrival]"
 
 # CLOCK NETWORK
@@ -107,6 +110,7 @@ puts $report "PORT clk_line [format %.4f $port_arrival]"
 
 set pending [list [list [[$block findBTerm clk_line] getNet] ungated 0]]
 set regional_gates {}
+set enable_gates {}
 set clock_drivers [list clk_line]
 set buffer_count 0
 set largest_fanout 0
@@ -141,6 +145,9 @@ while {[llength $pending]} {
                 lappend clock_drivers "[$inst getName]/GCLK"
             } else {
                 puts $report "LOCALGATE $region [$inst getName] [format %.4f $latency]"
+                if {[info exists ::env(ENABLE_GATES)] && $::env(ENABLE_GATES) ne "" && [string match $::env(ENABLE_GATES) [$inst getName]]} {
+                    lappend enable_gates [$inst getName]
+                }
                 lappend pending [list [[$inst findITerm GCLK] getNet] $region $inverted]
                 lappend clock_drivers "[$inst getName]/GCLK"
             }
@@ -186,12 +193,20 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # GATE ENABLES
 # Setup and hold of each regional gate's GATE pin against its own CLK pin, with the path report kept for reading.
 set paths [open $::env(REPORT).paths w]
+# Local gates named by ENABLE_GATES are reported the same way under their own names.
+foreach name $enable_gates {
+    lappend regional_gates $name [list local [get_full_name [get_cells $name]]]
+}
 foreach {name region} $regional_gates {
     set pin [get_pins $name/GATE]
+    set key "ENABLE $region"
+    if {[lindex $region 0] eq "local"} {
+        set key "LOCALENABLE [lindex $region 1]"
+    }
     foreach {check delay_type} {setup max hold min} {
         set path [lindex [find_timing_paths -path_delay $delay_type -to $pin] 0]
         if {$path eq ""} {
-            puts $report "ENABLE $region $check no_path"
+            puts $report "$key $check no_path"
             continue
         }
         # The path object is read before report_checks, which frees it.
@@ -205,7 +220,7 @@ foreach {name region} $regional_gates {
         set capture_edge [lindex $edges end-2]
         set capture_clock [lindex $edges end-1]
         set exception [expr {[regexp -nocase {max_delay|min_delay|multicycle|false path|path delay} $text] ? "yes" : "no"}]
-        puts $report "ENABLE $region $check [format %.4f $slack] start_clock $start_clock capture_clock $capture_clock capture_edge $capture_edge clock_pin $end_pin exception $exception"
+        puts $report "$key $check [format %.4f $slack] start_clock $start_clock capture_clock $capture_clock capture_edge $capture_edge clock_pin $end_pin exception $exception"
     }
 }
 close $paths
