@@ -208,3 +208,84 @@ the first global route of the revision.
      - serious
      - South and R0 west pin edges 4.8 to 5.84 um into a gcell, the MY west edge 1.06 to 1.7 um.
      - ``runs/floorplan_revision.rst``; floorplan check in CI
+
+ECO 2
+-----
+
+ECO 2 gates each SRAM's clock on its own accesses (the plan, Regions and the clock trunk). Its plan was read
+against the requirements, the RTL, the SRAM's model and Liberty and release 1.2's clock and sign-off records before
+the ECO script was written, by working its cases through at ss and ff with the measured SRAM arrivals and slacks.
+Rows E1 to E4 were found in the plan's own review, rows E5 to E7 in this one. The records are in
+``runs/eco2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ECO 1's patch points the copy's design description at ECO 1's folder. A second patch that changes only the
+       line buffer leaves it there, so synthesis, bench, coverage, mutants, the reset check and equivalence's
+       reference all read ECO 1's RTL, without the gates.
+     - serious
+     - ``eco/eco2.patch`` moves every path of the description (RTL, bench, cases, model, specification) to ECO 2's
+       folder, and ``make eco2-sources`` fails when one lies outside it. ECO 2's synthesis must hold eight gates,
+       each alone on a ``clk0``.
+     - ``make eco2-sources`` on a copy with the line buffer left in ECO 1's folder (fails); ``eco/check_gates.py``
+       on ECO 2's synthesis (8 gates) and on ECO 1's (fails)
+   * - E2
+     - With 2.12 mW per SRAM clocked on every cycle, the SRAMs were clocked on 84% of the workload's cycles, and
+       gated to at most 64 of 512 the block comes to about 78.6 mW. A goal of 81.0 mW passes a build that left one
+       SRAM ungated (80.2 mW).
+     - moderate
+     - ``power_mw`` goal of 79.5 mW; each SRAM's power recorded before and after, as an estimate on the
+       typical-only model.
+     - sign-off ``goals`` on ECO 2
+   * - E3
+     - The lock compares only the checkout's bench and cases, while ECO 2's bench and power runs read the copy; a
+       stray change to the copy's ``workload.hex`` would move ``power_mw`` and pass the lock.
+     - moderate
+     - ``make eco2-sources`` fails when the copy's ``tb``, ``model`` or ``tests/cases`` differ by a byte from ECO
+       1's copy.
+     - ``make eco2-sources`` with a hunk that changes ``workload.hex`` (fails)
+   * - E4
+     - Dropping ``clock_tree`` from the frozen keeps lets a tree cell resized in place, or an SRAM clock re-fed
+       from elsewhere by a repair, pass unseen.
+     - moderate
+     - ``clock_tree`` stays kept, with an exception list of exactly the eight new gates and the eight SRAM clock
+       pins that they take over.
+     - sign-off ``frozen`` on ECO 2
+   * - E5
+     - ``make eco2-cases`` compiled the kit's SRAM model, which Icarus 13 rejects, and no sign-off or CI target ran
+       it, so none of the line buffer's gated-clock cases would ever run.
+     - moderate
+     - The cases compile the model that ``scripts/sram_model.py`` writes, as the reset and scan scripts do, and run
+       in CI (``ci-eco2``) and among ECO 2's sign-off scripts.
+     - ``make eco2-cases`` (9 cases pass); seven mutants of the line buffer, each failing a case
+   * - E6
+     - The line buffer's bench drives its requests in the way flops do only under Icarus's scheduling; under
+       Verilator it fails every case. The design passes there with flop-driven inputs.
+     - minor
+     - The target names Icarus, and the bench stays out of sign-off's benches. Sign-off runs the chip bench's 12
+       runs on ECO 2's RTL under Verilator, with the gated SRAM clocks in every line buffer.
+     - ``make eco2-cases``; sign-off ``bench`` on ECO 2 (12 runs)
+   * - E7
+     - Goals for added cells and rerouted nets written from whatever is built can never fail: a repair that added
+       hold buffers would be written into the goal.
+     - minor
+     - The goals are derived from the change: eight gates and one diode for each gate pin over the antenna ratio,
+       and the nets that the change must route plus the neighbours the router moved, each counted in the record.
+     - sign-off ``goals`` on ECO 2
+
+The review found the remaining cases holding. The gate's rise delay at ss is 0.30 to 0.35 ns at a load of 8 to
+12 fF and a 0.05 to 0.10 ns clock edge, for sizes 1, 2 and 4, so the latest SRAM (bar 1 row 0, 3.187 ns) comes to at
+most 3.55 ns, inside the skew bound of 3.593 ns, and every gate can stay on its SRAM's present tap. A size 1 on a
+20 fF net with a 0.2 ns edge would reach 3.68 ns, so the gated net must stay short. The enable's setup at ss falls
+from +6.39 ns to about +5.9 ns; its hold at ff stays about +0.48 ns; the SRAM input holds at ff keep at least
++0.12 ns; the read path's setup at ss goes from +4.83 ns to about +4.5 ns. A read's word stays on ``dout0`` in the
+model until the next rise of ``clk0``, so the capture a cycle later is unchanged. A bar gate that closes holds the
+new gate's clock input low, scan shift opens every new gate, and a reset leaves the select low.

@@ -15,8 +15,8 @@ listed at the end.
 Views
 -----
 
-``make views`` writes the views from the final database into ``build/corvus_rce/views/``, and ECO 1's from its own
-final database into ``build/corvus_rce_eco1/views/``. It builds the earlier stages first where their inputs changed,
+``make views`` writes the views from the final database into ``build/corvus_rce/views/``, and each ECO's from its
+own final database into ``build/corvus_rce_eco1/views/`` and ``build/corvus_rce_eco2/views/``. It builds the earlier stages first where their inputs changed,
 and reads every view back with the tool that consumes it (``make views-check`` alone repeats the read-back for the
 frozen design). A missing or unreadable view fails the target. The views are not committed.
 
@@ -368,6 +368,21 @@ and their order, and the outline to release 1.1's, so the LEF abstract, the pins
 above. The timing views differ only through the rerouted nets, and a chip that takes ECO 1 takes all of its views
 from ``build/corvus_rce_eco1/views/``.
 
+ECO 2
+-----
+
+ECO 2 gates each SRAM's clock on its own accesses, as a change to ECO 1's final database (``runs/eco2.rst``). Each
+SRAM's ``clk0`` now comes from an ``sdlclkp_4`` beside the pin, on the SRAM's former tap, whose enable is the
+SRAM's select and whose test enable is ``scan_en``. Eight gates and two antenna diodes take sites that held fill.
+The frozen check holds the placement, the clock tree but for the new gates and the SRAM clock pins that they take
+over, the ports, the pins and their order, and the outline to ECO 1's, so the LEF abstract, the pins and the clock
+entry are again those above. The SRAM clock pins arrive about 0.31 ns later at ss, and the latest of them
+(bar 1 row 0, 3.501 ns) is now the latest ``clk_line`` sink, with a skew of 0.608 ns against 0.7 ns. No port arc
+starts or ends at an SRAM, so the port timing of the views does not move. Power on the bench's workload falls from
+90.81 to 77.77 mW, of which the SRAMs' Liberty part falls from 14.4 to 1.4 mW; the SRAM figures rest on the
+typical-only model and are estimates. A chip that takes ECO 2 takes all of its views from
+``build/corvus_rce_eco2/views/``.
+
 Open items
 ----------
 
@@ -388,3 +403,5 @@ insertion delay 3.373 ns and skew 0.479 ns at ss, head-port registers within 0.1
 - The tree stage's mirroring took one of two outcomes on one input when it ran in the stage's own process. It now
   runs on the database read back and repeats, but the tool's cause is not known. The other outcome also passes.
 - ECO 1's bench reads cover bars 1 and 2, and their ring read window rests on a figure measured on the testbench.
+- ECO 2's read capture with the SRAM's clock stopped rests on the SRAM's Verilog model; the macro's sense
+  amplifiers were not simulated with the clock held low.
