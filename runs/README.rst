@@ -392,3 +392,12 @@ figures are estimates. Records of the runs are beside this table.
      - none; DRC and LVS clean at both levels; no antenna net; no slew pin; both final DEFs those of release 1.1 and
        of ECO run B byte for byte
      - 686,846 and 687,164 um2 of cells (sign-off)
+   * - ``eco2`` A (``eco/eco2.tcl`` at 31b5abc, project's build, ``runs/eco2.rst``)
+     - ECO route, extraction, final, GDS, sign-off, own scripts: SIGNOFF FAIL on the frozen clock tree (before its
+       exception list) and on the record (no row), every other check passes; with the list, frozen passes
+     - +0.256 (``clk_line``, sign-off)
+     - 0
+     - +0.116 (ff)
+     - incremental
+     - none after routing and the diodes; DRC and LVS clean; no antenna net; no slew pin
+     - 687,349 um2 of cells (sign-off); 8 clock gates and 2 diodes added, none moved; 77.77 mW against 90.81 mW
