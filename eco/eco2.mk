@@ -51,7 +51,7 @@ eco2-cases: eco2-sources
 
 # LAYOUT
 eco2-route: eco1-final
-	$(call stage,eco2-route,eco/eco2.tcl flow/corners.tcl flow/layer_rc.tcl $(CONSTRAINTS) $(ECO1)/6_final.odb,$(ECO2)/5_eco2.odb,BUILD=$(ECO2) ECO2_START=$(ECO1)/6_final.odb $(OPENROAD) eco/eco2.tcl,$(ECO2))
+	$(call stage,eco2-route,eco/eco2.tcl eco/fill_sites.tcl flow/corners.tcl flow/layer_rc.tcl $(CONSTRAINTS) $(ECO1)/6_final.odb,$(ECO2)/5_eco2.odb,BUILD=$(ECO2) ECO2_START=$(ECO1)/6_final.odb $(OPENROAD) eco/eco2.tcl,$(ECO2))
 
 eco2-extract: eco2-route
 	$(call stage,eco2-extract,flow/extract.tcl flow/corners.tcl $(ECO2)/5_eco2.odb,$(ECO2)/5_eco2_min.spef,BUILD=$(ECO2) EXTRACT_INPUT=$(ECO2)/5_eco2.odb EXTRACT_OUTPUT=$(ECO2)/5_eco2 $(OPENROAD) flow/extract.tcl,$(ECO2))

@@ -1,4 +1,5 @@
 # FREE SITES AND NEARBY NETS
+# ECO 2 and later ECOs share these procedures. ECO 1's script keeps its own copy, as released.
 proc center {object} {
     set box [$object getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
