@@ -258,7 +258,7 @@ Rows E1 to E4 were found in the plan's own review, rows E5 to E7 in this one. Th
      - moderate
      - ``clock_tree`` stays kept, with an exception list of exactly the eight new gates and the eight SRAM clock
        pins that they take over.
-     - sign-off ``frozen`` on ECO 2
+     - sign-off ``frozen`` on ECO 2, and on a copy of its database with one SRAM tap resized (fails)
    * - E5
      - ``make eco2-cases`` compiled the kit's SRAM model, which Icarus 13 rejects, and no sign-off or CI target ran
        it, so none of the line buffer's gated-clock cases would ever run.

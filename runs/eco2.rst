@@ -127,8 +127,11 @@ Sign-off on the project's build
 
 The frozen check lists exactly the eight new gates and the eight SRAMs whose clock pins they take over. Those 16
 names are the configuration's exception list, and with it the check passed (``--only frozen``: 7 of 7 items,
-``clock_tree: frozen.except allows 16 changes``). A tree cell resized, moved or re-fed, or any other sink moved,
-still fails it. The record row comes from release 1.3's run with ``--record``. The goals, derived from the change,
+``clock_tree: frozen.except allows 16 changes``). With the list, a copy of ECO 2's database with one SRAM tap
+resized still failed it::
+
+    FAIL  frozen       6 of 7 items passed, 134 s
+            fail clock_tree: 1 changes: spine_clk_bar0_tap0_0 (was sky130_fd_sc_hd__clkbuf_16 on spine_clk_bar0_tap0_0_delay0.X at 1701.08 122.4 MX, is sky130_fd_sc_hd__clkbuf_8 on spine_clk_bar0_tap0_0_delay0.X at 1701.08 122.4 MX) The record row comes from release 1.3's run with ``--record``. The goals, derived from the change,
 passed: ``power_mw`` 77.77 (at most 79.5), ``cells_added`` 8 (at most 8; sign-off does not count the diodes),
 ``cells_moved`` 0, ``nets_rerouted`` 49 (at most 49, the 32 of the change and the router's neighbours as counted
 above).
