@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: signoff signoff-base ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: signoff signoff-base signoff-ecos ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -180,7 +180,15 @@ ci-early: scan-stitch
 SIGNOFF_FLAGS ?=
 
 signoff:
-	@$(MAKE) --no-print-directory -j3 -k -Otarget signoff-base signoff-eco1 signoff-eco2
+	@$(MAKE) --no-print-directory -j2 -k -Otarget signoff-base signoff-ecos
+
+# The ECOs are built beside the base's sign-off, and their own sign-off runs follow one another: with three runs at
+# once the routing check's tiles ran the 48 GB machine out of memory.
+signoff-ecos: eco1-gds eco2-gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	exit $$status
 
 signoff-base: gds
 	@status=0; \
