@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: signoff signoff-base signoff-ecos ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: signoff signoff-base ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -173,19 +173,16 @@ ci-early: scan-stitch
 
 # SIGN-OFF
 # The whole run: every stage to GDS, sign-off in both modes at every corner, then the project's own scripts, which
-# read sign-off's extracted parasitics. ECO 1 is built on that final database while the frozen design is signed off,
-# ECO 2 on ECO 1's, and each is then signed off the same way. Each level's output is printed when it ends, and any
-# failure fails the target.
+# read sign-off's extracted parasitics. ECO 1 is built on that final database and ECO 2 on ECO 1's, and each is
+# signed off the same way. Any level's failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
-signoff:
-	@$(MAKE) --no-print-directory -j2 -k -Otarget signoff-base signoff-ecos
-
-# The ECOs are built beside the base's sign-off, and their own sign-off runs follow one another: with three runs at
-# once the routing check's tiles ran the 48 GB machine out of memory.
-signoff-ecos: eco1-gds eco2-gds
+# Every level is built first, and the sign-off runs follow one another: a tile of sign-off's routing check takes
+# about 12 GB, and with two runs at once on the 48 GB machine one of them was killed for memory three times.
+signoff: gds eco1-gds eco2-gds
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
