@@ -401,3 +401,14 @@ figures are estimates. Records of the runs are beside this table.
      - incremental
      - none after routing and the diodes; DRC and LVS clean; no antenna net; no slew pin
      - 687,349 um2 of cells (sign-off); 8 clock gates and 2 diodes added, none moved; 77.77 mW against 90.81 mW
+   * - release 1.3 (clone of 56604b9 built to ECO 1, then a1f0238; ``runs/release.rst``)
+     - every level's stages, ``make signoff --record`` (three sign-off runs at once), ECO 1 signed off again,
+       ``--release`` on each level, views: SIGNOFF PASS at release 1.1 and ECO 2 and in ECO 1's second run;
+       ECO 1's ``--release`` PASS; the other routing checks killed for memory
+     - +0.254 (release 1.1), +0.255 (ECO 1), +0.256 (ECO 2)
+     - 0
+     - +0.116 (ff) at each level
+     - 322 (release 1.1 level); incremental at the ECOs
+     - none; DRC and LVS clean at each level; final DEFs those of releases 1.1 and 1.2 and of ``eco2`` A byte for
+       byte
+     - 686,846, 687,164 and 687,349 um2 of cells; ECO 2 at 77.77 mW

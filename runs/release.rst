@@ -2,7 +2,81 @@ Releases
 ========
 
 Each release is built once from a clean checkout, as a new user would build it: a fresh clone with an empty
-``build/``, an empty ``HOME`` and only the installed tools on the path.
+``build/``, an empty ``HOME`` and only the installed tools on the path. Release 1.3's clone built its first two
+levels at the commit before it, as described below.
+
+Release 1.3 (ECO 2)
+-------------------
+
+Release 1.3 is commit a1f0238: ECO 2 (``runs/eco2.rst``) on ECO 1, whose RTL, constraints, flow and scripts it
+leaves as they are. A fresh clone of 56604b9 (release 1.2's record), with an empty ``build/`` and ``HOME``, ran
+``make eco1-gds``, which built release 1.1's and ECO 1's stages in 100 minutes. The clone was then brought to
+a1f0238 by a fast-forward pull, which changed no input of those stages, and ran ``make signoff
+SIGNOFF_FLAGS=--record``. That run kept the first two levels' stages by their checksums, built ECO 2 and signed off
+all three levels side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - release 1.1's and ECO 1's stages, synthesis to GDS (at 56604b9)
+     - 6,020 s (global route 890 s, detailed route 1,151 s, ECO rounds 1,377 s and 615 s, ``eco1-route`` 881 s)
+     - final DEFs those of release 1.1 and release 1.2's ECO 1 byte for byte
+   * - ECO 2's stages (``eco2-sources`` to ``eco2-gds``, at a1f0238)
+     - 25 minutes (patched synthesis 89 s, ``eco2-route`` 1,224 s), beside the other levels' sign-off
+     - 8 gates and 2 diodes added, 18 fill cells removed, 32 nets routed; final DEF that of the project's build
+       byte for byte
+   * - ``make signoff`` in all (three sign-off runs at once)
+     - 4,512 s
+     - ``SIGNOFF PASS corvus_rce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` and
+       ``SIGNOFF PASS corvus_rce_eco2: 30 passed; not applicable: rebuilt, levels, faults, record``, but
+       ``SIGNOFF FAIL corvus_rce_eco1 (not signed off): 29 passed; failed: routing``; every level's scripts
+       passed (``0 of 3``, ``0 of 3``, ``0 of 5 scripts failed``)
+
+ECO 1's routing check did not judge the layout: one of its rule-check tiles was killed by the kernel when the
+machine ran out of memory, with three sign-off runs and ECO 2's detailed router running at once::
+
+    ERROR routing      5 of 6 items passed, 878 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 302 STEP 6614 ;; see build/signoff/corvus_rce_eco1/routing/tile46.log
+    Out of memory: Killed process 11420 (openroad.bin) total-vm:12846416kB, anon-rss:12427192kB
+
+That layout is release 1.2's ECO 1 byte for byte, whose routing check passed in release 1.2. In the same clone, still at
+a1f0238, ``make signoff-eco1 SIGNOFF_FLAGS=--record`` then signed off ECO 1 again beside release 1.1's
+``--release`` run, and ``--release`` ran on the two ECO levels side by side, then ``make views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff-eco1 SIGNOFF_FLAGS=--record``, beside release 1.1's ``--release``
+     - 3,292 s
+     - ECO 1: SIGNOFF PASS with its routing check (``routing 6 of 6 items passed``);
+       ``signoff-scripts-eco1: 0 of 3 scripts failed``
+   * - ``signoff run signoff/corvus_rce.toml --release``, beside it
+     - 3,292 s
+     - ``SIGNOFF FAIL corvus_rce (not signed off): 29 passed; failed: routing``: the same rule-check tile killed
+       for memory (``openroad exited with -9``); every other check passed, the record compared
+   * - ``signoff run --release`` on ECO 1 and ECO 2 side by side
+     - 3,024 s and 3,033 s
+     - ``SIGNOFF PASS corvus_rce_eco1: 31 passed; not applicable: rebuilt, levels, faults``;
+       ``SIGNOFF FAIL corvus_rce_eco2 (not signed off): 30 passed; failed: routing``, killed for memory the same way
+   * - ``make views``
+     - 850 s, three levels side by side
+     - ``views-check: passed`` at each level; the LEF abstracts of release 1.1 and ECO 2 are the same file byte
+       for byte
+
+Every routing check that ran to its end passed, at each level, and each level has passed every check at least once
+in this clone: release 1.1 and ECO 2 in ``make signoff``, ECO 1 in its second sign-off and in ``--release``. The
+release bars of release 1.1 and ECO 2 are not yet met in a run of their own: each ``--release`` run lost its routing
+check to the kernel's out-of-memory kill (three kills, each of an ``openroad`` of about 12.4 GB on tile 46), so
+those two are being run again one at a time. ``make signoff`` now builds every level first and runs the three
+sign-off runs one after the other (2c26612).
+
+``make signoff`` added ECO 2's row to ``runs/signoff.csv`` and left the other levels' rows as committed.
 
 Release 1.2 (ECO 1)
 -------------------
