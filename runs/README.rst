@@ -404,7 +404,8 @@ figures are estimates. Records of the runs are beside this table.
    * - release 1.3 (clone of 56604b9 built to ECO 1, then a1f0238; ``runs/release.rst``)
      - every level's stages, ``make signoff --record`` (three sign-off runs at once), ECO 1 signed off again,
        ``--release`` on each level, views: SIGNOFF PASS at release 1.1 and ECO 2 and in ECO 1's second run;
-       ECO 1's ``--release`` PASS; the other routing checks killed for memory
+       ECO 1's ``--release`` PASS; the other two ``--release`` runs lost the routing check to memory, and PASS
+       when run again one at a time
      - +0.254 (release 1.1), +0.255 (ECO 1), +0.256 (ECO 2)
      - 0
      - +0.116 (ff) at each level

@@ -71,10 +71,27 @@ a1f0238, ``make signoff-eco1 SIGNOFF_FLAGS=--record`` then signed off ECO 1 agai
 
 Every routing check that ran to its end passed, at each level, and each level has passed every check at least once
 in this clone: release 1.1 and ECO 2 in ``make signoff``, ECO 1 in its second sign-off and in ``--release``. The
-release bars of release 1.1 and ECO 2 are not yet met in a run of their own: each ``--release`` run lost its routing
-check to the kernel's out-of-memory kill (three kills, each of an ``openroad`` of about 12.4 GB on tile 46), so
-those two are being run again one at a time. ``make signoff`` now builds every level first and runs the three
-sign-off runs one after the other (2c26612).
+first ``--release`` runs of release 1.1 and ECO 2 lost their routing check to the kernel's out-of-memory kill
+(three kills, each of an ``openroad`` of about 12.4 GB on tile 46). In the same clone, still at a1f0238 and with
+nothing else running on the machine, the two were run again one after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``signoff run signoff/corvus_rce.toml --release``
+     - 1,833 s
+     - ``SIGNOFF PASS corvus_rce: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+       (``routing 6 of 6 items passed``, ``record 18 of 18 items passed``)
+   * - ``signoff run signoff/corvus_rce_eco2.toml --release``, after it
+     - 2,133 s
+     - ``SIGNOFF PASS corvus_rce_eco2: 31 passed; not applicable: rebuilt, levels, faults``
+       (``routing 6 of 6 items passed``)
+
+So every level of release 1.3 has passed its ``--release`` run. ``make signoff`` now builds every level first and
+runs the three sign-off runs one after the other (2c26612); a clean run of it is recorded below.
 
 ``make signoff`` added ECO 2's row to ``runs/signoff.csv`` and left the other levels' rows as committed.
 

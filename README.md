@@ -33,8 +33,8 @@ takes the block from 90.81 to 77.77 mW on the bench's workload. Release 1.3's on
 on release 1.1 and on ECO 2, but ECO 1's routing check lost a rule-check tile to an out-of-memory kill with three
 sign-off runs on the machine at once. ECO 1 was then signed off again in the same clone (see below), and `make
 signoff` now runs the three sign-off runs one after the other (2c26612), a change that no full `make signoff` has
-run with yet. Release 1.3's `--release` runs of release 1.1 and ECO 2 lost the same check to memory and are not
-yet met in a run of their own.
+run with yet. Release 1.3's first `--release` runs of release 1.1 and ECO 2 lost the same check to memory; run
+again one at a time in the same clone, both gave SIGNOFF PASS.
 
 Run S, the layout before, missed the slew limit on one net (0.764 ns), whose split buffers both ECO rounds had
 placed beside the driver, pulled there by antenna diodes. The ECO now keeps a signal net's loads within 150 um of
@@ -96,12 +96,12 @@ so insertion is now 3.501 ns and skew 0.608 ns at ss. Releases 1.1 and 1.2 are r
 
 | level | `make signoff` (a1f0238) | `--release` | layout |
 |---|---|---|---|
-| release 1.1, `signoff/corvus_rce.toml` | SIGNOFF PASS, 29 passed; scripts pass | FAIL on the routing check only, a tile killed for memory (29 passed); run again alone | final DEF that of release 1.1 byte for byte |
+| release 1.1, `signoff/corvus_rce.toml` | SIGNOFF PASS, 29 passed; scripts pass | first run: routing check killed for memory (29 passed); run alone: SIGNOFF PASS, 30 passed | final DEF that of release 1.1 byte for byte |
 | ECO 1, `signoff/corvus_rce_eco1.toml` | routing check killed for memory (29 passed); signed off again in the clone: SIGNOFF PASS; scripts pass | SIGNOFF PASS, 31 passed | final DEF that of release 1.2 byte for byte |
-| ECO 2, `signoff/corvus_rce_eco2.toml` | SIGNOFF PASS, 30 passed, frozen and goals among them; scripts pass (insertion 3.501 ns, skew 0.608 ns) | FAIL on the routing check only, a tile killed for memory (30 passed); run again alone | 8 gates and 2 diodes in fill sites, none moved; 49 nets rerouted; final DEF that of the project's build byte for byte |
+| ECO 2, `signoff/corvus_rce_eco2.toml` | SIGNOFF PASS, 30 passed, frozen and goals among them; scripts pass (insertion 3.501 ns, skew 0.608 ns) | first run: routing check killed for memory (30 passed); run alone: SIGNOFF PASS, 31 passed | 8 gates and 2 diodes in fill sites, none moved; 49 nets rerouted; final DEF that of the project's build byte for byte |
 
-Each level has passed every check in this clone. The out-of-memory kills came from two sign-off runs at once on the
-48 GB machine; `make signoff` now runs them one after the other (2c26612). `make views` wrote and read back the
+Each level has passed every check and its `--release` run in this clone. The out-of-memory kills came from two
+sign-off runs at once on the 48 GB machine; `make signoff` now runs them one after the other (2c26612). `make views` wrote and read back the
 views of all three levels, and ECO 2's LEF abstract is release 1.1's byte for byte.
 
 Release 1.2 is commit 73d14f5: ECO 1, `BAR_STATUS` [5:4] showing each row's waiting line, on release 1.1's final
