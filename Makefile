@@ -29,9 +29,10 @@ LIBRARIES := $(CELL_LIB_SLOW) $(SRAM_LIB) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 # A stage runs again only when the checksum of its inputs (files and settings) differs from the one stored after its
 # last good run, so a restored build folder is reused whatever the file dates.
 # $(call stage,name,input files,output,command[,build folder for stamps, logs and reports])
+# A layout revision (FLOW_REVISION) adds its own scripts to a stage's inputs as STAGE_INPUTS_<stage>.
 define stage
 	@mkdir -p $(or $(5),$(BUILD))/stamps $(or $(5),$(BUILD))/logs $(or $(5),$(BUILD))/reports
-	@sum=$$({ sha256sum $(2); echo "$(CLOCK_PERIOD_NS)"; } | sha256sum | cut -c1-64); \
+	@sum=$$({ sha256sum $(2) $(STAGE_INPUTS_$(1)); echo "$(CLOCK_PERIOD_NS)"; $(if $(FLOW_REVISION),echo "$(FLOW_REVISION)";) } | sha256sum | cut -c1-64); \
 	if [ -f $(3) ] && [ "$$sum" = "$$(cat $(or $(5),$(BUILD))/stamps/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged, keeping $(3)"; \
 	else \
@@ -212,6 +213,7 @@ include scripts/Makefile.inc
 include flow/views.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include flow/revision_b.mk
 
 clean:
 	rm -rf $(BUILD)
