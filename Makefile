@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: signoff signoff-base ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: signoff signoff-released signoff-base ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -179,13 +179,25 @@ ci-early: scan-stitch
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
-# Every level is built first, and the sign-off runs follow one another: a tile of sign-off's routing check takes
-# about 12 GB, and with two runs at once on the 48 GB machine one of them was killed for memory three times.
-signoff: gds eco1-gds eco2-gds
-	@status=0; \
+# The released levels are built and signed off first, their sign-off runs one after another: a tile of sign-off's
+# routing check takes about 12 GB, and with two runs at once on the 48 GB machine one of them was killed for memory
+# three times. Revision B is laid out beside them (its router takes about 6 GB) and signed off last, so that a
+# failure of its flow stops no released level. The patched sources are written once, before the two run side by side.
+signoff:
+	@status=0; released=0; revision=0; \
+	$(MAKE) --no-print-directory revb-synth || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-released revb-gds || status=1; \
+	grep -q . $(SIGNOFF_OUT)/released.status 2>/dev/null && released=$$(cat $(SIGNOFF_OUT)/released.status); \
+	$(MAKE) --no-print-directory signoff-revb || revision=1; \
+	echo "signoff: released levels $$([ "$$released" = 0 ] && echo passed || echo failed), revision B $$([ $$revision = 0 ] && echo passed || echo failed)"; \
+	test $$status -eq 0 && test "$$released" = 0 && test $$revision -eq 0
+
+signoff-released: gds eco1-gds eco2-gds
+	@status=0; mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/released.status; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	echo $$status > $(SIGNOFF_OUT)/released.status; \
 	exit $$status
 
 signoff-base: gds

@@ -289,3 +289,106 @@ from +6.39 ns to about +5.9 ns; its hold at ff stays about +0.48 ns; the SRAM in
 +0.12 ns; the read path's setup at ss goes from +4.83 ns to about +4.5 ns. A read's word stays on ``dout0`` in the
 model until the next rise of ``clk0``, so the capture a cycle later is unchanged. A bar gate that closes holds the
 new gate's clock input low, scan shift opens every new gate, and a reset leaves the select low.
+
+Revision B
+----------
+
+Revision B lays release 1.3's design out anew on release 1.1's floorplan, with the trunk's rule routed, spare cells,
+a global route without overflow and the flow's own check of its last ECO round. Its plan was reviewed twice before
+the flow was changed. Rows B1 to B5 come from the plan's own review. Rows B6 to B11 come from a second review, which
+read the requirements, the plan, revision B's plan, the trunk, placement, global-route, scan, floorplan, grid and ECO
+scripts and the run records, and counted trunk nets, tracks and sites in release 1.1's final DEF and congestion
+report with short scripts; it ran no flow stage. The runs are recorded in ``runs/revision_b.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A rule wire (0.6 um width and spacing) takes at least two tracks on met3 and met4. Three spine trunks cross
+       channel 2's gap end, which carried about 230 nets on about 230 tracks before any trunk, and the first 500 um
+       of bars 1 to 3's first spine trunks share one 6.9 um column at the gate bank. Routing the trunks first only
+       moves the overflow onto the signal nets.
+     - serious
+     - The trunk is planned in tracks first and its topology changed where they do not fit (B6, B7).
+     - track count per gap end and head column; global-route overflow by area
+   * - B2
+     - Spare cells break the project's scripts: the floorplan report counts every ``sdf*`` cell as a scan flop, the
+       scan domain stage stops on a flop with a tied clock and removes cells with open outputs, and tie repair gives
+       each tied input its own tie cell.
+     - serious
+     - Spare cells carry the prefix ``spare_``, which those scripts set apart; clusters go in after tie repair and
+       stitching, with one tie cell each; a check fails on a spare flop in a chain or a spare cell missing.
+     - floorplan and scan checks on revision B's database; ``scripts/check_spare_cells.py`` seen failing
+   * - B3
+     - After the trunk is routed, repair legalizes cells that are only placed, antenna repair adds diodes, and the
+       ECO splits a slow trunk stage onto a new net without the rule and outside the trunk's list. A check on the
+       list passes that, and release 1.1's DEF, with the rule on no net, is no test of a check that reads the rule.
+     - serious
+     - Every cell on a trunk net is fixed from the trunk stage on (diodes and delay cells from global route on); an
+       ECO split gives the new net the rule and a place in the list; the check follows the list's chain.
+     - ``scripts/check_trunk_rule.py`` on revision B's final DEF and on two altered copies of it
+   * - B4
+     - CI aims at 20 minutes and already runs six steps; a placed revision B database needs its own front end.
+     - moderate
+     - Revision B's early check runs on ECO 2's synthesized netlist; a clean-clone CI is timed first.
+     - clean-clone CI time
+   * - B5
+     - ``make signoff`` builds every level before any sign-off, so a failing revision B stage would stop the
+       released levels' sign-off.
+     - moderate
+     - The released levels are built and signed off first, then revision B, and the status of all four collected.
+     - a clean ``make signoff``
+   * - B6
+     - A 0.6 um wire on a met3 track (pitch 0.68 um) leaves 0.23 um to the next track, so it blocks three tracks,
+       not two; on met4 (pitch 0.92 um) three on a track. In release 1.1, 20 trunk nets ran north on met4 within 21 um
+       at the bank, 26 within 73 um, where a gap of 11.97 um between two met4 straps holds six rule wires. Head i of
+       every gate, spine and logic, started in the same column.
+     - serious
+     - Every head stands in a column of its own, 10 um apart along the bank; trunks to the west region leave the
+       bank north-south first, so that no bundle runs along the south edge; a bar has one trunk, not one per point.
+     - global-route overflow by area at the bank with the rule on
+   * - B7
+     - B1's fix changes only the spine trunks, but at the channels' gap ends release 1.1's DEF has 5, 4, 4 and 11
+       trunk nets (channels 0 to 3): ungated trunks to the register file and line writer, and the bars' trunks to the
+       read capture gates. The router also took two trunks through another channel than the script's path.
+     - serious
+     - Every trunk to the gap runs east along the south strip, whose gap end carried the fewest nets (84 against 201
+       at channel 2), and north in the gap; channels 1 to 3 carry no trunk. A repeater stands on every corner of
+       such a path, so each stage is a straight wire and cannot take another channel. The capture gates' nets
+       branch from the bar's trunk in the gap, without the rule.
+     - trunk nets per gap end on revision B's final DEF; global-route overflow per gap end
+   * - B8
+     - The flow times only ss and ff, at a slew limit of 0.75 ns, while sign-off also fails a clock pin over 150 ps
+       at tt, port registers outside their window, and hold at tt (run E: 16 clock pins at 0.251 ns at tt; hold
+       -0.078 ns at tt against -0.066 ns at ff).
+     - moderate
+     - After the second ECO round the flow extracts with the kit's maximum, nominal and minimum rules and checks
+       setup, hold, slew, capacitance and fanout at every corner in both modes, clock pin slew at tt and the port
+       registers' spread, and stops on a miss.
+     - ``last-round-check`` on revision B, and seen failing on a database with a miss
+   * - B9
+     - The usual way to keep spare cells out of repair is dont-touch, which stopped the tree builder on a flop
+       (ODB-0370) and stopped repair on flops (RSZ-3006); a fixed status alone does not stop a resize or removal.
+     - moderate
+     - Spare cells are fixed, with open outputs and tied inputs, so no repair path runs through them; the final check
+       compares every spare cell's master and place with the list written at insertion.
+     - ``scripts/check_spare_cells.py`` on the final DEF
+   * - B10
+     - Release 2.0 run one step after another takes about 28,400 s (7.9 h) from the recorded step times, before any
+       rerun.
+     - moderate
+     - The detailed router peaks at 5 to 6.5 GB, so revision B's layout can be built beside the released levels'
+       sign-off runs, which still run one after another.
+     - the release record's times and memory
+   * - B11
+     - The north strip is 21.38 um, not about 27 um. A reach of 150 um forces clusters into the channels and the
+       north strip beside the SRAM columns, channel 2's gap end among them.
+     - minor
+     - Clusters keep 12 um from every SRAM (off the read capture rows) and 100 um from a channel's ends.
+     - ``scripts/check_spare_cells.py`` reach; global-route overflow per gap end

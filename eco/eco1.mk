@@ -23,8 +23,8 @@ eco1-sources:
 		cat $(ECO1)/patch.log; echo "FAIL eco1-sources: eco/eco1.patch does not apply exactly to the frozen sources"; exit 1; \
 	fi
 	@patch -p1 -F0 -N -s -d $(ECO1_SOURCES).new < eco/eco1.patch
-	@rm -rf $(ECO1_SOURCES)
-	@mv $(ECO1_SOURCES).new $(ECO1_SOURCES)
+	@if diff -r -q $(ECO1_SOURCES).new $(ECO1_SOURCES) > /dev/null 2>&1; then rm -rf $(ECO1_SOURCES).new; \
+	else rm -rf $(ECO1_SOURCES); mv $(ECO1_SOURCES).new $(ECO1_SOURCES); fi
 	@echo "eco1-sources: eco/eco1.patch applied to $(ECO1_SOURCES)"
 
 # The patched RTL is synthesized as the frozen RTL is, for the equivalence check.

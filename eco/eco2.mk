@@ -24,8 +24,8 @@ eco2-sources: eco1-sources
 		fi; \
 		patch -p1 -F0 -N -s -d $(ECO2_SOURCES).new < $$patch || exit 1; \
 	done
-	@rm -rf $(ECO2_SOURCES)
-	@mv $(ECO2_SOURCES).new $(ECO2_SOURCES)
+	@if diff -r -q $(ECO2_SOURCES).new $(ECO2_SOURCES) > /dev/null 2>&1; then rm -rf $(ECO2_SOURCES).new; \
+	else rm -rf $(ECO2_SOURCES); mv $(ECO2_SOURCES).new $(ECO2_SOURCES); fi
 	@python3 eco/check_copy.py --folder $(ECO2_SOURCES) --same-as $(ECO1_SOURCES) --same tb model tests/cases || \
 		{ echo "FAIL eco2-sources: the patched copy in $(ECO2_SOURCES) is not self-contained or not ECO 1's bench"; exit 1; }
 	@echo "eco2-sources: eco/eco1.patch and eco/eco2.patch applied to $(ECO2_SOURCES)"

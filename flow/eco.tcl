@@ -12,6 +12,13 @@ if {![info exists ::env(ECO_OUTPUT)]} {
 }
 set eco_name $::env(ECO_OUTPUT)
 
+# Revision B: the trunk's list goes from round to round, and a trunk stage split here joins it with the rule.
+set revision_b [expr {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"}]
+if {$revision_b} {
+    set trunk_input [expr {[file rootname [file tail $input]] eq "5_route" ? "$build/trunk_nets.txt" : "[file rootname $input]_trunk_nets.txt"}]
+    set trunk_lines [split [string trim [read [open $trunk_input]]] "\n"]
+}
+
 read_db $input
 set ::clock_tree_built 1
 read_flow_constraints
@@ -418,6 +425,10 @@ dict for {net driver} $split_nets {
             $iterm disconnect
             $iterm connect [output_net $buffer]
         }
+        if {$revision_b && [$net getNonDefaultRule] ne "NULL"} {
+            [output_net $buffer] setNonDefaultRule [$net getNonDefaultRule]
+            lappend trunk_lines "[[output_net $buffer] getName] stage"
+        }
         incr split_buffers
         incr split_count
         continue
@@ -655,6 +666,11 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion -conges
 # database it wrote: a second routing run in the same session went on from the first run's state and added about
 # 9,000 violations a pass.
 write_db $build/${eco_name}_work.odb
+if {$revision_b} {
+    set handle [open $build/${eco_name}_trunk_nets.txt w]
+    puts $handle [join $trunk_lines "\n"]
+    close $handle
+}
 for {set attempt 1} {$attempt <= 6} {incr attempt} {
     if {![catch {exec openroad -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr} message options]} {
         break

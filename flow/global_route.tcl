@@ -19,10 +19,26 @@ pin_access
 
 # The trunk's double-width rule is taken off. With it, every round of iterations that ended with overflow made the
 # router drop the rule from one trunk net and start again: on the revised floorplan it dropped it from 8 nets in 20
-# minutes without converging, as it had in the channels before.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
+# minutes without converging, as it had in the channels before. Revision B keeps it, and every cell on a trunk net,
+# the tree stage's delay cells included, is fixed from here on.
+set revision_b [expr {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"}]
+if {$revision_b} {
+    set trunk_names [lmap line [split [string trim [read [open $build/trunk_nets.txt]]] "\n"] {lindex $line 0}]
+    foreach name $trunk_names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+            error "trunk net $name is missing or has lost its rule"
+        }
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setPlacementStatus FIRM
+        }
+    }
+    set_dont_touch [get_nets $trunk_names]
+} else {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
     }
 }
 # A run that ends with overflow goes on, so that detailed routing shows what is left; the overflow stands in the log
@@ -59,6 +75,19 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_c
 check_placement -verbose
 
 global_connect
+
+# The antenna diodes on trunk nets are fixed with the rest, and every trunk net must still carry its rule.
+if {$revision_b} {
+    set ruled 0
+    foreach name $trunk_names {
+        set net [[ord::get_db_block] findNet $name]
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setPlacementStatus FIRM
+        }
+        incr ruled [expr {[$net getNonDefaultRule] ne "NULL"}]
+    }
+    puts "trunk nets with the rule after global route: $ruled of [llength $trunk_names]"
+}
 
 write_db $build/5_global.odb
 

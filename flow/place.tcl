@@ -277,6 +277,14 @@ foreach gate $regional_gates {
     $gate setPlacementStatus FIRM
 }
 
+# SPARE CELLS (revision B)
+if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"} {
+    source flow/spare_cells.tcl
+    detailed_placement
+    check_placement -verbose
+    global_connect
+}
+
 write_db $build/3_place.odb
 
 # TIMING AT THE SLOW CORNER

@@ -15,6 +15,7 @@ set trunk_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set tap_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_nets {}
+set revision_b [expr {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"}]
 
 proc input_iterms {net} {
     set found {}
@@ -48,13 +49,15 @@ proc centre {iterms} {
 # stage before with 7 fF each against 38 fF for an inverter. A heavy point, one that needs more than two drivers,
 # gets one repeater more where that makes the last a clkbuf_16: an estimator point's last inverter and its five
 # copies gave the stage before them 0.80 ns of slew at ss in run P.
-proc run_trunk {name input path heavy} {
+proc run_trunk {name input path heavy {corners 0}} {
     set length 0
     foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
         incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
     }
     set distances {}
-    if {$length > $::head_length} {
+    if {$corners && $length > $::head_length} {
+        set distances [corner_distances $path $length $heavy]
+    } elseif {$length > $::head_length} {
         set rest [expr {$length - $::head_reach}]
         set count [expr {int(ceil(double($rest) / $::repeat_distance)) + 1}]
         if {$heavy && $count % 2 == 0} {
@@ -80,6 +83,43 @@ proc run_trunk {name input path heavy} {
     return $net
 }
 
+# Repeaters on every corner of the path past the head's reach, and evenly between them at most repeat_distance
+# apart, so that each stage is a straight wire and no stage can be routed through another channel than the plan's.
+proc corner_distances {path length heavy} {
+    set stops {}
+    set walked 0
+    foreach from [lrange $path 0 end-2] to [lrange $path 1 end-1] {
+        incr walked [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        if {$walked > $::head_reach + $::corner_margin && $walked < $length - $::corner_margin} {
+            lappend stops $walked
+        }
+    }
+    lappend stops $length
+    set distances [list $::head_reach]
+    set previous $::head_reach
+    foreach stop $stops {
+        set parts [expr {max(1, int(ceil(double($stop - $previous) / $::repeat_distance)))}]
+        for {set part 1} {$part <= $parts} {incr part} {
+            lappend distances [expr {$previous + ($stop - $previous) * $part / $parts}]
+        }
+        set previous $stop
+    }
+    # A heavy point needs a clkbuf_16 last, so an even count gets one repeater more, in the longest interval.
+    if {$heavy && [llength $distances] % 2 == 0} {
+        set longest 0
+        for {set index 1} {$index < [llength $distances]} {incr index} {
+            set interval [expr {[lindex $distances $index] - [lindex $distances $index-1]}]
+            if {$interval > $longest} {
+                set longest $interval
+                set at $index
+            }
+        }
+        set middle [expr {([lindex $distances $at] + [lindex $distances $at-1]) / 2}]
+        set distances [linsert $distances $at $middle]
+    }
+    return $distances
+}
+
 proc point_along {path distance} {
     foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
         lassign $from x0 y0
@@ -101,6 +141,9 @@ proc point_along {path distance} {
 proc trunk_path {start point} {
     lassign $start x0 y0
     lassign $point x1 y1
+    if {$::revision_b} {
+        return [trunk_path_b $start $point]
+    }
     if {$x1 < $::array_left} {
         return [list $start [list $x1 $y0] $point]
     }
@@ -111,6 +154,44 @@ proc trunk_path {start point} {
         }
     }
     return [list $start [list $x0 $best] [list $x1 $best] $point]
+}
+
+# Revision B: a point west of the array is reached north-south first, from a head column of its own, so that the
+# trunks leave the gate bank side by side instead of bundled along the south edge. A point in the gap or east of it
+# is reached east along the south strip, whose gap end carries the fewest nets, and then north in the gap: channels
+# 1 to 3 carry no trunk. A point east of the gap turns east along the channel nearest to it.
+proc trunk_path_b {start point} {
+    lassign $start x0 y0
+    lassign $point x1 y1
+    set south [lindex $::channel_centres 0]
+    if {$x1 < $::array_left} {
+        return [list $start [list $x0 $y1] $point]
+    }
+    if {$x1 <= $::array_gap_right} {
+        return [list $start [list $x0 $south] [list $x1 $south] $point]
+    }
+    set nearest [nearest_channel $y1]
+    return [list $start [list $x0 $south] [list $::gap_column $south] [list $::gap_column $nearest] [list $x1 $nearest] $point]
+}
+
+proc nearest_channel {y} {
+    set best {}
+    foreach channel_y $::channel_centres {
+        if {$best eq {} || abs($channel_y - $y) < abs($best - $y)} {
+            set best $channel_y
+        }
+    }
+    return $best
+}
+
+# Revision B: every head stands in a column of its own, head_pitch apart along the bank, whatever its gate.
+proc head_place {start} {
+    if {!$::revision_b} {
+        return $start
+    }
+    set place [list [expr {$::head_base + $::head_count * $::head_pitch}] [lindex $start 1]]
+    incr ::head_count
+    return $place
 }
 
 # Centres of the sinks in each square of the given size, for regions without a spine. A square whose point would
@@ -154,7 +235,7 @@ proc move_sinks {iterms net} {
 # Each sink joins its nearest point, and only points that some sink chose get a trunk, each from a head of its own
 # beside the driver. At a point, local clock gates hang on the point's net themselves, level with the taps, and
 # flops and macros form compact groups, each driven by a tap of its own.
-proc point_trunks {name driver_net start sinks points} {
+proc sinks_by_point {sinks points} {
     set groups [dict create]
     foreach iterm $sinks {
         lassign [$iterm getAvgXY] ok x y
@@ -170,32 +251,64 @@ proc point_trunks {name driver_net start sinks points} {
         }
         dict lappend groups $best $iterm
     }
+    return $groups
+}
+
+# The loads at a point, sorted by x: local gates and a tap for each compact group of flops and macros.
+proc point_loads {iterms} {
+    set loads {}
+    set flops {}
+    foreach iterm $iterms {
+        if {[is_clock_gate [$iterm getInst]]} {
+            lassign [$iterm getAvgXY] ok x y
+            lappend loads [list $x gate $iterm]
+        } else {
+            lappend flops $iterm
+        }
+    }
+    foreach group [compact_groups $flops $::group_size $::tap_limit] {
+        lappend loads [list [lindex [centre $group] 0] group $group]
+    }
+    return [lsort -integer -index 0 $loads]
+}
+
+# Each driver takes an equal share of the loads from west to east: local gates hang on it, and each group of flops
+# and macros gets a tap.
+proc hang_loads {name index loads drivers} {
+    set taps {}
+    set share [expr {int(ceil(double([llength $loads]) / max(1, [llength $drivers])))}]
+    set count 0
+    set position 0
+    foreach load $loads {
+        set driver [lindex $drivers [expr {$position / max(1, $share)}]]
+        lassign $load x kind item
+        if {$kind eq "gate"} {
+            move_sinks [list $item] $driver
+        } else {
+            set tap [clock_buffer ${name}_tap${index}_$count $::tap_buffer {*}[centre $item] $driver]
+            move_sinks $item [output_net $tap]
+            lappend taps $tap
+            incr count
+        }
+        incr position
+    }
+    return $taps
+}
+
+proc point_trunks {name driver_net start sinks points} {
+    set groups [sinks_by_point $sinks $points]
     set taps {}
     set head_index 0
     foreach index [lsort -integer [dict keys $groups]] {
         set point [lindex $points $index]
-        set head_start [list [expr {[lindex $start 0] + $head_index * $::head_pitch}] [lindex $start 1]]
-
-        # The loads at the point, sorted by x: local gates and a tap for each compact group of flops and macros.
-        set loads {}
-        set flops {}
-        foreach iterm [dict get $groups $index] {
-            if {[is_clock_gate [$iterm getInst]]} {
-                lassign [$iterm getAvgXY] ok x y
-                lappend loads [list $x gate $iterm]
-            } else {
-                lappend flops $iterm
-            }
-        }
-        foreach group [compact_groups $flops $::group_size $::tap_limit] {
-            lappend loads [list [lindex [centre $group] 0] group $group]
-        }
-        set loads [lsort -integer -index 0 $loads]
+        set head_start [head_place [list [expr {[lindex $start 0] + $head_index * $::head_pitch}] [lindex $start 1]]]
+        set loads [point_loads [dict get $groups $index]]
         set parts [expr {int(ceil(double([llength $loads]) / $::driver_limit))}]
 
         set head [clock_buffer ${name}_${index}_0 $::trunk_buffer {*}$head_start $driver_net]
         lappend ::trunk_nets [output_net $head]
-        set input [run_trunk ${name}_$index [output_net $head] [trunk_path $head_start $point] [expr {$parts > 2}]]
+        set input [run_trunk ${name}_$index [output_net $head] [trunk_path $head_start $point] [expr {$parts > 2}] \
+            [expr {$::revision_b && [lindex $point 0] >= $::array_left}]]
         incr head_index
 
         # A point with more than driver_limit loads gets copies of the trunk's last stage beside it, each driving a
@@ -204,7 +317,6 @@ proc point_trunks {name driver_net start sinks points} {
         # to the middle of their shares (run K) lengthened the stage before by their branches: 0.59 pF and 0.79 ns
         # of slew at ss on bar 2's first spine point.
         set drivers [list $input]
-        set share [expr {int(ceil(double([llength $loads]) / max(1, $parts)))}]
         set last [[$input getFirstOutput] getInst]
         lassign [$last getLocation] last_x last_y
         for {set part 1} {$part < $parts} {incr part} {
@@ -212,21 +324,63 @@ proc point_trunks {name driver_net start sinks points} {
             lappend ::trunk_nets [output_net $copy]
             lappend drivers [output_net $copy]
         }
-        set count 0
-        set position 0
-        foreach load $loads {
-            set driver [lindex $drivers [expr {$position / max(1, $share)}]]
-            lassign $load x kind item
-            if {$kind eq "gate"} {
-                move_sinks [list $item] $driver
-            } else {
-                set tap [clock_buffer ${name}_tap${index}_$count $::tap_buffer {*}[centre $item] $driver]
-                move_sinks $item [output_net $tap]
-                lappend taps $tap
-                incr count
-            }
-            incr position
+        lappend taps {*}[hang_loads $name $index $loads $drivers]
+    }
+    return $taps
+}
+
+# Revision B: one trunk for a bar, from a head at the bank east along the south strip and north in the gap up its own
+# column to the branch point in its band's channel. The last stage and its copies stand there, each copy driving one
+# share of one point: the spine points along the gap's centre line, whose nets keep the rule, and the bar's other
+# points (the read capture gates under the SRAM columns), whose nets run into the channels without it. Three trunks
+# a bar through the channels' gap ends needed six to nine tracks where none was free.
+proc bar_trunk {name driver_net start sinks spine_points other_points branch} {
+    set points [concat $spine_points $other_points]
+    set groups [sinks_by_point $sinks $points]
+    set shares {}
+    set parts_total 0
+    foreach index [lsort -integer [dict keys $groups]] {
+        set loads [point_loads [dict get $groups $index]]
+        set parts [expr {int(ceil(double([llength $loads]) / $::driver_limit))}]
+        lappend shares [list $index $loads $parts]
+        incr parts_total $parts
+    }
+    set head_start [head_place $start]
+    set south [lindex $::channel_centres 0]
+    set path [list $head_start]
+    foreach corner [list [list [lindex $head_start 0] $south] [list [lindex $branch 0] $south] $branch] {
+        if {$corner ne [lindex $path end]} {
+            lappend path $corner
         }
+    }
+    set head [clock_buffer ${name}_0_0 $::trunk_buffer {*}$head_start $driver_net]
+    lappend ::trunk_nets [output_net $head]
+    set input [run_trunk ${name}_0 [output_net $head] $path [expr {$parts_total > 2}] 1]
+    set last [[$input getFirstOutput] getInst]
+    if {$last eq $head} {
+        error "$name: trunk of [llength $path] corners has no repeater"
+    }
+    lassign [$last getLocation] last_x last_y
+    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+
+    set taps {}
+    set copies 0
+    foreach share $shares {
+        lassign $share index loads parts
+        set drivers {}
+        for {set part 0} {$part < $parts} {incr part} {
+            if {$copies == 0} {
+                set driver $input
+            } else {
+                set driver [output_net [clock_buffer [$last getName]_part$copies [$last getMaster] $last_x $last_y [[$last findITerm A] getNet]]]
+            }
+            incr copies
+            lappend drivers $driver
+            if {$index < [llength $spine_points]} {
+                lappend ::trunk_nets $driver
+            }
+        }
+        lappend taps {*}[hang_loads $name $index $loads $drivers]
     }
     return $taps
 }
@@ -341,6 +495,29 @@ foreach band $band_boxes {
     set below [lindex $band 1]
 }
 
+# Revision B: the gap between the SRAM columns, the column of bar b's trunk 20 um apart from the next bar's about the
+# gap's centre line, and the head columns from the first gate on.
+if {$revision_b} {
+    set array_gap_left $array_left
+    set array_gap_right [$core xMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            set box [$inst getBBox]
+            if {[$box xMin] == $array_left} {
+                set array_gap_left [expr {max($array_gap_left, [$box xMax])}]
+            } else {
+                set array_gap_right [expr {min($array_gap_right, [$box xMin])}]
+            }
+        }
+    }
+    set gap_column [expr {($array_gap_left + $array_gap_right) / 2}]
+    set bar_column_pitch [expr {round(20 * $dbu)}]
+    lassign [[lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] 0] getLocation] bank_x bank_y
+    set head_base [expr {$bank_x + round(15 * $dbu)}]
+    set head_count 0
+    set corner_margin [expr {round(100 * $dbu)}]
+}
+
 # Each regional gate drives, through heads beside it, a trunk to each point of its logic, and for a bar a trunk to
 # each point of the spine along the gap's centre line through its band, which serves both SRAMs and the bar's logic.
 foreach gate $gates {
@@ -389,7 +566,16 @@ foreach gate $gates {
         for {set y [expr {$band_bottom + $tap_pitch / 2}]} {$y < $band_top} {incr y $tap_pitch} {
             lappend points [list $spine_x $y]
         }
-        set taps [point_trunks spine_$region_name $region $start $spine_sinks $points]
+        if {$revision_b} {
+            regexp {([0-9]+)$} $region_name -> bar
+            set branch [list [expr {$gap_column + round(($bar - 1.5) * $bar_column_pitch)}] [lindex $channel_centres $bar]]
+            set other_points [expr {[llength $logic_sinks] ? [cluster_points $logic_sinks $cluster_size] : {}}]
+            set taps [bar_trunk spine_$region_name $region $start [concat $spine_sinks $logic_sinks] $points $other_points $branch]
+            puts "$region_name: [llength $logic_sinks] sinks on [llength $other_points] points off the spine, from the branch at [lmap value $branch {expr {$value / double($dbu)}}] um"
+            set logic_sinks {}
+        } else {
+            set taps [point_trunks spine_$region_name $region $start $spine_sinks $points]
+        }
         lappend all_taps {*}$taps
         puts "$region_name: [llength $srams] SRAMs, spine at x [expr {$spine_x / double($dbu)}] um, [llength $spine_sinks] sinks on [llength $taps] spine taps"
     }
@@ -448,5 +634,28 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect
+
+# TRUNK LIST (revision B)
+# The nets that carry the rule, for the later stages and the final check; the cells on them stay where they are.
+if {$revision_b} {
+    # Roles: root (the pin's buffer), head (beside its gate, its input on the gate's net) and stage (every later
+    # repeater and the spine's drivers, their input on a trunk net).
+    set handle [open $build/trunk_nets.txt w]
+    foreach net $trunk_nets {
+        set driver [[$net getFirstOutput] getInst]
+        set role stage
+        if {$driver eq $root} {
+            set role root
+        } elseif {[lsearch -exact $trunk_nets [[$driver findITerm A] getNet]] < 0} {
+            set role head
+        }
+        puts $handle "[$net getName] $role"
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setPlacementStatus FIRM
+        }
+    }
+    close $handle
+    puts "trunk nets with the rule: [llength $trunk_nets]"
+}
 
 write_db $build/4_trunk.odb
