@@ -136,11 +136,18 @@ foreach term [$block getBTerms] {
     puts $report "chain $chain $length $end $in_sync [lsort -unique $clocks]"
 }
 
+# Spare flops are counted apart: they are tied and never in a chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL" && [is_sequential [$inst getMaster]]} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 puts $report "scan_flops $scan_flops $chained"
+puts $report "spare_flops $spare_flops"
 close $report

@@ -73,11 +73,11 @@ proc in_synchronizer {inst paths} {
     return 0
 }
 
-# Scan flops by clock port: {clock {{edge x y inst} ...}}.
+# Scan flops by clock port: {clock {{edge x y inst} ...}}. Spare flops, tied and kept out of the chains, are not.
 proc scan_flops_by_clock {block chain_clocks} {
     set domains [dict create]
     foreach inst [$block getInsts] {
-        if {![is_sequential [$inst getMaster]] || [$inst findITerm SCD] eq "NULL"} {
+        if {![is_sequential [$inst getMaster]] || [$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
             continue
         }
         lassign [clock_domain $inst] clock edge
@@ -138,14 +138,14 @@ proc stitch_chains {block chain_clocks domains} {
     return $lines
 }
 
-# Ties and buffers that restitching left without a load.
+# Ties and buffers that restitching left without a load. Spare cells have open outputs by design.
 proc remove_dead_cells {block} {
     set removed 0
     set found 1
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {![regexp {__(conb|buf|clkbuf|inv)_} [[$inst getMaster] getName]]} {
+            if {![regexp {__(conb|buf|clkbuf|inv)_} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
                 continue
             }
             set loads 0

@@ -36,7 +36,7 @@ class Report:
             raise ValueError(f"{path} is empty")
         for number, fields in enumerate(lines, 1):
             kind, rest = fields[0], fields[1:]
-            if kind in ("die", "core", "site", "area_um2", "scan_flops"):
+            if kind in ("die", "core", "site", "area_um2", "scan_flops", "spare_flops"):
                 self.values[kind] = [float(value) for value in rest]
             elif kind == "macro":
                 name, master, orient, status = rest[:4]
