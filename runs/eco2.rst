@@ -264,3 +264,180 @@ What failed or went unchecked
 - The router moved 18 nets outside the change, three local-gate clock nets of bar 2 row 1 among them. The clock
   script and sign-off's clock checks pass on them, but their wiring is not ECO 1's.
 - The skew margin is 0.092 ns at ss: an SRAM pin later than 3.593 ns breaks it.
+
+The SRAM with its clock stopped low
+-----------------------------------
+
+After ECO 2 an SRAM's ``clk0`` stops low half a period after the rising edge that selected it and stays low while
+its row is idle, so the read capture a cycle after a read takes ``dout0`` with no SRAM edge in between. The Liberty
+does not time that state. We read the kit's SPICE netlist of ``sky130_sram_2kbyte_1rw1r_32x512_8`` and simulated
+port 0 of the macro in that state with ngspice.
+
+What holds ``dout0`` and the word line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist has no output flop. ``dout0`` comes straight from ``sense_amp_array`` in ``port_data``, and each bit is a
+``sky130_fd_bd_sram__openram_sense_amp``: a cross-coupled pair with an NMOS tail switched by ``EN``, two PMOS
+(W=2 um) that join ``BL`` and ``BR`` to the pair's nodes only while ``EN`` is low, and an inverter from
+``dint_bar`` to ``DOUT``. While ``s_en`` is high the pair holds the read value, cut off from the bit lines.
+
+In ``control_logic_rw`` the selects are latched by ``dff_buf_array`` on ``clk_buf`` (``cs``, ``we_bar``), and:
+
+- ``gated_clk_bar`` is ``clk_bar`` AND ``cs`` (``pand2_1``), and ``wl_en`` buffers it (``pdriver_3``). In
+  ``port_address`` every ``wordline_driver`` is a NAND of the decoded row and ``wl_en``, and ``rbl_driver`` drives
+  the replica word line ``rbl_wl`` from ``wl_en``.
+- ``s_en`` is ``rbl_bl_delay`` AND ``gated_clk_bar`` AND ``we_bar`` (``pand3_0``). ``delay_chain`` is nine
+  ``pinv_17`` stages, each loaded by four more, so ``rbl_bl_delay`` is the inverted replica bit line.
+- ``p_en_bar`` is NAND of ``gated_clk_buf`` (``clk_buf`` AND ``cs``) and ``rbl_bl_delay``, so the bit lines are
+  precharged only after a rising edge that selects the SRAM, in a pulse that ends when ``rbl_bl`` is high again.
+- ``replica_column`` holds 129 replica cells with their storage node tied low, on ``rbl_wl`` and on every array
+  word line, and one dummy cell.
+
+With the clock held low after a read, ``cs`` stays 1, so ``wl_en``, ``rbl_wl`` and the addressed word line stay
+high. The replica cells keep ``rbl_bl`` at 0, so ``rbl_bl_delay`` and ``s_en`` stay high and the sense amplifiers
+hold ``dout0``. Precharge stays off, and the bit lines of the open row float with only its cells on them. Nothing in
+that loop is dynamic, and the state ends at the next rising edge on ``clk0``, where the word line falls and
+precharge starts as after any read. The state is the one after every ungated read, lasting longer.
+
+Port 1 is not clocked in the design (``clk1`` low, ``csb1`` high). Its select latch is therefore never loaded and
+powers up in either state, which we did not look at further.
+
+The deck
+~~~~~~~~
+
+``scripts/sram_clock_stop.py`` writes the deck into its work folder (``build/sram_clock_stop``), runs ngspice in
+batch mode and checks the ``.meas`` results. The deck reads the models with ``.lib`` (section ``tt``) and the kit's
+macro netlist with ``.include``, both by absolute path from ``$PDK_ROOT``, and instantiates the kit's subcircuits
+by name:
+
+- ``control_logic_rw``, ``row_addr_dff``, ``col_addr_dff``, ``wmask_dff``, ``data_dff``,
+  ``hierarchical_predecode2x4_0`` (column select) and ``port_address`` (all 128 word-line drivers and the replica
+  word-line driver), as the macro connects them
+- ``port_data`` whole: precharge of 128 columns and the replica bit line, the 4:1 column multiplexers, 32 sense
+  amplifiers, 32 write drivers and the write mask
+- ``replica_column`` and both ``dummy_array`` rows (128 dummy cells each, row 0 on ``rbl_wl``)
+- 636 ``sky130_fd_bd_sram__openram_dp_cell``: the whole addressed row (128 cells) and full columns of 128 cells
+  for bits 0 to 3 of the word
+
+Port 1's word lines are tied low and its bit lines tied to VDD. ``dout0`` carries 5 fF per bit. The kit's netlist
+has no wiring parasitics, so the deck has none.
+
+The run is at tt, 1.8 V, 25 C, with a 13.02 ns clock with 0.1 ns edges. Address 0x0A5 (row 41, column select 1),
+word 0x5A3C96E1. Every cell of the addressed columns starts at the complement of the word, so the write flips the
+addressed cells and the other cells of a full column leak onto the bit line that the read leaves high.
+
+.. list-table:: sequence
+   :header-rows: 1
+
+   * - ``clk0`` rise
+     - access
+   * - 1.00 ns
+     - deselected (loads the select latches)
+   * - 14.02 ns
+     - write
+   * - 27.04 ns
+     - read; ``clk0`` low from 33.55 ns for 1009.05 ns (78 cycles), while ``csb0``, address and data pins change
+   * - 1042.60 ns
+     - second read
+
+Results
+~~~~~~~
+
+``python3 scripts/sram_clock_stop.py --work build/sram_clock_stop --threads 2`` passed every check. ngspice took
+541 s (226 s of analysis, the rest reading and expanding the netlist), at most 737 MB.
+
+.. list-table:: levels (checks at ``clk0`` rise plus one period, where the capture flop samples)
+   :header-rows: 1
+
+   * - node
+     - after the write, 26.54 ns
+     - after the first read, 40.06 ns
+     - end of the clock-low time, 1042.40 ns
+     - after the second read, 1055.62 ns
+   * - ``dout0``
+     - 
+     - 0x5A3C96E1, ones 1.800 V, zeros 0.000 V
+     - 0x5A3C96E1, ones 1.800 V, zeros 0.000 V
+     - 0x5A3C96E1, ones 1.800 V, zeros 0.000 V
+   * - 32 addressed cells, smallest ``q``/``q_bar`` split
+     - 1.799 V, all equal to the word
+     - 
+     - 1.800 V
+     - 1.800 V
+   * - 16 cells of other rows in the full columns, 96 unselected cells of row 41
+     - 
+     - 
+     - unchanged, split 1.800 V
+     - unchanged (full columns)
+   * - ``wl_0_41``, ``s_en``, ``p_en_bar``
+     - 
+     - 1.800, 1.800, 1.800 V
+     - 1.800, 1.800, 1.800 V
+     - 
+   * - ``rbl_bl``
+     - 
+     - 0.000 V
+     - 0.000 V
+     - 
+   * - ``bl_0_1``, ``br_0_1`` (bit 0, stored 1)
+     - 
+     - 1.898, 0.000 V
+     - 1.835, 0.000 V
+     - 1.901, 0.000 V
+
+The floating bit line of a stored 1 rises above VDD when the word line and ``s_en`` rise, because the netlist puts
+nothing but device capacitance on it, and leaks down by 63 mV over the microsecond. Neither the sense amplifier,
+cut off by its PMOS, nor the cell sees it.
+
+.. list-table:: timing, both reads alike to 0.05 ns (no wiring parasitics, so shorter than in silicon)
+   :header-rows: 1
+
+   * - event
+     - first read
+     - second read
+   * - ``p_en_bar`` low, high after ``clk0`` rise
+     - 0.75, 1.95 ns
+     - 0.75, 1.99 ns
+   * - word line falls after ``clk0`` rise
+     - 
+     - 0.91 ns
+   * - word line rises after ``clk0`` fall
+     - 0.97 ns
+     - 0.96 ns
+   * - ``rbl_bl`` falls after ``clk0`` fall
+     - 1.08 ns
+     - 1.08 ns
+   * - ``s_en`` rises after ``clk0`` fall
+     - 2.68 ns
+     - 2.68 ns
+   * - last ``dout0`` one after ``clk0`` fall
+     - 1.97 ns
+     - 1.93 ns
+
+The ones on ``dout0`` come up before ``s_en`` because the sense amplifier follows the bit lines while ``EN`` is low.
+The second read, after a microsecond of the open row on floating bit lines, matched the first within 0.05 ns.
+
+A run with a wrong expected word (``--expect-word 0x5A3C96E0``, the same simulation) failed as it should and exited
+with 1::
+
+    FAIL addressed row 41 after the write at 26.54 ns: 32 cells, smallest q/q_bar split -1.799 V; wrong: r41_c1 q=1.800 q_bar=0.000
+    FAIL dout0 first at 40.06 ns: 0x5A3C96E1 (expected 0x5A3C96E0), ones 1.800 to 1.800 V, zeros 0.000 to 1.800 V
+    FAIL dout0 held at 1042.40 ns: 0x5A3C96E1 (expected 0x5A3C96E0), ones 1.800 to 1.800 V, zeros 0.000 to 1.800 V
+    FAIL dout0 second at 1055.62 ns: 0x5A3C96E1 (expected 0x5A3C96E0), ones 1.800 to 1.800 V, zeros 0.000 to 1.800 V
+    sram_clock_stop: failed (6 failed checks)
+
+The script also fails when ngspice is missing, exits with an error or runs past ``--timeout``, when the log holds
+an error line, and when a measurement is missing.
+
+What was not simulated
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The whole macro. Reading and expanding the netlist grows with the square of the instance count in ngspice 45
+  (22 s for the models and the kit's file alone, 27 s more for 1,024 bit cells), so 16,384 cells would take hours
+  before the first time step. We did not start it.
+- Full columns for the other 28 bits, the three unselected columns of each bit beyond row 41, and the second
+  replica column of port 1.
+- Wiring parasitics, other corners, voltages and temperatures, and idle times longer than 1009 ns. Leakage over
+  longer idles, where the floating bit lines settle further, is untested, though neither ``dout0`` nor the cells
+  depend on them while ``s_en`` is high.
+- Port 1 in the state its unloaded select latch powers up in.
