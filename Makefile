@@ -156,7 +156,7 @@ check-floorplan: scan-stitch
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-function model-check ci-flow ci-early ci-eco1 ci-eco2
+CI_STEPS := ci-function model-check ci-flow ci-early ci-eco1 ci-eco2 ci-revb
 
 ci:
 	@passed=0; failed=0; \

@@ -43,7 +43,11 @@ proc free_at {inst x} {
     return 1
 }
 
+# Revision B's trunk and spare cells are fixed and stay where they are.
 proc move_by_site {inst} {
+    if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b" && [$inst isFixed]} {
+        error "[$inst getName] is fixed and has a pin without an access point"
+    }
     set site [[[lindex [$::block getRows] 0] getSite] getWidth]
     lassign [$inst getLocation] x y
     foreach step {1 -1 2 -2 3 -3} {

@@ -17,6 +17,26 @@ set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 
+# Revision B: the SRAMs' met3 and met4 obstructions leave about 3.5 um free along each macro's top edge, and the
+# router ran wires along that strip, then turned them into the channel's first routing cell, which the SRAM's edge
+# leaves without vertical capacity: every overflowing edge of the second revision B global route lay there. The
+# router gets no capacity over the macros on those layers, but for one routing cell at the west and east pin edges
+# and at the south edge, and 1.5 um under the top edge, so that the channel's routing cells keep theirs.
+if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set region [list [expr {[$box xMin] / double($dbu) + 6.9}] [expr {[$box yMin] / double($dbu) + 6.9}] \
+            [expr {[$box xMax] / double($dbu) - 6.9}] [expr {[$box yMax] / double($dbu) - 1.5}]]
+        foreach layer {met3 met4} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        }
+    }
+}
+
 # The trunk's double-width rule is taken off. With it, every round of iterations that ended with overflow made the
 # router drop the rule from one trunk net and start again: on the revised floorplan it dropped it from 8 nets in 20
 # minutes without converging, as it had in the channels before. Revision B keeps it, and every cell on a trunk net,
@@ -48,7 +68,9 @@ if {$revision_b} {
 # missed setup by 1.45 ns.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose \
+# Revision B, with no overflow to spare, gives the router 30 rounds: release 1.1's layout fell from 322 to 194
+# overflow between 10 and 40.
+global_route -congestion_iterations [expr {$revision_b ? 30 : 10}] -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose \
     -critical_nets_percentage 5 -resistance_aware
 
 # TIMING
@@ -69,6 +91,10 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion -conges
 check_placement -verbose
 
 # ANTENNAS
+# A diode may join a trunk net, so the trunk nets are free to change from here; the diodes on them are fixed below.
+if {$revision_b} {
+    unset_dont_touch [get_nets $trunk_names]
+}
 # Diodes go in here, on the global routes. Repaired after detailed routing, a round of diodes made the router start
 # again from its first pass over the whole block (49,603 violations, against 0 before the round).
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion

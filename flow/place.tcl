@@ -277,8 +277,9 @@ foreach gate $regional_gates {
     $gate setPlacementStatus FIRM
 }
 
-# SPARE CELLS (revision B)
+# SPARE CELLS AND SRAM TOP EDGES (revision B)
 if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"} {
+    source flow/sram_edges.tcl
     source flow/spare_cells.tcl
     detailed_placement
     check_placement -verbose

@@ -22,7 +22,7 @@ $(REVB_STAGES:%=revb-%): revb-synth
 # The revision's own scripts join the stages' checksums. Detailed routing starts only from a global route with no
 # overflow left, in which every trunk net kept its rule.
 ifeq ($(FLOW_REVISION),b)
-STAGE_INPUTS_place := flow/spare_cells.tcl
+STAGE_INPUTS_place := flow/spare_cells.tcl flow/sram_edges.tcl
 
 route: global-route-check
 
@@ -102,3 +102,9 @@ signoff-scripts-revb: revb-final
 	python3 scripts/check_trunk_rule.py --def $(REVB)/6_final.def --list $(REVB_TRUNK_LIST) $$(echo $$spef | sed 's/--spef [a-z0-9_]*=/--spef /g') || failed=$$((failed + 1)); \
 	echo "signoff-scripts-revb: $$failed of 6 scripts failed"; \
 	test $$failed -eq 0
+
+# CI
+# Revision B's constraints on ECO 2's synthesized netlist, which its layout starts from.
+.PHONY: ci-revb
+ci-revb: eco2-synth
+	signoff run signoff/corvus_rce_revb.toml --early $(ECO2)/1_synth.v --out $(SIGNOFF_OUT)/revb_early

@@ -41,6 +41,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    foreach row $rows {
+        lassign $row row_y row_x0 row_x1
+        if {$row_y < [$box yMax] && $row_y + $row_height > [$box yMin]} {
+            dict lappend fixed $row_y [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
 proc in_sram {x y} {
     foreach box $::srams {
         lassign $box x0 y0 x1 y1

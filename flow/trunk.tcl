@@ -159,7 +159,9 @@ proc trunk_path {start point} {
 # Revision B: a point west of the array is reached north-south first, from a head column of its own, so that the
 # trunks leave the gate bank side by side instead of bundled along the south edge. A point in the gap or east of it
 # is reached east along the south strip, whose gap end carries the fewest nets, and then north in the gap: channels
-# 1 to 3 carry no trunk. A point east of the gap turns east along the channel nearest to it.
+# 1 to 3 carry no trunk at their gap ends. A point under an SRAM column turns along the channel nearest to it from
+# the gap; run straight north from the south strip, the trunk to an ungated point at channel 2's gap end crossed two
+# west SRAMs, and the router took the rule off two of its stages.
 proc trunk_path_b {start point} {
     lassign $start x0 y0
     lassign $point x1 y1
@@ -167,7 +169,7 @@ proc trunk_path_b {start point} {
     if {$x1 < $::array_left} {
         return [list $start [list $x0 $y1] $point]
     }
-    if {$x1 <= $::array_gap_right} {
+    if {$x1 >= $::array_gap_left && $x1 <= $::array_gap_right} {
         return [list $start [list $x0 $south] [list $x1 $south] $point]
     }
     set nearest [nearest_channel $y1]
@@ -516,6 +518,7 @@ if {$revision_b} {
     set head_base [expr {$bank_x + round(15 * $dbu)}]
     set head_count 0
     set corner_margin [expr {round(100 * $dbu)}]
+    set other_size [expr {round(150 * $dbu)}]
 }
 
 # Each regional gate drives, through heads beside it, a trunk to each point of its logic, and for a bar a trunk to
@@ -569,7 +572,10 @@ foreach gate $gates {
         if {$revision_b} {
             regexp {([0-9]+)$} $region_name -> bar
             set branch [list [expr {$gap_column + round(($bar - 1.5) * $bar_column_pitch)}] [lindex $channel_centres $bar]]
-            set other_points [expr {[llength $logic_sinks] ? [cluster_points $logic_sinks $cluster_size] : {}}]
+            # The read capture gates under an SRAM column hang 300 to 850 um from the branch, so their points are
+            # made small, a driver each: on 400 um squares they were the latest sinks of the tree (3.57 ns at ss,
+            # estimated at the tree stage, against 3.29 ns for release 1.1).
+            set other_points [expr {[llength $logic_sinks] ? [cluster_points $logic_sinks $other_size] : {}}]
             set taps [bar_trunk spine_$region_name $region $start [concat $spine_sinks $logic_sinks] $points $other_points $branch]
             puts "$region_name: [llength $logic_sinks] sinks on [llength $other_points] points off the spine, from the branch at [lmap value $branch {expr {$value / double($dbu)}}] um"
             set logic_sinks {}
