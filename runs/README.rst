@@ -413,3 +413,19 @@ figures are estimates. Records of the runs are beside this table.
      - none; DRC and LVS clean at each level; final DEFs those of releases 1.1 and 1.2 and of ``eco2`` A byte for
        byte
      - 686,846, 687,164 and 687,349 um2 of cells; ECO 2 at 77.77 mW
+   * - revision B A1 (``runs/revision_b.rst``)
+     - global route; the stage stopped at antenna repair (a diode on a dont-touch trunk net)
+     - not timed
+     - not timed
+     - not timed
+     - 45, trunk rule kept on all 345 trunk nets
+     - not routed
+     - 179 spare clusters; tree estimate 3.568 ns latest, 0.450 ns spread at ss
+   * - revision B A2
+     - global route with repair and antenna diodes
+     - +0.083 (global-route estimate)
+     - 0
+     - +0.052 (global-route estimate)
+     - 24, all over band 1's west SRAM top edge; rule kept on 345 of 345
+     - not routed
+     - 3,023,400 um2 of cells and macros (52%); tree estimate 3.588 ns, 0.452 ns

@@ -1,0 +1,136 @@
+Revision B: release 1.3's design laid out anew
+=============================================
+
+Revision B is release 1.3's design, ECO 2's synthesis byte for byte (``make revb-synth`` compares the two
+netlists), placed, clocked and routed again on release 1.1's floorplan: the same outline, SRAM places and
+orientations, pins, power grid and band regions. It is built in ``build/corvus_rce_revb`` by the flow's own stage
+scripts with ``FLOW_REVISION=b`` (``flow/revision_b.mk``), which switches on the revision's steps; without it the
+scripts build releases 1.1 to 1.3 as before. Release 1.1's trunk stage, run again with the changed scripts on its
+own placement, wrote its ``4_trunk.odb`` byte for byte. The plan's review is in ``doc/design_review.rst``
+(Revision B, rows B1 to B11).
+
+What changes
+------------
+
+- **Trunk topology.** A bar has one trunk instead of one per spine point. It runs from its head at the gate bank
+  east along the south strip (channel 0) and north in the gap, up a column of its own 20 um from the next bar's, to a
+  branch point in its band's channel. The last stage and its copies stand there, each driving one share of one
+  point: the spine points along the gap's centre line, whose nets keep the rule, and the read capture gates under the
+  SRAM columns, whose nets run into the channels without it. Every other trunk to the gap takes the same south strip,
+  and a point under an SRAM column turns along its channel from the gap. Trunks to the west region leave the bank
+  north first, each head in a column of its own 10 um from the next, so no bundle runs along the south edge and no
+  two heads share a column between two met4 straps (13.57 um apart). A repeater stands on every corner of a path into
+  the gap, so each stage is a straight wire that the router cannot take through another channel.
+- **Trunk rule kept.** The rule (0.6 um width and spacing on met3 and met4) stays on every trunk net through global
+  and detailed routing. The trunk stage writes the trunk's list (``trunk_nets.txt``: net and role), fixes every cell
+  on a trunk net, and global route fixes the delay cells and diodes that join them later. An ECO split of a trunk
+  stage gives the new net the rule and a line in the round's list (``5_eco_trunk_nets.txt``,
+  ``5_eco2_trunk_nets.txt``). The ECO router never moves a fixed cell.
+- **Spare cells.** After tie repair and stitching, ``flow/spare_cells.tcl`` puts clusters on a diamond lattice of
+  135 um, moves a lattice point where no cluster may stand (within 12 um of an SRAM, or 100 um of a channel's end)
+  to the nearest place that may, and adds clusters where a sampled row site is still more than 150 um (Manhattan)
+  from a cluster centre. A cluster is one row of fixed cells: ``sdfrtp_1``, ``mux2_1``, ``buf_4``, ``conb_1``, two
+  ``nand2_1``, ``nor2_1`` and two ``inv_1``, every input on the tie cell's LO output, every output open, named
+  ``spare_c<NNN>_<role>``. The scan and floorplan scripts set the prefix apart.
+- **Global route.** Rows of a routing cell that an SRAM's top edge crosses by more than 0.8 um are kept free of
+  cells but for the tie cells of that edge's pins and the taps; the router has no capacity over the macros on met3
+  and met4 but for one routing cell at their pin edges; it runs 30 congestion rounds, and detailed routing starts
+  only from a route with no overflow in which every trunk net kept its rule (``global-route-check``).
+- **The flow's last step.** After the second ECO round, ``last-round-check`` extracts the database with the kit's
+  maximum, nominal and minimum rules and checks setup, hold, slew, capacitance and fanout at every corner in both
+  modes, clock pin slew at tt (150 ps) and each interface's port registers against their mean (2% of the period or
+  300 ps), and stops the flow before the final stage on a miss. On ECO 2's final database it passes at tt in
+  ``func`` (hold +0.206 ns, setup +3.329 ns, clock pins at most 0.135 ns, head-port registers within 0.047 ns of
+  their mean). Timed in the session that extracted, the same database read -1.238 ns of hold at tt, so each corner
+  is extracted in a session of its own and each mode reads the SPEF.
+
+Track plan
+----------
+
+Release 1.1's final DEF, counted at each channel's gap end (the west column's east edge, x 1698.78 um), had 84, 180,
+201 and 174 nets in channels 0 to 3, of which 5, 4, 4 and 11 were trunk nets routed without the rule. A channel is
+about 71 um high, about 104 met3 tracks. A rule wire blocks three met3 tracks, and k of them side by side 2k + 1
+(row B6 of the review), so channel 2's gap end, which already overflowed with the rule off, had no room for the four
+rule wires it would have carried.
+
+In revision B the trunk stage's database has 11 rule nets across channel 0's gap end (the four bars and seven
+ungated trunks, 23 met3 tracks beside release 1.1's 40 met3 wires there) and, after the path fix of attempt A3, none
+across the other three. At the trunk stage the placement estimate put bar 3's spine taps at 2.97 to 3.07 ns against
+2.76 to 2.86 ns in release 1.1: the branch copies drive up to 410 um of spine and 850 um to the capture gates. The
+tree stage's estimate before repair is in the table below.
+
+Global route series
+-------------------
+
+Each attempt was judged at global route against release 1.1's run, before any detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow (met1 / met2 / met3 / met4 / total)
+     - where
+     - tree estimate at ss (latest, spread)
+   * - release 1.1
+     - rule taken off, 10 rounds
+     - 20 / 35 / 46 / 221 / 322
+     - channel west mouths and gap ends, SRAM edges
+     - 3.291 ns, 0.453 ns
+   * - probe on release 1.1's tree database
+     - 40 rounds
+     - 3 / 11 / 23 / 157 / 194
+     - 14 vertical edges of capacity 0 in the routing cells at y 986.7 um, x 1076 to 1663 um, over band 1's west SRAM
+       top edge (1.04 um into its cell)
+     - same
+   * - probe, same
+     - 40 rounds, ``-grid_origin {0 600}``
+     - 194, the same result
+     - the origin moved no edge
+     - same
+   * - A1
+     - trunk topology and head columns, rule kept, spare cells, 10 rounds
+     - 1 / 26 / 9 / 9 / 45
+     - 30 of 32 edges vertical, capacity 0, at y 986.7 and 496.8 um over the west SRAMs of bands 1 and 0 (top edges
+       1.04 and 1.34 um into their cells); 2 horizontal at channel 2's gap end
+     - 3.568 ns, 0.450 ns
+   * - A2
+     - A1 with the top-edge rows kept free of cells (436 blockages) and 30 rounds
+     - 0 / 9 / 3 / 12 / 24
+     - 11 edges, all vertical, capacity 0, at y 986.7 um, x 1242 to 1559 um, on nets from channel 2 to the gap beside
+       band 1 that ran along the 3.5 um of the SRAM's top strip that its met3 and met4 obstructions leave free
+     - 3.588 ns, 0.452 ns
+   * - A3
+     - A2 with no router capacity over the macros on met3 and met4, and the trunk to an ungated point at channel 2's
+       gap end turned from the gap (in A2 it ran north over two west SRAMs)
+     - (running)
+     -
+     -
+
+In A1 and A2 the router reported that it disabled the rule on three or four trunk nets to reduce congestion
+(``GRT-0273``: ``trunk_line_9_2_out``, ``trunk_line_9_3_out``, ``spine_clk_bar0_0_3_part11_out``), in its own net
+model; the database kept the rule on all 345 trunk nets (``trunk nets with the rule after global route: 345 of
+345``). A2's global route read setup +0.083 ns and hold +0.052 ns on the flow's estimate, with no negative slack
+(release 1.1: +0.005 ns and -0.065 ns), and 5,926,085 um of wire (release 1.1: 5,882,049 um). A1's stage stopped at
+the antenna repair, which tried to put a diode on a trunk net held dont-touch (``ODB-0373``); the trunk nets are
+now dont-touch only through the timing repair.
+
+Spare cells
+-----------
+
+179 clusters, 157 on the lattice and 22 added for reach, 1,611 cells of 72.57 um2 a cluster (12,990 um2). A greedy
+cover on a 20 um or 10 um grid needed 217 to 285 clusters, and a plain checkerboard of 150 um with clusters added at the
+first site out of reach 208; both are over the 2% of the cell area (about 189 clusters). The placed database with
+the spare cells passes the floorplan check (8,523 scan flops, all chained, and 179 spare flops apart; the report
+before the prefix counted 8,702 scan flops and the check failed on them) and sign-off's early check, whose
+``constrained`` item found no unconstrained endpoint (``signoff run --early`` on ``3_place.odb``: lock,
+constrained, exceptions and sdc passed).
+
+What failed or went unchecked
+-----------------------------
+
+- The three attempts so far are recorded above; revision B has not yet been routed in detail, so none of its
+  sign-off, clock, power or DRC figures exist.
+- ``scripts/check_spare_cells.py`` and ``scripts/check_trunk_rule.py`` were run on synthetic DEFs for every failing
+  case and on release 1.1's DEF (both fail there, as they must: no spare cell, no rule), but not yet on revision B's
+  final DEF.
