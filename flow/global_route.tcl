@@ -17,30 +17,35 @@ set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 
-# Revision B: the SRAMs' met3 and met4 obstructions leave about 3.5 um free along each macro's top edge, and the
-# router ran wires along that strip, then turned them into the channel's first routing cell, which the SRAM's edge
-# leaves without vertical capacity: every overflowing edge of the second revision B global route lay there. The
-# router gets no capacity over the macros on those layers, but for one routing cell at the west and east pin edges
-# and at the south edge, and 1.5 um under the top edge, so that the channel's routing cells keep theirs.
+# Revision B: the routing cells that an SRAM's top edge crosses by more than 0.8 um have no vertical capacity, so a
+# wire that runs along their channel part can leave them only over an overflowing edge; every overflowing edge of
+# attempts A2 and A3 was one of those, on nets that ran into that row from the gap. The row's channel part, which
+# holds no cell (flow/sram_edges.tcl), is closed to the router on met1 and met3 too. The obstruction starts 0.5 um
+# above the edge, clear of the SRAM's pins.
 if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach inst [[ord::get_db_block] getInsts] {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set routing_cell [expr {round(6.9 * $dbu)}]
+    set met3 [[ord::get_db_tech] findLayer met3]
+    set closed 0
+    foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
         }
         set box [$inst getBBox]
-        set region [list [expr {[$box xMin] / double($dbu) + 6.9}] [expr {[$box yMin] / double($dbu) + 6.9}] \
-            [expr {[$box xMax] / double($dbu) - 6.9}] [expr {[$box yMax] / double($dbu) - 1.5}]]
-        foreach layer {met3 met4} {
-            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        set into [expr {[$box yMax] % $routing_cell}]
+        if {$into <= round(0.8 * $dbu)} {
+            continue
         }
+        set row_top [expr {[$box yMax] - $into + $routing_cell}]
+        odb::dbObstruction_create $block $met3 [$box xMin] [expr {[$box yMax] + round(0.5 * $dbu)}] [$box xMax] [expr {$row_top - 1}]
+        set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {([$box yMax] + round(0.5 * $dbu)) / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {($row_top - 1) / double($dbu)}]] -layer met1 -adjustment 1.0
+        incr closed
     }
+    puts "routing rows over SRAM top edges closed: $closed"
 }
 
-# The trunk's double-width rule is taken off. With it, every round of iterations that ended with overflow made the
-# router drop the rule from one trunk net and start again: on the revised floorplan it dropped it from 8 nets in 20
-# minutes without converging, as it had in the channels before. Revision B keeps it, and every cell on a trunk net,
-# the tree stage's delay cells included, is fixed from here on.
 set revision_b [expr {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"}]
 if {$revision_b} {
     set trunk_names [lmap line [split [string trim [read [open $build/trunk_nets.txt]]] "\n"] {lindex $line 0}]

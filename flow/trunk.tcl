@@ -186,6 +186,24 @@ proc nearest_channel {y} {
     return $best
 }
 
+# Revision B: a point under an SRAM column or east of the gap moves to the nearer side of the column that a trunk
+# may reach, 20 um clear of it, and the point's own net runs on into the channel without the rule. A trunk into a
+# channel's gap end to an ungated point under the west column (two taps) made the router take the rule off its
+# stages in every round of attempt A3.
+proc trunk_point {point} {
+    lassign $point x y
+    if {!$::revision_b || $x < $::array_left || ($x >= $::array_gap_left && $x <= $::array_gap_right)} {
+        return $point
+    }
+    set clear [expr {round(20 * $::dbu)}]
+    if {$x < $::array_gap_left} {
+        set x [expr {$x - $::array_left < $::array_gap_left - $x ? $::array_left - $clear : $::array_gap_left + $clear}]
+    } else {
+        set x [expr {$::array_gap_right - $clear}]
+    }
+    return [list $x $y]
+}
+
 # Revision B: every head stands in a column of its own, head_pitch apart along the bank, whatever its gate.
 proc head_place {start} {
     if {!$::revision_b} {
@@ -309,6 +327,7 @@ proc point_trunks {name driver_net start sinks points} {
 
         set head [clock_buffer ${name}_${index}_0 $::trunk_buffer {*}$head_start $driver_net]
         lappend ::trunk_nets [output_net $head]
+        set point [trunk_point $point]
         set input [run_trunk ${name}_$index [output_net $head] [trunk_path $head_start $point] [expr {$parts > 2}] \
             [expr {$::revision_b && [lindex $point 0] >= $::array_left}]]
         incr head_index

@@ -101,8 +101,18 @@ Each attempt was judged at global route against release 1.1's run, before any de
        band 1 that ran along the 3.5 um of the SRAM's top strip that its met3 and met4 obstructions leave free
      - 3.588 ns, 0.452 ns
    * - A3
-     - A2 with no router capacity over the macros on met3 and met4, and the trunk to an ungated point at channel 2's
-       gap end turned from the gap (in A2 it ran north over two west SRAMs)
+     - A2 with a region adjustment of 1.0 over the macros on met3 and met4, and the trunk to an ungated point at
+       channel 2's gap end turned from the gap (in A2 it ran north over two west SRAMs)
+     - 0 / 9 / 3 / 11 / 23
+     - 10 edges, all vertical, capacity 0, at y 986.7 um, x 1152 to 1601 um; the routing resources the router
+       reported were A2's, so the region adjustment is not seen to act; the router took the rule off the new
+       trunk's stages into channel 2 (``trunk_line_9_3_out``, ``trunk_line_9_4_out``) in every round
+     - 3.588 ns, 0.452 ns
+   * - A4
+     - A3's trunk points under an SRAM column moved to the column's nearer side, 20 um clear, their own nets running
+       on into the channel without the rule; the channel part of the routing row over a top edge closed on met3 (an
+       obstruction from 0.5 um above the edge) and met1 (region adjustment), in place of A3's adjustment over the
+       macros
      - (running)
      -
      -

@@ -36,6 +36,13 @@ signoff` now runs the three sign-off runs one after the other (2c26612), a chang
 run with yet. Release 1.3's first `--release` runs of release 1.1 and ECO 2 lost the same check to memory; run
 again one at a time in the same clone, both gave SIGNOFF PASS.
 
+Revision B, release 1.3's design laid out anew with the trunk's rule routed, spare cells and a clean global route
+(`runs/revision_b.rst`), is not yet released. Its flow is switched on by `FLOW_REVISION=b` in its own build folder
+and leaves the released levels' stages as they were. So far it has been placed, with 179 spare clusters, and
+clocked, and its global route keeps the rule on every trunk net, but it still ends with overflow (23 in the best
+attempt, all on the routing row over one SRAM's top edge), so it has not been routed in detail or signed off.
+`make signoff` signs off the three released levels first, then revision B.
+
 Run S, the layout before, missed the slew limit on one net (0.764 ns), whose split buffers both ECO rounds had
 placed beside the driver, pulled there by antenna diodes. The ECO now keeps a signal net's loads within 150 um of
 its driver and drives the others through a chain of buffers at most 300 um apart, with each diode beside its
