@@ -429,3 +429,12 @@ figures are estimates. Records of the runs are beside this table.
      - 24, all over band 1's west SRAM top edge; rule kept on 345 of 345
      - not routed
      - 3,023,400 um2 of cells and macros (52%); tree estimate 3.588 ns, 0.452 ns
+   * - clean ``make signoff`` of release 1.3's levels (clone of 12709ff; ``runs/release.rst``)
+     - every level's stages and sign-off runs one after the other, ``--record``: SIGNOFF PASS at each level, scripts
+       pass, 12,868 s
+     - +0.254, +0.255, +0.256
+     - 0
+     - +0.116 (ff) at each level
+     - 322 (release 1.1 level)
+     - none; final DEFs those of release 1.3 byte for byte
+     - as release 1.3

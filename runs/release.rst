@@ -91,7 +91,28 @@ nothing else running on the machine, the two were run again one after the other:
        (``routing 6 of 6 items passed``)
 
 So every level of release 1.3 has passed its ``--release`` run. ``make signoff`` now builds every level first and
-runs the three sign-off runs one after the other (2c26612); a clean run of it is recorded below.
+runs the three sign-off runs one after the other (2c26612). A fresh clone of 12709ff, with an empty ``build/`` and
+``HOME`` and only the installed tools on the path, ran ``make signoff SIGNOFF_FLAGS=--record`` in 12,868 s (stages
+6,732 s, among them global route 851 s, detailed route 1,079 s, the ECO rounds 1,594 s and 677 s, ``eco1-route``
+647 s and ``eco2-route`` 626 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+   * - release 1.1
+     - ``SIGNOFF PASS corvus_rce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``;
+       ``signoff-scripts: 0 of 3 scripts failed``
+   * - ECO 1
+     - ``SIGNOFF PASS corvus_rce_eco1: 30 passed; not applicable: rebuilt, levels, faults, record``;
+       ``signoff-scripts-eco1: 0 of 3 scripts failed``
+   * - ECO 2
+     - ``SIGNOFF PASS corvus_rce_eco2: 30 passed; not applicable: rebuilt, levels, faults, record``;
+       ``signoff-scripts-eco2: 0 of 5 scripts failed``
+
+Each routing check ran to its end (``routing 6 of 6 items passed`` at each level), the three final DEFs are those of
+release 1.3's clone byte for byte, and ``--record`` left ``runs/signoff.csv`` as committed.
 
 ``make signoff`` added ECO 2's row to ``runs/signoff.csv`` and left the other levels' rows as committed.
 

@@ -32,8 +32,8 @@ ECO 2 gates each SRAM's clock with an `sdlclkp_4` of its own on ECO 1's final da
 takes the block from 90.81 to 77.77 mW on the bench's workload. Release 1.3's one `make signoff` gave SIGNOFF PASS
 on release 1.1 and on ECO 2, but ECO 1's routing check lost a rule-check tile to an out-of-memory kill with three
 sign-off runs on the machine at once. ECO 1 was then signed off again in the same clone (see below), and `make
-signoff` now runs the three sign-off runs one after the other (2c26612), a change that no full `make signoff` has
-run with yet. Release 1.3's first `--release` runs of release 1.1 and ECO 2 lost the same check to memory; run
+signoff` now runs the three sign-off runs one after the other (2c26612), and a clean run of it signed off all three
+levels. Release 1.3's first `--release` runs of release 1.1 and ECO 2 lost the same check to memory; run
 again one at a time in the same clone, both gave SIGNOFF PASS.
 
 Revision B, release 1.3's design laid out anew with the trunk's rule routed, spare cells and a clean global route
@@ -107,7 +107,9 @@ so insertion is now 3.501 ns and skew 0.608 ns at ss. Releases 1.1 and 1.2 are r
 | ECO 1, `signoff/corvus_rce_eco1.toml` | routing check killed for memory (29 passed); signed off again in the clone: SIGNOFF PASS; scripts pass | SIGNOFF PASS, 31 passed | final DEF that of release 1.2 byte for byte |
 | ECO 2, `signoff/corvus_rce_eco2.toml` | SIGNOFF PASS, 30 passed, frozen and goals among them; scripts pass (insertion 3.501 ns, skew 0.608 ns) | first run: routing check killed for memory (30 passed); run alone: SIGNOFF PASS, 31 passed | 8 gates and 2 diodes in fill sites, none moved; 49 nets rerouted; final DEF that of the project's build byte for byte |
 
-Each level has passed every check and its `--release` run in this clone. The out-of-memory kills came from two
+Each level has passed every check and its `--release` run in this clone, and a later clean clone of 12709ff signed
+off all three in one `make signoff` with the sign-off runs one after the other (SIGNOFF PASS at each level, scripts
+pass, the same final DEFs). The out-of-memory kills came from two
 sign-off runs at once on the 48 GB machine; `make signoff` now runs them one after the other (2c26612). `make views` wrote and read back the
 views of all three levels, and ECO 2's LEF abstract is release 1.1's byte for byte.
 
