@@ -33,6 +33,9 @@ if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"} {
             continue
         }
         set box [$inst getBBox]
+        # The SRAM's met3 obstructions end 4.16 um under its top edge, where it has no met3 pin, and in attempt A4 the
+        # router ran its wires along that strip into the closed row instead.
+        odb::dbObstruction_create $block $met3 [$box xMin] [expr {[$box yMax] - round(7.1 * $dbu)}] [$box xMax] [$box yMax]
         set into [expr {[$box yMax] % $routing_cell}]
         if {$into <= round(0.8 * $dbu)} {
             continue
