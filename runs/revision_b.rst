@@ -113,6 +113,14 @@ Each attempt was judged at global route against release 1.1's run, before any de
        on into the channel without the rule; the channel part of the routing row over a top edge closed on met3 (an
        obstruction from 0.5 um above the edge) and met1 (region adjustment), in place of A3's adjustment over the
        macros
+     - 0 / 7 / 4 / 12 / 23
+     - 7 edges, all vertical, capacity 0, at y 986.7 um, x 1207 to 1559 um; the router's met3 resources fell by
+       2,577 (the obstruction acts), and the wires now ran along the SRAM's own top strip, which its met3
+       obstructions leave free from 4.16 um under the edge, into the closed row; ``trunk_line_9_3_out`` (now in the
+       gap beside channel 2's gap end) and one spine net still lost the rule in the router's model
+     - 3.588 ns, 0.452 ns
+   * - A5
+     - A4 with a met3 obstruction over each SRAM's top 7.1 um (no met3 pin lies there; the top-edge pins are met4)
      - (running)
      -
      -
