@@ -27,6 +27,7 @@ if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"} {
     set dbu [$block getDbUnitsPerMicron]
     set routing_cell [expr {round(6.9 * $dbu)}]
     set met3 [[ord::get_db_tech] findLayer met3]
+    set met4 [[ord::get_db_tech] findLayer met4]
     set closed 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -36,6 +37,11 @@ if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"} {
         # The SRAM's met3 obstructions end 4.16 um under its top edge, where it has no met3 pin, and in attempt A4 the
         # router ran its wires along that strip into the closed row instead.
         odb::dbObstruction_create $block $met3 [$box xMin] [expr {[$box yMax] - round(7.1 * $dbu)}] [$box xMax] [$box yMax]
+        # Its met4 obstructions cover 97.8% of it, and in attempt A5 the router still took nets from the channel
+        # above straight down through the gaps between them, entering over the top edge. met4 is closed over the
+        # macro but for 2 um along its edges, where its met4 pins lie.
+        odb::dbObstruction_create $block $met4 [expr {[$box xMin] + round(2 * $dbu)}] [expr {[$box yMin] + round(2 * $dbu)}] \
+            [expr {[$box xMax] - round(2 * $dbu)}] [expr {[$box yMax] - round(2 * $dbu)}]
         set into [expr {[$box yMax] % $routing_cell}]
         if {$into <= round(0.8 * $dbu)} {
             continue

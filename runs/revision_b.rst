@@ -121,6 +121,13 @@ Each attempt was judged at global route against release 1.1's run, before any de
      - 3.588 ns, 0.452 ns
    * - A5
      - A4 with a met3 obstruction over each SRAM's top 7.1 um (no met3 pin lies there; the top-edge pins are met4)
+     - 0 / 9 / 6 / 12 / 27
+     - 9 edges, all vertical, capacity 0, at y 986.7 um, x 1194 to 1615 um, on nets such as a repair buffer in
+       channel 2 at (1365, 997) um driving flops at y 797 to 836 um in the gap beside band 1: the router took them
+       straight down over band 1's west SRAM through the gaps in its met4 obstructions (which cover 97.8% of it)
+     - 3.588 ns, 0.452 ns
+   * - A6
+     - A5 with met4 closed over each SRAM but for 2 um along its edges, where its 107 met4 pins lie
      - (running)
      -
      -
