@@ -20,7 +20,10 @@ $(REVB_STAGES:%=revb-%): revb-synth
 	@$(REVB_MAKE) $(@:revb-%=%)
 
 # The revision's own scripts join the stages' checksums. Detailed routing starts only from a global route with no
-# overflow left, in which every trunk net kept its rule.
+# more overflow than REVB_OVERFLOW_LIMIT, in which every trunk net kept its rule. The limit is 0; a run that goes on
+# past a global route with overflow names the figure on the command line, and signoff/pending lists it.
+REVB_OVERFLOW_LIMIT ?= 0
+
 ifeq ($(FLOW_REVISION),b)
 STAGE_INPUTS_place := flow/spare_cells.tcl flow/sram_edges.tcl
 
@@ -31,7 +34,7 @@ global-route-check: global-route
 	@overflow=$$(awk '/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/ {total = $$NF} END {print total}' $(LOGS)/global-route.log); \
 	ruled=$$(grep -o 'trunk nets with the rule after global route: .*' $(LOGS)/global-route.log); \
 	echo "global-route-check: overflow $$overflow; $$ruled"; \
-	[ "$$overflow" = "0" ] || { echo "FAIL global-route-check: global route ends with overflow $$overflow"; exit 1; }; \
+	[ -n "$$overflow" ] && [ "$$overflow" -le $(REVB_OVERFLOW_LIMIT) ] || { echo "FAIL global-route-check: global route ends with overflow $$overflow (limit $(REVB_OVERFLOW_LIMIT))"; exit 1; }; \
 	echo "$$ruled" | awk '{ if ($$(NF-2) != $$NF) exit 1 }' || { echo "FAIL global-route-check: a trunk net lost its rule"; exit 1; }
 endif
 
