@@ -42,7 +42,10 @@ What changes
   300 ps), and stops the flow before the final stage on a miss. On ECO 2's final database it passes at tt in
   ``func`` (hold +0.206 ns, setup +3.329 ns, clock pins at most 0.135 ns, head-port registers within 0.047 ns of
   their mean). Timed in the session that extracted, the same database read -1.238 ns of hold at tt, so each corner
-  is extracted in a session of its own and each mode reads the SPEF.
+  is extracted in a session of its own and each mode reads the SPEF. On release 1.1's routed database before its ECO
+  rounds it fails, as it should, at ss in ``func`` (``FAIL ss_100C_1v60 func slew, capacitance and fanout: max
+  slew``, the worst ``wire8220/A`` at 2.39 ns against 0.75 ns), while setup (+0.079 ns), hold (+0.302 ns) and the
+  port registers pass there.
 
 Track plan
 ----------
