@@ -438,3 +438,12 @@ figures are estimates. Records of the runs are beside this table.
      - 322 (release 1.1 level)
      - none; final DEFs those of release 1.3 byte for byte
      - as release 1.3
+   * - revision B A3 to A6
+     - global route (A3 to A5 stopped at repair after their overflow was read); A6 with repair and 1,614 antenna
+       diodes, then detailed routing with ``REVB_OVERFLOW_LIMIT=27``
+     - -0.139 (A6, global-route estimate, one path)
+     - -0.139
+     - -0.033 (A6, global-route estimate)
+     - 23, 23, 27, 27; every edge in the routing row over band 1's west SRAM top edge; rule kept on 345 of 345
+     - A6 routing
+     - 3,023,765 um2 of cells and macros (52%); 5,960,489 um of global-route wire

@@ -142,7 +142,9 @@ SRAM top edge crosses by 1.04 um, on nets between channel 2 and the gap beside b
 closing its channel part and the SRAM's top strip on met3, and met4 over the macro, each left the same kind of edge;
 how the router still brings those nets into the row is not found. The best figure, 23 (A3 and A4), is listed in
 ``signoff/pending`` with this cause, and the flow went on to detailed routing from A6's global route (27), with
-``REVB_OVERFLOW_LIMIT=27`` on the command line. Every trunk net kept its rule in the database in every attempt
+``REVB_OVERFLOW_LIMIT=27`` on the command line. A6's global route, after repair and 1,614 antenna diodes, read
+setup -0.139 ns and hold -0.033 ns on the flow's estimate (one failing path each way), which the ECO rounds repair
+on extracted parasitics, and 5,960,489 um of wire. Every trunk net kept its rule in the database in every attempt
 (``345 of 345``).
 
 In A1 and A2 the router reported that it disabled the rule on three or four trunk nets to reduce congestion
