@@ -74,6 +74,26 @@ revb-checks: revb-final
 	python3 scripts/check_trunk_rule.py --def $(REVB)/6_final.def --list $(REVB_TRUNK_LIST) || status=1; \
 	test $$status -eq 0
 
+# The trunk check must fail on two faulty copies of the final DEF, one trunk net without the rule and one stage
+# driven through a buffer on a net that the list does not hold, and on the final DEF itself with its allowances for
+# short nets and delay nets cut to 10 um and 5 um.
+.PHONY: revb-trunk-faults
+revb-trunk-faults: revb-final
+	@python3 scripts/trunk_rule_faults.py --def $(REVB)/6_final.def --list $(REVB_TRUNK_LIST) --out $(REVB)/trunk_faults
+	@status=0; \
+	for case in rule_removed:nets: split_outside:chain: final:nets:--local=10 final:chain:--delay-wire=5; do \
+		copy=$${case%%:*}; part=$$(echo $$case | cut -d: -f2); option=$$(echo $$case | cut -d: -f3 | tr = ' '); \
+		def=$(REVB)/trunk_faults/$$copy.def; [ $$copy = final ] && def=$(REVB)/6_final.def; \
+		report=$(REVB)/trunk_faults/$$copy$${option:+_$$part}.txt; \
+		python3 scripts/check_trunk_rule.py --def $$def --list $(REVB_TRUNK_LIST) $$option > $$report; \
+		if [ $$? -ne 0 ] && grep -q "^FAIL $$part:" $$report; then \
+			echo "revb-trunk-faults: $$copy.def $$option fails the $$part check"; grep "^FAIL" $$report | head -n 2; \
+		else \
+			echo "FAIL revb-trunk-faults: the check did not fail its $$part part on $$copy.def $$option"; status=1; \
+		fi; \
+	done; \
+	test $$status -eq 0
+
 # The spare cells' list for the integration notes.
 spare-table: revb-final
 	python3 scripts/spare_cell_table.py --list $(REVB)/spare_cells.txt --def $(REVB)/6_final.def --out doc/integration_spare_cells.rst

@@ -13,6 +13,7 @@ SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS
             "COMPONENTS", "PINS", "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS",
             "SCANCHAINS", "GROUPS"}
 SHOWN = 20  # detail lines per check
+DELAY_NET = re.compile(r"(.+)_delay[0-9]+_out$")
 
 
 class InputError(Exception):
@@ -217,7 +218,7 @@ def read_def(path, listed, power_pins):
                     if index + 1 >= len(rest):
                         raise InputError(f"{path}:{number}: cannot parse the rule of net {net.name}")
                     net.rule = rest[index + 1]
-                if net.name in listed:
+                if net.name in listed or DELAY_NET.match(net.name):
                     net.wiring.extend(rest)
                 if fields and fields[-1] == ";":
                     net.pins = parse_connections(connection_tokens, f"{path}:{number}")
@@ -226,7 +227,7 @@ def read_def(path, listed, power_pins):
                             design.instance_pins[instance].append((pin, net.name))
                     if net.rule is not None:
                         design.rule_nets[net.rule].append(net.name)
-                    if net.name in listed:
+                    if net.name in listed or DELAY_NET.match(net.name):
                         design.nets[net.name] = net
                     net = None
                 continue
@@ -381,6 +382,10 @@ def main():
     parser.add_argument("--layers", default="met3,met4", help="layers of the rule")
     parser.add_argument("--lef", default=f"{flow_home}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef",
                         help="merged cell LEF")
+    parser.add_argument("--local", type=float, default=100.0,
+                        help="wire length, um, under which a trunk net may stay on the lower metals")
+    parser.add_argument("--delay-wire", type=float, default=20.0,
+                        help="longest wire, um, of a net between a trunk cell and its own delay cells")
     parser.add_argument("--spef", action="append", default=[],
                         help="sign-off parasitics, in which every listed net must have its wire resistance")
     arguments = parser.parse_args()
@@ -433,6 +438,7 @@ def main():
     # NETS
     problems = []
     wire_length = 0
+    local = []
     if not design.rule_nets.get(rule):
         problems.append(f"no net in the DEF carries {rule}")
     for name in roles:
@@ -445,13 +451,17 @@ def main():
         elif net.rule != rule:
             problems.append(f"trunk net {name} carries NONDEFAULTRULE {net.rule}, not {rule}")
         try:
-            segments = [segment for segment in wire_segments(net, design.via_layers, arguments.def_path)
-                        if segment[0] in layers]
+            every = wire_segments(net, design.via_layers, arguments.def_path)
         except InputError as error:
             problems.append(str(error))
             continue
-        if not segments:
-            problems.append(f"trunk net {name} has no wire on {' or '.join(layers)}")
+        segments = [segment for segment in every if segment[0] in layers]
+        # A net at the gate bank or beside a tap, such as the root buffer's, may stay under the clock layers.
+        total = sum(segment[2] for segment in every) / dbu
+        if not segments and total < arguments.local:
+            local.append((name, total))
+        elif not segments:
+            problems.append(f"trunk net {name} has no wire on {' or '.join(layers)} ({total:.1f} um of wire)")
         tapered = [segment for segment in segments if segment[1]]
         if tapered:
             layer, _, length, (x, y) = tapered[0]
@@ -461,17 +471,21 @@ def main():
         wire_length += sum(segment[2] for segment in segments)
     found = [name for name in roles if name in design.nets]
     with_rule = [name for name in found if design.nets[name].rule == rule]
+    for name, total in local:
+        print(f"INFO trunk net {name}: {total:.1f} um of wire, none on {'/'.join(layers)}")
     close("nets", problems, f"{len(found)} of {len(roles)} listed nets in the DEF, {len(with_rule)} with {rule}, "
-                            f"{wire_length / dbu:.1f} um of {'/'.join(layers)} wire")
+                            f"{wire_length / dbu:.1f} um of {'/'.join(layers)} wire, {len(local)} under "
+                            f"{arguments.local:g} um with none there")
 
     # CHAIN
+    # The tree stage pads a trunk head with delay cells beside it, named after it (head_delay0, head_delay1 ...),
+    # and the walk back from a stage's driver passes through them. Any other cell between two listed nets is a
+    # split outside the list.
     problems = []
     stages = [name for name, role in roles.items() if role == "stage"]
-    for name in stages:
-        net = design.nets.get(name)
-        if net is None:
-            problems.append(f"stage net {name} is not in NETS, its driver is not checked")
-            continue
+    delay_nets = []
+
+    def single_driver(net):
         drivers = []
         unknown = []
         for instance, pin in net.pins:
@@ -487,24 +501,61 @@ def main():
         if len(drivers) != 1:
             note = f" (pins of unknown direction: {', '.join(unknown)})" if unknown else ""
             names = ", ".join(f"{instance}/{pin}" for instance, pin in drivers)
-            problems.append(f"stage net {name} has {len(drivers)} drivers ({names or 'none'}){note}")
+            return None, f"has {len(drivers)} drivers ({names or 'none'}){note}"
+        if drivers[0][0] == "PIN":
+            return None, f"is driven by port {drivers[0][1]}, not by a trunk cell"
+        return drivers[0][0], None
+
+    def cell_inputs(instance):
+        pins = directions[design.masters[instance]]
+        return [(pin, net_name) for pin, net_name in design.instance_pins[instance]
+                if (pins.get(pin) or "").startswith("INPUT")]
+
+    for name in stages:
+        net = design.nets.get(name)
+        if net is None:
+            problems.append(f"stage net {name} is not in NETS, its driver is not checked")
             continue
-        driver, output = drivers[0]
-        if driver == "PIN":
-            problems.append(f"stage net {name} is driven by port {output}, not by a trunk cell")
+        driver, problem = single_driver(net)
+        if driver is None:
+            problems.append(f"stage net {name} {problem}")
             continue
-        pins = directions[design.masters[driver]]
-        inputs = [(pin, net_name) for pin, net_name in design.instance_pins[driver]
-                  if (pins.get(pin) or "").startswith("INPUT")]
-        if any(net_name in roles for _, net_name in inputs):
-            continue
-        if not inputs:
-            problems.append(f"stage net {name}: its driver {driver} has no input connected")
-        else:
-            text = ", ".join(f"{pin} on {net_name}" for pin, net_name in inputs)
-            problems.append(f"stage net {name}: its driver {driver} ({design.masters[driver]}) has {text}, "
-                            f"not a listed net: split outside the list")
-    close("chain", problems, f"{len(stages)} stage nets, each to be driven from a listed net")
+        head = driver
+        while True:
+            inputs = cell_inputs(driver)
+            if any(net_name in roles for _, net_name in inputs):
+                break
+            through = [net_name for _, net_name in inputs
+                       if DELAY_NET.match(net_name) and DELAY_NET.match(net_name).group(1) == head]
+            if len(inputs) == 1 and through and through[0] in design.nets:
+                delay_net = design.nets[through[0]]
+                try:
+                    length = sum(segment[2] for segment in wire_segments(delay_net, design.via_layers,
+                                                                        arguments.def_path)) / dbu
+                except InputError as error:
+                    problems.append(str(error))
+                    break
+                upstream, problem = single_driver(delay_net)
+                if upstream is None or not upstream.startswith(head + "_delay"):
+                    problems.append(f"stage net {name}: delay net {through[0]} {problem or f'is driven by {upstream}'}")
+                    break
+                if length > arguments.delay_wire:
+                    problems.append(f"stage net {name}: delay net {through[0]} runs {length:.1f} um, over "
+                                    f"{arguments.delay_wire:g} um, so its delay cell is not beside {head}")
+                    break
+                delay_nets.append((through[0], length))
+                driver = upstream
+                continue
+            if not inputs:
+                problems.append(f"stage net {name}: its driver {driver} has no input connected")
+            else:
+                text = ", ".join(f"{pin} on {net_name}" for pin, net_name in inputs)
+                problems.append(f"stage net {name}: its driver {driver} ({design.masters[driver]}) has {text}, "
+                                f"not a listed net: split outside the list")
+            break
+    longest = max((length for _, length in delay_nets), default=0.0)
+    close("chain", problems, f"{len(stages)} stage nets, each to be driven from a listed net, through "
+                             f"{len(delay_nets)} delay nets of at most {longest:.1f} um")
 
     # PARASITICS
     for spef in arguments.spef:
