@@ -72,40 +72,6 @@ proc route {} {
     if {!$failed} {
         return
     }
-    # CONNECTIVITY
-    # In revision B's second ECO round the router's last check found a trunk stage that no change of the round
-    # touched, trunk_line_10_1_out, in two pieces (DRT-0206), with the same net in two placements. The nets that the
-    # check names lose their wires, and the next run routes them again from their guides; a second such stop ends
-    # the stage.
-    # The router prints the pins of such a net outside its logger, so they are read from the stage's log too.
-    if {[regexp {DRT-0206} $log]} {
-        set text $log
-        set stage_log $::build/logs/[string range $::eco_name 2 end].log
-        if {[file exists $stage_log]} {
-            set handle [open $stage_log]
-            append text [read $handle]
-            close $handle
-        }
-        set nets [dict create]
-        foreach {-> name} [regexp -all -inline {INSTTERM: \(INST/CELL/TERM/NET\) \S+ \S+ \S+ (\S+)} $text] {
-            set net [$::block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets $net 1
-            }
-        }
-        if {[dict size $nets] == 0 || [done reconnected]} {
-            error $message
-        }
-        foreach net [dict keys $nets] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "eco: the router left [join [lmap net [dict keys $nets] {$net getName}] {, }] unconnected (DRT-0206), routed again"
-        mark reconnected 1
-        write_db $::build/${::eco_name}_work.odb
-        exit 3
-    }
     if {![regexp {Pin (\S+)/[A-Za-z0-9_]+ does not have access point} $log -> name]} {
         error $message
     }
