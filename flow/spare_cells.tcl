@@ -228,35 +228,37 @@ for {set line 0} {$line <= $lines} {incr line} {
 set lattice $index
 
 # COVERAGE
-# Row sites sampled every fourth row and every 10 um; a cluster goes at the first one out of reach, until none is.
+# Every row is sampled at its sites' lower edge, every 10 um and at its last site, and a sample must lie within the
+# reach less 5 um, so that each site between two samples is in reach. Sampling every fourth row at its middle left
+# two sites of a top row 150.01 um from their cluster.
 set step [expr {round(10 * $dbu)}]
-set samples {}
-set row_index 0
+set sample_reach [expr {$reach - $step / 2}]
+set missed {}
 foreach row [lsort -integer -index 0 $rows] {
-    if {[incr row_index] % 4} {
-        continue
-    }
     lassign $row row_y row_x0 row_x1
-    for {set x $row_x0} {$x <= $row_x1} {incr x $step} {
-        lappend samples [list $x [expr {$row_y + $row_height / 2}]]
+    set last [expr {$row_x1 - $site_width}]
+    for {set x $row_x0} {$x < $last + $step} {incr x $step} {
+        lappend missed [list [expr {min($x, $last)}] $row_y]
     }
 }
-# A cluster for the sites still out of reach goes to the middle of those within reach of the first of them.
+set samples [llength $missed]
+# A cluster for the samples still out of reach goes to the middle of those within reach of the first of them.
 while {1} {
-    set missed {}
-    foreach sample $samples {
+    set still {}
+    foreach sample $missed {
         lassign $sample x y
         set covered 0
         foreach cluster $clusters {
-            if {abs([lindex $cluster 0] - $x) + abs([lindex $cluster 1] - $y) <= $reach} {
+            if {abs([lindex $cluster 0] - $x) + abs([lindex $cluster 1] - $y) <= $sample_reach} {
                 set covered 1
                 break
             }
         }
         if {!$covered} {
-            lappend missed $sample
+            lappend still $sample
         }
     }
+    set missed $still
     if {![llength $missed]} {
         break
     }
@@ -264,7 +266,7 @@ while {1} {
     set near {}
     foreach sample $missed {
         lassign $sample x y
-        if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+        if {abs($x - $first_x) + abs($y - $first_y) <= $sample_reach} {
             lappend near $sample
         }
     }
@@ -276,7 +278,7 @@ while {1} {
     insert_cluster $index $x $y
     incr index
 }
-puts "spare clusters: $index ($lattice on the lattice, [expr {$index - $lattice}] added for reach), [llength $samples] row sites sampled"
+puts "spare clusters: $index ($lattice on the lattice, [expr {$index - $lattice}] added for reach), $samples row sites sampled"
 
 # LIST
 set handle [open $build/spare_cells.txt w]
