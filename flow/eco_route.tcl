@@ -5,6 +5,7 @@ set_thread_count 14
 set eco_name $::env(ECO_OUTPUT)
 read_db $build/${eco_name}_work.odb
 set block [ord::get_db_block]
+set revision_b [expr {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b"}]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {*probe* *lpflow* *clkdlybuf* *dlymetal* sky130_fd_sc_hd__and2_0}
 
@@ -45,7 +46,7 @@ proc free_at {inst x} {
 
 # Revision B's trunk and spare cells are fixed and stay where they are.
 proc move_by_site {inst} {
-    if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "b" && [$inst isFixed]} {
+    if {$::revision_b && [$inst isFixed]} {
         error "[$inst getName] is fixed and has a pin without an access point"
     }
     set site [[[lindex [$::block getRows] 0] getSite] getWidth]
@@ -65,7 +66,22 @@ proc move_by_site {inst} {
     error "no free site beside [$inst getName]"
 }
 
+# Revision B: the router reads its own rule wires back with same-net Metal Spacing violations (3,307 on met3 in the
+# routed database, which its last pass had left with none), and its repair passes then route those trunk nets again
+# in pieces (168 after the first ECO round, seen as split RC networks in the extraction). Each routing run of the
+# revision therefore starts from the guides with every signal wire destroyed, as the routing stage does.
+
 proc route {} {
+    if {$::revision_b} {
+        set destroyed 0
+        foreach net [$::block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        puts "eco: wires destroyed before routing: $destroyed"
+    }
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::reports/${::eco_name}_drc.rpt -verbose 1 -droute_end_iter 29} message]
     set log [utl::teeStringEnd]
