@@ -166,11 +166,85 @@ before the prefix counted 8,702 scan flops and the check failed on them) and sig
 ``constrained`` item found no unconstrained endpoint (``signoff run --early`` on ``3_place.odb``: lock,
 constrained, exceptions and sdc passed).
 
+Detailed route
+--------------
+
+A6's global route (27) was routed in detail first. The router's first pass left 40,520 violations and its eighth
+none, but two of them, met4 NS Metal at the ``addr1[0]`` pins of bar 0's and bar 1's east SRAMs, had stood until
+the global-route stage's 20 obstructions over the SRAMs' top strips were removed before detailed routing (they
+shape the global router's capacity only, and closed those pins' met3 access). With them in, the first ECO round's
+incremental global route also stopped on a heap underflow (``GRT-0183``) on a net crossing bar 2's west SRAM.
+
+The spare-cell check on A6's routed database then found two top-row sites 150.01 um from their cluster, between the
+samples of every fourth row. Coverage is now sampled on every row every 10 um and at its last site, each sample held
+to 145 um, and the placement was run again (A7): 181 clusters, 157 on the lattice and 24 for reach. A7's global
+route ends with 37 overflow (met2 9, met3 17, met4 11) on 10 vertical edges of capacity 0 at y 986.7 um, x 1249 to
+1539 um, the row of A2 to A6, and every trunk net kept its rule (345 of 345).
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed database
+     - A6
+     - A7
+   * - global-route overflow
+     - 27
+     - 37
+   * - violations after the first pass, at the end
+     - 40,520, 0 (pass 8)
+     - 40,613, 0 (pass 8)
+   * - wire length
+     - 4,699,302 um
+     - 4,685,750 um
+   * - nets over the antenna ratio
+     - 86
+     - 76
+   * - clk_line sinks at ss on the route's extraction (first ECO round's reading)
+     - 2.752 to 3.774 ns
+     - 2.747 to 3.322 ns
+   * - clock script at ss on the route's extraction
+     - not run
+     - insertion 3.290 ns, skew 0.575 ns, head-port spread 0.289 ns, gated 91.4%, every clk_line net annotated
+
+A7 was taken on: its spare cells reach every site, and its tree is 0.45 ns earlier at the latest sink.
+
+ECO rounds and the trunk's wiring
+---------------------------------
+
+On A6 the first ECO round added 711 cells (537 delay cells for the clock balance, 140 hold buffers), resized 27 and
+rerouted 1,209 nets; on A7 it added 142 (1 delay cell, 108 hold buffers), resized 29 and rerouted 380. In both the
+second round's router stopped on its final connectivity check (``DRT-0206``) on trunk nets that the round had not
+touched. A7's first-round extraction showed why: 168 of the 345 trunk nets had their RC network in pieces (none on
+the route's extraction), and the clock script on that database reported "168 clk_line network drivers have no
+parasitics" and 1.201 ns of skew. Comparing the two DEFs, the router had rerouted parts of
+``trunk_clk_est_0_1_out`` on met1 and met2 at default width and dropped a met3 segment.
+
+The router does this to its own wiring. Reading A7's routed database, with nothing changed, and running one pass
+gave 3,308 violations at the first pass, every one Metal Spacing between a trunk net and itself (3,301 on met3, 6 on
+met4), at the one-track jogs of the rule wire; a second pass on what the first wrote gave 6,615. The routing stage's
+own last pass over the same wires had found none. The ECO's repair passes then route those nets again, in pieces.
+What was tried on top of that, each on copies of A7's databases:
+
+- Rerouting every net that the router's check finds in pieces, from its guides, up to five times a round: 132, then
+  35, then 113 nets, not converging. Taken back out of the flow.
+- The wire type FIXED on the trunk nets: the router rewrote them all the same.
+- The rule taken off the trunk nets for the routing run: 8 violations at the first pass, but the router wrote all
+  345 nets back at default width.
+- The trunk nets as special nets: their wires are then not seen by the router at all (its met3 shape count stayed
+  at 144,335). Copied into special wiring they are seen (157,576), but the router flagged 117 spacing violations
+  at wire ends, and crashed writing pin access points (segmentation fault in ``dbITerm::setAccessPoint``).
+
+So in revision B each ECO routing run now starts from the guides with every signal wire destroyed, as the routing
+stage does, and the router never reads a rule wire back. A run costs about 20 minutes on 14 threads instead of a few.
+The released levels' ECO rounds are unchanged.
+
 What failed or went unchecked
 -----------------------------
 
-- The three attempts so far are recorded above; revision B has not yet been routed in detail, so none of its
-  sign-off, clock, power or DRC figures exist.
+- A7's first ECO round with full reroutes ran to its second routing run (the first ended with no violation at
+  pass 8, after 153 antenna diodes on 118 nets), and the run then ended with the machine; its databases were lost,
+  and no later stage of revision B has run. None of its sign-off, clock, power or DRC figures exist for a final
+  layout.
 - ``scripts/check_spare_cells.py`` and ``scripts/check_trunk_rule.py`` were run on synthetic DEFs for every failing
   case and on release 1.1's DEF (both fail there, as they must: no spare cell, no rule), but not yet on revision B's
   final DEF.
