@@ -345,6 +345,7 @@ class Row:
         self.transfer = None
         self.base = 0
         self.waiting = False
+        self.waiting_again = False
         self.late_at = -1
         self.pending_job_start = False
 
@@ -502,6 +503,7 @@ class Engine:
     def bar_read(self, bar, offset):
         rows = bar.rows
         active = [row.transfer is not None for row in rows]
+        waiting = [row.waiting for row in rows]
         idle = not bar.job and not any(active)
         table = {
             0x00: int(bar.job) | (int(bar.image_enable) << 1),
@@ -512,7 +514,8 @@ class Engine:
             0x14: bar.row_offset[1],
             0x18: signed(bar.lateral_trim[0], 10) & MASK32,
             0x1C: signed(bar.lateral_trim[1], 10) & MASK32,
-            0x20: int(bar.job) | (int(idle) << 1) | (int(active[0]) << 2) | (int(active[1]) << 3),
+            0x20: int(bar.job) | (int(idle) << 1) | (int(active[0]) << 2) | (int(active[1]) << 3) |
+                  (int(waiting[0]) << 4) | (int(waiting[1]) << 5),
             0x24: rows[0].late,
             0x28: rows[1].late,
             0x2C: rows[0].q,
@@ -656,6 +659,8 @@ class Engine:
             if row.transfer is None:
                 row.transfer = {"origin": t, "kind": "fire", "started": False}
             else:
+                # A fire in the cycle after the last beat, while a line waits, waits in turn behind that line.
+                row.waiting_again = row.waiting and t == row.transfer["origin"] + 136
                 row.waiting = True
         transfer = row.transfer
         if transfer is None:
@@ -688,7 +693,8 @@ class Engine:
             row.q = (row.q + 1) & 0xFFFF
         row.transfer = None
         if row.waiting:
-            row.waiting = False
+            row.waiting = row.waiting_again
+            row.waiting_again = False
             row.transfer = {"origin": transfer["origin"] + 136, "kind": "fire", "started": False}
 
     def line_late(self, row, line):
@@ -890,6 +896,21 @@ def selftest():
     check("waiting line after the last beat", starts[1], starts[0] + 127 + 9)
     check("lines back to back", [b - a for a, b in zip(starts, starts[1:])], [136] * (len(starts) - 1))
     check("no line for a merged fire", len(starts) < len(fires) // 4, True)
+
+    # BAR_STATUS [5:4]: a fire in the cycle after the last beat, while a line waits, waits behind that line
+    engine = Engine(EARLY)
+    bar = engine.bars[0]
+    row = bar.rows[0]
+    row.transfer = {"origin": 100, "kind": "fire", "started": True}
+    row.fire = True
+    engine.transfer_step(bar, row, 120)
+    check("line waiting", engine.bar_read(bar, 0x20), 0x14)
+    engine.transfer_step(bar, row, 236)
+    check("waiting again", (row.transfer["origin"], engine.bar_read(bar, 0x20)), (236, 0x14))
+    row.fire = False
+    for t in range(237, 373):
+        engine.transfer_step(bar, row, t)
+    check("waiting line started", (row.transfer["origin"], engine.bar_read(bar, 0x20)), (372, 0x04))
 
     # IMG_EN set during a transfer: q stays at START_LINE
     engine = Engine(EARLY)

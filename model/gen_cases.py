@@ -69,6 +69,7 @@ CHECK_FIRE_COUNT = 6
 
 # open delays, early and late, in clk_line cycles
 RING_EFFECT = (26, 105)
+RING_READ_EARLIEST = 15  # a read is taken once byte 3 is in
 RING_SLOT = 112
 MARK_HANDSHAKE = (1, 3)
 MARK_POST = (30, 128)
@@ -306,12 +307,14 @@ def choose_along(estimator, bar, stamp, z_lateral, trim, want_delta, keep_latera
 
 # EVALUATION
 
-def schedule(case, timing, late):
+def schedule(case, timing, late, read_effect=None):
     engine = model.Engine(timing)
     engine.pins = case.all_pins()
     for start, stop in case.line_resets:
         engine.line_reset_window(max(start, 1), stop - start + (4 if late else 1))
     effect = RING_EFFECT[1] if late else RING_EFFECT[0]
+    if read_effect is None:
+        read_effect = effect
     dma_free = 0
     for entry in sorted(case.entries, key=lambda e: e["cycle"]):
         op = entry["op"]
@@ -323,7 +326,7 @@ def schedule(case, timing, late):
             elif entry["write"]:
                 engine.write(entry["cycle"] + effect, entry["address"], entry["data"])
             else:
-                engine.read(entry["cycle"] + effect, entry["address"], id(entry))
+                engine.read(entry["cycle"] + read_effect, entry["address"], id(entry))
         elif op == IMAGE:
             # the DMA sends its lines one after another
             arrival = max(entry["cycle"], dma_free)
@@ -1505,10 +1508,11 @@ def estimator_outcomes(estimator, bar, record, access):
 
 
 def meetings_case():
-    """Requests that meet on one register, state or port, and fires past 16 bits of FIRES at over speed."""
+    """Requests that meet on one register, state or port, fires past 16 bits of FIRES at over speed, and BAR_STATUS
+    while lines wait."""
     case = Case("meetings", "accesses against updates, a slot against its transfer, stops against fires, waiting "
                 "lines, IMG_EN against the writer and a transfer, 16,400 fires at over speed, IMG_EN set as a "
-                "transfer ends on every bar")
+                "transfer ends on every bar, BAR_STATUS while lines wait")
     case.align = True
 
     # ESTIMATOR
@@ -1753,7 +1757,140 @@ def meetings_case():
     if case.ring_free > end_steps:
         raise CaseError("meetings: the last phase runs past the encoder steps")
     case.end = case.ring_free + 200
+
+    # BAR_STATUS
+    # Waiting lines, a job stop against a pending fire and a line reset, read back in BAR_STATUS [5:4].
+    bar_status_steps(case)
     return case
+
+
+def bar_status_steps(case):
+    """BAR_STATUS [5:4] while lines wait at over speed, after they start, after a job stop and across rst_line_n,
+    appended to a case after a line reset."""
+    # LINE RESET AFTER THE CASE
+    # The pins are stepped back to 00 first, because pins at another state when rst_line_n ends count a step. The
+    # reset then waits for the last ring access, line, image beat and record in both timing runs.
+    last_pin = max((cycle for cycle, _ in case.all_pins()), default=0)
+    while case.pin_state != 0:
+        last_pin += 128
+        case.step(last_pin)
+    case.end = max(case.end, last_pin + 1000)
+    quiet = max(case.ring_free, last_pin + 20)
+    for late, timing in ((False, model.EARLY), (True, model.LATE)):
+        engine = schedule(case, timing, late)
+        quiet = max([quiet] + [x["start"] + 128 for x in engine.transfer_log] + [b[0] + 1 for b in engine.beats])
+    for entry in case.marks:
+        if "handshake_late" in entry:
+            quiet = max(quiet, entry["handshake_late"] + LATENCY_POST_LATE)
+    if quiet > case.end - 200:
+        raise CaseError(f"{case.name}: traffic runs on to {quiet} before the BAR_STATUS steps")
+    start_reset = quiet + 20
+    case.reset(start_reset, RESET_LINE, 200.0)
+
+    # The first access goes out 60 cycles after the reset starts, so that the 200 ns reset, the clk_line
+    # synchronizer and the clk_ring synchronizer of the open access have all passed and the node executes it.
+    case.ring_free = start_reset + 60
+
+    interval = 8
+    expected = []
+
+    def status(bar, at, value, **keywords):
+        entry = timed(case.read(bar_address(bar, BAR_STATUS), at=at, **keywords), at)
+        expected.append((entry, value))
+
+    def fire_of(target, after):
+        return Planner(case, after + 600).first_reach(target & MASK32, after)
+
+    def steps_from(clear):
+        """Start of a burst whose first fire comes after the ring is free and no earlier line is left."""
+        return max(case.ring_free + 10, clear) - interval - fire_delay
+
+    # Targets sit 64 units past a count, so each one is crossed by a step and not by interpolation. Bar 1's odd row
+    # is half a line behind its even row; bar 2's rows fire together.
+    origin_one = 128 + 64
+    origin_two = 128 * 19 + 64
+    case.write(bar_address(1, ORIGIN), origin_one)
+    case.write(bar_address(1, ROW_OFFSET[1]), 256)
+    case.write(bar_address(1, BAR_CTRL), 1)
+    case.write(bar_address(2, ORIGIN), origin_two)
+    case.write(bar_address(2, BAR_CTRL), 1)
+    for bar in (1, 2):
+        expected.append((case.read(bar_address(bar, BAR_STATUS)), 0x01))
+
+    # ROW 0 OF BAR 1 WAITS
+    # Six steps 8 cycles apart cross the even row's lines 0 and 1 and the odd row's line 0, so the even row fires
+    # again 32 cycles after its first fire while that line goes out.
+    start = case.ring_free + 10
+    case.encoder_steps(start, 6, interval)
+    first = fire_of(origin_one, start)
+    fire_delay = first - start - interval
+    if fire_of(origin_one + 512, first + 2) != first + 4 * interval:
+        raise CaseError("bar_status: bar 1's even row does not fire twice within its line")
+    status(1, first + 18, 0x1D)
+    status(1, first + 140, 0x05)
+
+    # ROW 1 OF BAR 1 WAITS
+    start = steps_from(first + 290)
+    case.encoder_steps(start, 6, interval)
+    first = fire_of(origin_one + 768, start)
+    if fire_of(origin_one + 1280, first + 2) != first + 4 * interval:
+        raise CaseError("bar_status: bar 1's odd row does not fire twice within its line")
+    status(1, first + 18, 0x2D)
+    status(1, first + 140, 0x09)
+
+    # JOB STOP WHILE A LINE WAITS
+    # The stop lands while the even row's line waits; that line is still sent, so the bar stays busy until it ends.
+    # The first read follows the end of the odd row's line, which that row fired 16 cycles after the even row.
+    start = steps_from(first + 290)
+    case.encoder_steps(start, 6, interval)
+    first = fire_of(origin_one + 1536, start)
+    if fire_of(origin_one + 2048, first + 2) != first + 4 * interval:
+        raise CaseError("bar_status: bar 1's even row does not fire twice before the stop")
+    stop = timed(case.write(bar_address(1, BAR_CTRL), 0, at=first + 18), first + 18)
+    if not first + 4 * interval < stop["cycle"] + RING_EFFECT[0] <= stop["cycle"] + RING_EFFECT[1] < first + 136:
+        raise CaseError("bar_status: the job stop may land outside the waiting line")
+    status(1, first + 140, 0x04)
+    status(1, first + 260, 0x02)
+
+    # A FIRE IN THE CYCLE AFTER THE LAST BEAT
+    # Both rows of bar 2 wait, and their third fire comes in the cycle after the first transfer's last beat, so a
+    # line waits again behind the one that starts then. The fourth fire comes in the cycle after the third transfer's
+    # last beat, with no line waiting, so its line starts at once.
+    start = steps_from(first + 290)
+    case.encoder_steps(start, 6, interval)
+    first = fire_of(origin_two, start)
+    if fire_of(origin_two + 512, first + 2) != first + 4 * interval:
+        raise CaseError("bar_status: bar 2 does not fire twice within its line")
+    for line, due in ((2, first + 136), (3, first + 408)):
+        case.encoder_steps(due - fire_delay - 3 * interval, 4, interval)
+        if fire_of(origin_two + 512 * line, due - 100) != due:
+            raise CaseError(f"bar_status: bar 2's fire of line {line} misses the cycle after the last beat")
+    status(2, first + 18, 0x3D)
+    status(2, first + 140, 0x3D)
+    status(2, first + 270, 0x0D)
+    status(2, first + 400, 0x0D)
+
+    # LINE RESET WHILE LINES WAIT
+    start = steps_from(first + 560)
+    case.encoder_steps(start, 8, interval)
+    first = fire_of(origin_two + 2048, start)
+    if fire_of(origin_two + 2560, first + 2) != first + 4 * interval:
+        raise CaseError("bar_status: bar 2 does not fire twice before the line reset")
+    reset_at = first + 80
+    case.reset(reset_at, RESET_LINE, 200.0)
+    status(2, reset_at - 10, 0x02, flags=FLAG_MAY_SKIP | FLAG_AFTER_RESET, slot=40)
+    status(2, reset_at + 200, 0x02)
+    expected.append((case.read(bar_address(1, BAR_STATUS)), 0x02))
+    case.end = case.ring_free + 20
+
+    # A read is taken once byte 3 of its frame is in, well before a write would land, so a third run takes every
+    # read that early. Every read must find its state in all three runs.
+    early, late, _ = evaluate(case)
+    first_taken = schedule(case, model.EARLY, False, read_effect=RING_READ_EARLIEST)
+    for entry, value in expected:
+        seen = tuple(run.reads.get(id(entry)) for run in (first_taken, early, late))
+        if seen != (value, value, value):
+            raise CaseError(f"bar_status: read at {entry['cycle']} sees {seen}, expected {value:#x}")
 
 
 CASES = {

@@ -481,7 +481,7 @@ module rce_bar #(
       ROW1_OFFSET:    read_value = {16'd0, g_row[1].offset};
       ROW0_LAT_TRIM:  read_value = {{22{g_row[0].lateral_trim[9]}}, g_row[0].lateral_trim};
       ROW1_LAT_TRIM:  read_value = {{22{g_row[1].lateral_trim[9]}}, g_row[1].lateral_trim};
-      BAR_STATUS:     read_value = {28'd0, active, idle, job_running};
+      BAR_STATUS:     read_value = {26'd0, queued, active, idle, job_running};
       ROW0_LATE:      read_value = {16'd0, g_row[0].late_count};
       ROW1_LATE:      read_value = {16'd0, g_row[1].late_count};
       ROW0_NEXT_LINE: read_value = {16'd0, next_line[0]};

@@ -31,15 +31,29 @@ module rce_line_buffer (
   logic [15:0] complete;
   logic        read_delayed;
   logic        capture_clk;
+  logic        sram_select;
+  logic        sram_clk;
   logic [31:0] sram_data;
 
   // PORT ARBITRATION
   // Reads win the port, and a write waits for the next free cycle.
   assign write_done = write_request && !read_request;
 
+  assign sram_select = read_request || write_request;
+
+  // SRAM CLOCK
+  // The macro draws its clock power on every edge, selected or not, so its clock runs only in the cycles
+  // that select it. scan_en holds the gate open in shift.
+  rce_clock_gate u_sram_gate (
+    .clk     (clk),
+    .enable  (sram_select),
+    .scan_en (scan_en),
+    .gclk    (sram_clk)
+  );
+
   rce_sram_512x32 u_sram (
-    .clk    (clk),
-    .enable (read_request || write_request),
+    .clk    (sram_clk),
+    .enable (sram_select),
     .write  (!read_request),
     .addr   (read_request ? read_address : write_address),
     .wdata  (write_data),
@@ -48,7 +62,7 @@ module rce_line_buffer (
 
   // READ CAPTURE
   // The macro's output is valid only after the falling edge, so it goes straight into flops
-  // that are clocked only in the cycle after a read.
+  // that are clocked only in the cycle after a read. The macro holds it while its own clock is stopped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delayed <= 1'b0;
