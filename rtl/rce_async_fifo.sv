@@ -32,6 +32,7 @@ module rce_async_fifo #(
   logic [ADDRESS_BITS:0] write_count_next;
   logic [ADDRESS_BITS:0] write_gray;
   logic [ADDRESS_BITS:0] read_gray_seen;
+  logic                  write_clear_rst_n;
   logic                  read_side_ready;
   logic                  full;
   logic                  write_accept;
@@ -46,13 +47,18 @@ module rce_async_fifo #(
   logic                  load;
 
   // WRITE SIDE CLEAR AND READ POINTER
+  // The read side's reset resets this synchronizer, so the clear and a low write_ready follow it at once and
+  // the port takes no word while the read side is in reset. The clear ends two write clock edges after both
+  // resets are released.
+  assign write_clear_rst_n = write_rst_n && read_rst_n;
+
   rce_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_write_clear_sync (
     .clk   (write_clk),
-    .rst_n (write_rst_n),
-    .d     (read_rst_n),
+    .rst_n (write_clear_rst_n),
+    .d     (1'b1),
     .q     (read_side_ready)
   );
 

@@ -92,6 +92,8 @@ module rce_bar #(
   logic [1:0]        fire;
   logic [1:0]        launch;
   logic [1:0]        active;
+  logic [1:0]        stale;           // transfer of the stopped job still running
+  logic [1:0]        current;         // transfer of line q running
   logic [1:0]        queued;
   logic [1:0]        finish;
   logic [1:0]        late;
@@ -128,6 +130,7 @@ module rce_bar #(
   logic        buffer_free;
   logic [15:0] buffer_distance;
   logic        buffer_late;
+  logic        buffer_ahead;
   logic        idle;
 
   // REGISTER ACCESS
@@ -273,7 +276,6 @@ module rce_bar #(
     logic [31:0] start_base;
     logic [15:0] late_count;
     logic [15:0] fire_count;
-    logic        stale;         // transfer of the stopped job still running
 
     rce_clock_gate u_offset_gate (
       .clk     (clk),
@@ -348,13 +350,15 @@ module rce_bar #(
     // A transfer that runs when IMG_EN is set belongs to the stopped job, so its end moves neither q nor a slot.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        stale <= 1'b0;
+        stale[row] <= 1'b0;
       end else if (image_restart) begin
-        stale <= active[row] && !finish[row];
+        stale[row] <= active[row] && !finish[row];
       end else if (finish[row]) begin
-        stale <= 1'b0;
+        stale[row] <= 1'b0;
       end
     end
+
+    assign current[row] = active[row] && !stale[row];
 
     rce_line_buffer u_buffer (
       .clk           (clk),
@@ -369,7 +373,7 @@ module rce_bar #(
       .write_done    (write_done[row]),
       .restart       (image_restart),
       .start_line    (start_line),
-      .finish        (finish[row] && !stale),
+      .finish        (finish[row] && !stale[row]),
       .finish_slot   (finish_slot[row]),
       .refill        (store && first_beat && wr_row == row[0]),
       .refill_slot   (wr_line[3:0]),
@@ -380,7 +384,7 @@ module rce_bar #(
     );
 
     assign write_request[row] = (buffer_low || buffer_high) && buffer_row == row[0];
-    assign mark[row] = buffer_high && buffer_done && buffer_last && !buffer_late && buffer_row == row[0];
+    assign mark[row] = buffer_high && buffer_done && buffer_last && !buffer_late && !buffer_ahead && buffer_row == row[0];
 
     // COUNTERS
     // A clear and a new late line in one cycle leave the new line counted.
@@ -406,7 +410,7 @@ module rce_bar #(
     logic [15:0] distance;
 
     assign distance = wr_line - next_line[row];
-    assign line_late[row] = distance[15] || (distance == 16'd0 && active[row]);
+    assign line_late[row] = distance[15] || (distance == 16'd0 && current[row]);
     assign line_ahead[row] = !distance[15] && distance[14:4] != 11'd0;
   end
 
@@ -431,10 +435,12 @@ module rce_bar #(
 
   // BEAT BUFFER
   // A beat is written as two words, low half first; the slot is marked complete with the last word
-  // of beat 15 unless the line became late meanwhile.
+  // of beat 15 unless the line became late meanwhile, or lies 16 or more ahead of q after a restart
+  // moved q back.
   assign buffer_done = write_done[buffer_row];
   assign buffer_distance = buffer_line - next_line[buffer_row];
-  assign buffer_late = buffer_distance[15] || (buffer_distance == 16'd0 && active[buffer_row]);
+  assign buffer_late = buffer_distance[15] || (buffer_distance == 16'd0 && current[buffer_row]);
+  assign buffer_ahead = !buffer_distance[15] && buffer_distance[14:4] != 11'd0;
 
   rce_clock_gate u_buffer_gate (
     .clk     (clk),

@@ -44,11 +44,12 @@ module rce_line_writer (
   assign framing_error = take && !resync && fifo_last && beat != 8'd127;
   assign fifo_pop = take;
 
-  // A beat already offered stays offered through a clear until its bar grants it.
+  // An image clear withdraws a beat that still waits for its bar, so the writer drops the beats that follow
+  // instead of stalling behind it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid <= '0;
-    end else if (|(wr_valid & wr_grant)) begin
+    end else if (img_clear || |(wr_valid & wr_grant)) begin
       wr_valid <= '0;
     end else if (send) begin
       wr_valid <= 4'b0001 << beat[6:5];

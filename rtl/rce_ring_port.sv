@@ -127,7 +127,6 @@ module rce_ring_port (
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;
       request <= 1'b0;
-      request_write <= 1'b0;
       hold <= '0;
       reply_frame <= 1'b0;
     end else begin
@@ -150,7 +149,6 @@ module rce_ring_port (
         case (access_state)
           ACCESS_IDLE: begin
             if (execute) begin
-              request_write <= command[0];
               access_state <= ACCESS_COLLECT;
             end
           end
@@ -179,8 +177,12 @@ module rce_ring_port (
   end
 
   // REQUEST FIELDS
-  // Loaded only while collecting, so they hold still while the request crosses.
+  // Loaded only when an access opens and while it collects, so they hold still while the request crosses. They
+  // have no reset: a ring reset that drops the request leaves them as the clk_line side may still capture them.
   always_ff @(posedge clk) begin
+    if (execute) begin
+      request_write <= command[0];
+    end
     if (access_state == ACCESS_COLLECT && stage_frame[0]) begin
       case (byte_index)
         4'd2: request_address[15:8] <= stage_data[0];
