@@ -9,16 +9,16 @@ the floorplan and clocking in the plan.
 
 The design is signed off. Release 1.1, a clean build of commit 682b71e, gave SIGNOFF PASS and passed sign-off's
 release bars, and the project's own scripts pass. The figures come from that run's final layout
-(``runs/release.rst``, Release 1.1) and its views. ECO 1 on that layout is described below, and the open items are
-listed at the end.
+(``runs/release.rst``, Release 1.1) and its views. The RTL now holds ECO 1's and ECO 2's changes, whose layouts in
+releases 1.2 and 1.3 are described below, and the open items are listed at the end.
 
 Views
 -----
 
-``make views`` writes the views from the final database into ``build/corvus_rce/views/``, and each ECO's from its
-own final database into ``build/corvus_rce_eco1/views/`` and ``build/corvus_rce_eco2/views/``. It builds the earlier stages first where their inputs changed,
-and reads every view back with the tool that consumes it (``make views-check`` alone repeats the read-back for the
-frozen design). A missing or unreadable view fails the target. The views are not committed.
+``make views`` writes the views from the final database into ``build/corvus_rce/views/``. It builds the earlier
+stages first where their inputs changed, and reads every view back with the tool that consumes it
+(``make views-check`` alone repeats the read-back for the frozen design). A missing or unreadable view fails the
+target. The views are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +287,8 @@ low. The minimum low times are the interface note's (Resets):
      - clears
      - minimum low
    * - ``rst_line_n``
-     - the ``clk_line`` logic and, through synchronizers, the far sides of the mark and image FIFOs and the ring's
-       open access
+     - the ``clk_line`` logic, at once the write sides of the mark and image FIFOs, and through a synchronizer the
+       ring's open access
      - 200 ns
    * - ``rst_cam_n``
      - the mark FIFO's write side and the credit, and through a synchronizer its read side
@@ -360,28 +360,26 @@ model of its current.
 ECO 1
 -----
 
-ECO 1 adds ``BAR_STATUS`` [5:4], each row's waiting line, as a change to release 1.1's final database
-(``runs/eco1.rst``). Each bar gets a decoder of the ``BAR_STATUS`` address, an AND-OR cell in front of each of its
-two read data flops and a buffer beside each ``queued`` flop, with three antenna diodes, 27 cells in all in sites
-that held fill. Sign-off's frozen check holds the placement of every other cell, the clock tree, the ports, the pins
-and their order, and the outline to release 1.1's, so the LEF abstract, the pins and the clock entry are those
-above. The timing views differ only through the rerouted nets, and a chip that takes ECO 1 takes all of its views
-from ``build/corvus_rce_eco1/views/``.
+``BAR_STATUS`` [5:4], each row's waiting line, is part of the RTL. In releases 1.2 and 1.3 it was ECO 1, a change
+to release 1.1's final database (``runs/eco1.rst``). Each bar got a decoder of the ``BAR_STATUS`` address, an AND-OR
+cell in front of each of its two read data flops and a buffer beside each ``queued`` flop, with three antenna
+diodes, 27 cells in all in sites that held fill. Sign-off's frozen check held the placement of every other cell, the
+clock tree, the ports, the pins and their order, and the outline to release 1.1's, so the LEF abstract, the pins and
+the clock entry were those above, and the timing views differed only through the rerouted nets.
 
 ECO 2
 -----
 
-ECO 2 gates each SRAM's clock on its own accesses, as a change to ECO 1's final database (``runs/eco2.rst``). Each
-SRAM's ``clk0`` now comes from an ``sdlclkp_4`` beside the pin, on the SRAM's former tap, whose enable is the
-SRAM's select and whose test enable is ``scan_en``. Eight gates and two antenna diodes take sites that held fill.
-The frozen check holds the placement, the clock tree but for the new gates and the SRAM clock pins that they take
-over, the ports, the pins and their order, and the outline to ECO 1's, so the LEF abstract, the pins and the clock
-entry are again those above. The SRAM clock pins arrive about 0.31 ns later at ss, and the latest of them
-(bar 1 row 0, 3.501 ns) is now the latest ``clk_line`` sink, with a skew of 0.608 ns against 0.7 ns. No port arc
-starts or ends at an SRAM, so the port timing of the views does not move. Power on the bench's workload falls from
-90.81 to 77.77 mW, of which the SRAMs' Liberty part falls from 14.4 to 1.4 mW; the SRAM figures rest on the
-typical-only model and are estimates. A chip that takes ECO 2 takes all of its views from
-``build/corvus_rce_eco2/views/``.
+Each SRAM's ``clk0`` comes from a clock gate of its own in the RTL (``u_sram_gate``, an ``sdlclkp_4``), whose
+enable is the SRAM's select and whose test enable is ``scan_en``. In release 1.3 the gates were ECO 2, a change to
+ECO 1's final database (``runs/eco2.rst``), each beside its pin on the SRAM's tap. Eight gates and two antenna
+diodes took sites that held fill. The frozen check held the placement, the clock tree but for the new gates and the
+SRAM clock pins that they took over, the ports, the pins and their order, and the outline to ECO 1's, so the LEF
+abstract, the pins and the clock entry were again those above. The SRAM clock pins arrived about 0.31 ns later at
+ss, and the latest of them (bar 1 row 0, 3.501 ns) was the latest ``clk_line`` sink, with a skew of 0.608 ns
+against 0.7 ns. No port arc starts or ends at an SRAM, so the port timing of the views did not move. Power on the
+bench's workload fell from 90.81 to 77.77 mW, of which the SRAMs' Liberty part fell from 14.4 to 1.4 mW; the SRAM
+figures rest on the typical-only model and are estimates.
 
 Open items
 ----------
@@ -402,6 +400,10 @@ insertion delay 3.373 ns and skew 0.479 ns at ss, head-port registers within 0.1
 - The flow does not extract the second ECO round's result again, so only sign-off judges that round's own changes.
 - The tree stage's mirroring took one of two outcomes on one input when it ran in the stage's own process. It now
   runs on the database read back and repeats, but the tool's cause is not known. The other outcome also passes.
-- ECO 1's bench reads cover bars 1 and 2, and their ring read window rests on a figure measured on the testbench.
-- ECO 2's read capture with the SRAM's clock stopped rests on the SRAM's Verilog model; the macro's sense
-  amplifiers were not simulated with the clock held low.
+- The bench's reads of ``BAR_STATUS`` [5:4] cover bars 1 and 2, and their ring read window rests on a figure
+  measured on the testbench.
+- The read capture with an SRAM's clock stopped low was simulated in part. An ngspice deck of the kit's subcircuits
+  for port 0 (control logic, address and data paths, replica column and 636 bit cells) held ``dout0``, the word line
+  and the stored word through 1,009 ns with the clock low at tt, and the second read matched (ECO 2 run record, The
+  SRAM with its clock stopped low). The whole macro, port 1, wiring parasitics, other corners and longer idle times
+  were not simulated.

@@ -83,7 +83,7 @@ Ports
    * - ``scan_en``
      - in
      - each chain's clock
-     - scan shift enable; also forces every clock gate open, the SRAMs' own gates (ECO 2) among them. 0 in
+     - scan shift enable; also forces every clock gate open, the SRAMs' own gates among them. 0 in
        functional mode
    * - ``scan_mode``
      - in
@@ -93,6 +93,8 @@ Ports
      - in, out
      - each chain's clock
      - scan chains; ``scan_out`` is 0 in the RTL and the chains are stitched in the layout
+
+The four clocks run at these frequencies, with any phase relation.
 
 Web position
 ------------
@@ -276,7 +278,7 @@ Strobe timers
 
 Each row has a target register ``T``. While the bar's job runs, the row fires in the first cycle in which
 ``position_bar - T`` is zero or positive (signed), except in the cycle right after a fire. ``head<r>_fire`` is high
-in the cycle after that cycle, for one cycle.
+in the cycle after that cycle, for one cycle. A job's rows can fire from the cycle in which the bar takes ``JOB``.
 
 The target of line ``p`` of a job is ``B + C``, where ``B = ORIGIN + ROW<i>_OFFSET + 512 * (p - START_LINE)``.
 After a fire the row moves to the next line. ``B`` is formed when the job starts and then grows by 512 with each
@@ -303,9 +305,12 @@ on beat 127. Beat ``i`` of a row's 16 holds nozzles ``32 i`` to ``32 i + 31``, n
 ``[2j+1:2j]``. A nozzle value of 0 does not fire; 1 to 3 are drop sizes.
 
 Lines are numbered by a 16-bit line counter ``k`` in the writer. Software writes ``IMG_NEXT_LINE`` with the number
-of the next line to be sent; each ``img_last`` then increments ``k``. An ``img_last`` on a beat other than 127, or a
-beat 128 and later, is a framing error (``IMG_STATUS``): the line ends at the ``img_last``, and beats past 127 are
-dropped. Line numbers compare by their signed 16-bit difference.
+of the next line to be sent; each ``img_last`` then increments ``k``. A beat that holds a stalled writer when
+``IMG_NEXT_LINE`` is written was taken before the write. It keeps its line number and its stall. A line that does
+not end at beat 127 counts one framing error (``IMG_STATUS``), at its ``img_last``. Beats past 127 count as dropped.
+Line numbers compare by their signed 16-bit difference.
+
+The crossing delay is free. While it writes, the writer takes a beat at least every 4 cycles.
 
 Slots
 ~~~~~
@@ -317,8 +322,8 @@ line whose data it sends next. When the writer meets the first beat of row ``r``
 - if ``k < q``, or ``k = q`` and the transfer of line ``q`` has started, the line is late and its beats are dropped;
 - if ``k >= q + 16``, the writer stalls until the row's transfer of line ``k - 16`` has ended. The image FIFO then
   fills and ``img_ready`` falls, so a DMA that runs ahead waits;
-- else the row's 16 beats are written, and the slot is marked complete after the last of them if line ``k`` is still
-  not late then.
+- else the row's 16 beats are written, and the slot is marked complete after the last of them if line ``k`` is then
+  neither late nor 16 or more lines ahead of ``q`` (a restart that moves ``q`` back can leave it so).
 
 The first beat decides for all 16 beats of the row. A section that has begun is written to its end even when
 ``IMG_EN`` is cleared meanwhile. A section whose line becomes late meanwhile, because the row's transfer of line
@@ -326,43 +331,45 @@ The first beat decides for all 16 beats of the row. A section that has begun is 
 ``ROW<i>_LATE`` counts it. The crossing delays are open, so a line whose beats arrive close to the start of its
 transfer may go either way, but it is never sent in part.
 
-A stalled writer checks the row again every cycle. It resumes when the row's transfer of line ``k - 16`` ends, or
-when the bar's ``IMG_EN`` is cleared, and then drops the row's beats.
+A stalled writer checks the row again every cycle. It writes the section once the row's transfer of line ``k - 16``
+ends, and drops it once the bar's ``IMG_EN`` is cleared. An image clear withdraws the beat that it holds.
 
-From ECO 2 each row's SRAM is clocked only in the cycles in which its row reads or writes it, through a clock gate
+Each row's SRAM is clocked only in the cycles in which its row reads or writes it, through a clock gate
 of its own whose enable is the SRAM's select, and in scan shift, when ``scan_en`` holds every gate open. A read
-word is taken in the cycle after the read as before, with the SRAM's clock stopped in that cycle unless the row
-accesses it again. Nothing at the ports or in the registers changes.
+word is taken in the cycle after the read, with the SRAM's clock stopped in that cycle unless the row accesses it
+again.
 
-Stopping a bar never blocks the stream for the others, because a bar with ``IMG_EN`` at 0 drops its beats.
-Setting ``IMG_EN`` (0 to 1) sets both rows' ``q`` to ``START_LINE`` and empties all their slots. A transfer that runs
-at that moment completes, but its end moves neither ``q`` nor a slot, so the next line sent is ``START_LINE``. The
-restart also wins over a transfer that ends in the cycle of the write. The transfer after it belongs to the new job,
-even a waiting line that starts in that cycle, and its end moves ``q`` as usual.
+Stopping a bar never blocks the stream for the others, because a bar with ``IMG_EN`` at 0 drops its beats. Setting
+``IMG_EN`` (0 to 1) sets both rows' ``q`` to ``START_LINE`` and empties all their slots. A transfer that runs at
+that moment completes, but its end moves neither ``q`` nor a slot, so the next line sent is ``START_LINE``. It is
+not a transfer of line ``q``, so it makes no line late. The restart also wins over a transfer that ends in the cycle
+of the write. The transfer after it belongs to the new job, even a waiting line that starts in that cycle, and its
+end moves ``q`` as usual.
 
 Head ports
 ~~~~~~~~~~
 
-A row sends line ``q`` when its job starts (``JOB`` set) and after each fire. If slot ``q mod 16`` is complete when
-the transfer starts, the line's data is sent, else 128 beats of zeros (non-firing) are sent and ``ROW<i>_LATE``
-counts it. Either way the slot is emptied and ``q`` increments when the transfer ends. ``head<r>_start`` is high
-8 cycles after ``head<r>_fire`` (or after the cycle in which the bar took ``JOB``), with beat 0, and the 128 beats
-follow back to back. ``head<r>_data`` is 0 outside a transfer.
+A row sends line ``q`` when its job starts (``JOB`` set) and after each fire. A transfer runs from the cycle of its
+``head<r>_fire`` (or the cycle in which the bar took ``JOB``) to its last beat, and takes the slot's state and the
+lateral shift in its first cycle. If slot ``q mod 16`` is complete then, the line's data is sent, else 128 beats of
+zeros (non-firing) are sent and ``ROW<i>_LATE`` counts it. Either way the slot is emptied and ``q`` increments when
+the transfer ends. ``head<r>_start`` is high 8 cycles after ``head<r>_fire`` (or after the cycle in which the bar
+took ``JOB``), with beat 0, and the 128 beats follow back to back. ``head<r>_data`` is 0 outside a transfer.
 
-A row's transfers never overlap. A fire whose transfer would start while the row's previous transfer still runs
-makes its line wait: ``head<r>_start`` then comes 9 cycles after the last beat of the running transfer instead of
-8 cycles after the fire. This happens when the first target of a job comes less than 136 cycles after the job's
-start, or when the web moves faster than 384 units in 136 cycles. A row holds one waiting line. A fire while a line
-already waits strobes as usual and counts in ``FIRES``, but sends no line of its own, and ``q`` does not move for
-it.
+A row's transfers never overlap. A fire whose ``head<r>_fire`` comes while the row's previous transfer runs, up to
+its last beat, makes its line wait. Its transfer then runs from the cycle after that last beat, and its
+``head<r>_start`` comes 9 cycles after the last beat instead of 8 cycles after the fire. This happens when the first
+target of a job comes less than 136 cycles after the job's start, or when the web moves faster than 384 units in 136
+cycles. A row holds one waiting line. A fire while a line already waits strobes as usual and counts in ``FIRES``,
+but sends no line of its own, and ``q`` does not move for it.
 
 Software can see a waiting line in ``BAR_STATUS`` [5:4] (bit 4 for row ``2b``, bit 5 for row ``2b + 1``). The bit is
 set in the cycle of the fire's ``head<r>_fire`` and clears in the cycle after the running transfer's last beat, unless
 a ``head<r>_fire`` in that cycle makes the next line wait.
 
 Beat ``i`` carries output nozzles ``4 i`` to ``4 i + 3``, nozzle ``4 i + j`` in bits ``[2j+1:2j]``. With the row's
-lateral shift ``s = L + ROW<i>_LAT_TRIM``, clamped to -511..511 and taken at the start of the transfer, output
-nozzle ``n`` shows stored nozzle ``n - s``, and 0 where ``n - s`` is outside 0..511.
+lateral shift ``s = L + ROW<i>_LAT_TRIM``, clamped to -511..511, output nozzle ``n`` shows stored nozzle ``n - s``,
+and 0 where ``n - s`` is outside 0..511.
 
 Register ring
 -------------
@@ -389,7 +396,8 @@ exactly 24 cycles later, with these changes:
 
 - A frame with acknowledge 0 and hop count 0 is executed by this node if the ``clk_line`` side is out of reset and
   no earlier access of this node is still open. It leaves with acknowledge 1. A read returns the register's value in
-  bytes 4 to 7. A write is issued once byte 7 has arrived.
+  bytes 4 to 7. A write is issued once byte 7 has arrived. It acts before its frame has left the node, 24
+  ``clk_ring`` cycles after byte 7.
 - Any other frame with acknowledge 0 leaves with the hop count decremented (modulo 256), so no later node executes a
   frame that this node did not.
 - A frame with acknowledge 1 passes unchanged.
@@ -443,7 +451,7 @@ Global registers
      - ``MARK_COUNT``
      - R
      - 0
-     - [15:0] records accepted, wrapping
+     - [15:0] records that reached the ``clk_line`` side, wrapping
    * - 0x0014
      - ``IMG_NEXT_LINE``
      - RW
@@ -508,7 +516,7 @@ Bar ``b`` has its registers at 0x1000 + 0x100 * b. ``<i>`` is 0 for row ``2b`` a
      - ``BAR_STATUS``
      - R
      - 0x2
-     - [0] job running, [1] idle, [3:2] transfer active per row, [5:4] line waiting per row (ECO 1)
+     - [0] job running, [1] idle, [3:2] transfer active per row, [5:4] line waiting per row
    * - 0x24, 0x28
      - ``ROW<i>_LATE``
      - R, write clears
@@ -562,7 +570,8 @@ Estimator registers
    * - 0x2018
      - ``EST_STATUS``
      - R
-     - [0] busy, [2:1] bar of the record in the estimator, [31:16] updates completed, wrapping
+     - [0] busy, [2:1] bar of the record in the estimator, 0 while there is none, [31:16] updates completed,
+       wrapping
    * - 0x2100 + 0x40 b, + 0x00 to 0x0C
      - ``X0`` to ``X3`` of bar ``b``
      - RW
@@ -576,8 +585,8 @@ Estimator registers
      - R
      - [25:0] last stamp, [31] has a stamp
 
-All estimator registers reset to 0. A write to any ``X`` or ``P`` register of a bar clears that bar's stamp, so the
-first record after it uses ``f`` = 0.
+All estimator registers reset to 0. A write to any ``X`` or ``P`` register of a bar clears that bar's ``STAMP``
+register (it reads 0), so the first record after it uses ``f`` = 0.
 
 Where requests meet
 -------------------
@@ -603,8 +612,8 @@ outcome depends on crossing delays that this note leaves open, it names every ou
      - the fire uses the old target; the new correction counts from the next line, clamped as above
    * - ``JOB`` cleared and a fire due in the same cycle
      - the fire found in the job's last cycle goes out with its line; none after it
-   * - ``JOB`` set while a transfer runs
-     - the transfer completes; the job start waits for it
+   * - ``JOB`` set while a transfer of the bar runs
+     - the transfer completes, and the job starts once neither row has a transfer running or a line waiting
    * - fire while the row's transfer runs
      - the line waits and starts 9 cycles after the running transfer's last beat; one line waits at most
    * - image section and the transfer of the same line (one slot)
@@ -616,8 +625,8 @@ outcome depends on crossing delays that this note leaves open, it names every ou
    * - ``IMG_EN`` cleared while the writer is in or stalled on the bar's section
      - a section that has begun is written; a stalled writer resumes and drops the section
    * - ``IMG_EN`` set while a transfer of the bar runs
-     - the transfer completes; ``q`` is ``START_LINE`` afterwards, also when the transfer ends in the cycle of the
-       write. The next transfer moves ``q`` as usual
+     - the transfer completes and makes no line late; ``q`` is ``START_LINE`` afterwards, also when the transfer
+       ends in the cycle of the write. The next transfer moves ``q`` as usual
    * - ``IMG_NEXT_LINE`` written while beats flow
      - the next beat taken after the write is beat 0 of that line
    * - clear of a count and a new event in the same cycle
@@ -635,9 +644,13 @@ outcome depends on crossing delays that this note leaves open, it names every ou
 Resets
 ------
 
-Each reset acts at once on its own domain and reaches the far side of each crossing only through a synchronizer in
-that side's clock, as a synchronous clear. The table gives what a reset of one domain alone does, and its minimum
-length, which lets the slowest clock it must clear pass three edges. Every clock runs during a reset.
+Each reset acts at once on its own domain. A domain's logic acts from the third rising edge of its clock after its
+reset port rises, or the fourth if the rise meets an edge. ``rst_line_n`` also clears the write side of each FIFO at
+once, and that clear is released two write-clock edges after both resets are released inside. Every other foreign
+reset, at a FIFO's read side and on either side of the ring crossing, reaches the far side only through a
+synchronizer in that side's clock, as a synchronous clear in assert and release. The table gives what a reset of one
+domain alone does, and its minimum length, which lets the slowest clock it must clear pass three edges. Every clock
+runs during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -646,20 +659,23 @@ length, which lets the slowest clock it must clear pass three edges. Every clock
      - clears
      - minimum low
    * - ``rst_line_n``
-     - encoder, registers, estimator, bars, writer; the ``clk_line`` sides of all crossings; through synchronizers
-       the mark FIFO's write side, the image FIFO's write side and the ring's open access. Jobs stop.
+     - encoder, registers, estimator, bars, writer; the ``clk_line`` sides of all crossings; at once the write sides
+       of the mark and image FIFOs; through a synchronizer the ring's open access. Jobs stop.
      - 200 ns
    * - ``rst_cam_n``
      - the mark FIFO's write side and the credit; through a synchronizer the FIFO's read side. An update in the
        estimator completes and its correction is posted, and the credit comes back once the estimator is idle.
      - 80 ns
    * - ``rst_img_n``
-     - the image FIFO's write side; through a synchronizer its read side. The writer drops every beat until
-       ``IMG_NEXT_LINE`` is written (``RESYNC``). Rows whose lines are missing send non-firing data (see Slots).
+     - the image FIFO's write side; through a synchronizer its read side. This image clear withdraws a beat that the
+       writer offered to a bar and that still waits for its grant. That beat is lost with the cut line and is not
+       counted as dropped. The writer then drops and counts every beat offered until ``IMG_NEXT_LINE`` is written
+       (``RESYNC``), and is never stalled behind an old beat. Rows whose lines are missing send non-firing data (see
+       Slots).
      - 70 ns
    * - ``rst_ring_n``
-     - the ring port, which becomes a wire; through a synchronizer the ``clk_line`` side of its crossing: an access
-       already taken completes, and its reply is dropped.
+     - the ring port, which becomes a wire; through a synchronizer the ``clk_line`` side of its crossing. An access
+       that the ``clk_line`` side has already taken completes as it was issued, and its reply is dropped.
      - 200 ns
 
 No port accepts a transfer while the logic behind it is in reset: ``mark_ready`` and ``img_ready`` are low while

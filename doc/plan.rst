@@ -113,11 +113,14 @@ reset. Each is bounded by ``set_max_delay -ignore_clock_latency`` of 12.0 ns (on
 clock) with ``set_false_path -hold``. No clock groups are declared, so every other path between domains would be
 timed and would show.
 
-Each domain has its own reset synchronizer. A crossing is cleared on both sides by either side's reset, and a
-foreign reset reaches the far side only through a two-flop synchronizer in that side's clock, as a synchronous
-clear in assert and release. The foreign Gray pointer passes one flop more than the foreign clear, and the
-synchronized clear blocks the FIFO read directly, so a pointer that has already moved can never be read as data
-before the clear lands.
+Each domain has its own reset synchronizer. A crossing is cleared on both sides by either side's reset. At the write
+side of each FIFO the read side's reset resets the two-flop clear synchronizer, whose input is tied high, so the
+clear is asserted at once and the write side's ready falls with it. The clear is released two write-clock edges
+after both resets are released. A FIFO's read side, and either side of the ring crossing, learn of the other side's
+reset only through a two-flop synchronizer in their own clock, as a synchronous clear in assert and release, so a
+foreign reset never lands inside a live capture window on the ``clk_line`` side. The foreign Gray pointer passes one
+flop more than the foreign clear, and the synchronized clear blocks the FIFO read directly, so a pointer that has
+already moved can never be read as data before the clear lands.
 
 In the ``shift`` mode every clock runs at 40 ns, ``scan_en`` is 1 and forces every clock gate open through its
 ``SCE`` pin, and ``scan_mode`` is 1 and bypasses the reset synchronizers with the raw reset ports. Scan uses mux-D
@@ -139,14 +142,14 @@ region's enable, so a gate never closes on a half-finished transfer. Local gates
 banks, bar registers, line-buffer word registers) are ``rce_clock_gate`` instances too, with ``SCE`` on ``scan_en``.
 Yosys's ``clockgate`` pass is not used, since it would tie that pin low.
 
-From ECO 2 each SRAM's ``clk0`` also comes through an ``rce_clock_gate`` of its own (``u_sram_gate`` in the line
-buffer), whose enable is the SRAM's select (the inverse of ``csb0``), so the macro is clocked only in the 64 or so
-cycles of a line that read or write it. The macro's Liberty gives its clock pin the same energy on every edge,
-selected or not, and this was its only internal power. In the layout each gate is an ``sdlclkp_4`` beside the
-``clk0`` pin on the SRAM's former tap, so the SRAM's clock arrives one gate later than before (about 0.31 ns at
-ss). The SRAM pins arrived by 3.19 ns at ss, and the earliest sink at 2.89 ns, so the gated pins stay within the
-0.7 ns skew, and five of the eight taps drive their SRAM alone, so a gate fed from further up would have left them
-without a load.
+Each SRAM's ``clk0`` also comes through an ``rce_clock_gate`` of its own (``u_sram_gate`` in the line buffer), whose
+enable is the SRAM's select (the inverse of ``csb0``), so the macro is clocked only in the 64 or so cycles of a line
+that read or write it. The macro's Liberty gives its clock pin the same energy on every edge, selected or not, and
+this is its only internal power. In release 1.3's ECO 2 layout each gate was an ``sdlclkp_4`` beside the ``clk0``
+pin on the SRAM's tap, so the SRAM's clock arrived one gate later than at an ungated SRAM (about 0.31 ns at ss). In
+release 1.2, ungated, the SRAM pins arrived by 3.19 ns at ss and the earliest sink at 2.89 ns, so the gated pins
+stayed within the 0.7 ns skew, and five of the eight taps drove their SRAM alone, so a gate fed from further up
+would have left them without a load.
 
 The gate bank sits within 100 um of the clock pin, so the gates' clock pins see about 0.5 ns of latency while the
 leaves see about 3 ns. Enables are launched by flops in ``rce_clock_control`` and reach the gates through at most two
