@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: signoff signoff-released signoff-base ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: signoff ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -134,7 +134,12 @@ gds: final
 # CHECKS
 # CI stops after global placement and stitching. A failing check there, or an STA warning in the logs of the stages
 # that read the constraints about a name that matches nothing, fails the run.
-ci-flow: ci-check check-floorplan
+ci-flow: ci-check check-floorplan check-gates
+
+# Each SRAM's clock comes through a gate of its own, with its test pin on scan_en.
+.PHONY: check-gates
+check-gates: synth
+	python3 scripts/check_gates.py $(BUILD)/1_synth.v --gates 8
 
 ci-check: scan-stitch
 	@status=0; for mode in func shift; do \
@@ -156,7 +161,7 @@ check-floorplan: scan-stitch
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-function model-check ci-flow ci-early ci-eco1 ci-eco2 ci-revb
+CI_STEPS := ci-function model-check line-buffer-cases ci-flow ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -174,33 +179,10 @@ ci-early: scan-stitch
 
 # SIGN-OFF
 # The whole run: every stage to GDS, sign-off in both modes at every corner, then the project's own scripts, which
-# read sign-off's extracted parasitics. ECO 1 is built on that final database and ECO 2 on ECO 1's, and each is
-# signed off the same way. Any level's failure fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+# read sign-off's extracted parasitics. SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
-# The released levels are built and signed off first, their sign-off runs one after another: a tile of sign-off's
-# routing check takes about 12 GB, and with two runs at once on the 48 GB machine one of them was killed for memory
-# three times. Revision B is laid out beside them (its router takes about 6 GB) and signed off last, so that a
-# failure of its flow stops no released level. The patched sources are written once, before the two run side by side.
-signoff:
-	@status=0; released=0; revision=0; \
-	$(MAKE) --no-print-directory revb-synth || status=1; \
-	$(MAKE) --no-print-directory -j2 -k signoff-released revb-gds || status=1; \
-	grep -q . $(SIGNOFF_OUT)/released.status 2>/dev/null && released=$$(cat $(SIGNOFF_OUT)/released.status); \
-	$(MAKE) --no-print-directory signoff-revb || revision=1; \
-	echo "signoff: released levels $$([ "$$released" = 0 ] && echo passed || echo failed), revision B $$([ $$revision = 0 ] && echo passed || echo failed)"; \
-	test $$status -eq 0 && test "$$released" = 0 && test $$revision -eq 0
-
-signoff-released: gds eco1-gds eco2-gds
-	@status=0; mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/released.status; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
-	echo $$status > $(SIGNOFF_OUT)/released.status; \
-	exit $$status
-
-signoff-base: gds
+signoff: gds
 	@status=0; \
 	$(MAKE) --no-print-directory ir-sources || status=1; \
 	signoff run signoff/corvus_rce.toml --out $(SIGNOFF_OUT)/corvus_rce $(SIGNOFF_FLAGS) || status=1; \
@@ -223,8 +205,6 @@ picture: final
 include tests/cases/Makefile.inc
 include scripts/Makefile.inc
 include flow/views.mk
-include eco/eco1.mk
-include eco/eco2.mk
 include flow/revision_b.mk
 
 clean:

@@ -235,7 +235,7 @@ Rows E1 to E4 were found in the plan's own review, rows E5 to E7 in this one. Th
      - ``eco/eco2.patch`` moves every path of the description (RTL, bench, cases, model, specification) to ECO 2's
        folder, and ``make eco2-sources`` fails when one lies outside it. ECO 2's synthesis must hold eight gates,
        each alone on a ``clk0``.
-     - ``make eco2-sources`` on a copy with the line buffer left in ECO 1's folder (fails); ``eco/check_gates.py``
+     - ``make eco2-sources`` on a copy with the line buffer left in ECO 1's folder (fails); ``scripts/check_gates.py``
        on ECO 2's synthesis (8 gates) and on ECO 1's (fails)
    * - E2
      - With 2.12 mW per SRAM clocked on every cycle, the SRAMs were clocked on 84% of the workload's cycles, and

@@ -33,7 +33,7 @@ eco2-sources: eco1-sources
 # The patched RTL is synthesized as the frozen RTL is, for the equivalence check, and must hold one gate per SRAM.
 eco2-synth: eco2-sources
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO2) DESIGN_JSON=$(ECO2_SOURCES)/design.json
-	@python3 eco/check_gates.py $(ECO2)/1_synth.v --gates 8
+	@python3 scripts/check_gates.py $(ECO2)/1_synth.v --gates 8
 
 # The line buffer's own cases for the SRAM clock gate, on the patched RTL with the SRAM's and the cells' models.
 ECO2_CASES_WORK := build/eco2_cases
@@ -45,7 +45,7 @@ eco2-cases: eco2-sources
 		$(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
 		$(ECO2_CASES_WORK)/sram_model.v \
 		$(ECO2_SOURCES)/rtl/rce_clock_gate.sv $(ECO2_SOURCES)/rtl/rce_sram_512x32.sv \
-		$(ECO2_SOURCES)/rtl/rce_line_buffer.sv eco/rce_line_buffer_tb.sv
+		$(ECO2_SOURCES)/rtl/rce_line_buffer.sv tb/rce_line_buffer_tb.sv
 	vvp -n $(ECO2_CASES_WORK)/line_buffer.vvp | tee $(ECO2_CASES_WORK)/line_buffer.log
 	@grep -q '^PASS rce_line_buffer_tb' $(ECO2_CASES_WORK)/line_buffer.log
 

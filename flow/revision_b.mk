@@ -1,20 +1,20 @@
 # REVISION B
-# Release 1.3's design, ECO 2's synthesis exactly, laid out anew on release 1.1's floorplan. The flow's stage
+# The design laid out anew on release 1.1's floorplan with the trunk's rule routed and spare cells. The flow's stage
 # scripts run in build/corvus_rce_revb with FLOW_REVISION=b, which switches on the revision's own steps; without it
-# they build releases 1.1 to 1.3 as before.
+# they build the main layout.
 
 REVB := build/corvus_rce_revb
-REVB_MAKE := $(MAKE) --no-print-directory BUILD=$(REVB) DESIGN_JSON=$(ECO2_SOURCES)/design.json FLOW_REVISION=b
+REVB_MAKE := $(MAKE) --no-print-directory BUILD=$(REVB) FLOW_REVISION=b
 REVB_STAGES := floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds
 
 .PHONY: revb-synth $(REVB_STAGES:%=revb-%)
 
-# The copy of the doubly patched sources is synthesized by the frozen script, and must give ECO 2's netlist.
-revb-synth: eco2-synth
+# The revision's synthesis must be the main layout's netlist.
+revb-synth: synth
 	@$(REVB_MAKE) synth
-	@cmp -s $(REVB)/1_synth.v $(ECO2)/1_synth.v || \
-		{ echo "FAIL revb-synth: $(REVB)/1_synth.v differs from $(ECO2)/1_synth.v"; exit 1; }
-	@echo "revb-synth: ECO 2's netlist"
+	@cmp -s $(REVB)/1_synth.v $(BUILD)/1_synth.v || \
+		{ echo "FAIL revb-synth: $(REVB)/1_synth.v differs from $(BUILD)/1_synth.v"; exit 1; }
+	@echo "revb-synth: the main layout's netlist"
 
 $(REVB_STAGES:%=revb-%): revb-synth
 	@$(REVB_MAKE) $(@:revb-%=%)
@@ -120,14 +120,9 @@ signoff-scripts-revb: revb-final
 	[ -z "$$spef" ] || python3 scripts/check_clock_tree.py --database $$database $$spef --enable-gates '*u_sram_gate*' --enable-gate-count 8 --work build/signoff_scripts_revb/clock_tree --table $(REVB)/reports/trunk_table.rst || failed=$$((failed + 1)); \
 	[ -z "$$spef" ] || python3 scripts/check_clock_tree.py --database $$database $$spef --sdc constraints/shift.sdc --enable-gates '*u_sram_gate*' --enable-gate-count 8 --work build/signoff_scripts_revb/clock_tree_shift --table $(REVB)/reports/trunk_table_shift.rst || failed=$$((failed + 1)); \
 	python3 scripts/scan_shift_sim.py --database $$database --chains $(REVB)/reports/scan_chains.txt --work build/signoff_scripts_revb/scan_shift || failed=$$((failed + 1)); \
-	python3 scripts/reset_xcheck.py --design $(ECO2_SOURCES)/design.json --work build/signoff_scripts_revb/reset_xcheck || failed=$$((failed + 1)); \
+	python3 scripts/reset_xcheck.py --work build/signoff_scripts_revb/reset_xcheck || failed=$$((failed + 1)); \
 	python3 scripts/check_spare_cells.py --def $(REVB)/6_final.def --list $(REVB)/spare_cells.txt --netlist $(REVB)/6_final.v || failed=$$((failed + 1)); \
 	python3 scripts/check_trunk_rule.py --def $(REVB)/6_final.def --list $(REVB_TRUNK_LIST) $$(echo $$spef | sed 's/--spef [a-z0-9_]*=/--spef /g') || failed=$$((failed + 1)); \
 	echo "signoff-scripts-revb: $$failed of 6 scripts failed"; \
 	test $$failed -eq 0
 
-# CI
-# Revision B's constraints on ECO 2's synthesized netlist, which its layout starts from.
-.PHONY: ci-revb
-ci-revb: eco2-synth
-	signoff run signoff/corvus_rce_revb.toml --early $(ECO2)/1_synth.v --out $(SIGNOFF_OUT)/revb_early

@@ -18,10 +18,7 @@ RULES_ff_n40C_1v95 := $(RCX_RULES).min.calibre
 .PHONY: views level-views views-gds views-lef views-netlist views-check trunk-table
 .PHONY: $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
 
-# Every level side by side: the frozen design's views, and each ECO's from its own final database (eco/eco1.mk,
-# eco/eco2.mk).
-views:
-	@$(MAKE) --no-print-directory -j3 -k -Otarget level-views eco1-views eco2-views
+views: level-views
 
 level-views: views-gds views-lef views-netlist $(VIEW_CORNERS:%=views-spef-%) $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
 	@$(MAKE) --no-print-directory views-check

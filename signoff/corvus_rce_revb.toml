@@ -1,18 +1,17 @@
 include = ["signoff/corvus_rce.limits.toml", "signoff/corvus_rce.common.toml"]
-design = "build/corvus_rce_eco2/src/design.json"
+design = "design.json"
 patience = 4
 
-# Revision B: release 1.3's design laid out anew. The design description, RTL, bench and cases are the doubly
-# patched copy that make eco2-sources writes, and ECO 2's synthesis, which revision B's equals byte for byte, is the
-# reference for equivalence.
+# Revision B: the design laid out anew with the trunk's rule and spare cells. The main layout's synthesis, which
+# revision B's equals byte for byte, is the reference for equivalence.
 [files]
-synth = "build/corvus_rce_eco2/1_synth.v"
+synth = "build/corvus_rce/1_synth.v"
 odb = "build/corvus_rce_revb/6_final.odb"
 gds = "build/corvus_rce_revb/6_final.gds"
 
-# The bench's sustained run, from the copy's cases
+# The bench's sustained run
 [power]
-workload = "+test=workload +cases=build/corvus_rce_eco2/src/tests/cases"
+workload = "test=workload"
 
 # FROZEN
 # ports, pins, pin_order, outline: the chip's abstract of the block does not change, so the new layout keeps release
