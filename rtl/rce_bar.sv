@@ -112,6 +112,7 @@ module rce_bar #(
   logic        first_beat;
   logic [1:0]  line_late;
   logic [1:0]  line_ahead;
+  logic [1:0]  slot_busy;
   logic        write_beat;
   logic        stall;
   logic        accept;
@@ -406,17 +407,20 @@ module rce_bar #(
   // BEAT DECISION
   // Beat 0 of a row's 16 decides the whole section: written, dropped (IMG_EN off or late) or
   // stalled while the line is 16 or more ahead of q. A written section empties its slot first.
+  // After a restart the stopped job's transfer still reads its slot, which the restart emptied, so a section
+  // for that slot also stalls until the transfer has ended.
   for (genvar row = 0; row < 2; row++) begin : g_decision
     logic [15:0] distance;
 
     assign distance = wr_line - next_line[row];
     assign line_late[row] = distance[15] || (distance == 16'd0 && current[row]);
     assign line_ahead[row] = !distance[15] && distance[14:4] != 11'd0;
+    assign slot_busy[row] = stale[row] && wr_line[3:0] == finish_slot[row];
   end
 
   assign first_beat = wr_beat == 4'd0;
-  assign write_beat = first_beat ? image_enable && !line_late[wr_row] && !line_ahead[wr_row] : section_write[wr_row];
-  assign stall = first_beat && image_enable && !line_late[wr_row] && line_ahead[wr_row];
+  assign write_beat = first_beat ? image_enable && !line_late[wr_row] && !line_ahead[wr_row] && !slot_busy[wr_row] : section_write[wr_row];
+  assign stall = first_beat && image_enable && !line_late[wr_row] && (line_ahead[wr_row] || slot_busy[wr_row]);
   assign buffer_free = !buffer_low && (!buffer_high || buffer_done);
   assign accept = wr_valid && !wr_grant && !stall && (!write_beat || buffer_free);
   assign store = accept && write_beat;

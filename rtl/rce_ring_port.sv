@@ -38,6 +38,7 @@ module rce_ring_port (
   logic [3:0]       byte_index;       // index of the byte in stage 0
   logic [3:0]       incoming_index;
   logic             line_ready;
+  logic             line_ready_rst_n;
   logic             acknowledge_seen;
 
   logic             decide;
@@ -56,13 +57,17 @@ module rce_ring_port (
   logic [1:0]       reply_index;
 
   // CLEARS AND HANDSHAKE SYNCHRONIZERS
+  // The clk_line reset resets this synchronizer, so line_ready falls with it and no frame is executed while the
+  // clk_line side is in reset. line_ready rises two ring clock edges after both resets are released.
+  assign line_ready_rst_n = rst_n && line_rst_n;
+
   rce_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_line_ready_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (line_rst_n),
+    .rst_n (line_ready_rst_n),
+    .d     (1'b1),
     .q     (line_ready)
   );
 
