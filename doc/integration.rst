@@ -287,8 +287,8 @@ low. The minimum low times are the interface note's (Resets):
      - clears
      - minimum low
    * - ``rst_line_n``
-     - the ``clk_line`` logic, at once the write sides of the mark and image FIFOs, and through a synchronizer the
-       ring's open access
+     - the ``clk_line`` logic, and at once the write sides of the mark and image FIFOs and the ring port's
+       readiness, which ends the ring's open access
      - 200 ns
    * - ``rst_cam_n``
      - the mark FIFO's write side and the credit, and through a synchronizer its read side
@@ -301,7 +301,8 @@ low. The minimum low times are the interface note's (Resets):
      - 200 ns
 
 - No port accepts a transfer while the logic behind it is in reset. ``mark_ready`` and ``img_ready`` stay low while
-  either side of their crossing is in reset.
+  either side of their crossing is in reset, and the ring node executes no frame while ``rst_line_n`` is low. A
+  frame for this node then leaves with its hop count decremented, so the master sees 255 and sends it again.
 - While ``rst_ring_n`` is low the ring node is a wire (``ring_out_*`` equal ``ring_in_*``). After it, the node turns
   active only in a cycle where ``ring_in_frame`` is low, so no frame is cut.
 - After ``rst_line_n`` or ``rst_img_n`` the line writer drops image beats until software writes ``IMG_NEXT_LINE``.

@@ -322,6 +322,8 @@ line whose data it sends next. When the writer meets the first beat of row ``r``
 - if ``k < q``, or ``k = q`` and the transfer of line ``q`` has started, the line is late and its beats are dropped;
 - if ``k >= q + 16``, the writer stalls until the row's transfer of line ``k - 16`` has ended. The image FIFO then
   fills and ``img_ready`` falls, so a DMA that runs ahead waits;
+- if a transfer that ran when ``IMG_EN`` was set still reads slot ``k mod 16``, the writer stalls in the same way
+  until that transfer has ended;
 - else the row's 16 beats are written, and the slot is marked complete after the last of them if line ``k`` is then
   neither late nor 16 or more lines ahead of ``q`` (a restart that moves ``q`` back can leave it so).
 
@@ -331,8 +333,8 @@ The first beat decides for all 16 beats of the row. A section that has begun is 
 ``ROW<i>_LATE`` counts it. The crossing delays are open, so a line whose beats arrive close to the start of its
 transfer may go either way, but it is never sent in part.
 
-A stalled writer checks the row again every cycle. It writes the section once the row's transfer of line ``k - 16``
-ends, and drops it once the bar's ``IMG_EN`` is cleared. An image clear withdraws the beat that it holds.
+A stalled writer checks the row again every cycle. It writes the section once the transfer that reads slot ``k mod
+16`` ends, and drops it once the bar's ``IMG_EN`` is cleared. An image clear withdraws the beat that it holds.
 
 Each row's SRAM is clocked only in the cycles in which its row reads or writes it, through a clock gate
 of its own whose enable is the SRAM's select, and in scan shift, when ``scan_en`` holds every gate open. A read
@@ -341,8 +343,9 @@ again.
 
 Stopping a bar never blocks the stream for the others, because a bar with ``IMG_EN`` at 0 drops its beats. Setting
 ``IMG_EN`` (0 to 1) sets both rows' ``q`` to ``START_LINE`` and empties all their slots. A transfer that runs at
-that moment completes, but its end moves neither ``q`` nor a slot, so the next line sent is ``START_LINE``. It is
-not a transfer of line ``q``, so it makes no line late. The restart also wins over a transfer that ends in the cycle
+that moment completes with its own line's data, but its end moves neither ``q`` nor a slot, so the next line sent
+is ``START_LINE``. It is not a transfer of line ``q``, so it makes no line late, and until it ends no section is
+written into the slot that it reads. The restart also wins over a transfer that ends in the cycle
 of the write. The transfer after it belongs to the new job, even a waiting line that starts in that cycle, and its
 end moves ``q`` as usual.
 
@@ -625,8 +628,9 @@ outcome depends on crossing delays that this note leaves open, it names every ou
    * - ``IMG_EN`` cleared while the writer is in or stalled on the bar's section
      - a section that has begun is written; a stalled writer resumes and drops the section
    * - ``IMG_EN`` set while a transfer of the bar runs
-     - the transfer completes and makes no line late; ``q`` is ``START_LINE`` afterwards, also when the transfer
-       ends in the cycle of the write. The next transfer moves ``q`` as usual
+     - the transfer completes with its own line and makes no line late; ``q`` is ``START_LINE`` afterwards, also
+       when the transfer ends in the cycle of the write. A section for the slot that it reads waits for its end.
+       The next transfer moves ``q`` as usual
    * - ``IMG_NEXT_LINE`` written while beats flow
      - the next beat taken after the write is beat 0 of that line
    * - clear of a count and a new event in the same cycle
@@ -645,10 +649,11 @@ Resets
 ------
 
 Each reset acts at once on its own domain. A domain's logic acts from the third rising edge of its clock after its
-reset port rises, or the fourth if the rise meets an edge. ``rst_line_n`` also clears the write side of each FIFO at
-once, and that clear is released two write-clock edges after both resets are released inside. Every other foreign
-reset, at a FIFO's read side and on either side of the ring crossing, reaches the far side only through a
-synchronizer in that side's clock, as a synchronous clear in assert and release. The table gives what a reset of one
+reset port rises, or the fourth if the rise meets an edge. ``rst_line_n`` also clears the write side of each FIFO and
+the ring side's readiness to execute at once, and each of these clears is released two edges of the far clock after
+both resets are released inside. Every other foreign reset, at a FIFO's read side and at the ``clk_line`` side of
+the ring crossing, reaches the far side only through a synchronizer in that side's clock, as a synchronous clear in
+assert and release. The table gives what a reset of one
 domain alone does, and its minimum length, which lets the slowest clock it must clear pass three edges. Every clock
 runs during a reset.
 
@@ -660,7 +665,8 @@ runs during a reset.
      - minimum low
    * - ``rst_line_n``
      - encoder, registers, estimator, bars, writer; the ``clk_line`` sides of all crossings; at once the write sides
-       of the mark and image FIFOs; through a synchronizer the ring's open access. Jobs stop.
+       of the mark and image FIFOs and the ring port's readiness, so the ring's open access ends and no frame is
+       executed. Jobs stop.
      - 200 ns
    * - ``rst_cam_n``
      - the mark FIFO's write side and the credit; through a synchronizer the FIFO's read side. An update in the

@@ -115,10 +115,12 @@ timed and would show.
 
 Each domain has its own reset synchronizer. A crossing is cleared on both sides by either side's reset. At the write
 side of each FIFO the read side's reset resets the two-flop clear synchronizer, whose input is tied high, so the
-clear is asserted at once and the write side's ready falls with it. The clear is released two write-clock edges
-after both resets are released. A FIFO's read side, and either side of the ring crossing, learn of the other side's
-reset only through a two-flop synchronizer in their own clock, as a synchronous clear in assert and release, so a
-foreign reset never lands inside a live capture window on the ``clk_line`` side. The foreign Gray pointer passes one
+clear is asserted at once and the write side's ready falls with it. The ring port's readiness synchronizer is built
+the same way, so the ring side stops executing frames as soon as ``clk_line`` enters reset. Each of these clears is
+released two edges of its own clock after both resets are released. A FIFO's read side, and the ``clk_line`` side
+of the ring crossing, learn of the other side's reset only through a two-flop synchronizer in their own clock, as a
+synchronous clear in assert and release, so a foreign reset never lands inside a live capture window on the
+``clk_line`` side. The foreign Gray pointer passes one
 flop more than the foreign clear, and the synchronized clear blocks the FIFO read directly, so a pointer that has
 already moved can never be read as data before the clear lands.
 
