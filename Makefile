@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: signoff ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: signoff signoff-main ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -161,7 +161,7 @@ check-floorplan: scan-stitch
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_OUT := build/signoff
-CI_STEPS := ci-function model-check line-buffer-cases ci-flow ci-early
+CI_STEPS := ci-function model-check line-buffer-cases ci-flow ci-early ci-revb
 
 ci:
 	@passed=0; failed=0; \
@@ -178,15 +178,29 @@ ci-early: scan-stitch
 	signoff run signoff/corvus_rce.toml --early $(BUILD)/3_stitch.odb --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-# The whole run: every stage to GDS, sign-off in both modes at every corner, then the project's own scripts, which
-# read sign-off's extracted parasitics. SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+# The whole run on both levels: every stage to GDS, sign-off in both modes at every corner, then the project's own
+# scripts, which read sign-off's extracted parasitics. SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then
+# committed. Any level's failure fails the target.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
-	@status=0; \
+# The main layout is built and signed off while revision B is laid out beside it (its router takes about 6 GB
+# against a tile of sign-off's routing check at about 12 GB on the 48 GB machine). Revision B is signed off last,
+# so that a failure of its flow stops nothing of the main layout.
+signoff:
+	@status=0; revision=0; \
+	$(MAKE) --no-print-directory revb-synth || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-main revb-gds || status=1; \
+	main=$$(cat $(SIGNOFF_OUT)/main.status 2>/dev/null || echo 1); \
+	$(MAKE) --no-print-directory signoff-revb || revision=1; \
+	echo "signoff: main layout $$([ "$$main" = 0 ] && echo passed || echo failed), revision B $$([ $$revision = 0 ] && echo passed || echo failed)"; \
+	test $$status -eq 0 && test "$$main" = 0 && test $$revision -eq 0
+
+signoff-main: gds
+	@status=0; mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/main.status; \
 	$(MAKE) --no-print-directory ir-sources || status=1; \
 	signoff run signoff/corvus_rce.toml --out $(SIGNOFF_OUT)/corvus_rce $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	echo $$status > $(SIGNOFF_OUT)/main.status; \
 	exit $$status
 
 # The IR check's feed points are typed into the configuration; they must still be the ends of the final straps.

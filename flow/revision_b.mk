@@ -98,6 +98,12 @@ revb-trunk-faults: revb-final
 spare-table: revb-final
 	python3 scripts/spare_cell_table.py --list $(REVB)/spare_cells.txt --def $(REVB)/6_final.def --out doc/integration_spare_cells.rst
 
+# EARLY CHECK
+# Revision B's synthesis is the main layout's, so CI checks its configuration on that netlist.
+.PHONY: ci-revb
+ci-revb: synth
+	signoff run signoff/corvus_rce_revb.toml --early $(BUILD)/1_synth.v --out $(SIGNOFF_OUT)/revb_early
+
 # SIGN-OFF
 signoff-revb: revb-gds
 	@status=0; \
