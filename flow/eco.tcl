@@ -378,7 +378,10 @@ foreach line [split $violators \n] {
 # stood within 75 um of the driver, and the far half still ran 783 um to 0.764 ns at ss in sign-off's extraction.
 # The diodes are kept: with the split nets' 72 diodes removed, the antenna repair after routing stopped on signal 11
 # in setDiodeLoc, with 2,361 diodes left in the block and names up to ANTENNA_2433.
-set split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+# A split buffer is a buf_16, because its place often lies on an SRAM and legalization puts it back in the channel
+# beside the driver. In the layout of commit 597ff61, net2472's buf_8 stood 100 um from its clkbuf_16
+# driver and drove the far loads, 540 and 770 um away on either side of band 1's west SRAM, at 0.96 ns at ss.
+set split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set trunk_split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set split_reach 150000
 set split_span 300000
