@@ -668,6 +668,7 @@ class Engine:
         origin = transfer["origin"]
         if not transfer["started"] and t >= origin + timing.transfer_lead:
             transfer["started"] = True
+            transfer["slot"] = row.q % 16
             complete = row.complete[row.q % 16]
             shift = max(-511, min(511, bar.lateral() + signed(bar.lateral_trim[row.index & 1], 10)))
             line = self.image_lines.get((row.index, row.q))
@@ -698,16 +699,25 @@ class Engine:
             row.transfer = {"origin": transfer["origin"] + 136, "kind": "fire", "started": False}
 
     def line_late(self, row, line):
+        """A transfer of the stopped job is not a transfer of line q, so it makes no line late."""
         distance = signed(line - row.q, 16)
         if distance < 0:
             return True
-        return distance == 0 and row.transfer is not None and row.transfer["started"]
+        return distance == 0 and row.transfer is not None and row.transfer["started"] and \
+            not row.transfer.get("stale")
+
+    def line_stalls(self, row, line):
+        """A line 16 or more ahead of q waits, and so does a line for the slot that a stale transfer still reads."""
+        if signed(line - row.q, 16) >= 16:
+            return True
+        transfer = row.transfer
+        return transfer is not None and transfer.get("stale", False) and transfer["slot"] == line % 16
 
     def writer_step(self, t):
         timing = self.timing
         if self.writer_stall is not None:
             row, line = self.writer_stall
-            if signed(line - row.q, 16) >= 16 and self.bars[row.index // 2].image_enable:
+            if self.line_stalls(row, line) and self.bars[row.index // 2].image_enable:
                 return
             self.writer_stall = None
             self.writer_free = max(self.writer_free, t + timing.stall_resume)
@@ -741,7 +751,7 @@ class Engine:
             if beat % 16 == 0:
                 if not bar.image_enable or self.line_late(row, line):
                     self.segment = None
-                elif signed(line - row.q, 16) >= 16:
+                elif self.line_stalls(row, line):
                     self.writer_stall = (row, line)
                     self.stall_log.append((row.index, line, self.cycle))
                     return False
@@ -751,7 +761,7 @@ class Engine:
             if self.segment is not None and self.segment[0] == row_index and self.segment[1] == line:
                 self.segment[2].append(data)
                 if len(self.segment[2]) == 16:
-                    if not self.line_late(row, line):
+                    if not self.line_late(row, line) and signed(line - row.q, 16) < 16:
                         row.complete[line % 16] = True
                         self.image_lines[(row.index, line)] = stored_nozzles(self.segment[2])
                     self.segment = None
@@ -989,6 +999,24 @@ def selftest():
     engine.run_to(3300)
     check("slot freed, line 16 written", engine.bars[0].rows[0].complete[0], True)
     check("job start sends line 0", [x["line"] for x in engine.transfer_log if x["row"] == 0], [0])
+
+    # a restart that moves q back 16 lines during a section leaves the slot incomplete
+    engine = Engine(EARLY)
+    engine.write(2, 0x1008, 20)
+    engine.write(3, 0x1000, 2)
+    engine.write(4, 0x14, 35)
+    engine.write(5, 0x1008, 19)
+    engine.image_line(10, 0x12, 35, beats=16, last=-1)
+    engine.write(16, 0x1000, 0)
+    engine.write(17, 0x1000, 2)
+    engine.run_to(60)
+    row = engine.bars[0].rows[0]
+    check("restart during a section", (row.q, row.complete[35 % 16]), (19, False))
+
+    # a stale transfer makes no line late, and a section for the slot that it reads waits
+    row.transfer = {"origin": 0, "kind": "fire", "started": True, "stale": True, "slot": 3}
+    check("stale transfer not late", engine.line_late(row, 19), False)
+    check("stale slot stalls", (engine.line_stalls(row, 19), engine.line_stalls(row, 20)), (True, False))
 
     # head beats: lateral shift by whole nozzles with zero fill
     nozzles = [(n % 3) + 1 for n in range(512)]

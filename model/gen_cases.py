@@ -117,6 +117,59 @@ def ns_to_cycles(ns):
     return ns / LINE_PERIOD_NS
 
 
+# BENCH CLOCKS
+# The testbench starts each clock at a fixed phase, so a case can place an event between two given edges of another
+# clock. Times are in ps; each clock's first rising edge and period.
+CLOCK_PS = {"line": (6510, 13020), "cam": (11100, 16000), "img": (7700, 12000), "ring": (25300, 40000)}
+CLOCK_CODE = {"line": 1, "cam": 2, "img": 3, "ring": 4}
+
+
+def edge_after(clock, time, falling=False):
+    """The first rising (or falling) edge of a clock strictly after a time."""
+    first, period = CLOCK_PS[clock]
+    if falling:
+        first += period // 2
+    if time < first:
+        return first
+    return first + ((time - first) // period + 1) * period
+
+
+def cycle_at(time):
+    """The testbench's cycle count at a time: the clk_line rising edges up to it."""
+    first, period = CLOCK_PS["line"]
+    return 0 if time < first else (time - first) // period + 1
+
+
+def line_edge(cycle):
+    first, period = CLOCK_PS["line"]
+    return first + (cycle - 1) * period
+
+
+def offer_time(clock, due):
+    """When a bench driver that is waiting for cycle due starts its transfer: at the second falling edge of its clock
+    from the first one at which the count has reached due."""
+    time = edge_after(clock, line_edge(due) - 1, falling=True)
+    return edge_after(clock, time, falling=True)
+
+
+def bar_write_cycle(due):
+    """The cycle in which a ring write due at cycle due acts in a bar whose clock runs. The request rises 340 ns after
+    the frame starts, and the bar takes the write in the third cycle after the first clk_line edge that sees it; both
+    were measured on this bench."""
+    request = offer_time("ring", due) + 340000
+    return cycle_at(edge_after("line", request)) + 3
+
+
+def reset_edges(clock, due, time):
+    """Edge count and offset that make a reset due at cycle due fall at a given later time."""
+    edges = 0
+    start = line_edge(due)
+    while edge_after(clock, start) < time:
+        start = edge_after(clock, start)
+        edges += 1
+    return edges, time - start
+
+
 class CaseError(Exception):
     pass
 
@@ -448,6 +501,9 @@ def read_entries(case, early, late):
             continue
         entry["expect"] = early.reads[key]
         entry["alt"] = late.reads[key]
+        if "value" in entry:
+            # an outcome that rests on exact bench timing, which the model's open delays cannot give
+            entry["expect"] = entry["alt"] = entry["value"]
         if (entry["expect"] ^ entry["alt"]) & entry["mask"]:
             entry["flags"] |= FLAG_ALT
         index = rings.index(entry) if entry.get("choices") or entry.get("range") else None
@@ -1109,8 +1165,9 @@ def buffers_case():
 
 
 def image_reset_case():
-    """rst_img_n while the FIFO holds the end of line N and the start of N+1."""
-    case = Case("image_reset", "rst_img_n with the writer stalled on row 7 of line N")
+    """rst_img_n while the FIFO holds the end of line N and the start of N+1, and while the writer stalls on a line 16
+    ahead of q."""
+    case = Case("image_reset", "rst_img_n with the writer stalled on row 7 of line N, and on a line 16 ahead")
     start = 300
     lines = 44
     final = case.encoder_steps(start, 4 * (lines + 8), 128)
@@ -1142,6 +1199,31 @@ def image_reset_case():
     case.read(IMG_NEXT_LINE, at=reset_at + 512 * 4)
     for row in range(2):
         case.read(bar_address(3, ROW_LATE[row]), at=final + 500)
+    case.read(bar_address(0, ROW_LATE[0]))
+
+    # STALLED WRITER
+    # Bar 0 holds lines 0x100 to 0x10F with its job off, and line 0x110 stalls the writer on row 0. After rst_img_n
+    # the writer drops and counts every beat until IMG_NEXT_LINE is written, and the line sent after the write prints
+    # from its own beat 0 at the job start. The origin lies far ahead, so no fire follows.
+    for bar in range(4):
+        case.write(bar_address(bar, BAR_CTRL), 0)
+    first_line = 0x0100
+    case.write(bar_address(0, START_LINE), first_line)
+    case.write(bar_address(0, ORIGIN), (origin + 0x40000000) & MASK32)
+    case.write(IMG_NEXT_LINE, first_line)
+    case.write(bar_address(0, BAR_CTRL), 2)
+    case.write(IMG_STATUS, 0)
+    dma_at = case.ring_free + 20
+    for index in range(17):
+        case.image(dma_at, 0x6602, first_line + index)
+    stall_at = dma_at + 16 * 128 * 4 + 300
+    case.reset(stall_at, RESET_IMG, 70.0)
+    case.image(stall_at + 4, 0x6603, 0, beats=300, last=0xFFFF)
+    case.read(IMG_STATUS, at=stall_at + 300 * 4 + 100)
+    case.write(IMG_NEXT_LINE, first_line)
+    case.image(case.ring_free + 20, 0x6604, first_line)
+    case.write(bar_address(0, BAR_CTRL), 3, at=case.ring_free + 700)
+    case.read(bar_address(0, ROW_NEXT_LINE[0]), at=case.ring_free + 300)
     case.read(bar_address(0, ROW_LATE[0]))
     case.end = case.ring_free + 20
     case.victim = victim
@@ -1356,6 +1438,27 @@ def resets_case():
     records(first_fire_three + 100, first_fire_three + 1500, 2)
     case.read(MARK_COUNT, at=first_fire_three + 512 * (lines_three - 1))
     state_readback(case, 1)
+
+    # rst_line_n alone with the credit on the camera side and room in the image FIFO. It falls 1 ns after a record is
+    # offered, and the first beat of a line comes at the next falling edge of clk_img; both are taken only after the
+    # reset, and the writer drops the line in RESYNC.
+    event_ready = case.ring_free + 200
+    offered = offer_time("cam", event_ready)
+    fall = offered + 1000
+    edges, offset = reset_edges("cam", event_ready, fall)
+    case.anchored_reset(cycle_at(fall), RESET_LINE, 200.0, anchor=0, anchor_index=0, clock=CLOCK_CODE["cam"],
+                        edges=edges, offset_ps=offset, due=event_ready)
+    release = cycle_at(fall) + int(ns_to_cycles(200.0)) + 1
+    entry = case.mark(model.pack_record(1, 300, -300, 0x789), event_ready)
+    entry["credit"] = release + 4
+    case.check(event_ready + 300, CHECK_ACCEPTED_AFTER, (release << 32) | entry["index"])
+    line_due = event_ready
+    while offer_time("img", line_due) < fall:
+        line_due += 1
+    case.image(line_due, 0x7676, 0, beats=16, last=15)
+    case.ring_free = event_ready + 60
+    case.read(MARK_COUNT, at=event_ready + 300)
+    case.read(IMG_STATUS, mask=0x00FFFF01)
     case.end = case.ring_free + 20
     return case
 
@@ -1477,6 +1580,26 @@ def sweep_case():
         case.anchored_reset(at, RESET_LINE, 200.0, anchor=3, anchor_index=ring_index(case, entry), clock=4,
                             edges=point, offset_ps=5000, due=entry["cycle"])
         case.read(bar_address(1, TRIM), at=at + 150)
+
+    # ring frame for this node whose byte 1 comes after rst_line_n has fallen: passed on with hop 255, never executed
+    cycle = case.ring_free + 10
+    for offset in (3000, 20000, 37000):
+        for address, write in ((ID, False), (OVERDUE_LIMIT, True)):
+            entry = case.ring(address, 0x0400 + offset // 1000, write=write, at=cycle,
+                              flags=FLAG_MAY_SKIP | FLAG_MUST_SKIP)
+            case.anchored_reset(entry["cycle"] + 7, RESET_LINE, 200.0, anchor=3, anchor_index=ring_index(case, entry),
+                                clock=4, edges=0, offset_ps=offset, due=entry["cycle"])
+            case.read(OVERDUE_LIMIT)
+            cycle = case.ring_free + 10
+
+    # ring write whose request the clk_line side has seen before rst_ring_n falls, 14 to 26 ns after the request
+    # rises: it completes as a write
+    for point, offset in enumerate((14000, 20000, 26000)):
+        entry = case.write(OVERDUE_LIMIT, 0x1230 + point, at=cycle, flags=FLAG_MAY_SKIP)
+        case.reset(entry["cycle"], RESET_RING, 200.0, clock=4, edges=8, offset_ps=offset, anchor=3,
+                   anchor_index=ring_index(case, entry))
+        case.read(OVERDUE_LIMIT, at=entry["cycle"] + 160)
+        cycle = case.ring_free + 10
     case.end = case.ring_free + 20
     case.images_beats = beats
     return case
@@ -1512,7 +1635,8 @@ def meetings_case():
     while lines wait."""
     case = Case("meetings", "accesses against updates, a slot against its transfer, stops against fires, waiting "
                 "lines, IMG_EN against the writer and a transfer, 16,400 fires at over speed, IMG_EN set as a "
-                "transfer ends on every bar, BAR_STATUS while lines wait")
+                "transfer ends on every bar, ROW0_LATE cleared against a late line, IMG_EN set during an old "
+                "transfer and during a section, BAR_STATUS while lines wait")
     case.align = True
 
     # ESTIMATOR
@@ -1757,11 +1881,138 @@ def meetings_case():
     if case.ring_free > end_steps:
         raise CaseError("meetings: the last phase runs past the encoder steps")
     case.end = case.ring_free + 200
+    restart_steps(case, end_steps)
 
     # BAR_STATUS
     # Waiting lines, a job stop against a pending fire and a line reset, read back in BAR_STATUS [5:4].
     bar_status_steps(case)
     return case
+
+
+def restart_steps(case, steps_start):
+    """A ROW0_LATE clear in the cycle of a late line, and IMG_EN set while a transfer runs or a section is written,
+    appended to the meetings case."""
+    lines = 36
+    steps_end = case.encoder_steps(steps_start, 4 * lines, 128)
+    planner = Planner(case, steps_end + 500)
+    tag = 0x7A04
+    far = 0x40000000
+
+    def fire_of(origin, line):
+        return planner.first_reach((origin + 512 * line) & MASK32, 2)
+
+    def next_fire(origin, after):
+        line = 0
+        while fire_of(origin, line) < after:
+            line += 1
+        return line, fire_of(origin, line)
+
+    def timed_write(address, data, at, **keywords):
+        return timed(case.write(address, data, at=at, **keywords), at)
+
+    setup = max(case.ring_free, steps_start) + 50
+    for bar in range(4):
+        case.write(bar_address(bar, BAR_CTRL), 0, at=setup if bar == 0 else None)
+
+    # ROW0_LATE CLEARED IN THE CYCLE OF A LATE LINE
+    # Bar 0 prints with IMG_EN off, so every line goes out late, and counts in the cycle after its head0_fire. Each
+    # clear acts one cycle before, in, or one cycle after that cycle, which bar_write_cycle places; only the clear one
+    # cycle after the late line leaves the count at 0.
+    case.write(bar_address(0, ROW_OFFSET[0]), 0)
+    case.write(bar_address(0, ROW_OFFSET[1]), 256)
+    job = case.ring_free + RING_SLOT
+    origin = planner.position[job + 500]
+    case.write(bar_address(0, ORIGIN), origin)
+    timed_write(bar_address(0, BAR_CTRL), 1, job)
+    for delta in (-1, 0, 1):
+        line, fire = next_fire(origin, case.ring_free + 60)
+        while True:
+            dues = [due for due in range(max(case.ring_free, fire - 60), fire)
+                    if bar_write_cycle(due) == fire + 1 + delta]
+            if dues:
+                break
+            line += 1
+            fire = fire_of(origin, line)
+        timed_write(bar_address(0, ROW_LATE[0]), 0, dues[0])
+        entry = case.read(bar_address(0, ROW_LATE[0]))
+        entry["value"] = int(delta <= 0)
+        if entry["cycle"] + RING_EFFECT[1] >= fire + 512:
+            raise CaseError("meetings: a ROW0_LATE read meets the next late line")
+    case.write(bar_address(0, BAR_CTRL), 0)
+
+    # IMG_EN SET DURING A TRANSFER OF THE OLD JOB, LINE START_LINE SENT WHILE IT RUNS
+    # Row 0 fires half a line before row 1. The restart lands while row 0's transfer runs, and row 0's section of
+    # line START_LINE comes before that transfer ends; both rows send the line whole.
+    first_line = 0x0300
+    job = case.ring_free + RING_SLOT
+    origin = planner.position[job + 300]
+    case.write(bar_address(0, ORIGIN), origin)
+    timed_write(bar_address(0, BAR_CTRL), 1, job)
+    case.write(bar_address(0, START_LINE), first_line)
+    case.write(IMG_NEXT_LINE, first_line)
+    _, fire = next_fire(origin, case.ring_free + 40)
+    timed_write(bar_address(0, BAR_CTRL), 3, fire - 20)
+    case.image(fire + 85, tag, first_line)
+    case.read(bar_address(0, ROW_NEXT_LINE[0]), at=fire + 512 + 200)
+    case.read(bar_address(0, ROW_NEXT_LINE[1]))
+    case.write(bar_address(0, BAR_CTRL), 0)
+
+    # IMG_EN SET DURING A TRANSFER, SECTION FOR THE SLOT THAT IT READS
+    # Row 0 sends line j (first_line) with a shift of +448 nozzles, so its last 16 beats carry the section's first 64
+    # nozzles, which it reads last. The restart lands while that transfer runs, and line j comes again with new data.
+    # Its row 0 section waits until the transfer has ended, and row 0's next fire sends it whole.
+    first_line += 0x20
+    case.write(bar_address(0, ROW_OFFSET[1]), 384)
+    case.write(bar_address(0, ROW_LAT_TRIM[0]), 448)
+    case.write(bar_address(0, START_LINE), first_line - 1)
+    case.write(IMG_NEXT_LINE, first_line - 1)
+    case.write(bar_address(0, BAR_CTRL), 2)
+    line_at = case.ring_free + 20
+    case.image(line_at, tag, first_line - 1)
+    case.image(line_at + 200, tag, first_line)
+    job = line_at + 200 + 128 * 4 + 120
+    origin = planner.position[job + 700]
+    case.write(bar_address(0, ORIGIN), origin, at=job - RING_SLOT)
+    timed_write(bar_address(0, BAR_CTRL), 3, job)
+    case.write(bar_address(0, BAR_CTRL), 1)
+    case.write(bar_address(0, START_LINE), first_line)
+    case.write(IMG_NEXT_LINE, first_line)
+    fire = fire_of(origin, 0)
+    if case.ring_free > fire - 20:
+        raise CaseError("meetings: the restart setup runs into row 0's fire")
+    timed_write(bar_address(0, BAR_CTRL), 3, fire - 20)
+    case.image(fire + 80, tag + 1, first_line)
+    case.read(bar_address(0, ROW_NEXT_LINE[0]), at=fire + 512 + 250)
+    case.read(bar_address(0, ROW_NEXT_LINE[1]))
+    case.write(bar_address(0, BAR_CTRL), 0)
+    case.write(bar_address(0, ROW_LAT_TRIM[0]), 0)
+    if case.ring_free > steps_end:
+        raise CaseError("meetings: the restarts run past the encoder steps")
+
+    # IMG_EN SET DURING A SECTION, Q MOVED BACK 16 LINES
+    # Bar 1 takes line s + 15 (s is first_line) with q = s. Its even row's section stops after three beats, and once
+    # they are written IMG_EN is cleared and set with START_LINE at s - 1, so the section completes after the restart.
+    # The line is then 16 ahead of q, so slot s - 1 stays incomplete and the job start sends zeros on both rows.
+    first_line = 0x0400
+    case.write(bar_address(1, START_LINE), first_line)
+    case.write(bar_address(1, ORIGIN), (planner.position[-1] + far) & MASK32)
+    case.write(bar_address(1, BAR_CTRL), 2)
+    case.write(IMG_NEXT_LINE, first_line + 15)
+    case.write(bar_address(1, START_LINE), first_line - 1)
+    for row in range(2):
+        case.write(bar_address(1, ROW_LATE[row]), 0)
+    line_at = case.ring_free + 20
+    case.image(line_at, tag + 2, first_line + 15, beats=35, last=0xFFFF)
+    timed_write(bar_address(1, BAR_CTRL), 0, line_at + 300)
+    case.write(bar_address(1, BAR_CTRL), 2)
+    line_at = case.ring_free + 20
+    case.image(line_at, tag + 2, first_line + 15, beats=48, last=0xFFFF, first=35)
+    case.write(bar_address(1, BAR_CTRL), 3, at=line_at + 200)
+    case.read(bar_address(1, ROW_LATE[0]), at=line_at + 600)
+    case.read(bar_address(1, ROW_LATE[1]))
+    case.read(bar_address(1, ROW_NEXT_LINE[0]))
+    case.write(bar_address(1, BAR_CTRL), 0)
+    case.end = case.ring_free + 200
 
 
 def bar_status_steps(case):
