@@ -7,10 +7,9 @@ detector and the register ring to the west, the image DMA to the north and the h
 east. These notes are for the chip team that places it. The ports and registers are specified in the interface note,
 the floorplan and clocking in the plan.
 
-The design is signed off. Release 1.1, a clean build of commit 682b71e, gave SIGNOFF PASS and passed sign-off's
-release bars, and the project's own scripts pass. The figures come from that run's final layout
-(``runs/release.rst``, Release 1.1) and its views. The RTL now holds ECO 1's and ECO 2's changes, whose layouts in
-releases 1.2 and 1.3 are described below, and the open items are listed at the end.
+Release 1.4 is the layout to take. It is a new layout of the main sources at commit 03cd623, signed off with
+SIGNOFF PASS, and the project's own scripts pass. The figures come from that run's final layout
+(``runs/release.rst``, Release 1.4) and its views, and the open items are listed at the end.
 
 Views
 -----
@@ -60,8 +59,8 @@ target. The views are not committed.
 Notes on the views:
 
 - The extraction uses the same rules as sign-off and the kit's nominal via resistances at every corner, so the
-  SPEFs give sign-off's timing on the same layout (setup +0.254 ns at ss in func, +5.188 ns in shift, hold
-  +0.117 ns at ff on release 1.1's views).
+  SPEFs give sign-off's timing on the same layout (setup +0.088 ns at ss in func, +5.284 ns in shift, hold
+  +0.120 ns at ff on release 1.4's views).
 - The Liberty models the functional mode only. Its arcs leave out the block's 5% derate and the input driving cells
   of ``constraints/func.sdc``, since the chip applies its own: with a ``clkbuf_8`` on ``clk_cam``, every arc of that
   clock carried 0.17 ns of driver delay at ss. The arcs count from an ideal edge at each input pin, so the first
@@ -241,13 +240,13 @@ bars, each an ``rce_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp_4``) and the trun
 drives a trunk that starts with a ``clkbuf_16`` head and continues on ``clkinv_16`` repeaters on met3 and met4 to
 points along its region. At a point ``clkbuf_16`` taps drive groups of at most 24 flops or SRAM clocks, and the
 local clock gates, each copied once for every further group of eight flops, drive their flops themselves. The
-gates' clock pins see 0.25 ns and the leaves 2.89 to 3.37 ns at ss on the final layout.
+gates' clock pins see 0.25 ns and the leaves 2.93 to 3.47 ns at ss on the final layout.
 
 The targets are an insertion delay of 3.8 ns at most from the ``clk_line`` pin to any flop or SRAM clock pin at ss,
 and a skew of 0.7 ns at most across all regions, gated or not. The table below is generated from the final layout
 and gives the latency at each regional gate's clock pin and the spread of each region's leaves and of the 80
 head-port registers. ``make trunk-table`` reads sign-off's extracted parasitics of every corner, here those of
-release 1.1's run. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
+release 1.4's run. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
 
 ``clk_cam`` enters on the west edge beside the mark ports, and its tree stays within the mark intake's region.
 ``clk_ring`` enters on the west edge beside the ring ports, and its tree runs to the ring port beside the register
@@ -269,7 +268,7 @@ Power
 The IR analysis feeds every met5 strap at both ends (x 10.92 and 2,977.24 um on the final layout, 144 points on
 VPWR and 146 on VGND). ``make ir-sources`` compares these points in the sign-off configuration with the final
 database. The power comes from the testbench's sustained workload in func at tt, with 6 mW for each active SRAM, the
-specification's figure. On the final layout sign-off found 90.81 mW and a static drop of 0.244% (4.39 mV) against
+specification's figure. On the final layout sign-off found 77.77 mW and a static drop of 0.206% (3.71 mV) against
 3% (54 mV) per rail. That 3% is the block's share measured at its own pins. The chip's drop to those pins adds to it,
 so the chip's budget must keep room for the block's share.
 
@@ -358,42 +357,32 @@ figures are estimates:
 No port arc of the Liberty views starts or ends at an SRAM. The IR analysis takes 6 mW per active SRAM instead of a
 model of its current.
 
-ECO 1
------
+Waiting line and SRAM clock gates
+---------------------------------
 
-``BAR_STATUS`` [5:4], each row's waiting line, is part of the RTL. In releases 1.2 and 1.3 it was ECO 1, a change
-to release 1.1's final database (``runs/eco1.rst``). Each bar got a decoder of the ``BAR_STATUS`` address, an AND-OR
-cell in front of each of its two read data flops and a buffer beside each ``queued`` flop, with three antenna
-diodes, 27 cells in all in sites that held fill. Sign-off's frozen check held the placement of every other cell, the
-clock tree, the ports, the pins and their order, and the outline to release 1.1's, so the LEF abstract, the pins and
-the clock entry were those above, and the timing views differed only through the rerouted nets.
-
-ECO 2
------
-
-Each SRAM's ``clk0`` comes from a clock gate of its own in the RTL (``u_sram_gate``, an ``sdlclkp_4``), whose
-enable is the SRAM's select and whose test enable is ``scan_en``. In release 1.3 the gates were ECO 2, a change to
-ECO 1's final database (``runs/eco2.rst``), each beside its pin on the SRAM's tap. Eight gates and two antenna
-diodes took sites that held fill. The frozen check held the placement, the clock tree but for the new gates and the
-SRAM clock pins that they took over, the ports, the pins and their order, and the outline to ECO 1's, so the LEF
-abstract, the pins and the clock entry were again those above. The SRAM clock pins arrived about 0.31 ns later at
-ss, and the latest of them (bar 1 row 0, 3.501 ns) was the latest ``clk_line`` sink, with a skew of 0.608 ns
-against 0.7 ns. No port arc starts or ends at an SRAM, so the port timing of the views did not move. Power on the
-bench's workload fell from 90.81 to 77.77 mW, of which the SRAMs' Liberty part fell from 14.4 to 1.4 mW; the SRAM
-figures rest on the typical-only model and are estimates.
+``BAR_STATUS`` [5:4], each row's waiting line, and a clock gate on each SRAM are part of the RTL and of the layout
+that the flow builds. Each SRAM's ``clk0`` comes from a gate of its own (``u_sram_gate``, an ``sdlclkp_4``), whose
+enable is the SRAM's select and whose test enable is ``scan_en``. Releases 1.2 and 1.3 added them as ECOs to
+release 1.1's database (``runs/eco1.rst``, ``runs/eco2.rst``). No port arc starts or ends at an SRAM, so the gates
+do not change the port timing of the views. The SRAM figures of power rest on the typical-only model and are
+estimates.
 
 Open items
 ----------
 
-Sign-off's verdict on the final layout (release 1.1) is PASS, and the project's own scripts pass: ``clk_line``
-insertion delay 3.373 ns and skew 0.479 ns at ss, head-port registers within 0.140 ns. The items below stay open.
+Sign-off's verdict on the final layout (release 1.4) is PASS, and the project's own scripts pass: ``clk_line``
+insertion delay 3.471 ns and skew 0.544 ns at ss, head-port registers within 0.342 ns. The items below stay open.
 
-- Global routing ends with 322 overflow over the layers, most of it on met4; detailed routing ends with none.
+- Global routing ends with 301 overflow over the layers, most of it on met4; detailed routing ends with none.
+- Release 1.4 was built and signed off in the project's build folder, not from a clean clone, and sign-off's
+  release run was not made on it.
+- Revision B, the layout with the trunk's rule routed and spare cells, is not signed off: its global route ends
+  with overflow.
 - The trunk nets' double-width, double-spacing rule is taken off before global routing, so the trunk is routed at
   minimum width.
-- The netlist has 57,411 cells at four estimator lanes against the planned 38,000, under the 76,000 ceiling.
-- Two mutants survive the testbench: a repeated bar register access after its acknowledge writes the same value
-  again, and the mark credit flop without its asynchronous reset is cleared by the write side's clear.
+- The netlist has 57,450 cells at four estimator lanes against the planned 38,000, under the 76,000 ceiling.
+- One mutant survives the testbench: the mark credit flop without its asynchronous reset is cleared by the write
+  side's clear.
 - The four-state reset check starts every flop unknown only once, so single resets after traffic find only the
   unknowns that crossings and synchronous clears create.
 - The gate-enable check sees an exception only when it moves the capture edge or removes the path. A hold-only

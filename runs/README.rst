@@ -447,3 +447,29 @@ figures are estimates. Records of the runs are beside this table.
      - 23, 23, 27, 27; every edge in the routing row over band 1's west SRAM top edge; rule kept on 345 of 345
      - A6 routing
      - 3,023,765 um2 of cells and macros (52%); 5,960,489 um of global-route wire
+   * - revision B A7 (``runs/revision_b.rst``)
+     - detailed route with ``REVB_OVERFLOW_LIMIT``, then the first ECO round, cut off in its second full reroute
+     - not timed after routing
+     - not timed
+     - not timed
+     - 37; rule kept on 345 of 345
+     - 40,613 at the first pass, 0 at pass 8
+     - 181 spare clusters; 142 cells added by the cut-off ECO round
+   * - layout of 597ff61 (project's build, sign-off in a separate checkout; ``runs/release.rst``, Release 1.4)
+     - every stage, sign-off, own scripts: SIGNOFF FAIL, 27 passed; electrical (net2472's split branch, 1.027 ns
+       of slew at ss) and the record (older figures); scripts pass
+     - +0.181 (``clk_line``, sign-off)
+     - 0
+     - +0.103 (ff)
+     - 227
+     - none after routing and the diodes; DRC and LVS clean
+     - 670,530 um2 of cells (sign-off); 77.56 mW
+   * - release 1.4 (``make gds`` and ``make signoff --record`` in the project's build, 03cd623)
+     - every stage, sign-off of both levels, own scripts: SIGNOFF PASS at the main layout (29 passed); revision
+       B stopped at its global-route check (overflow 54)
+     - +0.088 (``clk_line``, sign-off)
+     - 0
+     - +0.116 (ff)
+     - 301 (main layout)
+     - none after routing and the diodes; DRC and LVS clean; no antenna net; no slew pin
+     - 672,445 um2 of cells (sign-off); 77.77 mW; 57,450 cells synthesized

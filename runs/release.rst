@@ -1,9 +1,89 @@
 Releases
 ========
 
-Each release is built once from a clean checkout, as a new user would build it: a fresh clone with an empty
-``build/``, an empty ``HOME`` and only the installed tools on the path. Release 1.3's clone built its first two
-levels at the commit before it, as described below.
+Releases 1.0 to 1.3 were each built once from a clean checkout, as a new user would build it: a fresh clone with an
+empty ``build/``, an empty ``HOME`` and only the installed tools on the path. Release 1.3's clone built its first
+two levels at the commit before it, and release 1.4 was built in the project's build folder, as described below.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the main sources at commit 03cd623. They hold release 1.3's RTL, with ECO 1's and
+ECO 2's patches applied (717e490), and seven repairs at resets, restarts and the ring crossing (69491a8, 4b83f87),
+each with a bench case that fails on the RTL before it (03cd623). The flow is the one that built release 1.1, with
+one change to the ECO stage that the first layout below called for. Unlike the earlier releases it was built in the
+project's build folder, not in a clean clone: every stage ran from synthesis on these sources in that folder, and a
+clean clone of 03cd623 passed ``make ci`` (6 passed, 915 s).
+
+The first layout was built from 597ff61, which held the first five repairs. Its sign-off, run in a separate
+checkout, failed on one net::
+
+    FAIL  electrical   17 of 19 items passed, 552 s
+            fail slew/func/ss_100C_1v60: 3 pins over; worst wire8308/A 1.027 ns (at most 0.75), load_slew8309/A 0.9146 ns (at most 0.75)
+
+The second ECO round had split net2472 for slew. Its driver, a ``clkbuf_16``, stood in the channel between band 0
+and band 1 of the west column, and its two far loads lay 540 and 770 um away on either side of band 1's west SRAM.
+The split buffer's place, half way to the middle of those loads, lay on the SRAM, so legalization put it back in the
+channel 100 um from the driver, and a ``buf_8`` then drove both long branches. A split buffer is now a ``buf_16``
+(2b61bc4). Every other check passed on that layout, and the project's scripts passed (insertion 3.650 ns, skew
+0.549 ns at ss).
+
+Two further repairs (4b83f87) came before the second build, which is release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - synthesis to GDS in the project's build folder (``make gds`` at 2b61bc4, the RTL of 03cd623)
+     - 6,775 s (global route 1,371 s, detailed route 1,398 s, ECO rounds 2,027 s and 586 s)
+     - 57,450 cells synthesized; global route overflow 301; detailed route from 36,869 violations to 0; the ECO
+       added 214 delay cells for the clock balance, 25 split buffers and 145 hold buffers in the first round, and
+       2 split buffers and 46 hold buffers in the second
+   * - ``make signoff SIGNOFF_FLAGS=--record`` at 03cd623 (revision B laid out beside it)
+     - 4,395 s
+     - ``SIGNOFF PASS corvus_rce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``;
+       ``signoff-scripts: 0 of 5 scripts failed``; revision B: ``FAIL global-route-check: global route ends with
+       overflow 54 (limit 0)``, so ``signoff: main layout passed, revision B failed``
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (ECO 2)
+     - layout of 597ff61
+     - release 1.4
+   * - setup at ss, hold at ff (ns)
+     - +0.256, +0.116
+     - +0.181, +0.103
+     - +0.088, +0.116
+   * - insertion, skew at ss (ns)
+     - 3.501, 0.608
+     - 3.650, 0.549
+     - 3.471, 0.544
+   * - head-port spread at ss (ns)
+     - 0.140 (release 1.1, the same tree)
+     - 0.093
+     - 0.342
+   * - worst slew at ss (ns)
+     - 0.676
+     - 1.027 (fail)
+     - 0.648
+   * - power on ``test=workload`` (mW), IR drop
+     - 77.77
+     - 77.56, 0.204%
+     - 77.77, 0.206%
+   * - cell area (sign-off, um2), global route overflow
+     - 687,349, 322
+     - 670,530, 227
+     - 672,445, 301
+
+Before the sign-off run, ``make signoff-scripts`` was run on the first layout's checkout with its final database
+newer than sign-off's parasitics. It failed as it should (``FAIL signoff-scripts: no sign-off parasitics of every
+corner in build/signoff/corvus_rce/parasitics newer than build/corvus_rce/6_final.odb``, ``2 of 5 scripts
+failed``); before, it fell back to the flow's nominal extraction. Not run for release 1.4: ``signoff run
+--release``, and a build from a clean clone.
 
 Release 1.3 (ECO 2)
 -------------------
