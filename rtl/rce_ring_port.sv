@@ -34,6 +34,7 @@ module rce_ring_port (
   logic             active;
   logic [NODE_DELAY-1:0] stage_frame;
   logic [NODE_DELAY-1:0] stage_reply;
+  logic [NODE_DELAY-1:0] stage_head;  // byte 1 of the frame that this node executed, as it moves
   logic [7:0]       stage_data [NODE_DELAY];
   logic [3:0]       byte_index;       // index of the byte in stage 0
   logic [3:0]       incoming_index;
@@ -55,6 +56,7 @@ module rce_ring_port (
   logic             reply_frame;      // the frame arriving is an executed read
   logic [3:0][7:0]  reply_data;       // byte 3 goes out first
   logic [1:0]       reply_index;
+  logic             withdraw;
 
   // CLEARS AND HANDSHAKE SYNCHRONIZERS
   // The clk_line reset resets this synchronizer, so line_ready falls with it and no frame is executed while the
@@ -104,25 +106,50 @@ module rce_ring_port (
   assign hop_out = decrement ? hop - 1'b1 : hop;
   assign command_out = execute ? (command | 8'h80) : command;
 
+  // WITHDRAWAL
+  // A read whose access line_ready ends before its value is back is withdrawn: its hop count and command bytes are
+  // rewritten in the delay line as those of a frame that this node did not execute (hop count 0 decremented to 255,
+  // acknowledge 0), and its reply is not sent, so bytes 4 to 7 leave as they arrived. A read completes within the
+  // node's delay, so both bytes are still inside when its access is cut; the rewrite applies only while byte 0 is
+  // not yet in the last stage, so a frame is never left half rewritten.
+  assign withdraw = !line_ready && !request_write
+                 && (access_state == ACCESS_COLLECT || access_state == ACCESS_REQUEST)
+                 && |stage_head[NODE_DELAY-3:1];
+
   // DELAY LINE
-  // The hop and command bytes are rewritten in place as they move from stages 1 and 0.
+  // The hop and command bytes are rewritten in place as they move from stages 1 and 0, and again where they stand
+  // when a read is withdrawn.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_frame <= '0;
       stage_reply <= '0;
+      stage_head <= '0;
       byte_index <= '0;
       for (int i = 0; i < NODE_DELAY; i++) begin
         stage_data[i] <= '0;
       end
     end else begin
       stage_frame <= {stage_frame[NODE_DELAY-2:0], active && ring_in_frame};
-      stage_reply <= {stage_reply[NODE_DELAY-2:0], active && ring_in_frame && reply_frame && incoming_index[3:2] == 2'b01};
+      if (withdraw) begin
+        stage_reply <= '0;
+      end else begin
+        stage_reply <= {stage_reply[NODE_DELAY-2:0], active && ring_in_frame && reply_frame && incoming_index[3:2] == 2'b01};
+      end
+      stage_head <= {stage_head[NODE_DELAY-2:1], execute, 1'b0};
       byte_index <= incoming_index;
       stage_data[0] <= ring_in_data;
       stage_data[1] <= command_out;
       stage_data[2] <= hop_out;
       for (int i = 3; i < NODE_DELAY; i++) begin
         stage_data[i] <= stage_data[i-1];
+      end
+      if (withdraw) begin
+        for (int i = 2; i < NODE_DELAY - 1; i++) begin
+          if (stage_head[i-1]) begin
+            stage_data[i] <= {1'b0, stage_data[i-1][6:0]};
+            stage_data[i+1] <= 8'hFF;
+          end
+        end
       end
     end
   end
@@ -143,7 +170,7 @@ module rce_ring_port (
 
       if (execute) begin
         reply_frame <= !command[0];
-      end else if (!ring_in_frame) begin
+      end else if (!ring_in_frame || withdraw) begin
         reply_frame <= 1'b0;
       end
 
@@ -202,7 +229,8 @@ module rce_ring_port (
   end
 
   // REPLY DATA
-  // An aborted read returns zeros.
+  // Cleared when a read is executed and loaded when its value is back. A read whose value is not back when its
+  // access ends is withdrawn (see WITHDRAWAL), so these bytes are sent only for a read whose value they hold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reply_data <= '0;
