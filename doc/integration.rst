@@ -301,7 +301,9 @@ low. The minimum low times are the interface note's (Resets):
 
 - No port accepts a transfer while the logic behind it is in reset. ``mark_ready`` and ``img_ready`` stay low while
   either side of their crossing is in reset, and the ring node executes no frame while ``rst_line_n`` is low. A
-  frame for this node then leaves with its hop count decremented, so the master sees 255 and sends it again.
+  frame for this node then leaves with its hop count decremented, so the master sees 255 and sends it again. A read
+  whose value is not back when ``rst_line_n`` ends its access leaves the same way, with hop count 255 and
+  acknowledge 0.
 - While ``rst_ring_n`` is low the ring node is a wire (``ring_out_*`` equal ``ring_in_*``). After it, the node turns
   active only in a cycle where ``ring_in_frame`` is low, so no frame is cut.
 - After ``rst_line_n`` or ``rst_img_n`` the line writer drops image beats until software writes ``IMG_NEXT_LINE``.

@@ -401,6 +401,10 @@ exactly 24 cycles later, with these changes:
   no earlier access of this node is still open. It leaves with acknowledge 1. A read returns the register's value in
   bytes 4 to 7. A write is issued once byte 7 has arrived. It acts before its frame has left the node, 24
   ``clk_ring`` cycles after byte 7.
+- A read whose value is not back when ``rst_line_n`` ends its access leaves as a frame that this node did not
+  execute: hop count 255, acknowledge 0 and the other bytes as they arrived. The master sends it again after the
+  reset. A write cut in the same way leaves with acknowledge 1, acted or not: the reset clears the registers in
+  either case.
 - Any other frame with acknowledge 0 leaves with the hop count decremented (modulo 256), so no later node executes a
   frame that this node did not.
 - A frame with acknowledge 1 passes unchanged.
@@ -666,7 +670,8 @@ runs during a reset.
    * - ``rst_line_n``
      - encoder, registers, estimator, bars, writer; the ``clk_line`` sides of all crossings; at once the write sides
        of the mark and image FIFOs and the ring port's readiness, so the ring's open access ends and no frame is
-       executed. Jobs stop.
+       executed; a read whose value is not back when ``rst_line_n`` ends its access leaves with hop count 255 and
+       acknowledge 0. Jobs stop.
      - 200 ns
    * - ``rst_cam_n``
      - the mark FIFO's write side and the credit; through a synchronizer the FIFO's read side. An update in the

@@ -116,7 +116,8 @@ timed and would show.
 Each domain has its own reset synchronizer. A crossing is cleared on both sides by either side's reset. At the write
 side of each FIFO the read side's reset resets the two-flop clear synchronizer, whose input is tied high, so the
 clear is asserted at once and the write side's ready falls with it. The ring port's readiness synchronizer is built
-the same way, so the ring side stops executing frames as soon as ``clk_line`` enters reset. Each of these clears is
+the same way, so the ring side stops executing frames as soon as ``clk_line`` enters reset; a read whose value is
+not yet back then has its hop count and acknowledge rewritten in the node's delay line, so it leaves unexecuted. Each of these clears is
 released two edges of its own clock after both resets are released. A FIFO's read side, and the ``clk_line`` side
 of the ring crossing, learn of the other side's reset only through a two-flop synchronizer in their own clock, as a
 synchronous clear in assert and release, so a foreign reset never lands inside a live capture window on the
