@@ -203,6 +203,27 @@ def unpack_record(word):
     return (word >> 62) & 3, signed(word >> 44, 18), signed(word >> 26, 18), word & 0x3FFFFFF
 
 
+# RING NODE
+
+def ring_frame_out(frame, executed, value=0):
+    """The eight bytes that leave the node for an input frame; value is the register's for an executed read."""
+    hop, command = frame[0], frame[1]
+    if command & 0x80:
+        return list(frame)
+    if not executed:
+        return [(hop - 1) & 0xFF] + list(frame[1:])
+    out = [hop, command | 0x80] + list(frame[2:])
+    if not command & 1:
+        out[4:] = list(value.to_bytes(4, "big"))
+    return out
+
+
+def cut_read_outcomes(frame, value):
+    """The frames allowed for a read whose access rst_line_n ends: passed on as not executed if the value was not yet
+    back, else acknowledged with the value. The crossing delays decide which, so both are accepted."""
+    return [ring_frame_out(frame, False), ring_frame_out(frame, True, value)]
+
+
 # ENCODER
 
 FORWARD_STEPS = {(0, 2), (2, 3), (3, 1), (1, 0)}
@@ -1017,6 +1038,14 @@ def selftest():
     row.transfer = {"origin": 0, "kind": "fire", "started": True, "stale": True, "slot": 3}
     check("stale transfer not late", engine.line_late(row, 19), False)
     check("stale slot stalls", (engine.line_stalls(row, 19), engine.line_stalls(row, 20)), (True, False))
+
+    # ring node
+    frame = [0, 0x5A, 0x00, 0x00, 0xC3, 0x3C, 0xA5, 0x01]
+    passed, replied = cut_read_outcomes(frame, ID_VALUE)
+    check("cut read passed on", passed, [0xFF, 0x5A, 0x00, 0x00, 0xC3, 0x3C, 0xA5, 0x01])
+    check("cut read replied", replied, [0x00, 0xDA, 0x00, 0x00, 0x52, 0x43, 0x45, 0x31])
+    check("write executed", ring_frame_out([0, 0x01, 0, 0x0C, 1, 2, 3, 4], True), [0, 0x81, 0, 0x0C, 1, 2, 3, 4])
+    check("acknowledged frame", ring_frame_out([3, 0x80, 1, 2, 3, 4, 5, 6], False), [3, 0x80, 1, 2, 3, 4, 5, 6])
 
     # head beats: lateral shift by whole nozzles with zero fill
     nozzles = [(n % 3) + 1 for n in range(512)]

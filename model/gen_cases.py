@@ -41,6 +41,7 @@ FLAG_NO_WAIT = 0x08
 FLAG_MUST_SKIP = 0x10
 FLAG_AFTER_RESET = 0x20
 FLAG_MAYBE = 0x40
+FLAG_COUNTED = 0x80
 
 # mark entry flags
 MARK_BURST = 0x01
@@ -66,6 +67,7 @@ CHECK_MARK_READY_LOW = 3
 CHECK_HANDSHAKE_GAP = 4
 CHECK_ACCEPTED_AFTER = 5
 CHECK_FIRE_COUNT = 6
+CHECK_CUT_READS = 7
 
 # open delays, early and late, in clk_line cycles
 RING_EFFECT = (26, 105)
@@ -1465,7 +1467,7 @@ def resets_case():
 
 def sweep_case():
     """Each reset asserted in each cycle of a record, an image beat and a ring access crossing."""
-    case = Case("sweep", "resets swept over the cycles of a record, an image beat and a ring access")
+    case = Case("sweep", "resets swept over the cycles of a record, an image beat, a ring access and a ring read")
     start = 300
     tag = 0x7801
     image_points = 8
@@ -1600,6 +1602,34 @@ def sweep_case():
                    anchor_index=ring_index(case, entry))
         case.read(OVERDUE_LIMIT, at=entry["cycle"] + 160)
         cycle = case.ring_free + 10
+
+    # ring read of ID against rst_line_n: passed on, or acknowledged with the value
+    # rst_line_n falls 10 to 430 ns after the clk_ring edge that takes byte 1. A read cut before its value is back
+    # must leave as a frame this node did not execute, and no reply may carry another value. When the value is back
+    # rests on the crossing delays, so each read may take either outcome. Those cut a ring cycle or more after byte 1
+    # are counted, and at least three must land in each outcome, so that the sweep is seen to cross that point.
+    # A frame that passes this node goes 1, 5, 9 or 13 idle cycles ahead of each read, so that a withdrawal that
+    # rewrites bytes outside its own frame shows in it. Its bytes all have bit 7 set, and every other one is
+    # acknowledged, which leaves it unchanged.
+    data = 0xC33CA500
+    ring_period = CLOCK_PS["ring"][1]
+    for point in range(22):
+        offset = 10000 + 20000 * point
+        frame = [0, 0x5A, ID >> 8, ID & 0xFF] + list((data + point).to_bytes(4, "big"))
+        passed, replied = model.cut_read_outcomes(frame, model.ID_VALUE)
+        if passed[4:] in ([0] * 4, replied[4:]):
+            raise CaseError("sweep: the data bytes of a cut read must differ from zeros and from ID")
+        ahead = case.ring(0x8C8C, 0xA5C3E000 + point, at=cycle, kind=RAW, hop=0x86,
+                          command=0xA4 if point % 2 == 0 else 0x24, flags=FLAG_NO_WAIT, slot=(0, 40, 52, 64)[point % 4])
+        counted = FLAG_COUNTED if offset >= ring_period else 0
+        entry = case.ring(ID, data + point, command=0x5A, at=cycle, flags=FLAG_MAY_SKIP | counted)
+        start = max(offer_time("ring", ahead["cycle"]) + 9 * ring_period, offer_time("ring", entry["cycle"]))
+        fall = start + 3 * ring_period // 2 + offset
+        case.anchored_reset(cycle_at(fall), RESET_LINE, 200.0, anchor=3, anchor_index=ring_index(case, entry),
+                            clock=CLOCK_CODE["ring"], edges=1, offset_ps=offset, due=entry["cycle"])
+        case.read(ID)
+        cycle = case.ring_free + 10
+    case.check(case.ring_free, CHECK_CUT_READS, (3 << 32) | 3)
     case.end = case.ring_free + 20
     case.images_beats = beats
     return case
