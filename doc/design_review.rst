@@ -38,7 +38,8 @@ testbench runs. Rows P come from runs of the layout and changed the plan's floor
      - A foreign reset asserts asynchronously into a crossing's far side just before a capture.
      - serious
      - Foreign resets reach the far side only through a synchronizer in its clock, as a synchronous clear.
-     - ``test=sweep`` (each reset in each cycle of a record, an image beat and a ring access); ``test=resets``;
+     - ``test=sweep`` (each reset in each cycle of a record, an image beat and a ring access, and ``rst_line_n``
+       across a ring read, which leaves passed on or with its value); ``test=resets``;
        crossings check (passes on the clock-tree database, 9 of 9 items)
    * - R5
      - After a stop the interpolated position runs on; it cannot step back on deceleration or follow a reversal.
