@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: signoff signoff-main ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
+.PHONY: signoff signoff-main ir-sources picture all synth libs floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 gate-split final gds ci ci-function ci-early ci-flow ci-check check-floorplan clean
 
 all: place
 
@@ -113,11 +113,19 @@ extract-eco: eco
 eco2: extract-eco
 	$(call stage,eco2,$(ECO_INPUTS) $(BUILD)/5_eco.odb $(BUILD)/5_eco_max.spef $(BUILD)/5_eco_min.spef,$(BUILD)/5_eco2.odb,ECO_INPUT=$(BUILD)/5_eco.odb ECO_SPEF=$(BUILD)/5_eco ECO_OUTPUT=5_eco2 $(OPENROAD) flow/eco.tcl)
 
+# Each local clock gate with a register clock pin over 0.140 ns of slew at tt, in an extraction at the kit's nominal
+# rules, gets a copy that takes half of its flops (flow/gate_split.tcl); sign-off holds clock pins to 0.150 ns there.
+SPLIT_COMMAND = CHECK_CORNER=tt_025C_1v80 CHECK_MODE=extract CHECK_INPUT=$(BUILD)/5_eco2.odb $(OPENROAD) flow/last_round_check.tcl && \
+	SPLIT_INPUT=$(BUILD)/5_eco2.odb SPLIT_SPEF=$(BUILD)/last_round_tt_025C_1v80.spef ECO_OUTPUT=5_split $(OPENROAD) flow/gate_split.tcl
+
+gate-split: eco2
+	$(call stage,gate-split,flow/gate_split.tcl flow/last_round_check.tcl flow/eco_route.tcl flow/corners.tcl constraints/func.sdc $(BUILD)/5_eco2.odb,$(BUILD)/5_split.odb,bash -c '$(SPLIT_COMMAND)')
+
 # ECO=off takes the routed database to the final stage as it is, for a run whose ECO stage cannot complete.
 ECO ?= on
-export FINAL_INPUT := $(if $(filter off,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_eco2.odb)
+export FINAL_INPUT := $(if $(filter off,$(ECO)),$(BUILD)/5_route.odb,$(BUILD)/5_split.odb)
 
-final: $(if $(filter off,$(ECO)),route,eco2)
+final: $(if $(filter off,$(ECO)),route,gate-split)
 	$(call stage,final,flow/final.tcl flow/corners.tcl flow/clock_taps.tcl $(CONSTRAINTS) $(FINAL_INPUT),$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 
 # KLayout finds the LEFs named in the .lyt relative to the DEF's folder, so they are copied beside it; streamed

@@ -5,7 +5,7 @@
 
 REVB := build/corvus_rce_revb
 REVB_MAKE := $(MAKE) --no-print-directory BUILD=$(REVB) FLOW_REVISION=b
-REVB_STAGES := floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 final gds
+REVB_STAGES := floorplan pdn scan global-place scan-stitch place trunk cts global-route route extract eco extract-eco eco2 gate-split final gds
 
 .PHONY: revb-synth $(REVB_STAGES:%=revb-%)
 
@@ -39,14 +39,14 @@ global-route-check: global-route
 endif
 
 # LAST ROUND
-# After the flow's second ECO round, the database is extracted as sign-off extracts it and checked at every corner in
+# After the flow's second ECO round and the gate split, the database is extracted as sign-off extracts it and checked at every corner in
 # both modes: setup and hold, slew, capacitance and fanout, clock pin slew at tt, and the port registers' spread. A
 # miss stops the flow before the final stage, so that sign-off finds nothing that the flow did not.
 LAST_ROUND_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 LAST_ROUND_COMMAND = status=0; for corner in $(LAST_ROUND_CORNERS); do \
 		rm -f $(BUILD)/last_round_$$corner.spef; \
 		for mode in extract func shift; do \
-			CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_INPUT=$(BUILD)/5_eco2.odb $(OPENROAD) flow/last_round_check.tcl || status=1; \
+			CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_INPUT=$(BUILD)/5_split.odb $(OPENROAD) flow/last_round_check.tcl || status=1; \
 		done; \
 	done; \
 	cat $(REPORTS)/last_round_*_func.txt $(REPORTS)/last_round_*_shift.txt > $(REPORTS)/last_round_check.txt; \
@@ -57,8 +57,8 @@ ifeq ($(FLOW_REVISION),b)
 final: last-round-check
 
 .PHONY: last-round-check
-last-round-check: eco2
-	$(call stage,last-round-check,flow/last_round_check.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/5_eco2.odb,$(REPORTS)/last_round_check.txt,bash -c '$(LAST_ROUND_COMMAND)')
+last-round-check: gate-split
+	$(call stage,last-round-check,flow/last_round_check.tcl constraints/func.sdc constraints/shift.sdc $(BUILD)/5_split.odb,$(REPORTS)/last_round_check.txt,bash -c '$(LAST_ROUND_COMMAND)')
 endif
 
 # CHECKS OF THE LAYOUT
