@@ -66,7 +66,7 @@ testbench runs. Rows P come from runs of the layout and changed the plan's floor
      - trunk table (``make signoff-scripts``, ``runs/trunk_table.rst``). Full run B on the routed layout with
        sign-off's parasitics: 3.708 ns at ss, 2.055 ns at tt, 1.371 ns at ff, skew 0.663 ns at ss. Met. The first
        routed run, with shorts on the spines, read 4.023 ns. On the revised floorplan (row F5) the final layout
-       (runs V and release 1.1, clean builds) reads 3.373 ns at ss, 1.881 ns at tt and 1.239 ns at ff; release 1.4's reads 3.471, 1.935 and 1.275 ns.
+       (runs V and release 1.1, clean builds) reads 3.373 ns at ss, 1.881 ns at tt and 1.239 ns at ff; release 1.4's reads 3.471, 1.935 and 1.275 ns; release 1.5's 3.400, 1.905 and 1.254 ns.
    * - R9
      - Head-port registers in four regions balanced only to 0.7 ns fall outside sign-off's port-register window.
      - moderate
@@ -200,8 +200,8 @@ the first global route of the revision.
        skew of 0.827 ns against 0.7 ns; run L, with the last trunk stage at its point and the ECO's balance,
        3.895 ns with a skew of 0.549 ns, late on one spine point whose trunk stage was routed long; run S, with
        every local gate copied per group of eight flops so that each flop is one stage below its point, 3.378 ns
-       with a skew of 0.485 ns; the final layout (run V and release 1.1, clean builds), 3.373 ns with a skew of 0.479 ns; release 1.4, 3.471 ns with a skew of 0.544 ns. Met
-       with 0.43 ns of margin
+       with a skew of 0.485 ns; the final layout (run V and release 1.1, clean builds), 3.373 ns with a skew of 0.479 ns; release 1.4, 3.471 ns with a skew of 0.544 ns; release 1.5, 3.400 ns with a skew of 0.488 ns. Met
+       with 0.40 ns of margin in release 1.5
    * - P2
      - The first global route of the revision ends with 2,160 overflow after ten iterations, most of it in gcells of
        zero capacity at the SRAMs' pin edges: with a pin edge 6.44 um into its gcell (as in run B) the 1.06 um deep

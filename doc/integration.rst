@@ -7,9 +7,9 @@ detector and the register ring to the west, the image DMA to the north and the h
 east. These notes are for the chip team that places it. The ports and registers are specified in the interface note,
 the floorplan and clocking in the plan.
 
-Release 1.4 is the layout to take. It is a new layout of the main sources at commit 03cd623, signed off with
-SIGNOFF PASS, and the project's own scripts pass. The figures come from that run's final layout
-(``runs/release.rst``, Release 1.4) and its views, and the open items are listed at the end.
+Release 1.5 is the layout to take. It is a new layout of the main sources at commit 607ae73, built and signed off
+with SIGNOFF PASS in a clean clone, and the project's own scripts pass. The figures come from that run's final
+layout (``runs/release.rst``, Release 1.5) and its views, and the open items are listed at the end.
 
 Views
 -----
@@ -239,14 +239,15 @@ regional gates (``u_gate_est.u_cell`` for the estimator, ``u_gate_bar0.u_cell`` 
 bars, each an ``rce_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp_4``) and the trunk of the ungated logic. Each gate
 drives a trunk that starts with a ``clkbuf_16`` head and continues on ``clkinv_16`` repeaters on met3 and met4 to
 points along its region. At a point ``clkbuf_16`` taps drive groups of at most 24 flops or SRAM clocks, and the
-local clock gates, each copied once for every further group of eight flops, drive their flops themselves. The
-gates' clock pins see 0.25 ns and the leaves 2.93 to 3.47 ns at ss on the final layout.
+local clock gates, each copied once for every further group of eight flops, drive their flops themselves; a gate
+whose flops' clock pins would see over 0.140 ns of slew at tt is copied once more for half of them. The gates' clock
+pins see 0.25 ns and the leaves 2.91 to 3.40 ns at ss on the final layout.
 
 The targets are an insertion delay of 3.8 ns at most from the ``clk_line`` pin to any flop or SRAM clock pin at ss,
 and a skew of 0.7 ns at most across all regions, gated or not. The table below is generated from the final layout
 and gives the latency at each regional gate's clock pin and the spread of each region's leaves and of the 80
 head-port registers. ``make trunk-table`` reads sign-off's extracted parasitics of every corner, here those of
-release 1.4's run. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
+release 1.5's run. The chip sees this latency in the Liberty's clock-to-output and setup arcs.
 
 ``clk_cam`` enters on the west edge beside the mark ports, and its tree stays within the mark intake's region.
 ``clk_ring`` enters on the west edge beside the ring ports, and its tree runs to the ring port beside the register
@@ -268,7 +269,7 @@ Power
 The IR analysis feeds every met5 strap at both ends (x 10.92 and 2,977.24 um on the final layout, 144 points on
 VPWR and 146 on VGND). ``make ir-sources`` compares these points in the sign-off configuration with the final
 database. The power comes from the testbench's sustained workload in func at tt, with 6 mW for each active SRAM, the
-specification's figure. On the final layout sign-off found 77.77 mW and a static drop of 0.206% (3.71 mV) against
+specification's figure. On the final layout sign-off found 77.43 mW and a static drop of 0.205% (3.68 mV) against
 3% (54 mV) per rail. That 3% is the block's share measured at its own pins. The chip's drop to those pins adds to it,
 so the chip's budget must keep room for the block's share.
 
@@ -372,17 +373,16 @@ estimates.
 Open items
 ----------
 
-Sign-off's verdict on the final layout (release 1.4) is PASS, and the project's own scripts pass: ``clk_line``
-insertion delay 3.471 ns and skew 0.544 ns at ss, head-port registers within 0.342 ns. The items below stay open.
+Sign-off's verdict on the final layout (release 1.5) is PASS, and the project's own scripts pass: ``clk_line``
+insertion delay 3.400 ns and skew 0.488 ns at ss, head-port registers within 0.166 ns. The items below stay open.
 
-- Global routing ends with 301 overflow over the layers, most of it on met4; detailed routing ends with none.
-- Release 1.4 was built and signed off in the project's build folder, not from a clean clone, and sign-off's
-  release run was not made on it.
+- Global routing ends with 253 overflow over the layers, most of it on met4; detailed routing ends with none.
+- Sign-off's release run was not made on release 1.5.
 - Revision B, the layout with the trunk's rule routed and spare cells, is not signed off: its global route ends
   with overflow.
 - The trunk nets' double-width, double-spacing rule is taken off before global routing, so the trunk is routed at
   minimum width.
-- The netlist has 57,450 cells at four estimator lanes against the planned 38,000, under the 76,000 ceiling.
+- The netlist has 58,092 cells at four estimator lanes against the planned 38,000, under the 76,000 ceiling.
 - One mutant survives the testbench: the mark credit flop without its asynchronous reset is cleared by the write
   side's clear.
 - The four-state reset check starts every flop unknown only once, so single resets after traffic find only the

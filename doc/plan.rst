@@ -149,8 +149,8 @@ Each SRAM's ``clk0`` also comes through an ``rce_clock_gate`` of its own (``u_sr
 enable is the SRAM's select (the inverse of ``csb0``), so the macro is clocked only in the 64 or so cycles of a line
 that read or write it. The macro's Liberty gives its clock pin the same energy on every edge, selected or not, and
 this is its only internal power. Each gate is an ``sdlclkp_4`` on the SRAM's tap, so the SRAM's clock arrives one
-gate later than at an ungated SRAM (about 0.31 ns at ss). In release 1.4's layout every ``clk_line`` sink, the eight SRAM
-clock pins among them, lies within 2.93 to 3.47 ns at ss.
+gate later than at an ungated SRAM (about 0.31 ns at ss). In release 1.5's layout every ``clk_line`` sink, the eight SRAM
+clock pins among them, lies within 2.91 to 3.40 ns at ss.
 
 The gate bank sits within 100 um of the clock pin, so the gates' clock pins see about 0.5 ns of latency while the
 leaves see about 3 ns. Enables are launched by flops in ``rce_clock_control`` and reach the gates through at most two
@@ -181,8 +181,8 @@ buffers after leaf drivers and the removal of delay cells from late chains. None
 a trunk stage that the router took round a full channel end, and so over the slew limit, is split by a
 ``clkbuf_16``. A flop's clock then passes the root, the regional gate, the trunk's head and repeaters, the point's
 last stage (or one of its copies) and one tap or local gate. A point that needs more than two drivers ends on a
-``clkbuf_16``, whose copies load the stage before with 7 fF each against 38 fF for an inverter. In release 1.4's
-layout the latest flop, in bar 2's row 1 head port, comes at 3.471 ns at ss and 1.935 ns at tt.
+``clkbuf_16``, whose copies load the stage before with 7 fF each against 38 fF for an inverter. In release 1.5's
+layout the latest flop, in bar 2's row 1 line buffer, comes at 3.400 ns at ss and 1.905 ns at tt.
 Bar 3's farthest point is about 4.0 mm of trunk from the gate bank. Skew is held to 0.7 ns across all regions, and
 the 80 head-port registers, which sit in four regions, to a 0.45 ns spread.
 

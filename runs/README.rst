@@ -473,3 +473,23 @@ figures are estimates. Records of the runs are beside this table.
      - 301 (main layout)
      - none after routing and the diodes; DRC and LVS clean; no antenna net; no slew pin
      - 672,445 um2 of cells (sign-off); 77.77 mW; 57,450 cells synthesized
+   * - first layout of f93447f (clean clone, ``make signoff --record`` at 13d4bb2; ``runs/release.rst``, Release 1.5)
+     - every stage, sign-off of both levels, own scripts: SIGNOFF FAIL, 28 passed; clocks (8 flops of one local
+       gate at 157.5 ps of clock pin slew at tt); scripts pass; revision B stopped at its global-route check
+       (overflow 108)
+     - +0.596 (``clk_line``, sign-off)
+     - 0
+     - +0.102 (ff)
+     - 253 (main layout)
+     - none after routing and the diodes; DRC and LVS clean
+     - 673,211 um2 of cells (sign-off); 77.43 mW; 58,092 cells synthesized
+   * - release 1.5 (same clone, gate-split stage and ``make signoff --record`` at 607ae73)
+     - gate split, final stage, sign-off of both levels, own scripts: SIGNOFF PASS at the main layout (29 passed,
+       lock compared); revision B stopped at its global-route check (overflow 108)
+     - +0.595 (``clk_line``, sign-off)
+     - 0
+     - +0.102 (ff)
+     - 253 (main layout)
+     - none after routing and the diodes; DRC and LVS clean; no antenna net; no slew pin; clock pins at most
+       135.1 ps at tt
+     - 673,233 um2 of cells (sign-off); 77.43 mW; 58,092 cells synthesized

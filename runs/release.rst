@@ -1,9 +1,96 @@
 Releases
 ========
 
-Releases 1.0 to 1.3 were each built once from a clean checkout, as a new user would build it: a fresh clone with an
-empty ``build/``, an empty ``HOME`` and only the installed tools on the path. Release 1.3's clone built its first
-two levels at the commit before it, and release 1.4 was built in the project's build folder, as described below.
+Releases 1.0 to 1.3 and 1.5 were each built once from a clean checkout, as a new user would build it: a fresh clone
+with an empty ``build/``, an empty ``HOME`` and only the installed tools on the path. Release 1.3's clone built its
+first two levels at the commit before it, release 1.5's clone built its stages to the second ECO round at the
+commit before its flow change, and release 1.4 was built in the project's build folder, as described below.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the main sources at commit 607ae73, built and signed off in a clean clone: an empty
+``build/``, an empty ``HOME`` and only the installed tools on the path, from synthesis on. Its RTL is release 1.4's
+with one repair in the ring node (f93447f): a read whose access the ``clk_line`` reset ends before its value is back
+now leaves with hop count 255 and acknowledge 0, where it left acknowledged with zeros in bytes 4 to 7. The sweep
+run's case for it (76de987) fails on release 1.4's RTL (12 reads cut 50 to 270 ns after byte 1 left acknowledged
+with zeros) and passes on the repair (12 passed on, 8 with the value). The flow is release 1.4's with one stage
+added after the second ECO round, which the first layout below called for.
+
+The first layout was built from f93447f in the clone (``make gds``, 7,873 s), and ``make signoff
+SIGNOFF_FLAGS=--record`` at 13d4bb2, the same design, failed on one check::
+
+    FAIL  clocks       26 of 28 items passed, 855 s
+            fail slew/func/tt_025C_1v80: 157.5 ps (at most 150), u_estimator.g_bar[2].stamp_stored[17]$_DFF_PN0_/CLK; 8 of 8623 pins over
+
+The eight pins are the flops of one copy of bar 2's stamp gate (``u_gate_stamp.u_cell_part5``, an ``sdlclkp_4``,
+the library's largest gate), which the tree stage had grouped within its 60 um limit but over 58 x 44 um; with
+``sdfrtp_1`` loads the gate's output rose at 157.5 ps at tt. Every other check passed on that layout: setup +0.596 ns
+at ss, hold +0.102 ns at ff, 77.43 mW, IR drop 0.205%, 58,092 cells synthesized. The new stage (``gate-split``,
+``flow/gate_split.tcl``, 607ae73) extracts the database after the second ECO round at the kit's nominal rules,
+times it at tt and gives each local clock gate with a register clock pin over 0.140 ns a copy that takes the farther
+half of its flops; the router joins the changed nets as in the ECO rounds. In the clone it found that gate alone
+(0.1575 ns), added one copy for four flops and routed five nets to no violation in 659 s. The stages before it were
+kept, since their inputs had not changed, so release 1.5 is the first layout with that one copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - synthesis to GDS in the clean clone (``make gds`` at f93447f)
+     - 7,873 s (global route 1,471 s, detailed route 1,766 s, ECO rounds 2,219 s and 1,149 s)
+     - 58,092 cells synthesized; global route overflow 253; detailed route from 39,541 violations to 0; the ECO
+       added 181 delay cells for the clock balance, 51 split buffers on 44 nets and 100 hold buffers in the first
+       round, and 6 split buffers and 13 hold buffers in the second
+   * - ``make signoff SIGNOFF_FLAGS=--record`` at 13d4bb2 (revision B laid out beside it)
+     - 4,326 s
+     - ``SIGNOFF FAIL corvus_rce (not signed off): 28 passed; failed: clocks``; revision B: ``FAIL
+       global-route-check: global route ends with overflow 108 (limit 0)``
+   * - ``make gds`` at 607ae73 (the gate-split stage and the final stage)
+     - 919 s (gate split 659 s)
+     - one gate copy for four flops, five nets routed again, no violation
+   * - ``make signoff SIGNOFF_FLAGS=--record`` at 607ae73
+     - 3,760 s
+     - ``SIGNOFF PASS corvus_rce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, lock
+       compared; ``signoff-scripts: 0 of 5 scripts failed``; revision B: ``FAIL global-route-check: global route
+       ends with overflow 108 (limit 0)``, so ``signoff: main layout passed, revision B failed``
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - first layout of f93447f
+     - release 1.5
+   * - setup at ss, hold at ff (ns)
+     - +0.088, +0.116
+     - +0.596, +0.102
+     - +0.595, +0.102
+   * - insertion, skew at ss (ns)
+     - 3.471, 0.544
+     - 3.400, 0.488
+     - 3.400, 0.488
+   * - head-port spread at ss (ns)
+     - 0.342
+     - 0.166
+     - 0.166
+   * - worst clock pin slew at tt (ps)
+     - under 150
+     - 157.5 (fail)
+     - 135.1
+   * - power on ``test=workload`` (mW), IR drop
+     - 77.77, 0.206%
+     - 77.43, 0.205%
+     - 77.43, 0.205%
+   * - cell area (sign-off, um2), global route overflow
+     - 672,445, 301
+     - 673,211, 253
+     - 673,233, 253
+
+Not run for release 1.5: ``signoff run --release``.
+
 
 Release 1.4
 -----------

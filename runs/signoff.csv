@@ -2,19 +2,19 @@ name,figure,value
 corvus_rce,bench_cycles,42096
 corvus_rce,bench_line_cycles,128
 corvus_rce,bench_mark_latency_cycles,85
-corvus_rce,cell_area_um2,672445
+corvus_rce,cell_area_um2,673233
 corvus_rce,core_area_um2,5.86888e+06
 corvus_rce,die_area_um2,5.97351e+06
-corvus_rce,excepted_endpoints,8066
+corvus_rce,excepted_endpoints,8160
 corvus_rce,exceptions,12
-corvus_rce,hold_slack_ns,0.115705
+corvus_rce,hold_slack_ns,0.10228
 corvus_rce,max_delays_ns,12
 corvus_rce,period_ns,13.02
-corvus_rce,power_mw,77.7667
-corvus_rce,setup_slack_ns,0.088354
-corvus_rce,synth_cells,57450
-corvus_rce,timed_endpoints,44423
-corvus_rce,wire_length_um,4.61847e+06
+corvus_rce,power_mw,77.4287
+corvus_rce,setup_slack_ns,0.595422
+corvus_rce,synth_cells,58092
+corvus_rce,timed_endpoints,44249
+corvus_rce,wire_length_um,4.60672e+06
 corvus_rce_eco1,bench_cycles,42096
 corvus_rce_eco1,bench_line_cycles,128
 corvus_rce_eco1,bench_mark_latency_cycles,85
