@@ -59,8 +59,8 @@ target. The views are not committed.
 Notes on the views:
 
 - The extraction uses the same rules as sign-off and the kit's nominal via resistances at every corner, so the
-  SPEFs give sign-off's timing on the same layout (setup +0.088 ns at ss in func, +5.284 ns in shift, hold
-  +0.120 ns at ff on release 1.4's views).
+  SPEFs give sign-off's timing on the same layout (setup +0.595 ns at ss in func, +5.170 ns in shift, hold
+  +0.100 ns at ff on release 1.5's views, against sign-off's +0.102 ns).
 - The Liberty models the functional mode only. Its arcs leave out the block's 5% derate and the input driving cells
   of ``constraints/func.sdc``, since the chip applies its own: with a ``clkbuf_8`` on ``clk_cam``, every arc of that
   clock carried 0.17 ns of driver delay at ss. The arcs count from an ideal edge at each input pin, so the first

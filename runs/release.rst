@@ -89,7 +89,9 @@ kept, since their inputs had not changed, so release 1.5 is the first layout wit
      - 673,211, 253
      - 673,233, 253
 
-Not run for release 1.5: ``signoff run --release``.
+After the sign-off run, ``make picture``, ``make trunk-table`` and ``make views`` ran in the same clone; views-check
+passed (968 s), with setup +0.595 ns at ss and hold +0.100 ns at ff on the views. Not run for release 1.5:
+``signoff run --release``.
 
 
 Release 1.4
